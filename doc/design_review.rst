@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. A second reading added
+cases 11 to 16. Each row gives the failing case, its severity, the fix now in
+the specification, and the test or run that covers it. Bench runs are named by
+their plusargs (``test=NAME``) in ``tb/tns_part_tb.sv`` (part) and
+``tb/tns_top_tb.sv`` (top).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A registered ready across four register stages lets up to four rows
+       arrive at a two-entry buffer after the partition stops, and two are lost.
+       On credits, two entries over a four-cycle loop cap the rate at 0.5 rows a
+       cycle.
+     - high
+     - Both partition interfaces run on credits, with six request entries in the
+       partition. Result entries in the node: see case 16.
+     - top ``workload``, ``in_order`` and ``out_stall``, which count every row
+       in and every record out; part ``workload``.
+   * - 2
+     - Groups sent in order make every row of the eighth pass complete a
+       buffer. With two scoreboard entries held nine cycles each, the unit falls
+       to about 3,460 rows per thousand cycles.
+     - high
+     - Five scoreboard entries, an eight-entry pending-merge list, and appends of
+       other groups go on while merges wait.
+     - top ``in_order`` (prints its rate, limit 3,960); ``model/queue_model.py``.
+   * - 3
+     - A ninth row arrives while the group's full buffer waits behind another
+       merge's write-back. A fill count that wraps to 0 writes it over the first
+       row.
+     - high
+     - The fill count runs 0 to 8 and drops to 0 only when the banks are read. A
+       full slot takes no row until its merge has issued.
+     - part ``delayed_merge``.
+   * - 4
+     - Two configuration packets close together: a partition with no groups
+       finishes the first flush, takes the rows and the second packet, and
+       reports the new query before the other partitions finish the first.
+     - high
+     - A configuration packet is passed on only after the previous end-of-flush
+       record has been taken.
+     - top ``flush_pairs``.
+   * - 5
+     - A configuration packet changes N and direction while the last flush merge
+       is in flight, and that merge truncates under the new settings after the
+       done flag has been sent.
+     - high
+     - N, direction and a flush flag travel with each merge. The done entry is
+       sent only after the last flush list has left.
+     - top ``settings``; part ``settings``.
+   * - 6
+     - After a BIST run, ``rst_n`` alone restarts the start synchronizer, which
+       sees the resting start bit as a new edge and runs BIST over live traffic.
+     - medium
+     - The start crosses as a pulse one ``tck`` period wide, and only its rising
+       edge counts (see case 12). A partition returns no request credit while
+       BIST runs and clears its counts when BIST ends.
+     - top ``bist`` (BIST, then ``rst_n`` alone, then traffic checked) and
+       ``bist_traffic``; part ``bist``.
+   * - 7
+     - Sixteen 65-bit records through M1 to M4 plus the rest give the partition
+       about 8,090 flip-flops, over four chains of 2,000.
+     - high
+     - The retained list is read at M3 and captured at M4, the non-empty map is
+       derived from the counts, and a flush list is sent from the M7 register.
+     - flip-flop count at the first synthesis and chain lengths after stitching
+       (``runs/``).
+   * - 8
+     - Registering the lane bus and credits at every node puts node 3 four
+       cycles away and needs eleven-entry queues, about 9,550 top flip-flops.
+     - high
+     - One register stage at mid-spine, and queue output registers that serve as
+       the node's port registers.
+     - top flip-flop count at the first synthesis; top ``workload``.
+   * - 9
+     - With the retained list read at M0 and written at M8, a hot group's next
+       merge wants the previous write-back's cycle, so one added stage drops it
+       to 800 rows per thousand cycles.
+     - medium
+     - The retained list is read at M3, so a later merge of the same slot needs
+       six cycles of spacing against nine to refill. No forwarding path.
+     - part ``hot_group`` (prints its rate, limit 888).
+   * - 10
+     - Not a fault: the merge network's layer count was read as three merge
+       layers. The table now lists all ten. New records 1, 3, ..., 15 against
+       retained 2, 4, ..., 16, ascending, N = 3 must give 1, 2, 3.
+     - none
+     - None needed.
+     - part ``layer_case``; ``tests/test_model.py``.
+   * - 11
+     - A group gets exactly eight rows and a flush follows at once. Its merge is
+       in flight, so both counts read zero, the walk skips it, and its rows turn
+       up in the next query.
+     - high
+     - The flush walk starts only when the pending-merge list and the scoreboard
+       are empty.
+     - part ``flush_in_flight`` (flush 0 to 12 cycles after the eighth row).
+   * - 12
+     - A toggle that rests at 1 after one BIST run: ``rst_n`` alone clears the
+       synchronizer, which then sees a new edge; ``trst_n`` alone returns the
+       toggle to 0, which is also an edge.
+     - high
+     - Start is a one-``tck`` pulse, only its rising edge counts, and the ``clk``
+       side of the crossing is never reset.
+     - top ``bist`` and ``resets`` (``rst_n`` at each cycle of a start transfer,
+       ``trst_n`` alone in traffic).
+   * - 13
+     - A beat holds two configuration packets with rows between them. Both
+       flushes enter the queues together, and an empty partition reports the
+       row of the second query before the first flush has ended.
+     - high
+     - The dispatcher passes a beat on in lane order and stops after each
+       configuration packet until the previous flush has ended.
+     - top ``flush_pairs``; ``tests/test_model.py``.
+   * - 14
+     - ``res_flush_done`` as a separate signal can overtake records held in the
+       node while ``out_ready`` is low, or overflow the node's buffer if it uses
+       no credit.
+     - high
+     - The flush-done entry is a result entry with ``res_valid``. It uses a
+       credit and travels in the same buffers and chain as the records.
+     - top ``out_stall``; part ``many_groups_stall``.
+   * - 15
+     - With eight flush merges issued back to back, the M7 stall holds M1 and M4
+       while SRAM read data is valid for only one cycle, so two groups report
+       wrong records.
+     - high
+     - A flush merge issues only when the previous flush list has left M7, so
+       the pipeline never stalls with a read outstanding.
+     - part ``many_groups_stall``.
+   * - 16
+     - The planned top registers (queues, four result entries a partition, lane
+       registers, ``out_data``) already exceed four chains of 2,000.
+     - high
+     - Two result entries a partition; the queue output register counts as a
+       queue entry; registers re-counted in :doc:`specification`.
+     - top flip-flop count at the first synthesis and chain lengths after
+       stitching (``runs/``).

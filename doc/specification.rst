@@ -1,0 +1,296 @@
+Heliotrope-TNS specification
+============================
+
+Heliotrope-TNS is the grouped top-N selector of a query offload processor. For
+every group of a query it keeps the N best rows seen since the last flush, and
+when a configuration packet arrives it sends each non-empty group's list to the
+result DMA. The block runs at 1.0 GHz in ASAP7 and is built as eight copies of
+one hardened partition (``tns_part``) around a top level (``tns_top``). The
+ports, bit layouts and cycle behaviour are in :doc:`interface`; this document
+explains how the design meets them and derives its sizes and margins.
+
+Levels
+------
+
+========================= ==========================================================
+Item                      Value
+========================= ==========================================================
+Levels                    ``tns_part`` (hardened, eight instances), ``tns_top``
+Instances                 ``u_part0`` to ``u_part7``; 0 to 3 in the west column from
+                          the south, 4 to 7 in the east column from the south
+Clocks                    ``clk`` (1.0 ns), ``tck`` (20 ns, top only)
+Resets                    ``rst_n`` (core), ``trst_n`` (TAP)
+Modes, top                ``func``, ``shift``, ``capture``, ``bist``, ``tap``
+Modes, partition          ``func``, ``shift``, ``capture``, ``bist``
+Macros per partition      8 ``fakeram_256x64`` (banks), 4 ``fakeram_256x128`` (retained list)
+``NETWORK_WIDTH``         8
+========================= ==========================================================
+
+Top data path
+-------------
+
+Rows come in on a 512-bit stream of four lanes. The ingress at the south edge
+holds up to two beats (a beat register and a skid register), so ``in_ready``
+comes from a register and one beat a cycle is still sustained. It decodes each
+lane and maps the group to a partition and a slot by the hash in
+:doc:`interface`.
+
+The dispatcher keeps one credit counter per partition queue. It passes a beat
+on, in lane order, as far as the next configuration packet, once every queue
+that those lanes target has room for all of their rows. A configuration packet
+takes one entry in all eight queues and is passed on only when the previous
+flush has ended, that is, when the egress has had its end-of-flush record taken.
+Lanes behind it wait. This keeps two queries apart even when one beat carries
+two packets.
+
+Lanes travel north on a lane bus that is registered at the south end and once
+more at mid-spine. Nodes 0 and 1 take the lanes from the south register, nodes 2
+and 3 from the mid-spine register, and credits come back the same way. Each of
+the four spine nodes sits beside one east-west pair of partitions and holds
+their two request queues. A queue takes up to four writes and one read a cycle,
+and its output register drives the partition's request ports.
+
+Results travel north on a chain through the four nodes to the egress. A node
+keeps two result entries for each of its partitions and merges them with the
+chain from the south by a round-robin arbiter. The arbiter holds a grant until
+``res_last``, so a group's records stay together. A partition's flush-done
+entry is an ordinary entry of that stream, so it can never pass a record. The
+egress inverts the hash, builds the result record and, after the eighth
+flush-done entry, sends the end-of-flush record.
+
+Partition data path
+-------------------
+
+A request enters a six-entry request buffer behind the input register. The
+append unit keeps a fill count (0 to 8) for each of the 256 slots and writes a
+row into bank number ``fill`` at address ``slot``. The key is stored with its
+bits inverted when the direction is descending, so the network always sorts
+ascending on the 65-bit value {invalid, sort key, row ID}. Invalid records sort
+last, and equal keys are ordered by row ID.
+
+The eighth row fills the buffer and puts the slot on the pending-merge list
+(eight entries). A merge issues from that list when the scoreboard allows it.
+In the issue cycle all eight banks are read at the slot, so no row is appended
+then, which gives eight rows in nine cycles. A full slot takes no row until its
+merge has issued. Its ninth row waits at the head of the request buffer, and
+rows of other groups behind it wait too.
+
+The merge pipeline carries eight records with the slot, N, direction and a
+flush flag beside them, so new settings never reach a merge in flight.
+
+========= ===================================================================== =========
+Stage     Work                                                                  Layers
+========= ===================================================================== =========
+M0        issue from the pending-merge list, read the 8 banks and the fill count
+M1        bank data (218 ps access) into the capture register
+M2        sort of the eight new records                                         1, 2
+M3        sort; read the 4 retained macros and the retained count               3, 4
+M4        sort; retained data into its capture register                         5, 6
+M5        better of new record *i* and retained record 7-*i*; half-cleaner 4    7, 8
+M6        half-cleaners at distances 2 and 1                                    9, 10
+M7        truncate to N, new retained count, write data register
+M8        retained macros written, retained count updated
+========= ===================================================================== =========
+
+The retained macros have one port, read at M3 and written at M8. A merge
+therefore never issues five cycles after another, and a second merge of the same
+slot issues at least six cycles after the first, so that it reads what the first
+wrote. Refilling a buffer takes nine cycles, so a single hot group is never held
+up by this rule. When many buffers fill together, merges issue every second
+cycle and up to five are in flight, which is why the scoreboard has five
+entries.
+
+A flush entry at the head of the request buffer waits until the pending-merge
+list and the scoreboard are empty. Every ordinary merge has then written its
+list and updated its retained count, so the walk cannot miss a group whose merge
+was in flight. The walk takes the slots whose fill or retained count is not zero,
+one at a time, and merges each with its partial buffer, with the flush flag set
+and both counts cleared. A flush merge is not written back. Its list waits in the
+M7 register and leaves one record a cycle through the result port. The next
+flush merge issues only when that list has left, so the pipeline never stalls
+with an SRAM read outstanding. After the last group the partition sends its
+flush-done entry, loads the new N and direction and takes rows again.
+
+Clocks and resets
+-----------------
+
+======== ====== ========================================= ===========================
+Clock    Period Modes                                     Source
+======== ====== ========================================= ===========================
+``clk``  1.0 ns ``func``, ``capture``, ``bist``, ``tap``  south edge, spine centre line
+``clk``  10 ns  ``shift``                                 same pin
+``tck``  20 ns  ``bist``, ``tap``                         south edge, asynchronous
+======== ====== ========================================= ===========================
+
+In ``func`` the TAP is idle and ``tck`` is not defined. In ``shift`` and
+``capture`` the TAP is held in reset.
+
+``rst_n`` is asserted asynchronously into a two-stage reset synchronizer at the
+south edge. Its output runs through a short synchronous pipeline, registered once
+at each node and once inside each partition. The ingress leaves reset last, so
+``in_ready`` rises only when every queue and partition behind it is ready. From
+``rst_n`` rising, the synchronizer takes two cycles and the pipeline to the
+partitions three more, so eight cycles is a safe minimum low time and also bounds
+the time until ``in_ready`` is high. In test mode the synchronizer is bypassed, so
+scan capture controls the reset directly.
+
+There are two crossings between ``clk`` and ``tck``, both in the BIST path.
+
+* Start. BIST_CTRL's update sends a pulse one ``tck`` period (20 clock cycles)
+  wide. A two-stage synchronizer and an edge register, none of them reset, turn
+  its rising edge into one ``bist_start`` pulse. Because nothing on the ``clk``
+  side is reset, neither ``rst_n`` nor ``trst_n`` alone can make an edge.
+* Status. Each partition's done bit is synchronized into ``tck``. BIST_STATUS
+  captures a partition's fail bits only where its synchronized done bit is set.
+  The fail bits are stable by then, so they cross as qualified data.
+
+Every exception in the constraints covers one of these crossings or an
+asynchronous reset, and has its reason written beside it.
+
+Test logic
+----------
+
+Every flip-flop outside the TAP and the reset synchronizer is a scan flip-flop
+with a synchronous reset, because ASAP7's scan flip-flops have no asynchronous
+reset. Clock gates (``tns_clock_gate``, the kit's ICG with its test enable on
+``scan_en``) gate the merge stages, the queues, the count arrays and the BIST
+engine. The macro wrappers hold their chip enable off while ``test_mode`` and
+``scan_en`` are both high, so shifting never writes a macro.
+
+Chains are stitched after global placement by our own script, in order of
+location: four per partition and four at the top, within 5% of each other at
+each level, none over 2,000 flip-flops. A lockup latch (``DLLx1``) ends every
+chain before it leaves its clock tree, which covers the partition-to-top
+crossings.
+
+The TAP has a 4-bit instruction register and the registers listed in
+:doc:`interface`. Each partition's BIST engine runs March C- (ten operations a
+word) on its twelve macros in parallel, first with a solid and then with a
+checkerboard background, through the multiplexer in each macro wrapper. That is
+2 x 10 x 256 = 5,120 operations, about 5,200 cycles with the pipeline, against
+the limit of 20,000. Read data is compared in the capture registers of M1
+(banks) and M4 (retained list), so the BIST multiplexer sits before the macro
+and does not lengthen the 218 ps access path.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is a 3:2 rectangle with its long edge vertical. All of its pins are
+on the west edge, on M4 and M6, facing the top's spine. Utilization counts
+standard cells (logic, buffers and clock tree, without tap, fill and decap)
+plus macros over the core area. The macros take 11,236 um2 (8 x 16.72 x 42 plus
+4 x 16.72 x 84).
+
+========================== =========== ===================================================
+Region, west to east       Width (um)  Contents
+========================== =========== ===================================================
+Port strip                 about 20    request buffer, result port, count arrays, pending list
+Bank column A              16.7        banks 0-3, mirrored so that pins face east
+Street 1                   about 30    bank wrappers, M1 capture, sort stages M2-M4, BIST
+Bank column B              16.7        banks 4-7, pins west
+Channel                    at most 12  plain
+Retained column C          16.7        retained macros 0-1, mirrored, pins east
+Street 2                   about 25    retained wrappers, retained capture, stages M5-M8
+Retained column D          16.7        retained macros 2-3, pins west
+========================== =========== ===================================================
+
+Bands of about 24 um above and below the columns carry logic and the routes
+around them. The sorted records cross bank column B on M5 and M6, which the
+macros leave free. The partition routes on M1 to M6 and leaves one M6 track in
+three free for the top's buses. Its supply pins are its M6 straps.
+
+Top
+~~~
+
+The die holds two columns of four partitions with a spine of about 48 um between
+them. The west column uses the partition mirrored (MY), so every partition's pins
+face the spine. Channels between partitions are at most 12 um. Rows enter at the
+spine's south end and results leave at its north end, so data only flows north.
+The top routes signals up to M7 and has its supply on M8 and M9, tied down to
+the partitions' M6 straps.
+
+``clk`` enters at the south edge on the spine's centre line. The top's tree runs
+a trunk up the spine with a tap at each node, which drives the node's flip-flops
+and the clock pins of its two partitions, balanced against the latency in the
+partition's timing view.
+
+Power and IR drop
+-----------------
+
+BIST power bounds both workloads for the macros: 96 active macros at 3 mW
+(256x64) and 5 mW (256x128) give 352 mW, 44 mW a partition. The sign-off power
+run adds this to every macro instance on top of the functional workload's logic
+power. Static drop scales with current, so 3% per rail at 1.25 times that power
+is 2.4% at that power. The partition gets 0.6% and the top 1.8%, because their
+drops add. The top is fed from bumps at 50 um pitch on M9.
+
+Sizes and margins
+-----------------
+
+Stage budget at the slow corner (SS, 0.63 V, 100 C):
+
+====================================== ========
+Item                                   ps
+====================================== ========
+Period                                 1,000
+Setup uncertainty                      30
+Scan flip-flop clock-to-output         about 105
+Setup                                  about 35
+5% derate on about 800 ps of path      about 40
+Left for logic and wire                about 790
+Two compare-exchange layers            about 560
+Left for wire and skew                 about 230
+====================================== ========
+
+Each partition port is given 0.60 ns outside the partition on each side. A
+partition input is registered within a few cells of its pin, so it has about
+0.33 ns inside after setup and uncertainty. The node drives it from a register
+about 30 um away across the spine's edge, which needs far less than the 0.60 ns.
+
+Flip-flops must fit four chains of at most 2,000 at each level.
+
+==================================================== ========== =========
+Partition register                                   Bits       Count
+==================================================== ========== =========
+Fill and retained counts                             2 x 256 x 4 2,048
+Merge pipeline M1 to M7 (eight 65-bit records each,  65 x 8 x 8 4,160
+M4 holding new and retained records)
+Request input register and buffer                    79 + 6 x 73 517
+Pending list, scoreboard, settings, result port,                 about 350
+credits, BIST engine, stage side bands
+Total                                                           about 7,100
+==================================================== ========== =========
+
+================================================ ============== =========
+Top register                                     Bits           Count
+================================================ ============== =========
+Ingress beat and skid registers                  2 x 4 x 77     616
+Lane bus, south and mid-spine                    2 x 4 x 77     616
+Request queues                                   8 x 8 x 73     4,672
+Result entries                                   8 x 2 x 77     1,232
+Result chain and egress                                         about 400
+Credits, reset pipeline, BIST crossing                          about 150
+Total                                                           about 7,700
+================================================ ============== =========
+
+The top's count leaves little room, which is why the result entries are two per
+partition rather than four (second review case 6). Two entries over a credit
+loop of about four cycles allow a partition half a record a cycle, which slows
+only the tail of a flush in which one partition is still reporting. The request
+queue depth is set by the throughput run of the queue model
+(``model/queue_model.py``) and the top testbench.
+
+========================================== =========================== ===========
+Budget                                     Plan                        Limit
+========================================== =========================== ===========
+Partition cells                            25,000                      50,000
+Top cells                                  17,000                      34,000
+Partition throughput                       8 rows in 9 cycles          888 a kcycle
+Unit throughput, groups spread evenly      4 rows a cycle              3,960 a kcycle
+Merge latency                              8 cycles                    15
+BIST                                       about 5,200 cycles          20,000
+SLVT share                                                             35% of cells
+========================================== =========================== ===========
