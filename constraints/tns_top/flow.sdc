@@ -1,0 +1,6 @@
+# Top level for synthesis and layout, with scan_en and test_mode free so that shift paths get hold repair
+set clk_period 1000
+set scan_enable ""
+set test_mode ""
+set tap_clocked 1
+source [file join [file dirname [info script]] common.tcl]
