@@ -1,0 +1,169 @@
+# Heliotrope-TNS implementation flow, partition and top, through global placement
+#
+# A stage reruns when the content of its inputs or settings changes: each stage has a stamp
+# (sha256 of its inputs) that flow/stamp.sh rewrites only on a change.
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+ASAP7_USE_VT ?= LVT RVT SLVT
+ABC_AREA ?= 0
+SYNTH_HIERARCHICAL ?= 0
+EXTRA_VERILOG_FILES ?=
+
+PROJECT := $(CURDIR)
+PART := build/tns_part
+TOP := build/tns_top
+PART_SDC ?= constraints/tns_part/flow.sdc
+PART_REPORT_SDC ?= constraints/tns_part/func.sdc
+TOP_SDC ?= constraints/tns_top/flow.sdc
+
+OPENROAD := openroad -threads $(NUM_CORES) -no_init -exit
+STAMP := flow/stamp.sh
+RUN := flow/run_stage.sh
+
+# The platform sets its own list, so the flop without a scan twin is added here
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+
+# Yosys's ABC can hang with a long TMPDIR
+export TMPDIR := /tmp
+export FLOW_HOME PROJECT NUM_CORES ASAP7_USE_VT
+
+SETUP_TCL := flow/common/libraries.tcl flow/common/design_setup.tcl
+SDC_SHARED := $(wildcard constraints/tns_part/common.tcl)
+TOP_SDC_SHARED := $(wildcard constraints/tns_top/common.tcl)
+PART_RTL = $(sort $(wildcard rtl/part/*.v rtl/common/*.v)) $(EXTRA_VERILOG_FILES)
+TOP_RTL = $(sort $(wildcard rtl/top/*.v rtl/common/*.v))
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth-part floorplan-part place-part synth-top floorplan-top place-top \
+        check-floorplan ci-flow ci clean-part clean-top
+
+synth-part: $(PART)/1_synth.v
+floorplan-part: $(PART)/2_floorplan.odb
+place-part: $(PART)/3_place.odb $(PART)/reports/timing_func.txt runs/tns_part_placed.png
+synth-top: $(TOP)/1_synth.v
+floorplan-top: $(TOP)/2_floorplan.odb
+place-top: $(TOP)/3_place.odb
+
+ci-flow: place-part check-floorplan synth-top
+
+# Every check of a landing; the README names this target
+ci:
+	scripts/ci.sh
+
+check-floorplan: $(PART)/3_place.odb
+	openroad -python scripts/check_floorplan.py --db $(PART)/3_place.odb \
+	  --settings flow/tns_part/settings.tcl --report $(PART)/reports/check_floorplan.txt \
+	  $(if $(wildcard $(TOP)/3_place.odb),--top-db $(TOP)/3_place.odb)
+
+# Partition synthesis. The flow's synthesis stops at the netlist: its own database step
+# would read a copy of the SDC away from the file it sources.
+PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT)/flow/tns_part/config.mk WORK_HOME=$(PROJECT)/$(PART)/orfs \
+  SDC_FILE=$(PROJECT)/$(PART_SDC) NUM_CORES=$(NUM_CORES) ABC_AREA=$(ABC_AREA) \
+  SYNTH_HIERARCHICAL=$(SYNTH_HIERARCHICAL) ASAP7_USE_VT="$(ASAP7_USE_VT)" \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)" EXTRA_VERILOG_FILES="$(abspath $(EXTRA_VERILOG_FILES))"
+PART_RESULTS = $(PART)/orfs/results/asap7/tns_part/base
+
+$(PART)/stamps/synth: FORCE
+	@$(STAMP) $@ $(PART_RTL) $(PART_SDC) $(SDC_SHARED) flow/tns_part/config.mk flow/synth_report.py \
+	  VT="$(ASAP7_USE_VT)" ABC_AREA=$(ABC_AREA) HIER=$(SYNTH_HIERARCHICAL) DONT_USE="$(DONT_USE_CELLS)"
+
+$(PART)/1_synth.v: $(PART)/stamps/synth
+	rm -rf $(PART)/orfs
+	$(RUN) 1_synth $(PART)/logs/1_synth.log $(PART_ORFS) $(PROJECT)/$(PART_RESULTS)/1_2_yosys.v
+	cp $(PART_RESULTS)/1_2_yosys.v $@.tmp
+	mkdir -p $(PART)/reports
+	cp $(PART)/orfs/reports/asap7/tns_part/base/synth_stat.txt $(PART)/reports/synth_stat.txt
+	python3 flow/synth_report.py $(PART)/reports/synth_stat.txt $(PART)/reports/synth_cells.txt
+	mv $@.tmp $@
+
+# Partition floorplan: scan flops, outline, macros, taps, grid and pins
+$(PART)/stamps/floorplan: $(PART)/1_synth.v FORCE
+	@$(STAMP) $@ $(PART)/1_synth.v flow/tns_part/settings.tcl flow/tns_part/floorplan.tcl \
+	  flow/tns_part/pdn.tcl flow/tns_part/pins.tcl $(SETUP_TCL) flow/common/scan_swap.tcl
+
+$(PART)/2_floorplan.odb: $(PART)/stamps/floorplan
+	BUILD_DIR=$(PART) $(RUN) 2_floorplan $(PART)/logs/2_floorplan.log \
+	  $(OPENROAD) flow/tns_part/floorplan.tcl
+
+# Partition placement
+$(PART)/stamps/place: $(PART)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $(PART)/2_floorplan.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl \
+	  flow/tns_part/place.tcl flow/tns_part/pins.tcl $(SETUP_TCL) flow/common/scan_stitch.tcl \
+	  flow/common/cell_summary.tcl
+
+$(PART)/3_place.odb: $(PART)/stamps/place
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) $(RUN) 3_place $(PART)/logs/3_place.log \
+	  $(OPENROAD) flow/tns_part/place.tcl
+
+# Timing at placement, in the functional mode and in the flow's own constraints
+$(PART)/stamps/timing: $(PART)/3_place.odb FORCE
+	@$(STAMP) $@ $(PART)/3_place.odb $(PART_SDC) $(PART_REPORT_SDC) $(SDC_SHARED) \
+	  $(SETUP_TCL) flow/common/timing_report.tcl
+
+$(PART)/reports/timing_func.txt: $(PART)/stamps/timing
+	BUILD_DIR=$(PART) DB=$(PART)/3_place.odb SDC_FILE=$(PART_SDC) REPORT_NAME=timing_flow \
+	  $(RUN) 3_timing_flow $(PART)/logs/3_timing_flow.log $(OPENROAD) flow/common/timing_report.tcl
+	BUILD_DIR=$(PART) DB=$(PART)/3_place.odb SDC_FILE=$(PART_REPORT_SDC) REPORT_NAME=timing_func \
+	  $(RUN) 3_timing_func $(PART)/logs/3_timing_func.log $(OPENROAD) flow/common/timing_report.tcl
+
+# Picture of the placed partition
+$(PART)/stamps/image: $(PART)/3_place.odb FORCE
+	@$(STAMP) $@ $(PART)/3_place.odb flow/boxes.tcl flow/image.py
+
+runs/tns_part_placed.png: $(PART)/stamps/image
+	DB=$(PART)/3_place.odb BOXES=$(PART)/reports/placed_boxes.txt \
+	  $(RUN) 3_boxes $(PART)/logs/3_boxes.log $(OPENROAD) flow/boxes.tcl
+	$(RUN) 3_image $(PART)/logs/3_image.log klayout -zz -rd boxes=$(PART)/reports/placed_boxes.txt \
+	  -rd image=$@ -rd width=600 -r flow/image.py
+
+# Top synthesis with the partition as a black box
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT)/flow/tns_top/config.mk WORK_HOME=$(PROJECT)/$(TOP)/orfs \
+  SDC_FILE=$(PROJECT)/$(TOP_SDC) NUM_CORES=$(NUM_CORES) ABC_AREA=$(ABC_AREA) \
+  ASAP7_USE_VT="$(ASAP7_USE_VT)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+  PART_BLACKBOX=$(PROJECT)/$(TOP)/tns_part_blackbox.v
+TOP_RESULTS = $(TOP)/orfs/results/asap7/tns_top/base
+PART_PORTS_RTL = $(firstword $(wildcard rtl/part/tns_part.v) $(EXTRA_VERILOG_FILES))
+
+$(TOP)/stamps/synth: FORCE
+	@$(STAMP) $@ $(TOP_RTL) $(PART_PORTS_RTL) $(TOP_SDC) $(TOP_SDC_SHARED) flow/tns_top/config.mk \
+	  flow/synth_report.py VT="$(ASAP7_USE_VT)" ABC_AREA=$(ABC_AREA) DONT_USE="$(DONT_USE_CELLS)"
+
+$(TOP)/1_synth.v: $(TOP)/stamps/synth
+	rm -rf $(TOP)/orfs
+	mkdir -p $(TOP)/reports
+	yosys -q -p "read_verilog -lib $(PART_PORTS_RTL); write_verilog -blackboxes $(TOP)/tns_part_blackbox.v"
+	$(RUN) 1_synth $(TOP)/logs/1_synth.log $(TOP_ORFS) $(PROJECT)/$(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_RESULTS)/1_2_yosys.v $@.tmp
+	cp $(TOP)/orfs/reports/asap7/tns_top/base/synth_stat.txt $(TOP)/reports/synth_stat.txt
+	python3 flow/synth_report.py $(TOP)/reports/synth_stat.txt $(TOP)/reports/synth_cells.txt
+	mv $@.tmp $@
+
+# Top floorplan: die, eight partitions, grid, pins; needs the placed partition's abstract
+$(PART)/tns_part.lef: $(PART)/3_place.odb
+
+$(TOP)/stamps/floorplan: $(TOP)/1_synth.v $(PART)/tns_part.lef FORCE
+	@$(STAMP) $@ $(TOP)/1_synth.v $(PART)/tns_part.lef flow/tns_top/settings.tcl \
+	  flow/tns_top/floorplan.tcl flow/tns_top/pdn.tcl flow/tns_top/pins.tcl $(SETUP_TCL) \
+	  flow/common/scan_swap.tcl
+
+$(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
+	BUILD_DIR=$(TOP) PART_LEF=$(PART)/tns_part.lef $(RUN) 2_floorplan $(TOP)/logs/2_floorplan.log \
+	  $(OPENROAD) flow/tns_top/floorplan.tcl
+
+$(TOP)/stamps/place: $(TOP)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $(TOP)/2_floorplan.odb flow/tns_top/settings.tcl flow/tns_top/place.tcl \
+	  flow/tns_top/pins.tcl $(SETUP_TCL)
+
+$(TOP)/3_place.odb: $(TOP)/stamps/place
+	BUILD_DIR=$(TOP) $(RUN) 3_place $(TOP)/logs/3_place.log $(OPENROAD) flow/tns_top/place.tcl
+
+clean-part:
+	rm -rf $(PART)
+
+clean-top:
+	rm -rf $(TOP)
+
+FORCE:
