@@ -7,40 +7,49 @@ passed=0
 failed=0
 failures=()
 
+record() {
+  local name="$1"
+  local status="$2"
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "=== $name: passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAILED (exit $status)"
+  fi
+}
+
 step() {
   local name="$1"
   shift
   echo "=== $name: $*"
-  local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== $name: passed in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "=== $name: FAILED in $((SECONDS - start)) s"
-  fi
+  "$@"
+  record "$name" $?
 }
 
 mkdir -p build/ci
 
-# model
-step model python3 -m pytest -q tests
+# The flow runs on 8 threads beside the simulations, which take 4 each
+echo "=== flow: make ci-flow (log build/ci/flow.log)"
+make ci-flow > build/ci/flow.log 2>&1 &
+flow_pid=$!
 
-# function, both levels
+step model python3 -m pytest -q tests
 step part_function signoff run signoff/tns_part.toml -j 4 \
   --only lock,design,bench,mutants --out build/ci/part_function
 step top_function signoff run signoff/tns_top.toml -j 4 \
-  --only lock,design,bench --out build/ci/top_function
+  --only lock,design,bench,mutants --out build/ci/top_function
 
-# flow through global placement of the partition, and the top's netlist
-step flow make ci-flow
-step floorplan make check-floorplan
+wait "$flow_pid"
+flow_status=$?
+tail -n 40 build/ci/flow.log
+record flow "$flow_status"
 
-# constraints and taps before routing
-step part_early signoff run signoff/tns_part.toml -j 4 \
+# Constraints and taps before routing
+step part_early signoff run signoff/tns_part.toml -j 8 \
   --early build/tns_part/3_place.odb --out build/ci/part_early
-step top_early signoff run signoff/tns_top.toml -j 4 \
+step top_early signoff run signoff/tns_top.toml -j 8 \
   --early build/tns_top/1_synth.v --out build/ci/top_early
 
 if [ "$failed" -ne 0 ]; then

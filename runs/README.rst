@@ -1,0 +1,20 @@
+Runs
+====
+
+One row for each run that decided something. Times are wall time on 8 threads. WNS, TNS and
+hold are at placement with ideal clocks, ``func`` mode, slow corner for setup and fast corner for
+hold, with 5% derates, 10% on the macros and the 30 ps and 8 ps uncertainties.
+
+======================== ================= ========= ========== ======== ======== ===== ======== ===========
+Run                      Stage reached     WNS (ps)  TNS (ns)   Hold     Overflow DRC   Cells    Area (um2)
+======================== ================= ========= ========== ======== ======== ===== ======== ===========
+``part_synth_1``         synthesis         n/a       n/a        n/a      n/a      n/a   51,570   6,218
+``part_place_1``         detailed place    -143.7    -95.5      -9.8     not run  n/a   57,299   7,572
+``part_place_2``         detailed place    -32.4     -35.0      -9.8     not run  n/a   57,299   7,572
+``part_place_3``         detailed place    -35.7     -40.4      -9.8     not run  n/a   57,299   7,572
+``top_synth_1``          synthesis         n/a       n/a        n/a      n/a      n/a   40,364   5,651
+``top_place_1``          global place      not timed not timed  n/a      not run  n/a   38,348   n/a
+======================== ================= ========= ========== ======== ======== ===== ======== ===========
+
+Records: :doc:`part_synth_1`, :doc:`part_place_2`, :doc:`top_synth_1`, :doc:`queue_depth`.
+``part_place_3`` is ``part_place_2`` rerun with the final constraints, same netlist.
