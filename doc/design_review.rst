@@ -113,8 +113,8 @@ their plusargs (``test=NAME``) in ``tb/tns_part_tb.sv`` (part) and
      - high
      - Start is a one-``tck`` pulse, only its rising edge counts, and the ``clk``
        side of the crossing is never reset.
-     - top ``bist`` and ``resets`` (``rst_n`` at each cycle of a start transfer,
-       ``trst_n`` alone in traffic).
+     - top ``bist`` (``rst_n`` alone and ``trst_n`` alone after BIST, in
+       traffic) and ``reset_bist`` (``rst_n`` at each cycle of a start transfer).
    * - 13
      - A beat holds two configuration packets with rows between them. Both
        flushes enter the queues together, and an empty partition reports the

@@ -250,7 +250,10 @@ partition input is registered within a few cells of its pin, so it has about
 0.33 ns inside after setup and uncertainty. The node drives it from a register
 about 30 um away across the spine's edge, which needs far less than the 0.60 ns.
 
-Flip-flops must fit four chains of at most 2,000 at each level.
+Flip-flops must fit four chains of at most 2,000 at each level. The tables give the plan's
+count; the first syntheses (runs ``part_synth_1`` and ``top_synth_1``) measured 7,128 scan
+flip-flops in the partition and 7,862 at the top, where queue pointers, credit counters and the
+nodes' BIST status registers add about 200 to the plan.
 
 ==================================================== ========== =========
 Partition register                                   Bits       Count
