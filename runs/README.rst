@@ -16,5 +16,6 @@ Run                      Stage reached     WNS (ps)  TNS (ns)   Hold     Overflo
 ``top_place_1``          global place      not timed not timed  n/a      not run  n/a   38,348   n/a
 ======================== ================= ========= ========== ======== ======== ===== ======== ===========
 
-Records: :doc:`part_synth_1`, :doc:`part_place_2`, :doc:`top_synth_1`, :doc:`queue_depth`.
+Records: :doc:`part_synth_1`, :doc:`part_place_2`, :doc:`top_synth_1`, :doc:`queue_depth`,
+:doc:`check_floorplan`.
 ``part_place_3`` is ``part_place_2`` rerun with the final constraints, same netlist.
