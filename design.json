@@ -84,7 +84,8 @@
   "model": "model/tns_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "tns_part"
   ],
   "platform": "asap7",
   "flow": null,
