@@ -1,0 +1,85 @@
+Verification
+============
+
+Both levels have a self-checking testbench written from :doc:`interface`. Each bench holds its
+own model of the queries, built from the same rules as ``model/tns_model.py``, and accounts for
+every row it sends. The partition bench (``tb/tns_part_tb.sv``) plays the spine node, with the
+credit protocol on both sides. The top bench (``tb/tns_top_tb.sv``) drives the row stream, the
+result stream's back-pressure and the TAP.
+
+Runs
+----
+
+================== ======================================================================
+Partition run      What it shows
+================== ======================================================================
+workload           random slots at full rate, 889 rows per thousand cycles over 16 rounds
+hot_group          one slot at full rate, 889 rows per thousand cycles
+delayed_merge      ninth and later rows of a full buffer wait behind another merge
+latency            first record 11 cycles after the flush request, merge latency 8
+layer_case         the review's layer-count case and its descending and N = 8 variants
+flush_in_flight    a flush 0 to 12 cycles after a buffer fills reports the buffer's rows
+many_groups_stall  many groups flushed with result credits withheld for long stretches
+settings           N and direction changed at every flush while merges are in flight
+bist               BIST on an idle partition, no credit while it runs, groups gone after
+resets             reset in mid-traffic and mid-flush, random start, request right after
+slot_sweep         every slot through a lone merge, a partial buffer and two merges
+================== ======================================================================
+
+================== ======================================================================
+Top run            What it shows
+================== ======================================================================
+workload           groups spread at random, 3,991 rows per thousand cycles
+in_order           groups 0 to 2047 in order, 17 passes, 3,999 rows per thousand cycles
+flush_pairs        back-to-back packets, two packets in one beat, unbalanced load
+settings           every packet changes N (field 0 to 15) and direction; ties, top groups
+out_stall          ``out_ready`` low for hundreds of cycles during flushes
+bist               BIST through the TAP in 5,220 cycles, then each reset alone in traffic
+bist_traffic       BIST launched in mid-traffic: one end-of-flush record, next query exact
+resets             each reset alone and together at minimum length, random start
+reset_bist         ``rst_n`` at each cycle offset of a BIST start transfer
+tap                instruction capture, BYPASS, IDCODE, TDO timing, BIST_CTRL capture
+================== ======================================================================
+
+The top bench also runs ``settings`` and ``flush_pairs`` with a second seed. The figures above
+come from the benches on the RTL with our own macro models (``sim/``).
+
+Coverage and mutants
+--------------------
+
+On the RTL, the top runs reach 100% of lines and 99.2% of branches, and the partition runs 100%
+and 99.1%. The branches missed are the test-mode bypass of the reset synchronizer, which the
+functional runs hold off, and the idle ``else`` of the BIST engine's start test in
+``tns_part_bist.v``, which its clock gate makes unreachable.
+
+``signoff``'s mutants check passes at both levels on its default draw (top 30 of 30 and 20 of
+20, partition 29 of 30 and 19 of 20). Other draws passed with less margin (partition 27 of 30 and
+15 of 20 with ``--seed 1``, top 29 of 30 and 15 of 20 with ``--seed 2``). The survivors seen are
+listed here, because no test catches them yet.
+
+============================================= ===============================================
+Survivor                                      Why no run sees it
+============================================= ===============================================
+Scoreboard same-slot spacing (``age`` bits)   A slot needs eight appends between merges, more
+                                              than the six-cycle spacing, so the rule never
+                                              binds at ``NETWORK_WIDTH`` = 8.
+Scoreboard entry 4 allocation                 Needs six merges in flight, which the issue rules
+                                              never allow.
+A bank's write enable stuck at 1              Our macro model returns the old word in a write
+                                              cycle, and every buffer word is written again
+                                              before it is read.
+BIST background select, BIST compare enable   With fault-free macros both backgrounds give the
+                                              same result; a run with a faulty macro model is
+                                              needed.
+``res_id`` reset removed (top)                No stimulus found that shows the reset value at
+                                              the pins.
+============================================= ===============================================
+
+Open
+----
+
+Gate-level simulation, the scan shift simulation through every chain and the BIST simulation on
+the final netlist wait for the routed netlists. The partition bench's optional ``+wide_n`` run
+sends N field values outside 1 to 8 to the partition. The partition's ports define N only from
+1 to 8 (the top clamps the field), so the run is a probe outside the specification and is not in
+the run list; the partition does not clamp N there.
