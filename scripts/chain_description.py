@@ -1,0 +1,322 @@
+"""Scan chain description for the test program, traced from a database or a netlist.
+
+openroad -python scripts/chain_description.py --db build/tns_part/3_place.odb
+python3 scripts/chain_description.py --netlist NETLIST.v --level tns_part
+Exits 1 when a chain is broken or a scan flop is on no chain, and 2 when the input cannot be read.
+"""
+import argparse
+import os
+import re
+import sys
+
+SCAN_FLOP = re.compile(r"^SDF[HL]x")
+LATCH = re.compile(r"^D[HL]Lx")
+BUFFER = re.compile(r"^(BUFx|HB\d)")
+INVERTER = re.compile(r"^INVx")
+SCAN_IN = re.compile(r"^scan_in\[(\d+)\]$")
+
+# Output pin of each chain element and whether the cell itself inverts
+ELEMENT_OUTPUT = {"flop": ("QN", 1), "lockup": ("Q", 0)}
+
+
+class Unreadable(Exception):
+    pass
+
+
+class Netlist:
+    """Cells, their pin nets and the ports on each net, whatever the source."""
+
+    def __init__(self, name):
+        self.name = name
+        self.cells = {}
+        self.loads = {}
+        self.output_ports = {}
+        self.input_ports = {}
+
+    def add_cell(self, instance, master, pins):
+        self.cells[instance] = (master, pins)
+
+    def finish(self):
+        for instance, (master, pins) in self.cells.items():
+            for pin, net in pins.items():
+                self.loads.setdefault(net, []).append((instance, pin))
+
+
+def clean(name):
+    return name.replace("\\", "")
+
+
+def read_database(path):
+    import odb
+
+    if not os.path.isfile(path):
+        raise Unreadable(f"no database {path}")
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    chip = db.getChip()
+    if chip is None or chip.getBlock() is None:
+        raise Unreadable(f"{path} holds no block")
+    block = chip.getBlock()
+    netlist = Netlist(block.getName())
+    for inst in block.getInsts():
+        pins = {}
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            pins[iterm.getMTerm().getName()] = clean(net.getName())
+        netlist.add_cell(clean(inst.getName()), inst.getMaster().getName(), pins)
+    for bterm in block.getBTerms():
+        net = bterm.getNet()
+        if net is None:
+            continue
+        ports = netlist.output_ports if bterm.getIoType() == "OUTPUT" else netlist.input_ports
+        ports.setdefault(clean(net.getName()), []).append(clean(bterm.getName()))
+    netlist.finish()
+    return netlist
+
+
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\s*\[\s*\d+\s*\])?|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[(){}.,;=:\[\]]")
+
+
+def read_verilog(path, level):
+    """Flat structural netlist as OpenROAD writes it: cells, ports and assigns."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise Unreadable(f"netlist {path}: {error}")
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.S)
+    modules = re.findall(r"\bmodule\s+(\S+)\s*(.*?)\bendmodule\b", text, flags=re.S)
+    bodies = {name: body for name, body in modules}
+    if level not in bodies:
+        raise Unreadable(f"netlist {path} has no module {level} (found {sorted(bodies)[:5]})")
+    netlist = Netlist(level)
+    directions = {}
+    statements = bodies[level].split(";")[1:]
+    for number, statement in enumerate(statements, 1):
+        tokens = [re.sub(r"\s+", "", t) if not t.startswith("\\") else clean(t) for t in TOKEN.findall(statement)]
+        if not tokens:
+            continue
+        keyword = tokens[0]
+        if keyword in ("input", "output", "inout"):
+            width = None
+            names = tokens[1:]
+            if names and names[0] == "[":
+                width = (int(names[1]), int(names[3]))
+                names = names[5:]
+            for name in [n for n in names if n != ","]:
+                bits = [name] if width is None else [f"{name}[{bit}]" for bit in range(min(width), max(width) + 1)]
+                for bit in bits:
+                    directions[bit] = keyword
+            continue
+        if keyword == "wire":
+            continue
+        if keyword == "assign":
+            if len(tokens) != 4 or tokens[2] != "=":
+                raise Unreadable(f"netlist {path}: cannot read assign '{' '.join(tokens)}'")
+            netlist.add_cell(f"assign {tokens[1]}", "assign", {"A": tokens[3], "Y": tokens[1]})
+            continue
+        if len(tokens) < 4 or tokens[2] != "(" or tokens[-1] != ")":
+            raise Unreadable(f"netlist {path}: cannot read statement {number} of {level}: '{' '.join(tokens[:8])}'")
+        pins = {}
+        index = 3
+        while index < len(tokens) - 1:
+            if tokens[index] == ",":
+                index += 1
+                continue
+            if tokens[index] != "." or tokens[index + 2] != "(":
+                raise Unreadable(f"netlist {path}: cannot read pins of {tokens[1]}")
+            pin = tokens[index + 1]
+            close = tokens.index(")", index + 3)
+            value = tokens[index + 3:close]
+            if len(value) == 1:
+                pins[pin] = value[0]
+            index = close + 1
+        netlist.add_cell(tokens[1], tokens[0], pins)
+    for name, direction in directions.items():
+        ports = netlist.output_ports if direction == "output" else netlist.input_ports
+        ports.setdefault(name, []).append(name)
+    netlist.finish()
+    return netlist
+
+
+def is_chain_element(master, pin):
+    if SCAN_FLOP.match(master) and pin == "SI":
+        return "flop"
+    if LATCH.match(master) and pin == "D":
+        return "lockup"
+    return None
+
+
+def next_elements(netlist, net):
+    """Scan inputs and output ports reached from a net through buffers and inverters only."""
+    found = []
+    seen = set()
+    pending = [(net, 0)]
+    while pending:
+        net, inversion = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for port in netlist.output_ports.get(net, []):
+            found.append(("port", port, inversion))
+        for instance, pin in netlist.loads.get(net, []):
+            master, pins = netlist.cells[instance]
+            kind = is_chain_element(master, pin)
+            if kind:
+                found.append((kind, instance, inversion))
+            elif pin == "A" and (BUFFER.match(master) or master == "assign") and "Y" in pins:
+                pending.append((pins["Y"], inversion))
+            elif pin == "A" and INVERTER.match(master) and "Y" in pins:
+                pending.append((pins["Y"], inversion ^ 1))
+    return found
+
+
+def trace(netlist, chain, port):
+    """Chain from its scan-in port to its scan-out port, or an error naming the break."""
+    nets = [net for net, ports in netlist.input_ports.items() if port in ports]
+    if len(nets) != 1:
+        raise ValueError(f"chain {chain}: {port} is on {len(nets)} nets")
+    start_inversion = None
+    elements = []
+    lockup = None
+    net = nets[0]
+    visited = set()
+    while True:
+        found = [item for item in next_elements(netlist, net) if item[0] != "port" or item[1].startswith("scan_out")]
+        if len(found) != 1:
+            where = elements[-1][0] if elements else port
+            raise ValueError(f"chain {chain}: after {where}, {len(found)} next elements {found[:4]}")
+        kind, name, inversion = found[0]
+        if start_inversion is None:
+            start_inversion = inversion
+        elif elements:
+            elements[-1][3] ^= inversion
+        if kind == "port":
+            if lockup is None:
+                raise ValueError(f"chain {chain}: reaches {name} without a lockup latch")
+            return {"chain": chain, "in": port, "in_inversion": start_inversion, "flops": elements[:-1],
+                    "lockup": elements[-1], "out": name}
+        if lockup is not None:
+            raise ValueError(f"chain {chain}: {kind} {name} follows the lockup latch {lockup}")
+        if name in visited:
+            raise ValueError(f"chain {chain}: loops back to {name}")
+        visited.add(name)
+        master, pins = netlist.cells[name]
+        pin, cell_inversion = ELEMENT_OUTPUT[kind]
+        if pin not in pins:
+            raise ValueError(f"chain {chain}: {name} has no net on {pin}")
+        elements.append([name, master, pin, cell_inversion])
+        if kind == "lockup":
+            lockup = name
+        net = pins[pin]
+
+
+def chain_ports(netlist):
+    ports = {}
+    for names in netlist.input_ports.values():
+        for name in names:
+            match = SCAN_IN.match(name)
+            if match:
+                ports[int(match.group(1))] = name
+    if not ports:
+        raise Unreadable("no scan_in ports")
+    return [ports[k] for k in sorted(ports)]
+
+
+def write_description(path, source, chains):
+    lines = [
+        f"# Generated by scripts/chain_description.py from {source}; rerun it instead of editing",
+        "# chain <k> in <port> <inversion to first flop> flops <n> lockup <latch> out <port> parity <p>",
+        "# <k> <position> <flop> <master> <output pin> <inversion to next element>",
+        "# A bit shifted in at the port comes out <n> shift cycles later, complemented when <p> is 1.",
+    ]
+    for chain in chains:
+        lines.append(f"chain {chain['chain']} in {chain['in']} {chain['in_inversion']} flops {len(chain['flops'])} "
+                     f"lockup {chain['lockup'][0]} out {chain['out']} parity {chain['parity']}")
+        for position, (name, master, pin, inversion) in enumerate(chain["flops"]):
+            lines.append(f"{chain['chain']} {position} {name} {master} {pin} {inversion}")
+        name, master, pin, inversion = chain["lockup"]
+        lines.append(f"{chain['chain']} lockup {name} {master} {pin} {inversion}")
+    directory = os.path.dirname(path)
+    if directory:
+        os.makedirs(directory, exist_ok=True)
+    with open(path + ".tmp", "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    os.replace(path + ".tmp", path)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--db")
+    source.add_argument("--netlist")
+    parser.add_argument("--level", help="module of the netlist (default: the database's block)")
+    parser.add_argument("--out", help="default build/<level>/chains.txt")
+    args = parser.parse_args()
+
+    try:
+        if args.db:
+            netlist = read_database(args.db)
+        else:
+            if not args.level:
+                raise Unreadable("--netlist needs --level")
+            netlist = read_verilog(args.netlist, args.level)
+        ports = chain_ports(netlist)
+    except Unreadable as error:
+        print(f"chain_description: cannot run: {error}")
+        return 2
+
+    out = args.out or os.path.join("build", netlist.name, "chains.txt")
+    chains = []
+    broken = []
+    for chain, port in enumerate(ports):
+        if port != f"scan_in[{chain}]":
+            broken.append(f"scan-in ports are not numbered from 0 ({port})")
+            break
+        try:
+            description = trace(netlist, chain, port)
+        except ValueError as error:
+            broken.append(str(error))
+            continue
+        if description["out"] != f"scan_out[{chain}]":
+            broken.append(f"chain {chain}: ends at {description['out']}")
+        parity = description["in_inversion"] ^ description["lockup"][3]
+        for flop in description["flops"]:
+            parity ^= flop[3]
+        description["parity"] = parity
+        chains.append(description)
+
+    on_chain = {flop[0] for chain in chains for flop in chain["flops"]}
+    scan_flops = [name for name, (master, pins) in netlist.cells.items() if SCAN_FLOP.match(master)]
+    off_chain = sorted(set(scan_flops) - on_chain)
+    if off_chain:
+        broken.append(f"{len(off_chain)} scan flops on no complete chain, e.g. {off_chain[:3]}")
+
+    source = args.db or args.netlist
+    if chains and not broken:
+        write_description(out, source, chains)
+    for chain in chains:
+        print(f"chain {chain['chain']}: {chain['in']} -> {len(chain['flops'])} flops -> "
+              f"{chain['lockup'][0]} ({chain['lockup'][1]}) -> {chain['out']}, parity {chain['parity']}")
+    lengths = [len(chain["flops"]) for chain in chains]
+    if lengths:
+        print(f"chain_description: {len(chains)} chains, {sum(lengths)} of {len(scan_flops)} scan flops, "
+              f"lengths {min(lengths)} to {max(lengths)}")
+    for problem in broken:
+        print(f"chain_description: FAIL {problem}")
+    if broken:
+        return 1
+    print(f"chain_description: wrote {out}")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        status = main()
+    except Exception as error:
+        print(f"chain_description: cannot run: {type(error).__name__}: {error}")
+        status = 2
+    sys.stdout.flush()
+    # OpenROAD's Python shell turns sys.exit into a traceback, so leave through os
+    os._exit(status)
