@@ -17,5 +17,5 @@ Run                      Stage reached     WNS (ps)  TNS (ns)   Hold     Overflo
 ======================== ================= ========= ========== ======== ======== ===== ======== ===========
 
 Records: :doc:`part_synth_1`, :doc:`part_place_2`, :doc:`top_synth_1`, :doc:`queue_depth`,
-:doc:`check_floorplan`.
+:doc:`check_floorplan`, :doc:`own_checks`.
 ``part_place_3`` is ``part_place_2`` rerun with the final constraints, same netlist.
