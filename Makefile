@@ -36,7 +36,8 @@ TOP_RTL = $(sort $(wildcard rtl/top/*.v rtl/common/*.v))
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-part floorplan-part place-part synth-top floorplan-top place-top \
-        check-floorplan ci-flow ci clean-part clean-top
+        check-floorplan check-place chains-part scan-sim-part xprop-rtl vt-share-part \
+        ci-flow ci clean-part clean-top cts-part route-part final-part
 
 synth-part: $(PART)/1_synth.v
 floorplan-part: $(PART)/2_floorplan.odb
@@ -45,7 +46,7 @@ synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_place.odb
 
-ci-flow: place-part check-floorplan synth-top
+ci-flow: place-part check-floorplan check-place vt-share-part xprop-rtl synth-top
 
 # Every check of a landing; the README names this target
 ci:
@@ -117,6 +118,92 @@ runs/tns_part_placed.png: $(PART)/stamps/image
 	  $(RUN) 3_boxes $(PART)/logs/3_boxes.log $(OPENROAD) flow/boxes.tcl
 	$(RUN) 3_image $(PART)/logs/3_image.log klayout -zz -rd boxes=$(PART)/reports/placed_boxes.txt \
 	  -rd image=$@ -rd width=600 -r flow/image.py
+
+# Placed partition against its constraints, macros and supplies. read_sdc only warns when a
+# name matches nothing, so the log is searched for those warnings too.
+check-place: $(PART)/3_place.odb
+	BUILD_DIR=$(PART) DB=$(PART)/3_place.odb SDC_FILE=$(PART_SDC) \
+	  $(OPENROAD) flow/common/place_check.tcl > $(PART)/logs/place_check.log 2>&1 \
+	  || { grep place_check $(PART)/logs/place_check.log | tail -n 20; exit 1; }
+	@grep place_check $(PART)/logs/place_check.log
+	@! grep -E "WARNING STA-[0-9]+\] (port|pin|net|cell|instance|clock|lib cell|object) '.*' not found" \
+	  $(PART)/logs/place_check.log
+
+# Own checks: chain description, scan shift through every chain, unknowns after reset, SLVT share
+PART_CHECK_DB ?= $(PART)/3_place.odb
+
+chains-part: $(PART_CHECK_DB)
+	openroad -python -no_init scripts/chain_description.py --db $(PART_CHECK_DB) --out $(PART)/chains.txt
+
+scan-sim-part: chains-part
+	scripts/scan_shift_sim.sh $(PART_CHECK_DB) $(PART)/chains.txt $(PART)/scan_sim
+
+xprop-rtl:
+	scripts/xprop_sim.sh build/xprop/rtl
+
+vt-share-part: $(PART_CHECK_DB)
+	openroad -python -no_init scripts/vt_share.py --db $(PART_CHECK_DB)
+
+# Partition clock tree, with macro clock buffers and the ungated leaves moved by measured arrival
+cts-part: $(PART)/4_cts.odb
+
+$(PART)/stamps/cts: $(PART)/3_place.odb FORCE
+	@$(STAMP) $@ $(PART)/3_place.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl \
+	  flow/tns_part/cts.tcl $(SETUP_TCL) flow/common/stage_report.tcl flow/common/cell_summary.tcl
+
+$(PART)/4_cts.odb: $(PART)/stamps/cts
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) $(RUN) 4_cts $(PART)/logs/4_cts.log \
+	  $(OPENROAD) flow/tns_part/cts.tcl
+
+# Partition routing: global route with electrical repair, then detailed route
+route-part: $(PART)/5_2_route.odb
+
+$(PART)/stamps/grt: $(PART)/4_cts.odb FORCE
+	@$(STAMP) $@ $(PART)/4_cts.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl \
+	  flow/tns_part/route.tcl $(SETUP_TCL) flow/common/stage_report.tcl flow/common/cell_summary.tcl
+
+$(PART)/5_1_grt.odb: $(PART)/stamps/grt
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ROUTE_STEP=global $(RUN) 5_1_grt $(PART)/logs/5_1_grt.log \
+	  $(OPENROAD) flow/tns_part/route.tcl
+
+$(PART)/stamps/route: $(PART)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(PART)/5_1_grt.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl \
+	  flow/tns_part/route.tcl $(SETUP_TCL)
+
+$(PART)/5_2_route.odb: $(PART)/stamps/route
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ROUTE_STEP=detailed $(RUN) 5_2_route $(PART)/logs/5_2_route.log \
+	  $(OPENROAD) flow/tns_part/route.tcl
+
+# Partition finish: fill, final database and DEF, extracted timing, then the GDS
+final-part: $(PART)/6_final.gds
+
+$(PART)/stamps/final: $(PART)/5_2_route.odb FORCE
+	@$(STAMP) $@ $(PART)/5_2_route.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/final.tcl \
+	  $(SETUP_TCL) flow/common/stage_report.tcl flow/common/cell_summary.tcl
+
+$(PART)/6_final.odb: $(PART)/stamps/final
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) $(RUN) 6_final $(PART)/logs/6_final.log \
+	  $(OPENROAD) flow/tns_part/final.tcl
+
+$(PART)/6_final.def: $(PART)/6_final.odb
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+VT_TAGS = $(patsubst %VT,%,$(ASAP7_USE_VT))
+PART_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+CELL_GDS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The platform has no layout for the fakerams, so they stay empty cells that sign-off
+# reads as black boxes with their LEF pins.
+$(PART)/stamps/gds: $(PART)/6_final.def FORCE
+	@$(STAMP) $@ $(PART)/6_final.def flow/common/stream_gds.py
+
+$(PART)/6_final.gds: $(PART)/stamps/gds
+	$(RUN) 6_gds $(PART)/logs/6_gds.log klayout -zz -rd design=tns_part \
+	  -rd def_file=$(PART)/6_final.def -rd gds_file=$@.tmp -rd lef_files="$(PART_LEFS)" \
+	  -rd cell_gds="$(CELL_GDS)" -rd allow_empty="fakeram_.*" -r flow/common/stream_gds.py
+	mv $@.tmp $@
 
 # Top synthesis with the partition as a black box
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

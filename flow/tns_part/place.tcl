@@ -36,6 +36,9 @@ if { $place_repair_timing } {
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 check_placement -verbose
+
+# Repair buffers arrive without supplies
+global_connect
 write_db $build/3_place.odb
 
 set summary_file $build/reports/place_cells.txt

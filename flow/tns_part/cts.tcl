@@ -1,0 +1,187 @@
+# Partition clock tree: register tree, macro clock buffers, legalization
+set build $::env(BUILD_DIR)
+set flow_dir $::env(PROJECT)/flow
+source $flow_dir/common/libraries.tcl
+source $flow_dir/tns_part/settings.tcl
+file mkdir $build/reports
+
+read_db $build/3_place.odb
+source $flow_dir/common/design_setup.tcl
+read_sdc $::env(SDC_FILE)
+set block [ord::get_db_block]
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+
+# The tree builder would give the macros a tree of their own, clocked well ahead of the
+# registers, so their clock pins leave the net now and join the register tree afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set pin [$inst findITerm clk]
+    lappend macro_clocks [list $pin [[$pin getNet] getName]]
+    $pin disconnect
+  }
+}
+
+# Tree
+repair_clock_inverters
+set clock_buffer_drives {4 8 12f}
+set clock_vt [string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -distance_between_buffers 40 \
+  -root_buf BUFx12f_ASAP7_75t_$clock_vt \
+  -buf_list [lmap drive $clock_buffer_drives { string cat BUFx $drive _ASAP7_75t_ $clock_vt }]
+
+# Port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# Macro clocks: each macro gets a buffer of its own beside its clock pin, fed from the
+# net of the ungated tree whose arrival plus the buffer and wire comes closest to the
+# registers' mean latency. Walking stops at clock gates, whose branches can stop.
+proc tree_nets { net } {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]] } {
+      set out [[$iterm getInst] findITerm Y]
+      if { [$out getNet] != "NULL" } {
+        lappend nets {*}[tree_nets [$out getNet]]
+      }
+    }
+  }
+  return $nets
+}
+
+proc iterm_center { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc arrival_ps { pin_name } {
+  set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+  return [expr { [string is double -strict $arrival] ? $arrival : 0.0 }]
+}
+
+set latencies {}
+foreach pin [all_registers -clock_pins] {
+  if { ![string match fakeram* [get_name [[$pin instance] cell]]] } {
+    set arrival [get_property $pin arrival_max_rise]
+    if { [string is double -strict $arrival] } {
+      lappend latencies $arrival
+    }
+  }
+}
+set mean_latency [expr { [tcl::mathop::+ {*}$latencies] / [llength $latencies] }]
+
+set sources {}
+foreach net [tree_nets [[$block findBTerm clk] getNet]] {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lassign [iterm_center $iterm] x y
+      set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lappend sources [list $net $x $y [arrival_ps $pin_name]]
+    }
+  }
+}
+
+# A first guess of 35 ps for the buffer and 0.2 ps a micron of wire
+proc pick_source { sources pin_x pin_y target dbu exclude } {
+  set best ""
+  foreach source $sources {
+    lassign $source net x y arrival
+    if { $net in $exclude } {
+      continue
+    }
+    set distance [expr { (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) }]
+    set cost [expr { abs($arrival + 0.2 * $distance - $target) + 0.2 * $distance }]
+    if { $best eq "" || $cost < $best_cost } {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+set macro_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_$clock_vt]
+set dbu [$block getDefUnits]
+set balanced {}
+foreach item $macro_clocks {
+  set pin [lindex $item 0]
+  lassign [iterm_center $pin] pin_x pin_y
+  set source [pick_source $sources $pin_x $pin_y [expr { $mean_latency - 35.0 }] $dbu {}]
+  set macro [$pin getInst]
+  set buffer [odb::dbInst_create $block $macro_buffer "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]"]
+  set net [odb::dbNet_create $block "[$buffer getName]_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  lappend balanced [list $buffer [list "[$macro getName]/clk"]]
+}
+detailed_placement
+
+# The leaves of the ungated tree too: those at the west edge, far from the root's branch
+# points, came out up to 90 ps late, and they hold the port registers.
+foreach net [tree_nets [[$block findBTerm clk] getNet]] {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] && [regexp {^BUF} [[$inst getMaster] getName]] } {
+      set driver $inst
+    } elseif { [regexp {^(SDF|DLL)} [[$inst getMaster] getName]] } {
+      lappend sinks "[$inst getName]/CLK"
+    }
+  }
+  if { $driver ne "" && [llength $sinks] > 0 } {
+    lappend balanced [list $driver $sinks]
+  }
+}
+
+# Three rounds that move each buffer's input by the error measured at its sinks
+for { set round 0 } { $round < 3 } { incr round } {
+  estimate_parasitics -placement
+  set moved 0
+  foreach item $balanced {
+    lassign $item buffer sinks
+    set arrivals [lmap sink $sinks { arrival_ps $sink }]
+    set error [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean_latency }]
+    if { abs($error) < 15.0 } {
+      continue
+    }
+    set input [$buffer findITerm A]
+    set driver_arrival [arrival_ps "[$buffer getName]/A"]
+    lassign [iterm_center $input] x y
+    set source [pick_source $sources $x $y [expr { $driver_arrival - $error }] $dbu \
+      [tree_nets [[$buffer findITerm Y] getNet]]]
+    if { $source != [$input getNet] } {
+      $input disconnect
+      $input connect $source
+      incr moved
+    }
+  }
+  puts "balance round $round: $moved buffers moved"
+}
+estimate_parasitics -placement
+
+puts "mean register latency [format %.1f $mean_latency] ps"
+foreach item $macro_clocks {
+  set name "[[[lindex $item 0] getInst] getName]/clk"
+  puts "macro clock [format %.1f [arrival_ps $name]] ps $name"
+}
+write_db $build/4_1_tree.odb
+
+# No timing repair here. After the tree every repair move recomputed the required times
+# of the whole design, and neither a setup nor a hold pass finished its first round in
+# 15 minutes.
+check_placement -verbose
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+write_db $build/4_cts.odb
+
+set report_file $build/reports/cts_timing.txt
+source $flow_dir/common/stage_report.tcl
+set summary_file $build/reports/cts_cells.txt
+source $flow_dir/common/cell_summary.tcl

@@ -1,0 +1,51 @@
+# Partition routing: ROUTE_STEP global, with electrical repair, or detailed
+set build $::env(BUILD_DIR)
+set flow_dir $::env(PROJECT)/flow
+source $flow_dir/common/libraries.tcl
+source $flow_dir/tns_part/settings.tcl
+file mkdir $build/reports
+set step $::env(ROUTE_STEP)
+
+read_db [expr { $step eq "global" ? "$build/4_cts.odb" : "$build/5_1_grt.odb" }]
+source $flow_dir/common/design_setup.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# The M6 track grid already leaves out the third kept for the top, so M6 gets the
+# same adjustment as M4 and M5. M2 and M3 carry most pin access and get more room.
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$max_layer 0.25
+
+if { $step eq "global" } {
+  pin_access
+  global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt \
+    -verbose
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+
+  # Electrical repair on global route parasitics, legalized and its nets rerouted. Timing
+  # repair is left out for the reason given in the clock tree stage.
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
+  check_placement -verbose
+
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  write_guides $build/route.guide
+  write_db $build/5_1_grt.odb
+
+  set report_file $build/reports/grt_timing.txt
+  source $flow_dir/common/stage_report.tcl
+  set summary_file $build/reports/grt_cells.txt
+  source $flow_dir/common/cell_summary.tcl
+} else {
+  detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/maze.log \
+    -drc_report_iter_step 5 -verbose 1
+  write_db $build/5_2_route.odb
+}
