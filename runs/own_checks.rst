@@ -21,3 +21,14 @@ Script                          Placed partition                   Bad input, re
 The scan simulation has no delays, so it shows connectivity, order and inversion, not shift
 timing, and takes about 10 minutes in Icarus. The top's own chains are not stitched yet, so no
 top-level chain has been described or simulated. The four-state check has not run on a netlist.
+
+The placement check (``flow/common/place_check.tcl``, ``make check-place``) first ran on the
+database of ``part_place_3`` and failed with 22,062 findings: the supply pins of every buffer
+that placement repair had added were on no net, because the placement stage ended without
+``global_connect``. The stage now ends with it, and the same database with the pins joined
+passed (both grids connected, ``check_setup`` clean, every macro fixed inside the core). With a
+constraint file that names a missing port and leaves most endpoints unconstrained it failed::
+
+  [WARNING STA-0366] port 'nosuchport' not found.
+  place_check: check_setup reported findings
+  place_check: FAIL, 1 findings
