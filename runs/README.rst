@@ -2,8 +2,9 @@ Runs
 ====
 
 One row for each run that decided something. Times are wall time on 8 threads. WNS, TNS and
-hold are at placement with ideal clocks, ``func`` mode, slow corner for setup and fast corner for
-hold, with 5% derates, 10% on the macros and the 30 ps and 8 ps uncertainties.
+hold are in ``func`` mode with ideal clocks up to placement and propagated clocks after the
+tree, setup at the slow corner and hold at the fast corner, with 5% derates, 10% on the macros
+and the 30 ps and 8 ps uncertainties.
 
 ======================== ================= ========= ========== ======== ======== ===== ======== ===========
 Run                      Stage reached     WNS (ps)  TNS (ns)   Hold     Overflow DRC   Cells    Area (um2)
@@ -14,8 +15,10 @@ Run                      Stage reached     WNS (ps)  TNS (ns)   Hold     Overflo
 ``part_place_3``         detailed place    -35.7     -40.4      -9.8     not run  n/a   57,299   7,572
 ``top_synth_1``          synthesis         n/a       n/a        n/a      n/a      n/a   40,364   5,651
 ``top_place_1``          global place      not timed not timed  n/a      not run  n/a   38,348   n/a
+``part_route_1`` (tree)  clock tree        -182.4    -213.2     -79.3    not run  n/a   58,321   7,776
+``part_route_1`` (route) global route      -360.4    -552.7     -82.0    0        n/a   58,321   7,776
 ======================== ================= ========= ========== ======== ======== ===== ======== ===========
 
 Records: :doc:`part_synth_1`, :doc:`part_place_2`, :doc:`top_synth_1`, :doc:`queue_depth`,
-:doc:`check_floorplan`, :doc:`own_checks`.
+:doc:`check_floorplan`, :doc:`own_checks`, :doc:`part_route_1`.
 ``part_place_3`` is ``part_place_2`` rerun with the final constraints, same netlist.
