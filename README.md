@@ -15,8 +15,10 @@ the west edge (run `part_place_3`).
 ## Status
 
 The design is **not signed off**. The RTL, both testbenches, the constraints of every mode and
-the flow through placement exist; the clock tree, routing, GDS and the full sign-off run are
-still to come, and the RTL is not frozen. Open items are listed in `signoff/pending`.
+the flow through placement exist at both levels. The partition's clock tree and global route
+have run once (`part_route_1`) and miss setup by 360 ps, for causes that lie mainly in the
+RTL's append path. No GDS has been signed off, no full sign-off run has been made, and the RTL
+is not frozen. Open items are listed in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -32,7 +34,9 @@ still to come, and the RTL is not frozen. Open items are listed in `signoff/pend
 | Top scan flip-flops | at most 4 x 2,000 | 7,862 (not stitched) | `top_synth_1` |
 | Partition utilization | 50% | 50.1% | `part_place_3` |
 | SLVT share | at most 35% of cells | 25.3% (partition, placed) | `part_place_3` |
-| Timing, IR drop, DRC, LVS | every mode, both corners | not run | |
+| Partition setup after global route, slow corner | WNS at least 0 | -360.4 ps | `part_route_1` |
+| Partition hold after global route, fast corner | at least 0 | -82.0 ps | `part_route_1` |
+| Sign-off timing, IR drop, DRC, LVS | every mode, both corners | not run | |
 
 The BIST figure comes from RTL simulation with our own macro models, not from the final netlist.
 
