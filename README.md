@@ -68,8 +68,12 @@ make ci              # every check of a landing (the test command)
 make place-part      # partition: synthesis, floorplan, placement, timing report, picture
 make place-top       # top: synthesis, floorplan, placement of the eight partitions
 make check-floorplan # floorplan and scan rules on the placed databases
+make check-place     # placed partition against constraints, macros and supplies
+make route-part      # partition clock tree and routing (final-part adds fill and GDS)
+make scan-sim-part   # scan shift through every chain of the partition
+make xprop-rtl       # four-state check that no control output is unknown after reset
 signoff run signoff/tns_part.toml --only design,bench --out build/signoff/part_function
 ```
 
 `build/` may be a link to a folder elsewhere; every stage is redone when the content of its
-inputs changes.
+inputs changes. There is no `make signoff` target and no hand-off view target yet.
