@@ -40,4 +40,10 @@ We read three causes from the reports.
   at sign-off; hold buffers at the inputs are the fallback.
 
 Detailed routing was started on this database while timing was still far from met, to see
-the router's behaviour at this size; its result is not a sign-off candidate.
+the router's behaviour at this size. Its first iteration took about 20 minutes on 8 threads
+and ended with 17,608 violations::
+
+  [INFO DRT-0199]   Number of violations = 17608.
+
+The run was stopped in its first optimization iteration, so no routed database, GDS or
+sign-off run exists yet. The RTL and tree fixes above come first.
