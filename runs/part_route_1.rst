@@ -45,5 +45,11 @@ and ended with 17,608 violations::
 
   [INFO DRT-0199]   Number of violations = 17608.
 
-The run was stopped in its first optimization iteration, so no routed database, GDS or
-sign-off run exists yet. The RTL and tree fixes above come first.
+The second pass was at 60% with 9,462 violations when the run was stopped, so no routed
+database, GDS or sign-off run exists yet. The RTL and tree fixes above come first.
+
+Not run: timing repair after the tree. Setup and hold repair each ran over 15 minutes
+without finishing a first round, and every hold move recomputed the whole design's required
+times. The port delays that refer to a register pin are suspected and not yet proved. The
+finish stage and the GDS rule have not run on a routed database, and the clock-pin slew at
+the typical corner has not been measured.
