@@ -149,7 +149,8 @@ cts-part: $(PART)/4_cts.odb
 
 $(PART)/stamps/cts: $(PART)/3_place.odb FORCE
 	@$(STAMP) $@ $(PART)/3_place.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl \
-	  flow/tns_part/cts.tcl $(SETUP_TCL) flow/common/stage_report.tcl flow/common/cell_summary.tcl
+	  flow/tns_part/cts.tcl $(SETUP_TCL) flow/common/port_latency.tcl flow/common/stage_report.tcl \
+	  flow/common/cell_summary.tcl
 
 $(PART)/4_cts.odb: $(PART)/stamps/cts
 	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) $(RUN) 4_cts $(PART)/logs/4_cts.log \
@@ -160,7 +161,8 @@ route-part: $(PART)/5_2_route.odb
 
 $(PART)/stamps/grt: $(PART)/4_cts.odb FORCE
 	@$(STAMP) $@ $(PART)/4_cts.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl \
-	  flow/tns_part/route.tcl $(SETUP_TCL) flow/common/stage_report.tcl flow/common/cell_summary.tcl
+	  flow/tns_part/route.tcl $(SETUP_TCL) flow/common/port_latency.tcl flow/common/stage_report.tcl \
+	  flow/common/cell_summary.tcl
 
 $(PART)/5_1_grt.odb: $(PART)/stamps/grt
 	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ROUTE_STEP=global $(RUN) 5_1_grt $(PART)/logs/5_1_grt.log \

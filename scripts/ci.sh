@@ -37,9 +37,9 @@ flow_pid=$!
 
 step model python3 -m pytest -q tests
 step part_function signoff run signoff/tns_part.toml -j 4 \
-  --only lock,design,bench,mutants --out build/ci/part_function
+  --only lock,design,bench,mutants,coverage --out build/ci/part_function
 step top_function signoff run signoff/tns_top.toml -j 4 \
-  --only lock,design,bench,mutants --out build/ci/top_function
+  --only lock,design,bench,mutants,coverage --out build/ci/top_function
 
 wait "$flow_pid"
 flow_status=$?
