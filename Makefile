@@ -149,8 +149,7 @@ cts-part: $(PART)/4_cts.odb
 
 $(PART)/stamps/cts: $(PART)/3_place.odb FORCE
 	@$(STAMP) $@ $(PART)/3_place.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl \
-	  flow/tns_part/cts.tcl $(SETUP_TCL) flow/common/port_latency.tcl flow/common/stage_report.tcl \
-	  flow/common/cell_summary.tcl
+	  flow/tns_part/cts.tcl $(SETUP_TCL) flow/common/stage_report.tcl flow/common/cell_summary.tcl
 
 $(PART)/4_cts.odb: $(PART)/stamps/cts
 	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) $(RUN) 4_cts $(PART)/logs/4_cts.log \
@@ -161,8 +160,7 @@ route-part: $(PART)/5_2_route.odb
 
 $(PART)/stamps/grt: $(PART)/4_cts.odb FORCE
 	@$(STAMP) $@ $(PART)/4_cts.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl \
-	  flow/tns_part/route.tcl $(SETUP_TCL) flow/common/port_latency.tcl flow/common/stage_report.tcl \
-	  flow/common/cell_summary.tcl
+	  flow/tns_part/route.tcl $(SETUP_TCL) flow/common/stage_report.tcl flow/common/cell_summary.tcl
 
 $(PART)/5_1_grt.odb: $(PART)/stamps/grt
 	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ROUTE_STEP=global $(RUN) 5_1_grt $(PART)/logs/5_1_grt.log \
@@ -231,8 +229,6 @@ $(TOP)/1_synth.v: $(TOP)/stamps/synth
 	mv $@.tmp $@
 
 # Top floorplan: die, eight partitions, grid, pins; needs the placed partition's abstract
-$(PART)/tns_part.lef: $(PART)/3_place.odb
-
 $(TOP)/stamps/floorplan: $(TOP)/1_synth.v $(PART)/tns_part.lef FORCE
 	@$(STAMP) $@ $(TOP)/1_synth.v $(PART)/tns_part.lef flow/tns_top/settings.tcl \
 	  flow/tns_top/floorplan.tcl flow/tns_top/pdn.tcl flow/tns_top/pins.tcl $(SETUP_TCL) \
@@ -248,6 +244,22 @@ $(TOP)/stamps/place: $(TOP)/2_floorplan.odb FORCE
 
 $(TOP)/3_place.odb: $(TOP)/stamps/place
 	BUILD_DIR=$(TOP) $(RUN) 3_place $(TOP)/logs/3_place.log $(OPENROAD) flow/tns_top/place.tcl
+
+# The partition's views and extraction, the top after placement, and the own checks
+include flow/views.mk
+-include flow/tns_top/stages.mk
+-include flow/checks.mk
+
+# Sign-off of both levels: signoff's full run for each, then the own checks on the final
+# databases. Run it as 'make -k signoff' to see every result when one of them fails.
+.PHONY: signoff signoff-part signoff-top
+signoff: signoff-part signoff-top own-checks
+
+signoff-part: $(PART)/6_final.gds $(PART)/6_final.odb $(PART)/1_synth.v
+	signoff run signoff/tns_part.toml -j $(NUM_CORES) --out build/signoff/tns_part
+
+signoff-top: $(TOP)/6_final.gds $(TOP)/6_final.odb views-part
+	signoff run signoff/tns_top.toml -j $(NUM_CORES) --out build/signoff/tns_top
 
 clean-part:
 	rm -rf $(PART)

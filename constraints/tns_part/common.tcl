@@ -33,35 +33,24 @@ set_load 4 [all_outputs]
 # port budgets, 600 ps outside the partition on each side
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set late 0
-set early 0
-
-# Layout repair passes the mean clock arrival at the slow and fast corners as plain numbers in
-# flow_port_latency. With a reference pin behind the scan_en clock gates, every repair move
-# retimed the whole design. Sign-off leaves the variable unset.
-if {[info exists ::flow_port_latency]} {
-  set outside [list -clock clk]
-  lassign $::flow_port_latency late early
-}
-
 set inputs [get_ports -filter "direction == input" {rst_n req_* res_* bist_*}]
 set outputs [get_ports -filter "direction == output" {req_* res_* bist_*}]
-set_input_delay {*}$outside -max [expr {600 + $late}] $inputs
-set_input_delay {*}$outside -min [expr {0 + $early}] $inputs
-set_output_delay {*}$outside -max [expr {600 - $late}] $outputs
-set_output_delay {*}$outside -min [expr {0 - $early}] $outputs
+set_input_delay {*}$outside -max 600 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 600 $outputs
+set_output_delay {*}$outside -min 0 $outputs
 
 # Every sign-off mode holds the test pins. Layout leaves them free and gives them no outside delay.
 if {$scan_enable eq ""} {
-  set_input_delay {*}$outside -max [expr {0 + $late}] [get_ports {scan_en test_mode}]
-  set_input_delay {*}$outside -min [expr {0 + $early}] [get_ports {scan_en test_mode}]
+  set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
 }
 
 # scan chains
-set_input_delay {*}$outside -max [expr {600 + $late}] [get_ports scan_in*]
-set_input_delay {*}$outside -min [expr {0 + $early}] [get_ports scan_in*]
-set_output_delay {*}$outside -max [expr {600 - $late}] [get_ports scan_out*]
-set_output_delay {*}$outside -min [expr {0 - $early}] [get_ports scan_out*]
+set_input_delay {*}$outside -max 600 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 600 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 if {$scan_enable ne "1"} {
   # Each chain ends in a latch that opens for the second half of the cycle, and scan_out
   # is strobed only while shifting, so at 1 ns the port keeps a hold check alone.

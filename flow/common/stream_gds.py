@@ -50,5 +50,8 @@ for cell in result.each_cell():
 if errors:
     sys.exit(1)
 
-result.write(gds_file)
+# The Makefile writes to a .tmp name first, so the format is given
+options = pya.SaveLayoutOptions()
+options.format = "GDS2"
+result.write(gds_file, options)
 print(f"stream_gds: wrote {gds_file} with {result.cells()} cells")

@@ -173,16 +173,9 @@ foreach item $macro_clocks {
 }
 write_db $build/4_1_tree.odb
 
-# Repair against the built tree, setup first, then hold with 15 ps to spare
-set parasitics_source -placement
-source $flow_dir/common/port_latency.tcl
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 15
-detailed_placement
-estimate_parasitics -placement
-
+# No timing repair here. After the tree every repair move recomputed the required times
+# of the whole design, and neither a setup nor a hold pass finished its first round in
+# 15 minutes.
 check_placement -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -26,12 +26,9 @@ if { $step eq "global" } {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
 
-  # Electrical and timing repair on global route parasitics, legalized and its nets rerouted
-  set parasitics_source -global_routing
-  source $flow_dir/common/port_latency.tcl
+  # Electrical repair on global route parasitics, legalized and its nets rerouted. Timing
+  # repair is left out for the reason given in the clock tree stage.
   repair_design
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
-  repair_timing -hold -hold_margin 10
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt

@@ -184,7 +184,6 @@ module tns_part #(
     .rst_n                (reset_n),
     .scan_en              (scan_en),
     .clear                (bist_clear),
-    .fill_gate            ((head_valid & ~head_kind) | issue),
     .fill_write           (append | issue),
     .fill_write_slot      (issue ? issue_slot : head_slot),
     .fill_write_value     (issue ? 4'd0 : fill_next),

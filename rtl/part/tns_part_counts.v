@@ -2,16 +2,12 @@
 // Both arrays are flip-flops, one 4-bit count a slot, clocked in groups of 16
 // slots through their own clock gates. Each array has one write port and one
 // read port, and every slot reports whether either of its counts is non-zero.
-// The fill array's gates open on fill_gate, which is true whenever a write may
-// come, so that the append decision stays off the gates' enables. A gate takes
-// its enable at its own clock pin, a whole subtree ahead of the registers.
 module tns_part_counts (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         scan_en,
   input  wire         clear,
 
-  input  wire         fill_gate,
   input  wire         fill_write,
   input  wire [7:0]   fill_write_slot,
   input  wire [3:0]   fill_write_value,
@@ -45,7 +41,7 @@ module tns_part_counts (
 
       tns_clock_gate u_gate_fill (
         .clk         (clk),
-        .enable      (clear_all | (fill_gate & (fill_write_slot[7:4] == GROUP))),
+        .enable      (clear_all | (fill_write & (fill_write_slot[7:4] == GROUP))),
         .test_enable (scan_en),
         .gated_clk   (clk_fill)
       );
