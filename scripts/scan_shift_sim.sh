@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Scan shift simulation of a stitched database against its chain description
-# Usage: scripts/scan_shift_sim.sh DB [CHAINS] [WORK]
-# CHAINS defaults to chains.txt beside DB, WORK to scan_sim beside DB.
+# Usage: scripts/scan_shift_sim.sh DB [CHAINS] [WORK] [PART_DB]
+# CHAINS defaults to chains.txt beside DB, WORK to scan_sim beside DB. The top needs PART_DB,
+# the partition's database, and a description from tests/scan/top_chains.py.
 set -euo pipefail
 
 fail() {
@@ -9,25 +10,28 @@ fail() {
   exit 1
 }
 
-[ $# -ge 1 ] || fail "usage: scripts/scan_shift_sim.sh DB [CHAINS] [WORK]"
+[ $# -ge 1 ] || fail "usage: scripts/scan_shift_sim.sh DB [CHAINS] [WORK] [PART_DB]"
 db=$(realpath -m "$1")
 chains=$(realpath -m "${2:-$(dirname "$db")/chains.txt}")
 work=$(realpath -m "${3:-$(dirname "$db")/scan_sim}")
+part_db=${4:+$(realpath -m "$4")}
 cd "$(dirname "$0")/.."
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 timeout_seconds=${SCAN_SIM_TIMEOUT:-3600}
 
-for tool in openroad yosys iverilog vvp python3 timeout; do
+for tool in openroad yosys iverilog vvp verilator python3 timeout; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
-[ -f "$db" ] || fail "no database $db"
-[ -f "$chains" ] || fail "no chain description $chains"
+for file in "$db" "$chains" $part_db; do
+  [ -f "$file" ] || fail "no file $file"
+done
 rm -rf "$work"
 mkdir -p "$work"
 
 # Netlist without the cells that have no signal pins (taps, fill, decap)
-cat > "$work/netlist.tcl" << EOF
-read_db $db
+netlist() {
+  cat > "$work/$2.tcl" << EOF
+read_db $1
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [\$lib getMasters] {
@@ -43,13 +47,21 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 puts "level [[ord::get_db_block] getName]"
-write_verilog -remove_cells \$physical $work/netlist.v
+write_verilog -remove_cells \$physical $work/$2.v
 EOF
-openroad -threads 4 -no_init -exit "$work/netlist.tcl" > "$work/netlist.log" 2>&1 \
-  || fail "write_verilog failed, see $work/netlist.log"
+  openroad -threads 4 -no_init -exit "$work/$2.tcl" > "$work/$2.log" 2>&1 \
+    || fail "write_verilog of $1 failed, see $work/$2.log"
+}
+netlist "$db" netlist
 level=$(sed -n 's/^level \(.*\)$/\1/p' "$work/netlist.log")
 bench=tests/scan/${level}_scan_tb.sv
 [ -f "$bench" ] || fail "no testbench $bench for $level"
+netlists=("$work/netlist.v")
+if [ "$level" = tns_top ]; then
+  [ -n "$part_db" ] || fail "the top needs the partition's database"
+  netlist "$part_db" part
+  netlists+=("$work/part.v")
+fi
 
 # Cell models from the typical Liberty of every Vt; clock gates come from the generator
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
@@ -64,15 +76,33 @@ done
 echo "write_verilog -noattr $work/cells.v" >> "$work/cells.ys"
 yosys -q -l "$work/cells.log" -s "$work/cells.ys" > /dev/null || fail "cell models failed, see $work/cells.log"
 
-python3 tests/scan/scan_bench_data.py --chains "$chains" --netlist "$work/netlist.v" --out "$work" \
+python3 tests/scan/scan_bench_data.py --chains "$chains" "${netlists[@]/#/--netlist=}" --out "$work" \
   || fail "testbench data from $chains"
+sources=("$bench" "${netlists[@]}" "$work/cells.v" "$work/clock_gate_cells.v" sim/fakeram_256x64.v \
+  sim/fakeram_256x128.v)
 
-iverilog -g2012 -o "$work/sim.vvp" -s "${level}_scan_tb" -I "$work" \
-  "$bench" "$work/netlist.v" "$work/cells.v" "$work/clock_gate_cells.v" sim/fakeram_256x64.v \
-  sim/fakeram_256x128.v > "$work/compile.log" 2>&1 || { tail -n 20 "$work/compile.log"; fail "compile"; }
-
+# Icarus for a partition. At the top, Verilator with the partition verilated once as a
+# hierarchical block: its ports are registered except the chains, which pass straight through.
 status=0
-(cd "$work" && timeout "$timeout_seconds" vvp -n sim.vvp > sim.log 2>&1) || status=$?
+if [ "$level" = tns_top ]; then
+  cat > "$work/hierarchy.vlt" << 'EOF'
+`verilator_config
+hier_block -module "tns_part"
+EOF
+  start=$(date +%s)
+  timeout "$timeout_seconds" verilator --binary --timing --hierarchical -j 4 --build-jobs 4 \
+    -Wno-fatal -Wno-lint -Wno-style -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+    --top-module "${level}_scan_tb" -o scan_sim --Mdir "$work/obj" -I"$work" "$work/hierarchy.vlt" \
+    "${sources[@]}" > "$work/compile.log" 2>&1 || { grep -m 10 "%Error" "$work/compile.log"; fail "compile"; }
+  echo "scan_shift_sim: built in $(( $(date +%s) - start )) s"
+  start=$(date +%s)
+  (cd "$work" && timeout "$timeout_seconds" obj/scan_sim > sim.log 2>&1) || status=$?
+  echo "scan_shift_sim: ran in $(( $(date +%s) - start )) s"
+else
+  iverilog -g2012 -o "$work/sim.vvp" -s "${level}_scan_tb" -I "$work" "${sources[@]}" \
+    > "$work/compile.log" 2>&1 || { tail -n 20 "$work/compile.log"; fail "compile"; }
+  (cd "$work" && timeout "$timeout_seconds" vvp -n sim.vvp > sim.log 2>&1) || status=$?
+fi
 grep -E "^(chain|snapshot|scan shift)" "$work/sim.log" | head -n 40
 [ "$status" -eq 124 ] && fail "simulation timed out after $timeout_seconds s"
 [ "$status" -eq 0 ] || fail "simulation exited with $status, see $work/sim.log"

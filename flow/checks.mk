@@ -1,0 +1,66 @@
+# Own checks on the final databases of both levels, and RTL coverage; included by the Makefile.
+# make -k own-checks runs them all and lists every miss.
+
+CHECK_PART_DB ?= $(PART)/6_final.odb
+CHECK_TOP_DB ?= $(TOP)/6_final.odb
+CHECKS ?= build/checks
+LAYOUT_CORNERS := slow typical
+
+.PHONY: own-checks coverage check-chains check-scan-part check-scan-top check-bist check-xprop \
+        check-layout-part check-layout-top check-vt-part check-vt-top
+
+own-checks: check-scan-part check-scan-top check-bist check-xprop check-layout-part check-layout-top \
+            check-vt-part check-vt-top
+
+# Chain descriptions for the test program; the top's splices in the partition's
+check-chains: $(CHECK_PART_DB) $(CHECK_TOP_DB)
+	openroad -python -no_init scripts/chain_description.py --db $(CHECK_PART_DB) --out $(CHECKS)/tns_part_chains.txt
+	openroad -python -no_init tests/scan/top_chains.py --db $(CHECK_TOP_DB) \
+	  --part-chains $(CHECKS)/tns_part_chains.txt --out $(CHECKS)/tns_top_chains.txt
+
+# Scan shift through every chain
+check-scan-part: check-chains
+	scripts/scan_shift_sim.sh $(CHECK_PART_DB) $(CHECKS)/tns_part_chains.txt $(CHECKS)/scan_part
+
+check-scan-top: check-chains
+	scripts/scan_shift_sim.sh $(CHECK_TOP_DB) $(CHECKS)/tns_top_chains.txt $(CHECKS)/scan_top $(CHECK_PART_DB)
+
+# BIST from the TAP on both netlists, within 20,000 clk cycles
+check-bist: $(CHECK_PART_DB) $(CHECK_TOP_DB)
+	scripts/bist_gate_sim.sh --limit 20000 $(CHECK_TOP_DB) $(CHECK_PART_DB) $(CHECKS)/bist
+
+# No control output unknown after reset, four-state on the RTL
+check-xprop:
+	scripts/xprop_sim.sh $(CHECKS)/xprop
+
+# Utilization, insertion delay and skew at each corner; the top reads the partition's figures
+check-layout-part: $(CHECK_PART_DB)
+	mkdir -p $(CHECKS)
+	for corner in $(LAYOUT_CORNERS); do \
+	  DB=$(CHECK_PART_DB) CORNER=$$corner OUT=$(CHECKS)/layout_tns_part_$$corner.txt \
+	    openroad -threads 4 -no_init -exit scripts/layout_figures.tcl > $(CHECKS)/layout_tns_part_$$corner.log 2>&1; \
+	  status=$$?; grep "^layout_figures" $(CHECKS)/layout_tns_part_$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+check-layout-top: check-layout-part $(CHECK_TOP_DB)
+	mkdir -p $(CHECKS)
+	for corner in $(LAYOUT_CORNERS); do \
+	  DB=$(CHECK_TOP_DB) CORNER=$$corner OUT=$(CHECKS)/layout_tns_top_$$corner.txt \
+	    PART_LIB=$(PART)/tns_part_$$corner.lib PART_FIGURES=$(CHECKS)/layout_tns_part_$$corner.txt \
+	    openroad -threads 4 -no_init -exit scripts/layout_figures.tcl > $(CHECKS)/layout_tns_top_$$corner.log 2>&1; \
+	  status=$$?; grep "^layout_figures" $(CHECKS)/layout_tns_top_$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+# SLVT share of the cells, at most 35%
+check-vt-part: $(CHECK_PART_DB)
+	openroad -python -no_init scripts/vt_share.py --db $(CHECK_PART_DB) --limit 35
+
+check-vt-top: $(CHECK_TOP_DB)
+	openroad -python -no_init scripts/vt_share.py --db $(CHECK_TOP_DB) --limit 35
+
+# Line and branch coverage of the RTL by the benches, 90% each, measured by the sign-off command
+coverage:
+	signoff run signoff/tns_part.toml -j 4 --only coverage --out build/coverage/tns_part
+	signoff run signoff/tns_top.toml -j 4 --only coverage --out build/coverage/tns_top
