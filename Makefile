@@ -175,7 +175,7 @@ $(PART)/5_2_route.odb: $(PART)/stamps/route
 	  $(OPENROAD) flow/tns_part/route.tcl
 
 # Partition finish: fill, final database and DEF, extracted timing, then the GDS
-final-part: $(PART)/6_final.gds
+final-part: $(PART)/6_final.gds runs/tns_part_routed.png
 
 $(PART)/stamps/final: $(PART)/5_2_route.odb FORCE
 	@$(STAMP) $@ $(PART)/5_2_route.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/final.tcl \
@@ -204,6 +204,10 @@ $(PART)/6_final.gds: $(PART)/stamps/gds
 	  -rd def_file=$(PART)/6_final.def -rd gds_file=$@.tmp -rd lef_files="$(PART_LEFS)" \
 	  -rd cell_gds="$(CELL_GDS)" -rd allow_empty="fakeram_.*" -r flow/common/stream_gds.py
 	mv $@.tmp $@
+
+# Picture of the routed partition
+runs/tns_part_routed.png: $(PART)/6_final.gds flow/gds_image.py
+	klayout -zz -rd gds=$(PART)/6_final.gds -rd image=$@ -rd width=400 -r flow/gds_image.py
 
 # Top synthesis with the partition as a black box
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -240,10 +244,13 @@ $(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
 
 $(TOP)/stamps/place: $(TOP)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $(TOP)/2_floorplan.odb flow/tns_top/settings.tcl flow/tns_top/place.tcl \
-	  flow/tns_top/pins.tcl $(SETUP_TCL)
+	  flow/tns_top/pins.tcl flow/tns_top/stitch.tcl $(TOP_SDC) $(TOP_SDC_SHARED) \
+	  flow/common/cell_summary.tcl $(TOP_PART_LIB_SLOW) $(TOP_PART_LIB_FAST) $(SETUP_TCL)
 
 $(TOP)/3_place.odb: $(TOP)/stamps/place
-	BUILD_DIR=$(TOP) $(RUN) 3_place $(TOP)/logs/3_place.log $(OPENROAD) flow/tns_top/place.tcl
+	BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) PART_LIB_SLOW=$(TOP_PART_LIB_SLOW) \
+	  PART_LIB_FAST=$(TOP_PART_LIB_FAST) $(RUN) 3_place $(TOP)/logs/3_place.log \
+	  $(OPENROAD) flow/tns_top/place.tcl
 
 # The partition's views and extraction, the top after placement, and the own checks
 include flow/views.mk

@@ -17,8 +17,14 @@ Run                      Stage reached     WNS (ps)  TNS (ns)   Hold     Overflo
 ``top_place_1``          global place      not timed not timed  n/a      not run  n/a   38,348   n/a
 ``part_route_1`` (tree)  clock tree        -182.4    -213.2     -79.3    not run  n/a   58,321   7,776
 ``part_route_1`` (route) global route      -360.4    -552.7     -82.0    0        n/a   58,321   7,776
+``part_route_2``         GDS, sign-off     -313.6    -491.4     -69.9    0        0     58,321   7,776
+``part_route_3``         clock tree (stop) -149.3    n/a        -225.8   n/a      n/a   n/a      n/a
 ======================== ================= ========= ========== ======== ======== ===== ======== ===========
 
 Records: :doc:`part_synth_1`, :doc:`part_place_2`, :doc:`top_synth_1`, :doc:`queue_depth`,
-:doc:`check_floorplan`, :doc:`own_checks`, :doc:`part_route_1`.
+:doc:`check_floorplan`, :doc:`own_checks`, :doc:`part_route_1`, :doc:`part_route_2`.
+``part_route_2`` figures are sign-off's, extracted (setup func slow, hold func fast); DRC
+counts the rules that sign-off judges. ``part_route_3`` is the count-gate RTL change with
+repair after the tree, stopped in hold repair (its hold figure is the flow's, with the port
+budgets as plain numbers); it is described in ``part_route_2``.
 ``part_place_3`` is ``part_place_2`` rerun with the final constraints, same netlist.
