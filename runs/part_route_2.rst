@@ -38,8 +38,9 @@ stage 6, -41 ps). Hold misses are the request ports into their port registers, w
 ran after the tree, for the reason given in ``part_route_1``.
 
 Sign-off (``signoff run signoff/tns_part.toml``, every check) gave these results besides slack:
-LVS, DRC-free routing, equivalence, crossings, grid, placement, macros, power, bench,
-coverage and gate-level simulation pass. IR drop is 0.83% on VDD and 0.78% on VSS against
+LVS, DRC (the deck on 82 of the die's 408 windows, the sign-off command's draw), routing,
+equivalence, crossings, grid, placement, macros, power, bench, coverage, mutants and
+gate-level simulation pass. IR drop is 0.83% on VDD and 0.78% on VSS against
 0.6%, worst at a clock buffer in the middle of the core (``wire21746``). Slew is over the
 0.32 ns limit on 16 pins at the slow corner (worst 0.52 ns), all on long nets that no
 repair saw after routing. The asap7 kit has no LVS deck: the check traced the GDS's metal
