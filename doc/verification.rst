@@ -78,8 +78,34 @@ BIST background select, BIST compare enable   With fault-free macros both backgr
 Open
 ----
 
-Gate-level simulation, the scan shift simulation through every chain and the BIST simulation on
-the final netlist wait for the routed netlists. The partition bench's optional ``+wide_n`` run
+Gate level and own checks
+-------------------------
+
+``signoff``'s gate-level check runs every bench run on the synthesized netlist and on the
+final netlist, from random starts and from all ones. It passes on the routed partition
+(``part_route_2``). The project's own checks (``make own-checks``) cover what the sign-off
+command does not measure, and each was seen to fail on a bad input in ``tests/cases/``:
+
+====================== ============================================================ ==================
+Check                  What it does                                                 Partition result
+====================== ============================================================ ==================
+``check-scan-part``    shifts a pattern through each chain of the final netlist and  4 x 1,782, pass
+                       checks length, inversion and every flop against the chain
+                       description
+``check-scan-top``     the same through the top's 36 chains, 32 of them through the  see the top's run
+                       partitions' netlists
+``check-bist``         BIST launched from the TAP on the top and partition netlists  see the top's run
+                       (Verilator), all 96 macros passing within 20,000 cycles
+``check-xprop``        four-state run in Icarus, no control output unknown after    pass (RTL)
+                       reset
+``check-layout-part``  utilization, insertion delay and skew per corner against     0.506, 309-408 ps,
+                       ``flow/layout_limits.tcl``                                   skew 98.6 ps (slow)
+``check-vt-part``      SLVT share of the cells, at most 35%                         25.0%
+====================== ============================================================ ==================
+
+The layout limits other than the SLVT share are ours: utilization within 5 points of the
+planned 50%, insertion at most 500 ps in the partition, and a skew of at most 115 ps, half of
+the 230 ps that the stage budget leaves for wire and skew. The partition bench's optional ``+wide_n`` run
 sends N field values outside 1 to 8 to the partition. The partition's ports define N only from
 1 to 8 (the top clamps the field), so the run is a probe outside the specification and is not in
 the run list; the partition does not clamp N there.

@@ -46,6 +46,23 @@ gate-level simulation pass. IR drop is 0.83% on VDD and 0.78% on VSS against
 repair saw after routing. The asap7 kit has no LVS deck: the check traced the GDS's metal
 and vias to the cells' pins, and the macros stay black boxes with their LEF pins.
 
+Setup and hold by mode and corner, in ps (sign-off, extracted, worst endpoint):
+
+============== ======== ======== ======== ======== ======== ========
+Mode           Setup SS Setup TT Setup FF Hold SS  Hold TT  Hold FF
+============== ======== ======== ======== ======== ======== ========
+func           -313.6   -41.2    +98.3    -94.2    -79.0    -69.9
+capture        -313.6   -41.2    +98.3    -94.2    -79.0    -69.9
+bist           -313.6   -41.2    +98.3    -94.2    -79.0    -69.9
+shift (10 ns)  +4,893   +4,917   +4,934   -94.2    -79.0    -69.9
+============== ======== ======== ======== ======== ======== ========
+
+Outputs meet setup and hold at every corner (output hold at least +49.7 ps). Power is
+83.5 mW with every macro at its BIST power. The second sign-off run, with the pending rows
+above, ended ``SIGNOFF PARTIAL``: 23 checks pass, and ir, slack, clocks and electrical stay
+open. It left out drc, which the first run had passed on the same GDS, and wrote the figures
+to ``runs/signoff.csv``.
+
 The views written from this database (one corner a session, ``views.sdc``) give a clock
 insertion of 278 to 401 ps at the slow corner, 211 to 314 ps typical and 174 to 267 ps fast,
 and clock-to-output of 455 to 538 ps at the slow corner.

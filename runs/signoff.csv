@@ -1,0 +1,17 @@
+name,figure,value
+tns_part,bench_cycles,15487
+tns_part,bench_hot_rows_per_kcycle,889
+tns_part,bench_merge_latency_cycles,8
+tns_part,bench_rows_per_kcycle,889
+tns_part,cell_area_um2,7776.16
+tns_part,core_area_um2,37550.4
+tns_part,die_area_um2,38409.4
+tns_part,excepted_endpoints,12
+tns_part,exceptions,3
+tns_part,hold_slack_ns,-0.094243
+tns_part,period_ns,1
+tns_part,power_mw,83.4511
+tns_part,setup_slack_ns,-0.313597
+tns_part,synth_cells,51570
+tns_part,timed_endpoints,62172
+tns_part,wire_length_um,477619
