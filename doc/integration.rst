@@ -60,9 +60,26 @@ done bit set.
 Hand-off views
 --------------
 
-The hand-off is both levels' GDS, LEF, Liberty for each corner, final netlist, SPEF and
-the SDC of each mode. The flow reaches placement today, so only the constraints and the
-placed partition's abstract LEF exist; the other views follow the clock tree and routing.
-The partition's timing views will be written one corner per session from
-``constraints/tns_part/views.sdc``, which has no driving cell, so the top does not count the
-clock port's driver twice.
+The partition's views are built by ``make views-part`` from its final database, each
+timing model in an OpenROAD session that has only its own corner loaded, from
+``constraints/tns_part/views.sdc`` (no driving cell, so the top does not count the clock
+port's driver twice):
+
+=================================== ==========================================================
+File (under ``build/tns_part/``)    Contents
+=================================== ==========================================================
+``tns_part.lef``                    routed abstract, pins on M4 and M6 at the west edge
+``tns_part_slow.lib``               timing model at SS, 0.63 V, 100 C
+``tns_part_typical.lib``            timing model at TT, 0.70 V, 25 C
+``tns_part_fast.lib``               timing model at FF, 0.77 V, 0 C
+``6_final.gds``, ``6_final.def``    layout, macros as black boxes with their LEF pins
+``6_final.v``, ``6_final_rcx.spef`` netlist without physical cells, extracted parasitics
+=================================== ==========================================================
+
+In the views of run ``part_route_2`` the clock reaches the partition's registers 278 to
+401 ps after its ``clk`` pin at the slow corner (174 to 267 ps fast), and outputs change
+455 to 538 ps after the clock edge at the pin (slow). The top's trunk therefore clocks each
+partition that much ahead of the node registers that talk to it. The models carry the
+functional arcs only (``scan_en`` at 0), so the top's shift mode times the partitions'
+functional arcs. The top block's own LEF and Liberty views for chip integration are not
+written yet.

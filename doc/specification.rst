@@ -297,3 +297,12 @@ Merge latency                              8 cycles                    15
 BIST                                       about 5,200 cycles          20,000
 SLVT share                                                             35% of cells
 ========================================== =========================== ===========
+
+Measured area
+~~~~~~~~~~~~~
+
+The routed partition (run ``part_route_2``) has 58,321 cells in 7,776 um2, with the clock
+tree and buffers but without taps, fill and decap. With the 11,236 um2 of macros that is
+19,012 um2, so 50% utilization asks for a core of 38,024 um2, or 159.2 x 238.8 um as a 3:2
+rectangle, and a die of 161.4 x 241.0 um with the 1.08 um margins. The implemented core is
+158.22 x 237.33 um (die 160.38 x 239.49 um), which puts utilization at 50.6%.
