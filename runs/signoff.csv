@@ -15,3 +15,7 @@ tns_part,setup_slack_ns,-0.313597
 tns_part,synth_cells,51570
 tns_part,timed_endpoints,62172
 tns_part,wire_length_um,477619
+tns_top,bench_bist_cycles,5220
+tns_top,bench_in_order_rows_per_kcycle,3999
+tns_top,bench_rows_per_kcycle,3993
+tns_top,synth_cells,38348

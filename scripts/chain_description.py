@@ -2,6 +2,9 @@
 
 openroad -python scripts/chain_description.py --db build/tns_part/3_place.odb
 python3 scripts/chain_description.py --netlist NETLIST.v --level tns_part
+openroad -python scripts/chain_description.py --db build/tns_top/6_final.odb --block-chains tns_part=CHAINS
+A chain that enters a hardened block follows the block's own description (default build/<block>/chains.txt),
+and the block's flops and lockup latch appear as INSTANCE/NAME.
 Exits 1 when a chain is broken or a scan flop is on no chain, and 2 when the input cannot be read.
 """
 import argparse
@@ -148,7 +151,41 @@ def is_chain_element(master, pin):
     return None
 
 
-def next_elements(netlist, net):
+def read_chain_file(path):
+    """Chains of a block as this script writes them: {chain: description}."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"block chains {path}: {error}")
+    chains = {}
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "chain" and len(words) == 13:
+            chains[int(words[1])] = {"in": words[3], "in_inversion": int(words[4]), "length": int(words[6]),
+                                     "out": words[10], "parity": int(words[12]), "flops": [], "lockup": None}
+        elif len(words) == 6 and int(words[0]) in chains and words[1] == "lockup":
+            chains[int(words[0])]["lockup"] = [words[2], words[3], words[4], int(words[5])]
+        elif len(words) == 6 and int(words[0]) in chains and words[1].isdigit():
+            chains[int(words[0])]["flops"].append([words[2], words[3], words[4], int(words[5])])
+        else:
+            raise Unreadable(f"block chains {path}: cannot read line {number}: '{line}'")
+    if not chains:
+        raise Unreadable(f"block chains {path}: no chains")
+    for chain, description in chains.items():
+        if description["lockup"] is None or len(description["flops"]) != description["length"]:
+            raise Unreadable(f"block chains {path}: chain {chain} is incomplete")
+    return chains
+
+
+def block_masters(netlist):
+    """Masters with scan-in pins that are no scan flops: hardened blocks with chains of their own."""
+    return sorted({master for master, pins in netlist.cells.values()
+                   if not SCAN_FLOP.match(master) and any(SCAN_IN.match(pin) for pin in pins)})
+
+
+def next_elements(netlist, net, blocks=None):
     """Scan inputs and output ports reached from a net through buffers and inverters only."""
     found = []
     seen = set()
@@ -163,7 +200,9 @@ def next_elements(netlist, net):
         for instance, pin in netlist.loads.get(net, []):
             master, pins = netlist.cells[instance]
             kind = is_chain_element(master, pin)
-            if kind:
+            if blocks and master in blocks and SCAN_IN.match(pin):
+                found.append(("block", (instance, int(SCAN_IN.match(pin).group(1))), inversion))
+            elif kind:
                 found.append((kind, instance, inversion))
             elif pin == "A" and (BUFFER.match(master) or master == "assign") and "Y" in pins:
                 pending.append((pins["Y"], inversion))
@@ -172,7 +211,7 @@ def next_elements(netlist, net):
     return found
 
 
-def trace(netlist, chain, port):
+def trace(netlist, chain, port, blocks=None):
     """Chain from its scan-in port to its scan-out port, or an error naming the break."""
     nets = [net for net, ports in netlist.input_ports.items() if port in ports]
     if len(nets) != 1:
@@ -183,7 +222,8 @@ def trace(netlist, chain, port):
     net = nets[0]
     visited = set()
     while True:
-        found = [item for item in next_elements(netlist, net) if item[0] != "port" or item[1].startswith("scan_out")]
+        found = [item for item in next_elements(netlist, net, blocks)
+                 if item[0] != "port" or item[1].startswith("scan_out")]
         if len(found) != 1:
             where = elements[-1][0] if elements else port
             raise ValueError(f"chain {chain}: after {where}, {len(found)} next elements {found[:4]}")
@@ -202,6 +242,24 @@ def trace(netlist, chain, port):
         if name in visited:
             raise ValueError(f"chain {chain}: loops back to {name}")
         visited.add(name)
+        if kind == "block":
+            # The block's chain in full, its own lockup latch last
+            instance, block_chain = name
+            master, pins = netlist.cells[instance]
+            inner = blocks[master].get(block_chain)
+            if inner is None:
+                raise ValueError(f"chain {chain}: {instance} ({master}) has no chain {block_chain}")
+            if elements:
+                elements[-1][3] ^= inner["in_inversion"]
+            else:
+                start_inversion ^= inner["in_inversion"]
+            for flop_name, flop_master, flop_pin, flop_inversion in inner["flops"] + [inner["lockup"]]:
+                elements.append([f"{instance}/{flop_name}", flop_master, flop_pin, flop_inversion])
+            lockup = elements[-1][0]
+            if inner["out"] not in pins:
+                raise ValueError(f"chain {chain}: {instance} has no net on {inner['out']}")
+            net = pins[inner["out"]]
+            continue
         master, pins = netlist.cells[name]
         pin, cell_inversion = ELEMENT_OUTPUT[kind]
         if pin not in pins:
@@ -253,6 +311,8 @@ def main():
     source.add_argument("--netlist")
     parser.add_argument("--level", help="module of the netlist (default: the database's block)")
     parser.add_argument("--out", help="default build/<level>/chains.txt")
+    parser.add_argument("--block-chains", action="append", default=[], metavar="MASTER=PATH",
+                        help="chain description of a hardened block (default build/<master>/chains.txt)")
     args = parser.parse_args()
 
     try:
@@ -263,6 +323,14 @@ def main():
                 raise Unreadable("--netlist needs --level")
             netlist = read_verilog(args.netlist, args.level)
         ports = chain_ports(netlist)
+        paths = {}
+        for item in args.block_chains:
+            master, separator, path = item.partition("=")
+            if not separator:
+                raise Unreadable(f"--block-chains {item}: expected MASTER=PATH")
+            paths[master] = path
+        blocks = {master: read_chain_file(paths.get(master, os.path.join("build", master, "chains.txt")))
+                  for master in block_masters(netlist)}
     except Unreadable as error:
         print(f"chain_description: cannot run: {error}")
         return 2
@@ -275,7 +343,7 @@ def main():
             broken.append(f"scan-in ports are not numbered from 0 ({port})")
             break
         try:
-            description = trace(netlist, chain, port)
+            description = trace(netlist, chain, port, blocks)
         except ValueError as error:
             broken.append(str(error))
             continue
@@ -292,6 +360,15 @@ def main():
     off_chain = sorted(set(scan_flops) - on_chain)
     if off_chain:
         broken.append(f"{len(off_chain)} scan flops on no complete chain, e.g. {off_chain[:3]}")
+    # Every chain of every block instance must be spliced into a top chain
+    for instance, (master, pins) in sorted(netlist.cells.items()):
+        if master not in blocks:
+            continue
+        for block_chain, inner in sorted(blocks[master].items()):
+            block_flops = [f"{instance}/{flop[0]}" for flop in inner["flops"]]
+            scan_flops += block_flops
+            if not set(block_flops) <= on_chain:
+                broken.append(f"{instance} chain {block_chain} is on no complete chain")
 
     source = args.db or args.netlist
     if chains and not broken:

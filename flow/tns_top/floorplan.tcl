@@ -21,7 +21,11 @@ set part_height [expr { [$part_master getHeight] / double($dbu) }]
 set snap_up { {value grid} { expr { ceil($value / $grid - 1e-9) * $grid } } }
 set snap_down { {value grid} { expr { floor($value / $grid + 1e-9) * $grid } } }
 set die_width [apply $snap_up [expr { 2 * ($part_width + $die_margin) + $spine }] 0.432]
-set die_height [apply $snap_up [expr { 4 * $part_height + 3 * $channel + 2 * $die_margin }] 2.16]
+set row_y [list [apply $snap_up $die_margin $partition_grid_y]]
+for { set row 1 } { $row < 4 } { incr row } {
+  lappend row_y [apply $snap_up [expr { [lindex $row_y end] + $part_height + $channel }] $partition_grid_y]
+}
+set die_height [apply $snap_up [expr { [lindex $row_y end] + $part_height + $die_margin }] 2.16]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $die_margin $die_margin [expr { $die_width - $die_margin }] \
     [expr { $die_height - $die_margin }]]
@@ -32,8 +36,7 @@ set west_x [apply $snap_up $die_margin $partition_grid_x]
 set east_x [apply $snap_down [expr { $die_width - $die_margin - $part_width }] $partition_grid_x]
 set spine_width [expr { $east_x - $west_x - $part_width }]
 for { set index 0 } { $index < 8 } { incr index } {
-  set row [expr { $index % 4 }]
-  set y [apply $snap_up [expr { $die_margin + $row * ($part_height + $channel) }] $partition_grid_y]
+  set y [lindex $row_y [expr { $index % 4 }]]
   if { $index < 4 } {
     place_macro -macro_name u_part$index -location [list $west_x $y] -orientation MY -exact
   } else {

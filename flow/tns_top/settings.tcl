@@ -5,7 +5,9 @@ set spine 48.0
 set channel 4.32
 set die_margin 2.16
 set partition_grid_x 0.432
-set partition_grid_y 2.16
+# The partitions' pins sit on M4 (0.048) and M6 (0.064) tracks, so their y offset is a
+# multiple of both pitches and the pins land on the top's tracks
+set partition_grid_y 0.192
 set partition_halo 1.08
 
 # pins and layers

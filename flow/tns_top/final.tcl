@@ -1,0 +1,97 @@
+# Top finish: fill, supply connections, final database and DEF, bump feed points, extracted timing
+set build $::env(BUILD_DIR)
+set flow_dir $::env(PROJECT)/flow
+source $flow_dir/common/libraries.tcl
+file mkdir $build/reports
+foreach corner {slow fast} {
+  set variable PART_LIB_[string toupper $corner]
+  if { [info exists ::env($variable)] && $::env($variable) ne "" } {
+    read_liberty -corner $corner $::env($variable)
+  }
+}
+
+read_db $build/5_2_route.odb
+source $flow_dir/common/design_setup.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# Fill and decap of every Vt in use
+set fill_masters {}
+foreach vt $vts {
+  set tag [string map {VT ""} $vt]
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_masters ${name}_ASAP7_75t_$tag
+  }
+}
+filler_placement $fill_masters
+check_placement -verbose
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+# The platform gives M8 and M9 no resistance, which stops any drop analysis
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Written ahead of extraction, which drops the router's patches
+write_db $build/6_final.odb
+write_def $build/6_final.def
+
+# Bumps at 50 um for each rail, VSS offset by half a pitch both ways, so that each bump has
+# four of the other rail at 35 um. A bump's pad (16 um) covers two M9 straps of its rail:
+# each strap gets three feed points under the pad.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set bump_pitch [expr { 50 * $dbu }]
+set pad_half [expr { 8 * $dbu }]
+set sources [open $build/power_sources.toml w]
+puts $sources "\[power\]"
+foreach {net_name offset} [list VDD [expr { 25 * $dbu }] VSS [expr { 50 * $dbu }]] {
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if { ![$wire isVia] && [[$wire getTechLayer] getName] eq "M9" } {
+        lappend straps [list [expr { ([$wire xMin] + [$wire xMax]) / 2 }] [$wire yMin] [$wire yMax]]
+      }
+    }
+  }
+  set points {}
+  for { set bump_x $offset } { $bump_x + $pad_half <= [$die xMax] } { incr bump_x $bump_pitch } {
+    for { set bump_y $offset } { $bump_y + $pad_half <= [$die yMax] } { incr bump_y $bump_pitch } {
+      foreach strap $straps {
+        lassign $strap x low high
+        if { abs($x - $bump_x) > $pad_half } {
+          continue
+        }
+        foreach step {-6 0 6} {
+          set y [expr { $bump_y + $step * $dbu }]
+          if { $y >= $low && $y <= $high } {
+            lappend points [format {["M9", %.3f, %.3f]} [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+          }
+        }
+      }
+    }
+  }
+  if { [llength $points] == 0 } {
+    error "no M9 feed points on $net_name"
+  }
+  puts $sources "sources.$net_name = \[\n  [join $points ",\n  "],\n\]"
+  puts "bump feed points $net_name [llength $points]"
+}
+close $sources
+
+# Extracted timing at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_final.spef
+}
+set report_file $build/reports/final_timing.txt
+source $flow_dir/common/stage_report.tcl
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
+  > $build/reports/final_electrical.txt
+set summary_file $build/reports/final_cells.txt
+source $flow_dir/common/cell_summary.tcl

@@ -1,0 +1,65 @@
+# Top routing to M7: ROUTE_STEP global, with electrical and hold repair, or detailed
+set build $::env(BUILD_DIR)
+set flow_dir $::env(PROJECT)/flow
+source $flow_dir/common/libraries.tcl
+source $flow_dir/tns_top/settings.tcl
+file mkdir $build/reports
+set step $::env(ROUTE_STEP)
+foreach corner {slow fast} {
+  set variable PART_LIB_[string toupper $corner]
+  if { [info exists ::env($variable)] && $::env($variable) ne "" } {
+    read_liberty -corner $corner $::env($variable)
+  }
+}
+
+read_db [expr { $step eq "global" ? "$build/4_cts.odb" : "$build/5_1_grt.odb" }]
+source $flow_dir/common/design_setup.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# The spine holds every top cell, so M2 and M3 get room for pin access. Over the
+# partitions only M7 is free.
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$max_layer 0.25
+
+if { $step eq "global" } {
+  # Hold repair on placement parasitics. The input ports reach the ingress skid registers,
+  # whose gated clock comes late, so those paths take hold buffers. On global route
+  # parasitics the same repair made no progress in 14 minutes.
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin 5
+  detailed_placement
+  check_placement -verbose
+
+  pin_access
+  global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt \
+    -verbose
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+
+  # Electrical repair on global route parasitics, legalized and its nets rerouted
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
+  check_placement -verbose
+  global_connect
+
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  write_guides $build/route.guide
+  write_db $build/5_1_grt.odb
+
+  set report_file $build/reports/grt_timing.txt
+  source $flow_dir/common/stage_report.tcl
+  set summary_file $build/reports/grt_cells.txt
+  source $flow_dir/common/cell_summary.tcl
+} else {
+  detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/maze.log \
+    -drc_report_iter_step 5 -verbose 1
+  write_db $build/5_2_route.odb
+}

@@ -1,0 +1,98 @@
+# Top stages after placement: clock trees, routing, finish, GDS. Included from the Makefile,
+# whose TOP, PART, OPENROAD, STAMP, RUN, SETUP_TCL and PROJECT it uses.
+
+TOP_FLOW_SDC ?= constraints/tns_top/flow.sdc
+TOP_SDC_INPUTS = $(TOP_FLOW_SDC) $(wildcard constraints/tns_top/common.tcl)
+
+# The partition's timing views once they exist; without them the top is untimed across
+# the partition pins and the tree takes the partition's insertion delay from the setting.
+PART_CLOCK_LATENCY_PS ?= 380
+TOP_PART_LIB_SLOW = $(wildcard $(PART)/tns_part_slow.lib)
+TOP_PART_LIB_FAST = $(wildcard $(PART)/tns_part_fast.lib)
+
+# Repair after the tree with the port delays as plain numbers (see flow/tns_top/cts.tcl)
+PLAIN_PORT_DELAYS ?= 1
+
+TOP_ENV = BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) PART_LIB_SLOW=$(TOP_PART_LIB_SLOW) \
+  PART_LIB_FAST=$(TOP_PART_LIB_FAST) PART_CLOCK_LATENCY_PS=$(PART_CLOCK_LATENCY_PS) \
+  PLAIN_PORT_DELAYS=$(PLAIN_PORT_DELAYS)
+TOP_STAGE_INPUTS = $(TOP_SDC_INPUTS) $(TOP_PART_LIB_SLOW) $(TOP_PART_LIB_FAST) \
+  flow/tns_top/settings.tcl $(SETUP_TCL) flow/common/stage_report.tcl flow/common/cell_summary.tcl
+
+.PHONY: cts-top route-top final-top gds
+
+# Clock trees: the clk trunk with a tap at each node and the trees below it, then the taps
+# balanced against the partitions and timing repaired
+cts-top: $(TOP)/4_cts.odb
+
+$(TOP)/stamps/tree: $(TOP)/3_place.odb FORCE
+	@$(STAMP) $@ $(TOP)/3_place.odb $(TOP_STAGE_INPUTS) flow/tns_top/cts.tcl
+
+$(TOP)/4_1_tree.odb: $(TOP)/stamps/tree
+	$(TOP_ENV) CTS_STEP=tree $(RUN) 4_1_tree $(TOP)/logs/4_1_tree.log $(OPENROAD) flow/tns_top/cts.tcl
+
+$(TOP)/stamps/cts: $(TOP)/4_1_tree.odb FORCE
+	@$(STAMP) $@ $(TOP)/4_1_tree.odb $(TOP_STAGE_INPUTS) flow/tns_top/cts.tcl \
+	  PART_CLOCK_LATENCY_PS=$(PART_CLOCK_LATENCY_PS) PLAIN_PORT_DELAYS=$(PLAIN_PORT_DELAYS)
+
+$(TOP)/4_cts.odb: $(TOP)/stamps/cts
+	$(TOP_ENV) CTS_STEP=repair $(RUN) 4_2_repair $(TOP)/logs/4_2_repair.log $(OPENROAD) flow/tns_top/cts.tcl
+
+# Routing: global route with electrical repair, then detailed route, and the picture
+route-top: $(TOP)/5_2_route.odb runs/tns_top_routed.png
+
+$(TOP)/stamps/grt: $(TOP)/4_cts.odb FORCE
+	@$(STAMP) $@ $(TOP)/4_cts.odb $(TOP_STAGE_INPUTS) flow/tns_top/route.tcl
+
+$(TOP)/5_1_grt.odb: $(TOP)/stamps/grt
+	$(TOP_ENV) ROUTE_STEP=global $(RUN) 5_1_grt $(TOP)/logs/5_1_grt.log $(OPENROAD) flow/tns_top/route.tcl
+
+$(TOP)/stamps/route: $(TOP)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_1_grt.odb $(TOP_STAGE_INPUTS) flow/tns_top/route.tcl
+
+$(TOP)/5_2_route.odb: $(TOP)/stamps/route
+	$(TOP_ENV) ROUTE_STEP=detailed $(RUN) 5_2_route $(TOP)/logs/5_2_route.log \
+	  $(OPENROAD) flow/tns_top/route.tcl
+
+$(TOP)/stamps/image: $(TOP)/5_2_route.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_2_route.odb flow/boxes.tcl flow/image.py
+
+runs/tns_top_routed.png: $(TOP)/stamps/image
+	DB=$(TOP)/5_2_route.odb BOXES=$(TOP)/reports/routed_boxes.txt \
+	  $(RUN) 5_boxes $(TOP)/logs/5_boxes.log $(OPENROAD) flow/boxes.tcl
+	$(RUN) 5_image $(TOP)/logs/5_image.log klayout -zz -rd boxes=$(TOP)/reports/routed_boxes.txt \
+	  -rd image=$@ -rd width=300 -r flow/image.py
+
+# Finish: fill, final database and DEF, bump feed points for sign-off, extracted timing
+final-top: $(TOP)/6_final.odb
+
+$(TOP)/stamps/final: $(TOP)/5_2_route.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_2_route.odb $(TOP_STAGE_INPUTS) flow/tns_top/final.tcl
+
+$(TOP)/6_final.odb: $(TOP)/stamps/final
+	$(TOP_ENV) $(RUN) 6_final $(TOP)/logs/6_final.log $(OPENROAD) flow/tns_top/final.tcl
+
+$(TOP)/6_final.def $(TOP)/power_sources.toml: $(TOP)/6_final.odb
+
+# GDS with the partition's layout merged in; until the partition is routed, tns_part stays
+# an empty cell like the fakerams
+TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
+TOP_VT_TAGS = $(patsubst %VT,%,$(ASAP7_USE_VT))
+TOP_PART_GDS = $(wildcard $(PART)/6_final.gds)
+TOP_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(TOP_VT_TAGS),$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(abspath $(PART)/tns_part.lef)
+TOP_CELL_GDS = $(abspath $(TOP_PART_GDS)) \
+  $(foreach vt,$(TOP_VT_TAGS),$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_EMPTY = $(if $(TOP_PART_GDS),fakeram_.*,fakeram_.*|tns_part)
+
+gds: $(TOP)/6_final.gds
+
+$(TOP)/stamps/gds: $(TOP)/6_final.def FORCE
+	@$(STAMP) $@ $(TOP)/6_final.def $(TOP_PART_GDS) $(PART)/tns_part.lef flow/common/stream_gds.py
+
+$(TOP)/6_final.gds: $(TOP)/stamps/gds
+	$(RUN) 6_gds $(TOP)/logs/6_gds.log klayout -zz -rd design=tns_top \
+	  -rd def_file=$(TOP)/6_final.def -rd gds_file=$@.tmp -rd lef_files="$(TOP_LEFS)" \
+	  -rd cell_gds="$(TOP_CELL_GDS)" -rd allow_empty="$(TOP_EMPTY)" -r flow/common/stream_gds.py
+	mv $@.tmp $@
