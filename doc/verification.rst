@@ -103,6 +103,12 @@ Check                  What it does                                             
 ``check-vt-part``      SLVT share of the cells, at most 35%                         25.0%
 ====================== ============================================================ ==================
 
+On the globally routed top of run ``top_route_1`` with the routed partition's netlist,
+``check-scan-top`` shifted all 36 chains clean (7,882 shift cycles) and ``check-bist`` saw
+every done bit set by cycle 5,200 with all 96 macros passing. These two ran on that
+database because the top has no final one yet, so they are not yet the final-netlist runs
+that ``make own-checks`` makes.
+
 The layout limits other than the SLVT share are ours: utilization within 5 points of the
 planned 50%, insertion at most 500 ps in the partition, and a skew of at most 115 ps, half of
 the 230 ps that the stage budget leaves for wire and skew. The partition bench's optional ``+wide_n`` run

@@ -19,12 +19,16 @@ Run                      Stage reached     WNS (ps)  TNS (ns)   Hold     Overflo
 ``part_route_1`` (route) global route      -360.4    -552.7     -82.0    0        n/a   58,321   7,776
 ``part_route_2``         GDS, sign-off     -313.6    -491.4     -69.9    0        0     58,321   7,776
 ``part_route_3``         clock tree (stop) -149.3    n/a        -225.8   n/a      n/a   n/a      n/a
+``top_route_1`` (tree)   clock tree        -137.2    -0.6       0.0      n/a      n/a   44,287   n/a
+``top_route_1`` (route)  global route      -721.2    -1,115.1   -4.6     0        n/a   46,190   7,044
 ======================== ================= ========= ========== ======== ======== ===== ======== ===========
 
 Records: :doc:`part_synth_1`, :doc:`part_place_2`, :doc:`top_synth_1`, :doc:`queue_depth`,
-:doc:`check_floorplan`, :doc:`own_checks`, :doc:`part_route_1`, :doc:`part_route_2`.
+:doc:`check_floorplan`, :doc:`own_checks`, :doc:`part_route_1`, :doc:`part_route_2`, :doc:`top_route_1`.
 ``part_route_2`` figures are sign-off's, extracted (setup func slow, hold func fast); DRC
 counts the rules that sign-off judges. ``part_route_3`` is the count-gate RTL change with
 repair after the tree, stopped in hold repair (its hold figure is the flow's, with the port
-budgets as plain numbers); it is described in ``part_route_2``.
+budgets as plain numbers); it is described in ``part_route_2``. ``top_route_1`` figures are
+the flow's: the tree row holds ``scan_en``, the route row leaves it free, so its setup is the
+``scan_en`` fan-out that sign-off holds by case analysis.
 ``part_place_3`` is ``part_place_2`` rerun with the final constraints, same netlist.
