@@ -73,5 +73,18 @@ The early sign-off check on the globally routed database (``signoff run --early`
 its constraint, exception and tap checks (sdc 48 of 48, constrained 40 of 40, exceptions 3 of
 3, placement 2 of 2).
 
+Flat timing (``scripts/flat_timing.sh``) ran on this top's netlist with placement-estimated
+parasitics and the routed partition's netlist and extracted parasitics, eight copies, in
+``func`` mode::
+
+  mode     corner  setup_wns    setup_tns failing   hold_wns     hold_tns failing   nets  status
+  func     slow       -313.6   -3932446.4   30491      -73.1     -68233.4    5861      0  MISS
+  func     fast         98.3          0.0       0      -61.7    -160237.0   13002      0  MISS
+
+The worst setup is the partition's count-gate path in every copy. Hold inside the partition
+reads 8 ps better than the partition alone at the fast corner, because its inputs come from
+the top's drivers and wires rather than from the port budget. Because the top's parasitics
+are estimates, these figures are estimates too.
+
 Not run: detailed route, fill, GDS, the full sign-off run of the top, its IR drop with the
-bumps as sources, DRC, LVS and flat timing on extracted parasitics.
+bumps as sources, DRC, LVS, and flat timing on extracted parasitics in every mode.
