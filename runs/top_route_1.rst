@@ -81,10 +81,11 @@ parasitics and the routed partition's netlist and extracted parasitics, eight co
   func     slow       -313.6   -3932446.4   30491      -73.1     -68233.4    5861      0  MISS
   func     fast         98.3          0.0       0      -61.7    -160237.0   13002      0  MISS
 
-The worst setup is the partition's count-gate path in every copy. Hold inside the partition
-reads 8 ps better than the partition alone at the fast corner, because its inputs come from
-the top's drivers and wires rather than from the port budget. Because the top's parasitics
-are estimates, these figures are estimates too.
+The worst setup is the partition's count-gate path in every copy. The worst hold at the
+fast corner is inside every partition too (``u_flush_walk.flush_active`` to
+``u_result.res_rank[2]``, -61.7 ps); the request-port misses of the partition's own run
+(-69.9 ps against its port budget) are not the worst here. Because the top's parasitics are
+estimates, these figures are estimates too.
 
 Not run: detailed route, fill, GDS, the full sign-off run of the top, its IR drop with the
 bumps as sources, DRC, LVS, and flat timing on extracted parasitics in every mode.
