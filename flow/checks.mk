@@ -12,11 +12,11 @@ LAYOUT_CORNERS := slow typical
 own-checks: check-scan-part check-scan-top check-bist check-xprop check-layout-part check-layout-top \
             check-vt-part check-vt-top
 
-# Chain descriptions for the test program; the top's splices in the partition's
+# Chain descriptions for the test program; the top's follows each chain through the partition's
 check-chains: $(CHECK_PART_DB) $(CHECK_TOP_DB)
 	openroad -python -no_init scripts/chain_description.py --db $(CHECK_PART_DB) --out $(CHECKS)/tns_part_chains.txt
-	openroad -python -no_init tests/scan/top_chains.py --db $(CHECK_TOP_DB) \
-	  --part-chains $(CHECKS)/tns_part_chains.txt --out $(CHECKS)/tns_top_chains.txt
+	openroad -python -no_init scripts/chain_description.py --db $(CHECK_TOP_DB) \
+	  --block-chains tns_part=$(CHECKS)/tns_part_chains.txt --out $(CHECKS)/tns_top_chains.txt
 
 # Scan shift through every chain
 check-scan-part: check-chains

@@ -2,7 +2,7 @@
 # Scan shift simulation of a stitched database against its chain description
 # Usage: scripts/scan_shift_sim.sh DB [CHAINS] [WORK] [PART_DB]
 # CHAINS defaults to chains.txt beside DB, WORK to scan_sim beside DB. The top needs PART_DB,
-# the partition's database, and a description from tests/scan/top_chains.py.
+# the partition's database, and a description from scripts/chain_description.py with --block-chains.
 set -euo pipefail
 
 fail() {
