@@ -80,12 +80,16 @@ parasitics and the routed partition's netlist and extracted parasitics, eight co
   mode     corner  setup_wns    setup_tns failing   hold_wns     hold_tns failing   nets  status
   func     slow       -313.6   -3932446.4   30491      -73.1     -68233.4    5861      0  MISS
   func     fast         98.3          0.0       0      -61.7    -160237.0   13002      0  MISS
+  shift    slow         58.8          0.0       0      -18.3       -843.7      80      0  MISS
+  shift    fast        326.4          0.0       0      -29.8      -1931.8      88      0  MISS
 
 The worst setup is the partition's count-gate path in every copy. The worst hold at the
 fast corner is inside every partition too (``u_flush_walk.flush_active`` to
 ``u_result.res_rank[2]``, -61.7 ps); the request-port misses of the partition's own run
-(-69.9 ps against its port budget) are not the worst here. Because the top's parasitics are
-estimates, these figures are estimates too.
+(-69.9 ps against its port budget) are not the worst here. In shift mode the worst hold is a shift path inside every partition
+(``u_pending.g_entry[3]`` to ``g_entry[2]``, -29.8 ps fast), and setup is held by ``rst_n``
+into the egress (+58.8 ps slow). Capture, bist and tap modes were not run flat. Because the
+top's parasitics are estimates, these figures are estimates too.
 
 Not run: detailed route, fill, GDS, the full sign-off run of the top, its IR drop with the
 bumps as sources, DRC, LVS, and flat timing on extracted parasitics in every mode.
