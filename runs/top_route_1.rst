@@ -87,7 +87,7 @@ The worst setup is the partition's count-gate path in every copy. The worst hold
 fast corner is inside every partition too (``u_flush_walk.flush_active`` to
 ``u_result.res_rank[2]``, -61.7 ps); the request-port misses of the partition's own run
 (-69.9 ps against its port budget) are not the worst here. In shift mode the worst hold is a shift path inside every partition
-(``u_pending.g_entry[3]`` to ``g_entry[2]``, -29.8 ps fast), and setup is held by ``rst_n``
+(``u_pending.g_entry[3]`` to ``g_entry[2]``, -29.8 ps fast), and the tightest setup is ``rst_n``
 into the egress (+58.8 ps slow). Capture, bist and tap modes were not run flat. Because the
 top's parasitics are estimates, these figures are estimates too.
 

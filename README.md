@@ -43,7 +43,9 @@ path calls for has passed the bench but has no layout run yet.
 | Partition hold, fast corner | at least 0 | -69.9 ps (-94.2 ps slow) | `part_route_2`, sign-off |
 | Partition IR drop | at most 0.6% | 0.83% | `part_route_2`, sign-off |
 | Partition DRC, LVS | clean | clean | `part_route_2`, sign-off |
-| Top timing, IR drop, DRC, LVS | every mode, both corners | not run | |
+| Flat timing, func (top parasitics estimated) | setup and hold at least 0 | setup -313.6 ps slow, hold -61.7 ps fast | `top_route_1` |
+| Flat timing, shift (top parasitics estimated) | hold at least 0 | -29.8 ps fast | `top_route_1` |
+| Top sign-off timing, IR drop, DRC, LVS | every mode, both corners | not run | |
 
 Coverage of the RTL by the benches is 100% of lines at both levels and 99.1% (partition) and
 99.2% (top) of branches, measured by `signoff`'s coverage check, which CI runs.
