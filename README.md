@@ -23,22 +23,23 @@ globally routed against the routed partition's views (`top_route_1`); its detail
 stopped in its first iteration, so the top has no GDS and no sign-off run beyond its
 function and early constraint checks. Open items, each with its figure, are
 in `signoff/pending`. The RTL is not frozen: the count-gate change that the partition's worst
-path calls for has passed the bench but has no layout run yet.
+path calls for passed the bench and the mutants, but its layout run stopped before routing
+(`part_route_2`), so the RTL stays as the partition was routed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Unit throughput, groups spread evenly | at least 3,960 rows/kcycle | 3,991 | top bench `workload` |
+| Unit throughput, groups spread evenly | at least 3,960 rows/kcycle | 3,993 | top bench `workload`, sign-off |
 | Unit throughput, groups in order | at least 3,960 rows/kcycle | 3,999 | top bench `in_order` |
 | Partition throughput | at least 888 rows/kcycle | 889 | partition bench `workload` |
 | Merge latency | at most 15 cycles | 8 | partition bench `latency` |
-| BIST, all 96 macros | at most 20,000 cycles | 5,220 (RTL), 5,200 (routed partition, placed top netlists) | top bench `bist`, `check-bist` |
+| BIST, all 96 macros | at most 20,000 cycles | 5,220 (RTL), 5,200 (routed partition, globally routed top netlists) | top bench `bist`, `check-bist` |
 | Partition cells | 50,000 planned, 75,000 bar | 51,570 at synthesis, 58,321 routed | `part_synth_1`, `part_route_2` |
 | Top cells | 34,000 planned, 51,000 bar | 40,364 at synthesis, 46,190 at global route | `top_synth_1`, `top_route_1` |
 | Partition scan chains | 4, within 5%, at most 2,000 | 4 x 1,782 | `part_route_2` |
 | Top scan chains | 4, within 5%, at most 2,000 | 1,965, 1,965, 1,965, 1,966 | `top_route_1` |
 | Top hold at global route | at least 0 | -8.4 ps slow, -4.6 ps fast (flow) | `top_route_1` |
 | Partition utilization | 50% | 50.6% | `part_route_2` |
-| SLVT share | at most 35% of cells | 25.0% (partition) | `part_route_2` |
+| SLVT share | at most 35% of cells | 25.0% (partition), 4.7% (top at global route) | `part_route_2`, `top_route_1` |
 | Partition setup, slow corner | at least 0 | -313.6 ps | `part_route_2`, sign-off |
 | Partition hold, fast corner | at least 0 | -69.9 ps (-94.2 ps slow) | `part_route_2`, sign-off |
 | Partition IR drop | at most 0.6% | 0.83% | `part_route_2`, sign-off |
