@@ -29,7 +29,7 @@ slot_sweep         every slot through a lone merge, a partial buffer and two mer
 ================== ======================================================================
 Top run            What it shows
 ================== ======================================================================
-workload           groups spread at random, 3,991 rows per thousand cycles
+workload           groups spread at random, 3,993 rows per thousand cycles
 in_order           groups 0 to 2047 in order, 17 passes, 3,999 rows per thousand cycles
 flush_pairs        back-to-back packets, two packets in one beat, unbalanced load
 settings           every packet changes N (field 0 to 15) and direction; ties, top groups
