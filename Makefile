@@ -37,7 +37,7 @@ TOP_RTL = $(sort $(wildcard rtl/top/*.v rtl/common/*.v))
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-part floorplan-part place-part synth-top floorplan-top place-top \
         check-floorplan check-place chains-part scan-sim-part xprop-rtl vt-share-part \
-        ci-flow ci clean-part clean-top cts-part route-part final-part
+        ci-flow ci clean-part clean-top cts-part route-part eco-part final-part
 
 synth-part: $(PART)/1_synth.v
 floorplan-part: $(PART)/2_floorplan.odb
@@ -174,15 +174,51 @@ $(PART)/5_2_route.odb: $(PART)/stamps/route
 	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ROUTE_STEP=detailed $(RUN) 5_2_route $(PART)/logs/5_2_route.log \
 	  $(OPENROAD) flow/tns_part/route.tcl
 
-# Partition finish: fill, final database and DEF, extracted timing, then the GDS
+# Partition ECO on the routed database: electrical, hold and bounded setup repair on extracted
+# parasitics, the touched nets routed again (flow/tns_part/eco.tcl)
+ECO_SETUP_PASSES ?= 50
+ECO_SETUP_TNS_PCT ?= 100
+ECO_HOLD_MARGIN_PS ?= 10
+PART_ECO_ENV = ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_SETUP_TNS_PCT=$(ECO_SETUP_TNS_PCT) \
+  ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS)
+eco-part: $(PART)/5_3_eco.odb
+
+$(PART)/stamps/eco_repair: $(PART)/5_2_route.odb FORCE
+	@$(STAMP) $@ $(PART)/5_2_route.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl \
+	  flow/tns_part/eco.tcl $(SETUP_TCL) flow/common/cell_summary.tcl $(PART_ECO_ENV)
+
+$(PART)/5_3_eco_grt.odb: $(PART)/stamps/eco_repair
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ECO_STEP=repair $(PART_ECO_ENV) $(RUN) 5_3_eco_repair \
+	  $(PART)/logs/5_3_eco_repair.log $(OPENROAD) flow/tns_part/eco.tcl
+
+ECO_CLOCK_SLEW_PS ?= 50
+$(PART)/stamps/eco_clock: $(PART)/5_3_eco_grt.odb FORCE
+	@$(STAMP) $@ $(PART)/5_3_eco_grt.odb flow/tns_part/eco.tcl flow/common/libraries_corner.tcl \
+	  ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS)
+
+$(PART)/5_3_eco_clk.odb: $(PART)/stamps/eco_clock
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ECO_STEP=clock ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) \
+	  $(RUN) 5_3_eco_clock $(PART)/logs/5_3_eco_clock.log $(OPENROAD) flow/tns_part/eco.tcl
+
+$(PART)/stamps/eco_route: $(PART)/5_3_eco_clk.odb FORCE
+	@$(STAMP) $@ $(PART)/5_3_eco_clk.odb flow/tns_part/eco.tcl $(SETUP_TCL)
+
+$(PART)/5_3_eco.odb: $(PART)/stamps/eco_route
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ECO_STEP=route $(RUN) 5_3_eco_route \
+	  $(PART)/logs/5_3_eco_route.log $(OPENROAD) flow/tns_part/eco.tcl
+
+# Partition finish: fill, final database and DEF, extracted timing, then the GDS. It reads the
+# routed database, or with PART_ECO=1 the ECO's (whose detailed route has not converged yet).
+PART_ECO ?= 0
+PART_ROUTED = $(if $(filter 1,$(PART_ECO)),$(PART)/5_3_eco.odb,$(PART)/5_2_route.odb)
 final-part: $(PART)/6_final.gds runs/tns_part_routed.png
 
-$(PART)/stamps/final: $(PART)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(PART)/5_2_route.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/final.tcl \
+$(PART)/stamps/final: $(PART_ROUTED) FORCE
+	@$(STAMP) $@ $(PART_ROUTED) $(PART_SDC) $(SDC_SHARED) flow/tns_part/final.tcl \
 	  $(SETUP_TCL) flow/common/stage_report.tcl flow/common/cell_summary.tcl
 
 $(PART)/6_final.odb: $(PART)/stamps/final
-	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) $(RUN) 6_final $(PART)/logs/6_final.log \
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ROUTED_DB=$(PART_ROUTED) $(RUN) 6_final $(PART)/logs/6_final.log \
 	  $(OPENROAD) flow/tns_part/final.tcl
 
 $(PART)/6_final.def: $(PART)/6_final.odb

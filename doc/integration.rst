@@ -47,10 +47,12 @@ Test program
 
 Scan has 36 chains: bits 4k to 4k+3 of ``scan_in`` and ``scan_out`` belong to ``u_part``\ k,
 and bits 32 to 35 to the top. Each partition chain holds 1,782 flip-flops and ends in a
-lockup latch. Chains use ASAP7's ``SDFHx1``, whose only output is QN, so a chain inverts at
-each flip-flop. The chain description for the test program (order, length, inversions and
-lockup latches) is not generated yet; the partition's chains are stitched at placement and the
-top's are not stitched yet.
+lockup latch. The top's four chains hold 1,965, 1,965, 1,965 and 1,966 flip-flops and end in
+lockup latches too. Chains use ASAP7's ``SDFHx1``, whose only output is QN, so a chain inverts
+at each flip-flop. The chain description for the test program (chain, order, length,
+inversions and lockup latches) is generated from the final databases by
+``scripts/chain_description.py`` (``make check-chains``): the partition's first, then the top's,
+which follows each chain through the partition's description.
 
 BIST is started through the TAP: load BIST_CTRL (``0100``) with 1, then read BIST_STATUS
 (``0101``) until all eight done bits are set, and check that the 96 fail bits are 0. The

@@ -308,7 +308,7 @@ rectangle, and a die of 161.4 x 241.0 um with the 1.08 um margins. The implement
 158.22 x 237.33 um (die 160.38 x 239.49 um), which puts utilization at 50.6%.
 
 The top's die, 373.25 x 976.32 um, is set by the eight partitions, the 48 um spine and the
-channels. At global route (run ``top_route_1``) its own 46,190 cells take 7,044 um2 of
-cell area, 13.7% of the 51,323 um2 of core outside the partitions; at 50% they alone would need
-14,088 um2, a strip 14.4 um wide over the die's height, so the spine's width comes from its
-routing and not from its cells. The top's area is not yet measured on a final database.
+channels. In the final database (run ``top_route_2``) its own 46,190 cells take 7,044 um2 of
+cell area, without taps, fill and decap, 13.7% of the 51,323 um2 of core outside the
+partitions; at 50% they alone would need 14,088 um2, a strip 14.4 um wide over the die's
+height, so the spine's width comes from its routing and not from its cells.

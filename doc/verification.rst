@@ -103,11 +103,21 @@ Check                  What it does                                             
 ``check-vt-part``      SLVT share of the cells, at most 35%                         25.0%
 ====================== ============================================================ ==================
 
-On the globally routed top of run ``top_route_1`` with the routed partition's netlist,
-``check-scan-top`` shifted all 36 chains clean (7,882 shift cycles) and ``check-bist`` saw
-every done bit set by cycle 5,200 with all 96 macros passing. These two ran on that
-database because the top has no final one yet, so they are not yet the final-netlist runs
-that ``make own-checks`` makes.
+On the final top of run ``top_route_2`` with the routed partition's final netlist (eight
+copies), ``make own-checks`` gave:
+
+- ``check-chains``: 36 chains, 64,885 of 64,885 scan flip-flops described, lengths 1,782 to
+  1,966; the top's four end in lockup latches that the flow's repair resized to DLLx2 and
+  DLLx3 (the partition's to DLLx2), where the plan names DLLx1.
+- ``check-scan-top``: all 36 chains shift clean (7,882 shift cycles), pass.
+- ``check-bist``: BIST started from the TAP at ``clk`` cycle 3,612; all 96 macros pass, every
+  done bit set 5,200 cycles later (limit 20,000), pass.
+- ``check-xprop``: no control output unknown after reset, pass (RTL).
+- ``check-vt-top``: SLVT 4.7% of 46,190 cells, pass.
+- ``check-layout-top`` at the slow corner: utilization 13.7% of the core outside the
+  partitions and insertion at most 961.5 ps pass; skew at the top's registers is 141.0 ps
+  (limit 115) and ``u_part3``'s registers sit 53.4 ps ahead of the top's mean (limit 50), so
+  the check fails and stops before the typical corner.
 
 The layout limits other than the SLVT share are ours: utilization within 5 points of the
 planned 50%, insertion at most 500 ps in the partition, and a skew of at most 115 ps, half of

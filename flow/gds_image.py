@@ -1,5 +1,6 @@
 # Picture of a routed block from its GDS, metal layers only, for the run records
-# klayout -zz -rd gds=FILE -rd image=PNG -rd width=N -r flow/gds_image.py
+# klayout -zz -rd gds=FILE -rd image=PNG -rd width=N [-rd skip="80 90"] -r flow/gds_image.py
+# skip leaves out layers by GDS number, such as a supply mesh that would hide the rest.
 import pya
 
 view = pya.LayoutView()
@@ -13,7 +14,10 @@ view.set_config("background-color", "#ffffff")
 colors = {19: 0x4060c0, 20: 0x40a040, 30: 0xc04040, 40: 0xc0a000, 50: 0x00a0a0, 60: 0xa040c0,
           70: 0x806040, 80: 0x808080, 90: 0x404040}
 view.clear_layers()
+skipped = {int(number) for number in globals().get("skip", "").split()}
 for layer, color in colors.items():
+    if layer in skipped:
+        continue
     node = pya.LayerPropertiesNode()
     node.source = f"{layer}/0@1"
     node.fill_color = color

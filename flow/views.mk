@@ -54,3 +54,27 @@ $(PART)/reports/views_check.txt: $(PART_VIEWS) flow/tns_part/views.tcl
 flat-timing: $(TOP)/6_final.v $(TOP)/6_final_rcx.spef $(PART)/6_final.v $(PART)/6_final_rcx.spef
 	MODES="$(FLAT_MODES)" CORNERS="$(FLAT_CORNERS)" THREADS=$(NUM_CORES) \
 	  scripts/flat_timing.sh $(TOP)/flat $^
+
+# Views of the top for chip integration: a timing model for each corner, each in its own
+# session with the partition's model of that corner, and the abstract
+TOP_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(TOP)/tns_top_$(corner).lib)
+
+.PHONY: views-top
+views-top: $(TOP_VIEWS) $(TOP)/tns_top.lef
+
+$(TOP)/stamps/views: $(TOP)/6_final.odb $(TOP)/6_final_rcx.spef $(PART_VIEWS) FORCE
+	@$(STAMP) $@ $(TOP)/6_final.odb $(TOP)/6_final_rcx.spef $(PART_VIEWS) constraints/tns_top/views.sdc \
+	  constraints/tns_top/common.tcl flow/tns_top/views.tcl flow/common/libraries_corner.tcl VT="$(ASAP7_USE_VT)"
+
+$(TOP)/tns_top_%.lib: $(TOP)/stamps/views
+	DB=$(TOP)/6_final.odb SPEF=$(TOP)/6_final_rcx.spef PART_LIB=$(PART)/tns_part_$*.lib VIEW=$* OUT=$@.tmp \
+	  $(RUN) 6_view_$* $(TOP)/logs/6_view_$*.log $(OPENROAD) flow/tns_top/views.tcl
+	mv $@.tmp $@
+
+$(TOP)/stamps/abstract: $(TOP)/6_final.odb FORCE
+	@$(STAMP) $@ $(TOP)/6_final.odb flow/tns_top/views.tcl
+
+$(TOP)/tns_top.lef: $(TOP)/stamps/abstract
+	DB=$(TOP)/6_final.odb VIEW=abstract OUT=$@.tmp \
+	  $(RUN) 6_abstract $(TOP)/logs/6_abstract.log $(OPENROAD) flow/tns_top/views.tcl
+	mv $@.tmp $@

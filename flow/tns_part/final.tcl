@@ -4,7 +4,8 @@ set flow_dir $::env(PROJECT)/flow
 source $flow_dir/common/libraries.tcl
 file mkdir $build/reports
 
-read_db $build/5_2_route.odb
+# The routed database, or the ECO's (ROUTED_DB)
+read_db [expr { [info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "$build/5_2_route.odb" }]
 source $flow_dir/common/design_setup.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

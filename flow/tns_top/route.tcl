@@ -59,7 +59,7 @@ if { $step eq "global" } {
   set summary_file $build/reports/grt_cells.txt
   source $flow_dir/common/cell_summary.tcl
 } else {
-  detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/maze.log \
+  detailed_route -output_drc $build/reports/route_drc.rpt \
     -drc_report_iter_step 5 -verbose 1
   write_db $build/5_2_route.odb
 }

@@ -38,8 +38,8 @@ $(TOP)/stamps/cts: $(TOP)/4_1_tree.odb FORCE
 $(TOP)/4_cts.odb: $(TOP)/stamps/cts
 	$(TOP_ENV) CTS_STEP=repair $(RUN) 4_2_repair $(TOP)/logs/4_2_repair.log $(OPENROAD) flow/tns_top/cts.tcl
 
-# Routing: global route with electrical repair, then detailed route, and the picture
-route-top: $(TOP)/5_2_route.odb runs/tns_top_routed.png
+# Routing: global route with electrical repair, then detailed route
+route-top: $(TOP)/5_2_route.odb
 
 $(TOP)/stamps/grt: $(TOP)/4_cts.odb FORCE
 	@$(STAMP) $@ $(TOP)/4_cts.odb $(TOP_STAGE_INPUTS) flow/tns_top/route.tcl
@@ -53,15 +53,6 @@ $(TOP)/stamps/route: $(TOP)/5_1_grt.odb FORCE
 $(TOP)/5_2_route.odb: $(TOP)/stamps/route
 	$(TOP_ENV) ROUTE_STEP=detailed $(RUN) 5_2_route $(TOP)/logs/5_2_route.log \
 	  $(OPENROAD) flow/tns_top/route.tcl
-
-$(TOP)/stamps/image: $(TOP)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(TOP)/5_2_route.odb flow/boxes.tcl flow/image.py
-
-runs/tns_top_routed.png: $(TOP)/stamps/image
-	DB=$(TOP)/5_2_route.odb BOXES=$(TOP)/reports/routed_boxes.txt \
-	  $(RUN) 5_boxes $(TOP)/logs/5_boxes.log $(OPENROAD) flow/boxes.tcl
-	$(RUN) 5_image $(TOP)/logs/5_image.log klayout -zz -rd boxes=$(TOP)/reports/routed_boxes.txt \
-	  -rd image=$@ -rd width=300 -r flow/image.py
 
 # Finish: fill, final database and DEF, bump feed points for sign-off, extracted timing
 final-top: $(TOP)/6_final.odb
@@ -86,7 +77,7 @@ TOP_CELL_GDS = $(abspath $(TOP_PART_GDS)) \
   $(foreach vt,$(TOP_VT_TAGS),$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TOP_EMPTY = $(if $(TOP_PART_GDS),fakeram_.*,fakeram_.*|tns_part)
 
-gds: $(TOP)/6_final.gds
+gds: $(TOP)/6_final.gds runs/tns_top_routed.png
 
 $(TOP)/stamps/gds: $(TOP)/6_final.def FORCE
 	@$(STAMP) $@ $(TOP)/6_final.def $(TOP_PART_GDS) $(PART)/tns_part.lef flow/common/stream_gds.py
@@ -96,3 +87,7 @@ $(TOP)/6_final.gds: $(TOP)/stamps/gds
 	  -rd def_file=$(TOP)/6_final.def -rd gds_file=$@.tmp -rd lef_files="$(TOP_LEFS)" \
 	  -rd cell_gds="$(TOP_CELL_GDS)" -rd allow_empty="$(TOP_EMPTY)" -r flow/common/stream_gds.py
 	mv $@.tmp $@
+
+# Picture of the routed top from its GDS, without the M8 and M9 supply mesh that would hide the rest
+runs/tns_top_routed.png: $(TOP)/6_final.gds flow/gds_image.py
+	klayout -zz -rd gds=$(TOP)/6_final.gds -rd image=$@ -rd width=300 -rd skip="80 90" -r flow/gds_image.py

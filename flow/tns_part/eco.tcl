@@ -1,0 +1,280 @@
+# Partition ECO on the routed database, in three steps (ECO_STEP):
+#   repair  extracted parasitics, then electrical, setup and hold repair; only new and
+#           resized cells move; the nets whose pins changed lose their wires and are
+#           routed globally again (5_3_eco_grt.odb)
+#   clock   clock pins whose slew at the typical corner is over ECO_CLOCK_SLEW_PS get a
+#           buffer of their own near them, fed from their old driver (5_3_eco_clk.odb)
+#   route   detailed route of the nets without wires (5_3_eco.odb), which the finish stage
+#           reads with PART_ECO=1. Not converged yet: every net carries a guide from the
+#           fresh global route, and the first attempt read 689,847 markers at 30% of its
+#           first iteration (runs/part_eco_1.rst).
+# The setup repair is bounded (ECO_SETUP_PASSES, ECO_SETUP_TNS_PCT) because after the tree
+# a full pass over all violating endpoints takes hours.
+set build $::env(BUILD_DIR)
+set flow_dir $::env(PROJECT)/flow
+set step $::env(ECO_STEP)
+proc env_or { name default } {
+  return [expr { [info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default }]
+}
+
+if { $step eq "clock" } {
+  # The clock-slew limit is the typical corner's, so that corner alone is loaded
+  set corner typical
+  source $flow_dir/common/libraries_corner.tcl
+} else {
+  source $flow_dir/common/libraries.tcl
+}
+source $flow_dir/tns_part/settings.tcl
+file mkdir $build/reports
+read_db $build/[dict get {repair 5_2_route.odb clock 5_3_eco_grt.odb route 5_3_eco_clk.odb} $step]
+if { $step ne "clock" } {
+  source $flow_dir/common/design_setup.tcl
+} else {
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set block [ord::get_db_block]
+
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$max_layer 0.25
+
+proc report_slack { label } {
+  foreach corner {slow fast} {
+    puts [format "%s %s setup %.1f ps (%d endpoints) hold %.1f ps" $label $corner \
+      [worst_slack -corner $corner -max] \
+      [llength [find_timing_paths -path_delay max -corner $corner -group_path_count 100000 -slack_max 0]] \
+      [worst_slack -corner $corner -min]]
+  }
+}
+
+if { $step eq "repair" } {
+  # Extraction of the routed database; unchanged nets keep these parasitics, changed
+  # nets get global route estimates
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/5_3_eco_before.spef
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_3_eco_before.spef
+  }
+  report_slack "before"
+
+  # Each instance's master and origin, and each net's pins, to find what the repair touched
+  set before_master {}
+  set before_location {}
+  foreach inst [$block getInsts] {
+    dict set before_master [$inst getName] [[$inst getMaster] getName]
+    dict set before_location [$inst getName] [$inst getOrigin]
+  }
+  proc net_pins { net } {
+    return [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
+  }
+  set before_pins {}
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      dict set before_pins [$net getName] [net_pins $net]
+    }
+  }
+
+  # Electrical repair first: slew misses on long nets that no repair saw after routing
+  repair_design
+  report_slack "after repair_design"
+
+  # Hold, with setup allowed to stay as it is: the request-port registers and the paths
+  # inside that the tree left short
+  repair_timing -hold -hold_margin [env_or ECO_HOLD_MARGIN_PS 10] -skip_last_gasp \
+    -max_buffer_percent 10 -verbose
+  report_slack "after hold repair"
+
+  # Setup, bounded
+  repair_timing -setup -skip_last_gasp -skip_gate_cloning \
+    -max_passes [env_or ECO_SETUP_PASSES 50] -repair_tns [env_or ECO_SETUP_TNS_PCT 100] -verbose
+  report_slack "after setup repair"
+
+  # Only new and resized cells move
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst isFixed] } {
+      continue
+    }
+    if { [dict exists $before_master $name] && [dict get $before_master $name] eq [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+
+  # Nets whose pins changed or whose cells moved lose their wires
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before_location $name] || [dict get $before_location $name] ne [$inst getOrigin] \
+           || [dict get $before_master $name] ne [[$inst getMaster] getName] } {
+      dict set moved $name 1
+    }
+  }
+  set touched 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set name [$net getName]
+    set changed [expr { ![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net] }]
+    if { !$changed } {
+      foreach iterm [$net getITerms] {
+        if { [dict exists $moved [[$iterm getInst] getName]] } {
+          set changed 1
+          break
+        }
+      }
+    }
+    if { $changed && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+  # The resizer already took the wires off the nets it changed
+  set unwired 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      incr unwired
+    }
+  }
+  puts "eco: [dict size $moved] instances new, resized or moved; $touched more nets lose their wires; $unwired nets to route"
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+  # Every net on global route estimates now, which read somewhat worse than extraction
+  estimate_parasitics -global_routing
+  report_slack "eco at global route"
+  write_db $build/5_3_eco_grt.odb
+} elseif { $step eq "clock" } {
+  # Long clock wires to a few far sinks (the lockup latches on the root's wire buffer, the
+  # result registers at the ends of their gate's branches): each driver whose sinks are over
+  # the limit gets one buffer at their centroid, which drives them alone.
+  # Extracted parasitics of the routed database, which the repair step wrote; the repair
+  # touched no clock net
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  read_spef $build/5_3_eco_before.spef
+  set limit [env_or ECO_CLOCK_SLEW_PS 55]
+  set dbu [$block getDefUnits]
+  set buffer_cell BUFx8_ASAP7_75t_[string map {VT ""} [lindex $vts 0]]
+  set index 0
+  set new_buffers {}
+  set resized {}
+  # Round 0 resizes or buffers; round 1 buffers what the resized drivers left slow, whose
+  # wires, and so parasitics, are unchanged
+  for { set round 0 } { $round < 2 } { incr round } {
+    set slow_sinks {}
+    foreach pin [all_registers -clock_pins] {
+      if { [get_property $pin slew_max] > $limit } {
+        set driver [get_full_name [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+        if { $round == 0 || $driver in $resized } {
+          dict lappend slow_sinks $driver $pin
+        }
+      }
+    }
+    dict for {driver pins} $slow_sinks {
+      set xs {}
+      set ys {}
+      foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        set box [$iterm getBBox]
+        lappend xs [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+        lappend ys [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+      }
+      set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
+      set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+
+      # Most of a net's sinks slow and near their driver: a stronger driver, which keeps the
+      # tree's depth. Far sinks are behind wire resistance, which a stronger driver doesn't mend.
+      set driver_iterm [sta::sta_to_db_pin [get_pins $driver]]
+      set driver_inst [$driver_iterm getInst]
+      set box [$driver_iterm getBBox]
+      set distance [expr { abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $y) }]
+      set sink_count [llength [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == input"]]
+      set stronger [string map {BUFx8_ BUFx16f_ BUFx12f_ BUFx16f_ BUFx4_ BUFx8_} [[$driver_inst getMaster] getName]]
+      if { $round == 0 && 2 * [llength $pins] > $sink_count && $distance < 20.0
+           && $stronger ne [[$driver_inst getMaster] getName] } {
+        $driver_inst swapMaster [[ord::get_db] findMaster $stronger]
+        lappend new_buffers [$driver_inst getName]
+        lappend resized $driver
+        puts [format "eco clock: %s now %s for %d of its %d sinks" [$driver_inst getName] $stronger \
+          [llength $pins] $sink_count]
+        continue
+      }
+      # Made by hand: insert_buffer crashes in the placer's legality check here
+      set name clkbuf_eco_$index
+      set iterms [lmap pin $pins { sta::sta_to_db_pin $pin }]
+      set source [[lindex $iterms 0] getNet]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+      $buffer setPlacementStatus PLACED
+      lappend new_buffers $name
+      puts [format "eco clock: %s drives %d sinks of %s at (%.1f, %.1f)" $name [llength $pins] $driver $x $y]
+      incr index
+    }
+
+  }
+
+  # Legalize the new buffers alone; their nets and the drivers' nets lose their wires
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { ![$inst isFixed] && [$inst getName] ni $new_buffers } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+  foreach name $new_buffers {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  # A fresh session routes every net globally again, over the detailed wires, and reads
+  # congestion that the detailed router doesn't meet; only the clock nets take these guides.
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco_clock.rpt
+  estimate_parasitics -global_routing
+  set worst 0.0
+  foreach pin [all_registers -clock_pins] {
+    set worst [expr { max($worst, [get_property $pin slew_max]) }]
+  }
+  set slow_left [lsort -real -decreasing -index 1 [lmap pin [all_registers -clock_pins] {
+    list [get_full_name $pin] [get_property $pin slew_max] }]]
+  foreach item [lrange $slow_left 0 4] {
+    puts [format "eco clock: slew %.1f ps at %s" [lindex $item 1] [lindex $item 0]]
+  }
+  puts [format "eco clock: %d buffers added or resized, worst clock-pin slew now %.1f ps (typical, extracted and global route)" \
+    [llength $new_buffers] $worst]
+  write_db $build/5_3_eco_clk.odb
+} else {
+  # The router keeps the wires left in the database and routes the rest on their guides
+  detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+  write_db $build/5_3_eco.odb
+}

@@ -1,0 +1,117 @@
+top_route_2: top detailed route, finish, GDS and sign-off
+=========================================================
+
+The globally routed top of ``top_route_1`` (``build/tns_top/5_1_grt.odb``, eight copies of the
+``part_route_2`` partition) was routed in detail on eight threads, finished (fill, supply
+connections, bump feed points, extraction) and streamed to GDS with the partition's layout
+merged in. It then had the sign-off command's full set of checks, in two runs: every check
+but drc in one, drc in a run of its own.
+
+Detailed route
+--------------
+
+The first attempt (``top_route_1``) had been stopped at 80% of its first iteration. This one
+ran without the maze log that the router had been asked to write, and converged:
+
+========= ========== ==========
+Iteration Violations Time (min)
+========= ========== ==========
+0         17,141     40.5
+1         2,516      59.1
+2         1,749      33.6
+3         42         18.4
+4 to 6    1, 1, 0    4.8
+========= ========== ==========
+
+Total 9,646 s (2 h 41 min), 27.8 GB peak, 700,973 um of wire and 557,752 vias. The first
+iteration's markers were mostly M2 end-of-line keep-outs (6,261), recheck markers on M2 and
+M3 and shorts on M2 (1,181), where the top's cells sit densely in the lower half of the spine
+(the picture of ``top_route_1``). The memory that the first attempt showed (26 GB) is the
+router's own working set here as well: the partition's detailed route peaked at 23.6 GB.
+
+Finish
+------
+
+Fill and decap, ``global_connect``, the final database and DEF, and the bump feed points for
+sign-off: bumps at 50 um for each rail, VSS offset by half a pitch, three points on each M9
+strap under a bump's 16 um pad, 798 points for VDD and 798 for VSS. They are pasted from
+``build/tns_top/power_sources.toml`` into ``signoff/tns_top.toml`` under ``[power]``.
+
+The flow's own extracted timing (``constraints/tns_top/flow.sdc``, which leaves ``scan_en``
+free, so that its worst setup paths are the ``scan_en`` fan-out that every sign-off mode holds
+by case analysis): setup -688.3 ps slow and -216.5 ps fast, hold -40.1 ps slow and -47.3 ps
+fast. The hold misses are register to register inside the spine nodes
+(``u_node3.g_side[1].u_queue.credit_back`` to ``head[69]``, -47.3 ps fast): global route
+estimates had shown -4.6 ps.
+
+Electrical: 102 pins over the 320 ps slew limit in the flow's report, the worst 1,107 ps. They
+are the 48 output buffers of ``out_data[127:80]``, which hold constant 0, all driven by one
+TIELO cell across the spine (``_66080_``), and their neighbours. The flow gives each constant
+port no tie cell of its own; ``repair_tie_fanout`` in the floorplan stage is the fix for the
+next layout run.
+
+Cells 46,190 (7,044.3 um2), 8,010 flip-flops, 88 clock gates, SLVT 4.7% of cells (LVT 30.5%,
+RVT 64.8%).
+
+Sign-off
+--------
+
+``signoff run signoff/tns_top.toml`` with every check but drc (``--record``), then drc in a run
+of its own. The first run ended ``SIGNOFF FAIL``: 23 checks pass (lock, design, bench,
+coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, grid, routing,
+power, ir, lvs, corners, parasitics, sdc, constrained, exceptions, goals), and macros, slack,
+clocks, electrical and levels fail; antenna, frozen, rebuilt and faults have nothing to judge.
+The pending rows of the unrouted top were taken out before the run, and the rows for what
+failed were written after it with its figures.
+
+Setup and hold by mode and corner, in ps (sign-off, extracted; the partitions by their
+Liberty views):
+
+========= ======== ======== ======== ======== ======== ========
+Mode      Setup SS Setup TT Setup FF Hold SS  Hold TT  Hold FF
+========= ======== ======== ======== ======== ======== ========
+func      -120.2   +72.2    +159.9   -40.1    -42.0    -47.3
+capture   -120.2   +72.2    +159.9   -40.1    -42.0    -47.3
+bist      -120.2   +72.2    +159.9   -40.1    -42.0    -47.3
+tap       -120.2   +72.2    +159.9   -40.1    -42.0    -47.3
+shift     +158.2   +305.8   +400.3   -40.1    -42.0    -47.3
+========= ======== ======== ======== ======== ======== ========
+
+Setup misses at 55 endpoints, -1.53 ns in all, all behind ``u_ingress.u_beat_gate``: the
+tree put ten delay buffers (``delaybuf_20`` to ``29_clk_node_0``) into node 0's register
+branch to balance it against the gated branches, so the gate's own clock pin is reached
+about 300 ps before the registers that launch its enable. The gate needs to hang behind the
+same delay as those registers, in the tree script. Hold misses are in the spine nodes' queues,
+261 endpoints at FF (-2.55 ns in all): 122 are scan-in pins of the queue registers (worst
+-47.3 ps, shift paths) and 139 functional inputs, the worst ``credit_back`` into the credit
+counters (-37.6 ps); at SS 25 of the 28 are scan-in pins. Global route estimates had shown
+-4.6 ps. Output hold is -7.8 ps at
+FF on 37 of the ``out_data`` ports.
+
+Clocks: clock-pin slew at typical is 114.9 ps on 100 pins in ``func`` (``u_dispatch``) and
+153.4 ps on 134 pins with ``tck`` running (``u_tap``), against 60 ps; 352 of the 701 port
+registers at SS (the ingress registers behind ``u_beat_gate``) are up to 71.2 ps from the
+mean arrival, against 50 ps. Latency at the registers is 876 ps at SS (mean), skew 185 ps.
+
+Power is 8.6 mW for the top's own cells (clock 2.9 mW), and IR drop 0.28% (1.9 mV) with the
+798 + 798 bump feed points, against 1.8%. In that run the partitions added no power: sign-off
+takes a hardened block's power from its own run, which it did not find. A second run of
+power and ir adds the partition's 83.5 mW to each copy (``macro_mw``): see below.
+
+LVS: every pin and port on its database net in the GDS. Routing: the router's checker finds
+no marker, and no open or short. Gate-level runs, equivalence and the RTL match pass on the
+final netlist with the partitions' netlists.
+
+macros fails because the top was floorplanned with an earlier abstract of the same routed
+partition: its obstructions reach 160.211 x 238.733 um, those of ``build/tns_part/tns_part.lef``
+159.300 x 238.728 um; the pins are the same. levels fails because the partition's own full
+runs were written to another folder; they ended with slack, clocks, electrical and ir open, so
+the check would fail on them too.
+
+DRC did not finish. The deck split the top's GDS into 745 windows and ran 165 of them in 50
+minutes on nine cores; the run was stopped so that the rest could land, and sign-off judged
+nothing. The raw markers of those windows (107,862) are mostly the rules that the
+partition's passing run also showed and sign-off did not judge (V4.M5.AUX.2, V2.M3.AUX.2,
+V5.M6.AUX.2, LIG.S.4-5, M4.S.5), and 33,612 of V7.M8.AUX.2 at the M7 to M8 supply vias, a
+rule that the partition, which stops at M6, never meets. Those vias are pdngen's default
+arrays; the other connections already have a cut pitch of their own.

@@ -7,24 +7,42 @@ the result DMA. It is built in ASAP7 at 1.0 GHz as eight hardened partitions (`t
 with eight 256x64 buffer banks and four 256x128 retained-list macros) around a top level
 (`tns_top`) with the ingress, four spine nodes, the egress, a 1149.1 TAP and March C- BIST.
 
-![Routed partition](runs/tns_part_routed.png) ![Top at global route](runs/tns_top_placed.png)
+![Routed partition](runs/tns_part_routed.png) ![Routed top](runs/tns_top_routed.png)
 
 Left, the routed partition, 160.4 x 239.5 um, M1 to M6: macro columns A to D, streets between
-them, ports on the west edge (run `part_route_2`). Right, the top at global route, 373.2 x
-976.3 um: eight partitions around the spine, the top's cells in the spine (run `top_route_1`).
+them, ports on the west edge (run `part_route_2`). Right, the routed top, 373.2 x 976.3 um,
+from its GDS without the M8 and M9 supply mesh: eight partitions around the spine, the top's
+wiring in the spine up to M7 (run `top_route_2`).
 
 ## Status
 
-The design is **not signed off**. The partition is routed to GDS and has had a full sign-off
-run (`part_route_2`): LVS, DRC, equivalence, crossings, the grid, power, the benches,
-coverage, mutants and gate-level runs pass, while setup, hold, clock slew, electrical slew
-and IR drop stay open. The top is placed with its chains stitched, its clock trunk built and
-globally routed against the routed partition's views (`top_route_1`); its detailed route was
-stopped in its first iteration, so the top has no GDS and no sign-off run beyond its
-function and early constraint checks. Open items, each with its figure, are
-in `signoff/pending`. The RTL is not frozen: the count-gate change that the partition's worst
-path calls for passed the bench and the mutants, but its layout run stopped before routing
-(`part_route_2`), so the RTL stays as the partition was routed.
+The design is **not signed off**. Both levels are routed to GDS and have been through the
+sign-off command.
+
+- The partition (`part_route_2`) had a full sign-off run: LVS, DRC, equivalence, crossings,
+  the grid, power, the benches, coverage, mutants and gate-level runs pass; setup at the slow
+  corner (-313.6 ps), hold (-94.2 ps slow, -69.9 ps fast), clock-pin slew, electrical slew
+  and IR drop stay open. An ECO stage (`part_eco_1`: hold, slew and clock-slew repair on the
+  routed database) mended hold and slew in its own session, but its detailed route did not
+  converge, so the partition of record is still `part_route_2`.
+- The top (`top_route_2`) was routed in detail with no violation, finished and streamed with
+  the partition's layout merged, and had every sign-off check: LVS, routing, IR drop with the
+  bumps as sources, power, gate-level runs, equivalence, the RTL match, crossings, the benches,
+  coverage and mutants pass; setup at the slow corner (-120.2 ps at a clock gate's enable in
+  the ingress), hold (-40.1 ps slow, -47.3 ps fast, scan-in and credit paths in the spine nodes' queues),
+  electrical slew (one tie cell drives 48 constant outputs' buffers) and the partition's
+  abstract stay open; its DRC run did not finish within the session.
+
+Open items, each with its figure, are in `signoff/pending`.
+
+The RTL is **frozen** at commit `74f0647`: `rtl/` and `sim/` have not changed
+since then. The layout runs call for no further change of the logic: the
+partition's worst paths read -35.7 ps after placement and -313.6 ps after extraction on two
+path families of the same depth (the count gates' enables and merge stage 5 to 6), and the
+top's on a clock gate whose clock the tree put 300 ps ahead of its register's; these are
+left to layout (repair on routed parasitics, the tree), not to logic. The count-gate change
+that the partition's first run called for shortens one of the two families only; it passed
+the bench and the mutants but is not taken.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -32,21 +50,24 @@ path calls for passed the bench and the mutants, but its layout run stopped befo
 | Unit throughput, groups in order | at least 3,960 rows/kcycle | 3,999 | top bench `in_order` |
 | Partition throughput | at least 888 rows/kcycle | 889 | partition bench `workload` |
 | Merge latency | at most 15 cycles | 8 | partition bench `latency` |
-| BIST, all 96 macros | at most 20,000 cycles | 5,220 (RTL), 5,200 (routed partition, globally routed top netlists) | top bench `bist`, `check-bist` |
+| BIST, all 96 macros | at most 20,000 cycles | 5,220 (RTL), 5,200 (final top and partition netlists) | top bench `bist`, `check-bist` |
 | Partition cells | 50,000 planned, 75,000 bar | 51,570 at synthesis, 58,321 routed | `part_synth_1`, `part_route_2` |
-| Top cells | 34,000 planned, 51,000 bar | 40,364 at synthesis, 46,190 at global route | `top_synth_1`, `top_route_1` |
+| Top cells | 34,000 planned, 51,000 bar | 40,364 at synthesis, 46,190 routed | `top_synth_1`, `top_route_2` |
 | Partition scan chains | 4, within 5%, at most 2,000 | 4 x 1,782 | `part_route_2` |
-| Top scan chains | 4, within 5%, at most 2,000 | 1,965, 1,965, 1,965, 1,966 | `top_route_1` |
-| Top hold at global route | at least 0 | -8.4 ps slow, -4.6 ps fast (flow) | `top_route_1` |
+| Top scan chains | 4, within 5%, at most 2,000 | 1,965, 1,965, 1,965, 1,966; 36 chains shift clean on the final netlists | `top_route_2`, `check-scan-top` |
 | Partition utilization | 50% | 50.6% | `part_route_2` |
-| SLVT share | at most 35% of cells | 25.0% (partition), 4.7% (top at global route) | `part_route_2`, `top_route_1` |
+| SLVT share | at most 35% of cells | 25.0% (partition), 4.7% (top) | `part_route_2`, `top_route_2` |
 | Partition setup, slow corner | at least 0 | -313.6 ps | `part_route_2`, sign-off |
 | Partition hold, fast corner | at least 0 | -69.9 ps (-94.2 ps slow) | `part_route_2`, sign-off |
 | Partition IR drop | at most 0.6% | 0.83% | `part_route_2`, sign-off |
 | Partition DRC, LVS | clean | clean | `part_route_2`, sign-off |
-| Flat timing, func (top parasitics estimated) | setup and hold at least 0 | setup -313.6 ps slow, hold -61.7 ps fast | `top_route_1` |
-| Flat timing, shift (top parasitics estimated) | hold at least 0 | -29.8 ps fast | `top_route_1` |
-| Top sign-off timing, IR drop, DRC, LVS | every mode, both corners | not run | |
+| Top setup, slow corner | at least 0 | -120.2 ps (func, capture, bist, tap) | `top_route_2`, sign-off |
+| Top hold | at least 0 | -40.1 ps slow, -47.3 ps fast (every mode) | `top_route_2`, sign-off |
+| Top IR drop, bumps as sources | at most 1.8% | 0.28% with the top's cells alone | `top_route_2`, sign-off |
+| Top LVS, routing | clean | clean | `top_route_2`, sign-off |
+| Top DRC | clean | not finished: 165 of 745 windows run, not judged | `top_route_2`, sign-off |
+| Top skew, partitions against the top's registers | 115 ps, 50 ps | 141.0 ps, -53.4 ps (slow) | `top_route_2`, `check-layout-top` |
+| Flat timing, func, final netlists | setup and hold at least 0 | setup -313.6 ps slow (inside the partitions), hold -73.1 ps slow | `top_route_2`, `scripts/flat_timing.sh` |
 
 Coverage of the RTL by the benches is 100% of lines at both levels and 99.1% (partition) and
 99.2% (top) of branches, measured by `signoff`'s coverage check, which CI runs.
@@ -80,9 +101,12 @@ and Python 3 with pytest. `.ci/run` installs pytest and make where they are miss
 make ci              # every check of a landing (the test command)
 make place-part      # partition: synthesis, floorplan, placement, timing report, picture
 make route-part      # partition clock tree and routing
-make final-part      # fill, final database, GDS, routed picture
+make eco-part        # partition ECO on the routed database (repair, clock slew, route)
+make final-part      # fill, final database, GDS, routed picture (PART_ECO=1: from the ECO)
 make views-part      # partition LEF and Liberty per corner, one corner a session
 make place-top       # top: synthesis, floorplan, placement of the eight partitions
+make cts-top route-top final-top gds   # top trunk and trees, routing, finish, GDS, picture
+make views-top       # top LEF and Liberty per corner for chip integration
 make -k signoff      # signoff's full run at both levels, then make own-checks
 make -k own-checks   # scan shift, BIST from the TAP, four-state reset, layout figures, SLVT
 make flat-timing     # flat timing of both levels' final netlists, every mode and corner
