@@ -83,5 +83,28 @@ In the views of run ``part_route_2`` the clock reaches the partition's registers
 455 to 538 ps after the clock edge at the pin (slow). The top's trunk therefore clocks each
 partition that much ahead of the node registers that talk to it. The models carry the
 functional arcs only (``scan_en`` at 0), so the top's shift mode times the partitions'
-functional arcs. The top block's own LEF and Liberty views for chip integration are not
-written yet.
+functional arcs.
+
+The top block's own views for chip integration are built by ``make views-top`` from its
+final database and extracted parasitics, each timing model in a session with its own corner
+and the partition's model of that corner, from ``constraints/tns_top/views.sdc`` (functional
+use, ``scan_en`` and ``test_mode`` at 0, ``tck`` stopped, no driving cell):
+
+=================================== ==========================================================
+File (under ``build/tns_top/``)     Contents
+=================================== ==========================================================
+``tns_top.lef``                     routed abstract: signal pins at the die's edge, supply
+                                    pins with the M8 and M9 mesh
+``tns_top_slow.lib``                timing model at SS
+``tns_top_typical.lib``             timing model at TT
+``tns_top_fast.lib``                timing model at FF
+``6_final.gds``, ``6_final.def``    layout with the partitions' layout merged in
+``6_final.v``, ``6_final_rcx.spef`` netlist without physical cells, extracted parasitics
+=================================== ==========================================================
+
+In the views of run ``top_route_2`` the clock tree path from ``clk`` is 491 to 1,010 ps at
+the slow corner (358 to 425 ps fast), and outputs change 946 to 1,108 ps after the rising
+clock edge at the pin (slow), 596 to 722 ps fast. The check of the three models against each
+other (the partition's, ``VIEW=check``) passes but for ``rst_n``, which has a setup arc and no
+hold arc: the top's constraints bound it with ``set_max_delay`` and ``set_false_path -hold``
+as an asynchronous input.
