@@ -60,7 +60,7 @@ Sign-off
 of its own. The first run ended ``SIGNOFF FAIL``: 23 checks pass (lock, design, bench,
 coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, grid, routing,
 power, ir, lvs, corners, parasitics, sdc, constrained, exceptions, goals), and macros, slack,
-clocks, electrical and levels fail; antenna, frozen, rebuilt and faults have nothing to judge.
+clocks, electrical and levels fail (ir then failed in the second run below); antenna, frozen, rebuilt and faults have nothing to judge.
 The pending rows of the unrouted top were taken out before the run, and the rows for what
 failed were written after it with its figures.
 
@@ -77,11 +77,14 @@ tap       -120.2   +72.2    +159.9   -40.1    -42.0    -47.3
 shift     +158.2   +305.8   +400.3   -40.1    -42.0    -47.3
 ========= ======== ======== ======== ======== ======== ========
 
-Setup misses at 55 endpoints, -1.53 ns in all, all behind ``u_ingress.u_beat_gate``: the
-tree put ten delay buffers (``delaybuf_20`` to ``29_clk_node_0``) into node 0's register
-branch to balance it against the gated branches, so the gate's own clock pin is reached
-about 300 ps before the registers that launch its enable. The gate needs to hang behind the
-same delay as those registers, in the tree script. Hold misses are in the spine nodes' queues,
+Setup misses at 55 endpoints, -1.53 ns in all, all at the enable of ``u_ingress.u_beat_gate``
+(excerpt in ``top_route_2_excerpts.txt``). The enable is computed in 0.84 ns of logic from the
+``u_ingress.beat`` registers, which that gate itself clocks, and the gate's clock pin is
+reached 258 ps before them at SS (0.628 ns against 0.886 ns), since the gated branch below it
+has three buffer levels. The remedy lies in the tree script (the gate clocked later, its
+branch shallower) or in a shorter enable path; on placement parasitics the worst path here
+had come from ``u_ingress.beat_valid`` through ten delay buffers that the tree put into node
+0's register branch. Hold misses are in the spine nodes' queues,
 261 endpoints at FF (-2.55 ns in all): 122 are scan-in pins of the queue registers (worst
 -47.3 ps, shift paths) and 139 functional inputs, the worst ``credit_back`` into the credit
 counters (-37.6 ps); at SS 25 of the 28 are scan-in pins. Global route estimates had shown
@@ -96,7 +99,12 @@ mean arrival, against 50 ps. Latency at the registers is 876 ps at SS (mean), sk
 Power is 8.6 mW for the top's own cells (clock 2.9 mW), and IR drop 0.28% (1.9 mV) with the
 798 + 798 bump feed points, against 1.8%. In that run the partitions added no power: sign-off
 takes a hardened block's power from its own run, which it did not find. A second run of
-power and ir adds the partition's 83.5 mW to each copy (``macro_mw``): see below.
+power and ir (``--only power,ir``) with the partition's 83.5 mW added to each copy
+(``macro_mw.tns_part``, now in ``signoff/tns_top.toml``) gave 676.6 mW and an IR drop of
+3.12% on VDD (21.8 mV, at ``u_part7``) and 2.95% on VSS (20.6 mV, at ``u_part0``), against
+1.8%: the partitions draw their current through the top's M7 straps, 0.288 um wide at a
+10.8 um pitch, onto their M6 supply pins. ``runs/signoff.csv`` still holds the first run's
+8.6 mW, which leaves the partitions out.
 
 LVS: every pin and port on its database net in the GDS. Routing: the router's checker finds
 no marker, and no open or short. Gate-level runs, equivalence and the RTL match pass on the
@@ -115,3 +123,27 @@ partition's passing run also showed and sign-off did not judge (V4.M5.AUX.2, V2.
 V5.M6.AUX.2, LIG.S.4-5, M4.S.5), and 33,612 of V7.M8.AUX.2 at the M7 to M8 supply vias, a
 rule that the partition, which stops at M6, never meets. Those vias are pdngen's default
 arrays; the other connections already have a cut pitch of their own.
+
+Own checks on the final netlists
+--------------------------------
+
+``make own-checks`` on this database with the partition's final database (``part_route_2``):
+the chain description lists 36 chains and all 64,885 scan flip-flops (``check-chains``); the
+scan shift run passes through all 36 chains in 7,882 shift cycles (``check-scan-top``); BIST
+launched from the TAP sets every done bit 5,200 cycles after its start with all 96 macros
+passing (``check-bist``); no control output is unknown after reset (``check-xprop``, RTL);
+SLVT is 4.7% of the top's cells (``check-vt-top``). ``check-layout-top`` fails at the slow
+corner: skew at the top's registers is 141.0 ps (limit 115) and ``u_part3``'s registers sit
+53.4 ps ahead of the top's mean (limit 50), with insertion at most 961.5 ps (limit 1,000). The
+chain description shows the lockup latches resized by the flow's repair: DLLx2 and DLLx3 at
+the top, DLLx2 in the partition, where the plan names DLLx1.
+
+Views for chip integration
+--------------------------
+
+``make views-top``: the abstract and a timing model at each corner, each in a session with
+its own corner and the partition's model of that corner. The clock tree path from ``clk`` is
+491 to 1,010 ps at SS, and outputs change 946 to 1,108 ps after the clock edge at SS (596 to
+722 ps at FF). The partition's check of three models against each other, run on these, flags
+only ``rst_n``, which has a setup arc and no hold arc because the constraints bound it as an
+asynchronous input.

@@ -26,12 +26,13 @@ sign-off command.
   routed database) mended hold and slew in its own session, but its detailed route did not
   converge, so the partition of record is still `part_route_2`.
 - The top (`top_route_2`) was routed in detail with no violation, finished and streamed with
-  the partition's layout merged, and had every sign-off check: LVS, routing, IR drop with the
-  bumps as sources, power, gate-level runs, equivalence, the RTL match, crossings, the benches,
-  coverage and mutants pass; setup at the slow corner (-120.2 ps at a clock gate's enable in
-  the ingress), hold (-40.1 ps slow, -47.3 ps fast, scan-in and credit paths in the spine nodes' queues),
-  electrical slew (one tie cell drives 48 constant outputs' buffers) and the partition's
-  abstract stay open; its DRC run did not finish within the session.
+  the partition's layout merged, and had every sign-off check: LVS, routing, power, gate-level
+  runs, equivalence, the RTL match, crossings, the benches, coverage and mutants pass. IR drop
+  with the bumps as sources is 3.12% against 1.8% once the partitions' power is counted.
+  Setup at the slow corner (-120.2 ps at a clock gate's enable in the ingress), hold (-40.1 ps
+  slow, -47.3 ps fast, scan-in and credit paths in the spine nodes' queues), clock-pin slew,
+  port skew, electrical slew (one tie cell drives 48 constant outputs' buffers) and the
+  partition's abstract stay open; the DRC run did not finish within the session.
 
 Open items, each with its figure, are in `signoff/pending`.
 
@@ -39,8 +40,9 @@ The RTL is **frozen** at commit `74f0647`: `rtl/` and `sim/` have not changed
 since then. The layout runs call for no further change of the logic: the
 partition's worst paths read -35.7 ps after placement and -313.6 ps after extraction on two
 path families of the same depth (the count gates' enables and merge stage 5 to 6), and the
-top's on a clock gate whose clock the tree put 300 ps ahead of its register's; these are
-left to layout (repair on routed parasitics, the tree), not to logic. The count-gate change
+top's on a clock gate whose clock pin the tree reaches 258 ps ahead of the registers that
+it clocks and that compute its enable; these are left to layout (repair on routed parasitics,
+the tree), not to logic. The count-gate change
 that the partition's first run called for shortens one of the two families only; it passed
 the bench and the mutants but is not taken.
 
@@ -63,7 +65,7 @@ the bench and the mutants but is not taken.
 | Partition DRC, LVS | clean | clean | `part_route_2`, sign-off |
 | Top setup, slow corner | at least 0 | -120.2 ps (func, capture, bist, tap) | `top_route_2`, sign-off |
 | Top hold | at least 0 | -40.1 ps slow, -47.3 ps fast (every mode) | `top_route_2`, sign-off |
-| Top IR drop, bumps as sources | at most 1.8% | 0.28% with the top's cells alone | `top_route_2`, sign-off |
+| Top IR drop, bumps as sources | at most 1.8% | 3.12% VDD, 2.95% VSS with the partitions' 83.5 mW each (0.28% with the top's cells alone) | `top_route_2`, sign-off |
 | Top LVS, routing | clean | clean | `top_route_2`, sign-off |
 | Top DRC | clean | not finished: 165 of 745 windows run, not judged | `top_route_2`, sign-off |
 | Top skew, partitions against the top's registers | 115 ps, 50 ps | 141.0 ps, -53.4 ps (slow) | `top_route_2`, `check-layout-top` |
