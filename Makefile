@@ -185,7 +185,7 @@ eco-part: $(PART)/5_3_eco.odb
 
 $(PART)/stamps/eco_repair: $(PART)/5_2_route.odb FORCE
 	@$(STAMP) $@ $(PART)/5_2_route.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl \
-	  flow/tns_part/eco.tcl $(SETUP_TCL) flow/common/cell_summary.tcl $(PART_ECO_ENV)
+	  flow/tns_part/eco.tcl $(SETUP_TCL) $(PART_ECO_ENV)
 
 $(PART)/5_3_eco_grt.odb: $(PART)/stamps/eco_repair
 	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ECO_STEP=repair $(PART_ECO_ENV) $(RUN) 5_3_eco_repair \

@@ -117,8 +117,10 @@ runs were written to another folder; they ended with slack, clocks, electrical a
 the check would fail on them too.
 
 DRC did not finish. The deck split the top's GDS into 745 windows and ran 165 of them in 50
-minutes on nine cores; the run was stopped so that the rest could land, and sign-off judged
-nothing. The raw markers of those windows (107,862) are mostly the rules that the
+minutes on nine cores (the first 12 of them preparation). The run was stopped to free the
+cores for flat timing and the own checks, on an estimate of seven hours from its first
+windows; at the rate of its later windows (6.6 a minute) the whole deck takes about two hours.
+Sign-off judged nothing. The raw markers of those windows (107,862) are mostly the rules that the
 partition's passing run also showed and sign-off did not judge (V4.M5.AUX.2, V2.M3.AUX.2,
 V5.M6.AUX.2, LIG.S.4-5, M4.S.5), and 33,612 of V7.M8.AUX.2 at the M7 to M8 supply vias, a
 rule that the partition, which stops at M6, never meets. Those vias are pdngen's default
@@ -147,3 +149,36 @@ its own corner and the partition's model of that corner. The clock tree path fro
 722 ps at FF). The partition's check of three models against each other, run on these, flags
 only ``rst_n``, which has a setup arc and no hold arc because the constraints bound it as an
 asynchronous input.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` on the final netlists: the top's with its extracted parasitics and
+eight copies of the partition's (``part_route_2``) with theirs, in OpenSTA, one session for each
+mode and corner. Slack in ps, total negative slack in ns; the worst hold is split by where the
+path starts and ends (``part-part`` inside a partition, ``part-top`` across its edge)::
+
+  mode     corner  setup_wns   setup_tns_ns failing  hold_wns  hold_tns_ns failing  worst hold by kind
+  func     slow      -313.6       -3932.8   30511     -73.1        -68.0    5820  part-part -73.1, top-top -40.1, part-top -35.3
+  capture  slow      -313.6       -3932.8   30511     -73.1        -68.0    5820  part-part -73.1, top-top -40.1, part-top -35.3
+  bist     slow      -313.6       -3932.8   30511     -73.1        -68.0    5820  part-part -73.1, top-top -40.1, part-top -35.3
+  tap      slow      -313.6       -3932.8   30511     -73.1        -68.0    5820  part-part -73.1, top-top -40.1, part-top -35.3
+  shift    slow       158.2           0.0       0     -18.3         -0.8      81  part-part -18.3, top-top -4.6
+  func     fast        98.3           0.0       0     -61.7       -163.9   13261  part-part -61.7, part-top -48.4, top-top -47.3
+  capture  fast        98.3           0.0       0     -61.7       -163.9   13261  part-part -61.7, part-top -48.4, top-top -47.3
+  bist     fast        98.3           0.0       0     -61.7       -163.9   13262  part-part -61.7, part-top -48.4, top-top -47.3
+  tap      fast    not run
+  shift    fast       400.3           0.0       0     -37.6         -2.3      98  top-top -37.6, part-part -29.8
+
+A session took 5 minutes in ``shift`` and 20 to 30 minutes in the other modes with up to 17 GB,
+so no more than two ran side by side. Sessions that the kernel stopped for memory (four) or
+that were stopped by hand (to keep two side by side, or to land) were run again or are
+listed here as not run.
+Not run within the session: tap at fast.
+
+The kinds are read from the 1,000 worst failing paths of each check. At setup those all lie
+inside the partitions (-313.6 ps, as in the partition's own sign-off), so the top's own miss
+at ``u_beat_gate`` (-120.2 ps in sign-off) is among the failing endpoints but not listed.
+Hold misses inside the partitions (-73.1 ps slow, -61.7 ps fast) are the partition's
+unrepaired hold, which its own sign-off with port budgets reads as -94.2 and -69.9 ps at the
+ports; across the partition edge the worst is -48.4 ps at the fast corner.

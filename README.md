@@ -69,7 +69,7 @@ the bench and the mutants but is not taken.
 | Top LVS, routing | clean | clean | `top_route_2`, sign-off |
 | Top DRC | clean | not finished: 165 of 745 windows run, not judged | `top_route_2`, sign-off |
 | Top skew, partitions against the top's registers | 115 ps, 50 ps | 141.0 ps, -53.4 ps (slow) | `top_route_2`, `check-layout-top` |
-| Flat timing, func, final netlists | setup and hold at least 0 | setup -313.6 ps slow (inside the partitions), hold -73.1 ps slow | `top_route_2`, `scripts/flat_timing.sh` |
+| Flat timing, final netlists, 9 of 10 mode and corner sessions | setup and hold at least 0 | setup -313.6 ps slow (inside the partitions), hold -73.1 ps slow, -61.7 ps fast; shift hold -37.6 ps fast | `top_route_2`, `scripts/flat_timing.sh` |
 
 Coverage of the RTL by the benches is 100% of lines at both levels and 99.1% (partition) and
 99.2% (top) of branches, measured by `signoff`'s coverage check, which CI runs.
@@ -114,6 +114,11 @@ make -k own-checks   # scan shift, BIST from the TAP, four-state reset, layout f
 make flat-timing     # flat timing of both levels' final netlists, every mode and corner
 make coverage        # signoff's coverage check at both levels
 ```
+
+The top's drc check alone needs about two hours on nine cores (the deck splits the GDS into
+745 windows of about 1.4 core-minutes each, after some 12 minutes of preparation), so it is
+best run on its own:
+`signoff run signoff/tns_top.toml --only drc --out build/signoff/tns_top_drc`.
 
 `build/` may be a link to a folder elsewhere. Every stage is redone when the content of its
 inputs changes, and the top's stages follow the partition's views, so a change in the
