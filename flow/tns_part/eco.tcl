@@ -4,10 +4,12 @@
 #           routed globally again (5_3_eco_grt.odb)
 #   clock   clock pins whose slew at the typical corner is over ECO_CLOCK_SLEW_PS get a
 #           buffer of their own near them, fed from their old driver (5_3_eco_clk.odb)
-#   route   detailed route of the nets without wires (5_3_eco.odb), which the finish stage
-#           reads with PART_ECO=1. Not converged yet: every net carries a guide from the
-#           fresh global route, and the first attempt read 689,847 markers at 30% of its
-#           first iteration (runs/part_eco_1.rst).
+#   route   every signal net routed again, globally and then in detail, on the ECO's
+#           placement (5_3_eco.odb), which the finish stage reads with PART_ECO=1. Routing
+#           only the nets without wires did not converge: a fresh session gives every net a
+#           global-route guide, the router then routes every net again over the wires left
+#           in the database, and the first attempt read 689,847 markers at 30% of its first
+#           iteration (runs/part_eco_1.rst).
 # The setup repair is bounded (ECO_SETUP_PASSES, ECO_SETUP_TNS_PCT) because after the tree
 # a full pass over all violating endpoints takes hours.
 set build $::env(BUILD_DIR)
@@ -274,7 +276,22 @@ if { $step eq "repair" } {
     [llength $new_buffers] $worst]
   write_db $build/5_3_eco_clk.odb
 } else {
-  # The router keeps the wires left in the database and routes the rest on their guides
+  # Every signal wire goes; the supply grid stays. Then the route stage's global route, with
+  # its layer adjustments, and a detailed route from scratch.
+  set destroyed 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco route: wires of $destroyed nets destroyed"
+  pin_access
+  global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion_eco_route.rpt \
+    -verbose
+  estimate_parasitics -global_routing
+  report_slack "eco route at global route"
+  write_guides $build/eco.guide
   detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
   write_db $build/5_3_eco.odb
 }
