@@ -24,30 +24,35 @@ $(TOP)/6_final.v $(TOP)/6_final_rcx.spef &: $(TOP)/stamps/extract
 	DB=$(TOP)/6_final.odb NETLIST=$(TOP)/6_final.v SPEF=$(TOP)/6_final_rcx.spef \
 	  $(RUN) 6_extract $(TOP)/logs/6_extract.log $(OPENROAD) flow/common/extract.tcl
 
-# Timing models, each in a session with its own corner alone
-$(PART)/stamps/views: $(PART)/6_final.odb $(PART)/6_final_rcx.spef FORCE
-	@$(STAMP) $@ $(PART)/6_final.odb $(PART)/6_final_rcx.spef constraints/tns_part/views.sdc \
-	  constraints/tns_part/common.tcl flow/tns_part/views.tcl flow/common/libraries_corner.tcl VT="$(ASAP7_USE_VT)"
+# Timing models, each in a session with its own corner alone, and the abstract of the routed
+# level (flow/common/views.tcl). LEVEL_VIEWS(DESIGN, BUILD, extra inputs, extra environment).
+# The partition's placed abstract, written by placement, only starts the top.
+define LEVEL_VIEWS
+$(2)/stamps/views: $(2)/6_final.odb $(2)/6_final_rcx.spef $(3) FORCE
+	@$$(STAMP) $$@ $(2)/6_final.odb $(2)/6_final_rcx.spef $(3) constraints/$(1)/views.sdc \
+	  constraints/$(1)/common.tcl flow/common/views.tcl flow/common/libraries_corner.tcl VT="$$(ASAP7_USE_VT)"
 
-$(PART)/tns_part_%.lib: $(PART)/stamps/views
-	DB=$(PART)/6_final.odb SPEF=$(PART)/6_final_rcx.spef VIEW=$* OUT=$@.tmp \
-	  $(RUN) 6_view_$* $(PART)/logs/6_view_$*.log $(OPENROAD) flow/tns_part/views.tcl
-	mv $@.tmp $@
+$(2)/$(1)_%.lib: $(2)/stamps/views
+	DESIGN=$(1) DB=$(2)/6_final.odb SPEF=$(2)/6_final_rcx.spef $(4) VIEW=$$* OUT=$$@.tmp \
+	  $$(RUN) 6_view_$$* $(2)/logs/6_view_$$*.log $$(OPENROAD) flow/common/views.tcl
+	mv $$@.tmp $$@
 
-# Abstract of the routed partition. The placed one, written by placement, only starts the top.
-$(PART)/stamps/abstract: $(PART)/6_final.odb FORCE
-	@$(STAMP) $@ $(PART)/6_final.odb flow/tns_part/views.tcl
+$(2)/stamps/abstract: $(2)/6_final.odb FORCE
+	@$$(STAMP) $$@ $(2)/6_final.odb flow/common/views.tcl
 
-$(PART)/tns_part.lef: $(PART)/stamps/abstract
-	DB=$(PART)/6_final.odb VIEW=abstract OUT=$@.tmp \
-	  $(RUN) 6_abstract $(PART)/logs/6_abstract.log $(OPENROAD) flow/tns_part/views.tcl
-	mv $@.tmp $@
+$(2)/$(1).lef: $(2)/stamps/abstract
+	DESIGN=$(1) DB=$(2)/6_final.odb VIEW=abstract OUT=$$@.tmp \
+	  $$(RUN) 6_abstract $(2)/logs/6_abstract.log $$(OPENROAD) flow/common/views.tcl
+	mv $$@.tmp $$@
+endef
+
+$(eval $(call LEVEL_VIEWS,tns_part,$(PART),,))
 
 # The three models against each other
-$(PART)/reports/views_check.txt: $(PART_VIEWS) flow/tns_part/views.tcl
+$(PART)/reports/views_check.txt: $(PART_VIEWS) flow/tns_part/views_check.tcl
 	mkdir -p $(PART)/reports
-	VIEW=check VIEWS="$(PART_VIEWS)" OUT=$@.tmp \
-	  $(RUN) 6_views_check $(PART)/logs/6_views_check.log $(OPENROAD) flow/tns_part/views.tcl
+	VIEWS="$(PART_VIEWS)" OUT=$@.tmp \
+	  $(RUN) 6_views_check $(PART)/logs/6_views_check.log $(OPENROAD) flow/tns_part/views_check.tcl
 	mv $@.tmp $@
 
 # Flat timing: the top's and the partition's netlists and parasitics, every mode at every corner
@@ -62,19 +67,5 @@ TOP_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(TOP)/tns_top_$(corner).lib)
 .PHONY: views-top
 views-top: $(TOP_VIEWS) $(TOP)/tns_top.lef
 
-$(TOP)/stamps/views: $(TOP)/6_final.odb $(TOP)/6_final_rcx.spef $(PART_VIEWS) FORCE
-	@$(STAMP) $@ $(TOP)/6_final.odb $(TOP)/6_final_rcx.spef $(PART_VIEWS) constraints/tns_top/views.sdc \
-	  constraints/tns_top/common.tcl flow/tns_top/views.tcl flow/common/libraries_corner.tcl VT="$(ASAP7_USE_VT)"
-
-$(TOP)/tns_top_%.lib: $(TOP)/stamps/views
-	DB=$(TOP)/6_final.odb SPEF=$(TOP)/6_final_rcx.spef PART_LIB=$(PART)/tns_part_$*.lib VIEW=$* OUT=$@.tmp \
-	  $(RUN) 6_view_$* $(TOP)/logs/6_view_$*.log $(OPENROAD) flow/tns_top/views.tcl
-	mv $@.tmp $@
-
-$(TOP)/stamps/abstract: $(TOP)/6_final.odb FORCE
-	@$(STAMP) $@ $(TOP)/6_final.odb flow/tns_top/views.tcl
-
-$(TOP)/tns_top.lef: $(TOP)/stamps/abstract
-	DB=$(TOP)/6_final.odb VIEW=abstract OUT=$@.tmp \
-	  $(RUN) 6_abstract $(TOP)/logs/6_abstract.log $(OPENROAD) flow/tns_top/views.tcl
-	mv $@.tmp $@
+# with the partition's model of the same corner
+$(eval $(call LEVEL_VIEWS,tns_top,$(TOP),$$(PART_VIEWS),PART_LIB=$(PART)/tns_part_$$*.lib))

@@ -2,10 +2,14 @@
 include = "signoff/tns_part.limits.toml"
 design = "designs/tns_part.json"
 
+# The partition's build folder; -D build=FOLDER judges a candidate built beside it
+[vars]
+build = "build/tns_part"
+
 [files]
-synth = "build/tns_part/1_synth.v"
-odb = "build/tns_part/6_final.odb"
-gds = "build/tns_part/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -6,10 +6,11 @@
 #           buffer of their own near them, fed from their old driver (5_3_eco_clk.odb)
 #   route   every signal net routed again, globally and then in detail, on the ECO's
 #           placement (5_3_eco.odb), which the finish stage reads with PART_ECO=1. Routing
-#           only the nets without wires did not converge: a fresh session gives every net a
-#           global-route guide, the router then routes every net again over the wires left
-#           in the database, and the first attempt read 689,847 markers at 30% of its first
-#           iteration (runs/part_eco_1.rst).
+#           only the nets without wires did not converge: the first attempt read 689,847
+#           markers at 30% of its first iteration (runs/part_eco_1.rst). A fresh session gave
+#           every net a global-route guide, and the 6,018 new and resized cells stand under
+#           the wires that untouched nets kept; which of the two the router could not mend
+#           was not found out.
 # The setup repair is bounded (ECO_SETUP_PASSES, ECO_SETUP_TNS_PCT) because after the tree
 # a full pass over all violating endpoints takes hours.
 set build $::env(BUILD_DIR)
@@ -43,6 +44,27 @@ set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$max_layer 0.25
+
+# Detailed placement that moves only the named cells: every other placed cell is LOCKED around it
+proc legalize_only { names } {
+  set movable {}
+  foreach name $names {
+    dict set movable $name 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![$inst isFixed] && ![dict exists $movable [$inst getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+}
 
 proc report_slack { label } {
   foreach corner {slow fast} {
@@ -99,23 +121,14 @@ if { $step eq "repair" } {
   report_slack "after setup repair"
 
   # Only new and resized cells move
-  set locked {}
+  set changed_cells {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { [$inst isFixed] } {
-      continue
-    }
-    if { [dict exists $before_master $name] && [dict get $before_master $name] eq [[$inst getMaster] getName] } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    if { ![dict exists $before_master $name] || [dict get $before_master $name] ne [[$inst getMaster] getName] } {
+      lappend changed_cells $name
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  global_connect
+  legalize_only $changed_cells
 
   # Nets whose pins changed or whose cells moved lose their wires
   set moved {}
@@ -238,19 +251,7 @@ if { $step eq "repair" } {
   }
 
   # Legalize the new buffers alone; their nets and the drivers' nets lose their wires
-  set locked {}
-  foreach inst [$block getInsts] {
-    if { ![$inst isFixed] && [$inst getName] ni $new_buffers } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  global_connect
+  legalize_only $new_buffers
   foreach name $new_buffers {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
