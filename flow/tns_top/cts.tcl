@@ -15,6 +15,7 @@ foreach corner {slow fast} {
 
 read_db [expr { $step eq "tree" ? "$build/3_place.odb" : "$build/4_1_tree.odb" }]
 source $flow_dir/common/design_setup.tcl
+set_dont_use $top_dont_use
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
@@ -136,6 +137,8 @@ if { $step eq "tree" } {
     }
     $iterm connect [lindex $node_nets [node_of $inst]]
   }
+  source $flow_dir/tns_top/gate_split.tcl
+  gate_split $gate_split_over $gate_split_sinks
   detailed_placement
 
   # The builder sees the four node nets and tck as clocks of their own, so it leaves the

@@ -15,6 +15,7 @@ foreach corner {slow fast} {
 
 read_db $build/2_floorplan.odb
 source $flow_dir/common/design_setup.tcl
+set_dont_use $top_dont_use
 read_sdc $sdc_file
 
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
@@ -30,6 +31,13 @@ write_db $build/3_2_scan.odb
 # Port buffers and electrical repair, legalized, then setup repair on legal positions
 estimate_parasitics -placement
 buffer_ports
+# One tie cell for each constant output's buffer, beside it, not one across the spine
+foreach tie_master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if { ![regexp {^TIE(LO|HI)} $name] } { continue }
+    set name }]] {
+  repair_tie_fanout -separation 0.5 $tie_master/[expr { [string match TIELO* $tie_master] ? "L" : "H" }]
+}
 repair_design
 detailed_placement
 estimate_parasitics -placement

@@ -14,6 +14,7 @@ foreach corner {slow fast} {
 
 read_db [expr { $step eq "global" ? "$build/4_cts.odb" : "$build/5_1_grt.odb" }]
 source $flow_dir/common/design_setup.tcl
+set_dont_use $top_dont_use
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 

@@ -10,9 +10,23 @@ set partition_grid_x 0.432
 set partition_grid_y 0.192
 set partition_halo 1.08
 
+# M7 supply straps, which carry the partitions' current onto their M6 supply pins: 0.544 um
+# (the widest M7 of the width table) every 2.7 um, from the grid trials (runs/top_pdn_trial.rst)
+set m7_strap_width 0.544
+set m7_strap_pitch 2.7
+
 # pins and layers
 set max_layer M7
 set clock_layer M5
 
 # placement
 set place_density 0.50
+
+# The lockup latches stay DLLx1, as the plan names them: the repairs may not upsize them
+# (set_dont_use after design_setup.tcl in each stage that repairs)
+set top_dont_use {DLLx2_ASAP7* DLLx3_ASAP7*}
+
+# Clock gates with more than gate_split_over registers (the two ingress gates, 308 each; the
+# queues' gates have 73 to 80) are split into copies of at most gate_split_sinks before the tree
+set gate_split_over 100
+set gate_split_sinks 40

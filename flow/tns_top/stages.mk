@@ -26,7 +26,7 @@ TOP_STAGE_INPUTS = $(TOP_SDC_INPUTS) $(TOP_PART_LIB_SLOW) $(TOP_PART_LIB_FAST) \
 cts-top: $(TOP)/4_cts.odb
 
 $(TOP)/stamps/tree: $(TOP)/3_place.odb FORCE
-	@$(STAMP) $@ $(TOP)/3_place.odb $(TOP_STAGE_INPUTS) flow/tns_top/cts.tcl
+	@$(STAMP) $@ $(TOP)/3_place.odb $(TOP_STAGE_INPUTS) flow/tns_top/cts.tcl flow/tns_top/gate_split.tcl
 
 $(TOP)/4_1_tree.odb: $(TOP)/stamps/tree
 	$(TOP_ENV) CTS_STEP=tree $(RUN) 4_1_tree $(TOP)/logs/4_1_tree.log $(OPENROAD) flow/tns_top/cts.tcl
