@@ -22,12 +22,12 @@ Run                      Stage reached     WNS (ps)  TNS (ns)   Hold     Overflo
 ``top_route_1`` (tree)   clock tree        -137.2    -0.6       0.0      n/a      n/a   44,287   n/a
 ``top_route_1`` (route)  global route      -721.2    -1,115.1   -4.6     0        n/a   46,190   7,044
 ``part_eco_1``           ECO, global route -217.7    n/a        -6.3     n/a      n/a   63,766   n/a
-``top_route_2``          GDS, sign-off     -120.2    -1.5       -47.3    0        open  46,190   7,044
+``top_route_2``          GDS, sign-off     -120.2    -1.5       -47.3    0        0     46,190   7,044
 ======================== ================= ========= ========== ======== ======== ===== ======== ===========
 
 Records: :doc:`part_synth_1`, :doc:`part_place_2`, :doc:`top_synth_1`, :doc:`queue_depth`,
 :doc:`check_floorplan`, :doc:`own_checks`, :doc:`part_route_1`, :doc:`part_route_2`, :doc:`top_route_1`,
-:doc:`part_eco_1`, :doc:`top_route_2`.
+:doc:`part_eco_1`, :doc:`top_route_2`, :doc:`top_pdn_trial`.
 ``part_route_2`` figures are sign-off's, extracted (setup func slow, hold func fast); DRC
 counts the rules that sign-off judges. ``part_route_3`` is the count-gate RTL change with
 repair after the tree, stopped in hold repair (its hold figure is the flow's, with the port
@@ -38,4 +38,6 @@ the flow's: the tree row holds ``scan_en``, the route row leaves it free, so its
 ``part_eco_1`` figures are the ECO session's with every net on global route estimates (flow
 constraints); its detailed route did not converge, so it has no sign-off figures and the
 partition of record stays ``part_route_2``. ``top_route_2`` figures are sign-off's, extracted
-(setup func slow, hold func fast); its DRC run did not finish (see the record).
+(setup func slow, hold func fast); its DRC passed in a run of its own (745 of the die's
+3,724 windows, see the record). :doc:`top_pdn_trial` tried wider and denser M7 supply straps
+on that database for the drop alone.

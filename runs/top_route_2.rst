@@ -116,15 +116,15 @@ partition: its obstructions reach 160.211 x 238.733 um, those of ``build/tns_par
 runs were written to another folder; they ended with slack, clocks, electrical and ir open, so
 the check would fail on them too.
 
-DRC did not finish. The deck split the top's GDS into 745 windows and ran 165 of them in 50
-minutes on nine cores (the first 12 of them preparation). The run was stopped to free the
-cores for flat timing and the own checks, on an estimate of seven hours from its first
-windows; at the rate of its later windows (6.6 a minute) the whole deck takes about two hours.
-Sign-off judged nothing. The raw markers of those windows (107,862) are mostly the rules that the
-partition's passing run also showed and sign-off did not judge (V4.M5.AUX.2, V2.M3.AUX.2,
-V5.M6.AUX.2, LIG.S.4-5, M4.S.5), and 33,612 of V7.M8.AUX.2 at the M7 to M8 supply vias, a
-rule that the partition, which stops at M6, never meets. Those vias are pdngen's default
-arrays; the other connections already have a cut pitch of their own.
+DRC, first attempt: the deck split the top's GDS into 745 windows and ran 165 of them in 50
+minutes on nine cores before it was stopped to free the cores for flat timing and the own
+checks. DRC, in a run of its own in the next session (``--only drc``, build/signoff/tns_top_drc,
+8 cores beside a partition route): PASS on the 745 windows that sign-off draws from the
+die's 3,724 (the larger of 36 and a fifth), 258 rules run, no marker in a rule that sign-off
+judges; 294,029 markers lie in 17 rules that stock blocks break too and are not judged
+(among them V7.M8.AUX.2 at the M7 to M8 supply vias, which the first attempt's raw markers
+had shown). GDS against the database: no wire, via, pin or cell missing or different. The run
+took 7,984 s (2 h 13 min), the first 12 minutes of it preparation.
 
 Own checks on the final netlists
 --------------------------------
