@@ -63,10 +63,11 @@ The route step was first started beside the top's detailed route and stopped by 
 of its first iteration, when the two together left less than 6 GB of memory. Started again
 alone on eight threads, it read 689,847 markers at 30% of its first iteration and was
 stopped. Every net reached the router with a guide: the repair session's global route ran
-over the whole design from a fresh session, and the router then routed every net again over
-the wires that the database kept, instead of only the 9,976 nets that had lost theirs. The
-next attempt keeps the guides of the changed nets only (or clears those of every net that
-still has its wires) before the detailed route.
+over the whole design from a fresh session, so the router took every net as one to route,
+not only the 9,976 nets that had lost their wires; and the 6,018 new, resized or moved cells
+stood under wires that untouched nets kept. Which of the two the router could not mend was
+not found out. The next attempt (``part_eco_2``) routes every signal net again, globally and
+in detail, on the ECO's placement.
 
 So this ECO has no routed database, no extracted figures and no sign-off run; the partition of
 record stays ``part_route_2``, and its hold, slew and clock-slew misses stay open

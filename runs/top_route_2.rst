@@ -110,9 +110,14 @@ LVS: every pin and port on its database net in the GDS. Routing: the router's ch
 no marker, and no open or short. Gate-level runs, equivalence and the RTL match pass on the
 final netlist with the partitions' netlists.
 
-macros fails because the top was floorplanned with an earlier abstract of the same routed
-partition: its obstructions reach 160.211 x 238.733 um, those of ``build/tns_part/tns_part.lef``
-159.300 x 238.728 um; the pins are the same. levels fails because the partition's own full
+macros failed because the top had been floorplanned with an abstract of the routed partition
+whose obstructions reach 160.211 x 238.733 um, while ``build/tns_part/tns_part.lef`` then held
+one with 159.300 x 238.728 um; the pins were the same. In the next session the views were
+written again from one script for both levels (``flow/common/views.tcl``, ``make
+views-part``): the abstract written from the routed partition has the 160.211 um
+obstructions, and ``macros`` then passed in a run of its own (``--only macros``,
+build/signoff/tns_top_macros: ``lef/tns_part`` 0 differences). Which run had written the
+159.300 um file was not found out. levels fails because the partition's own full
 runs were written to another folder; they ended with slack, clocks, electrical and ir open, so
 the check would fail on them too.
 
