@@ -1,0 +1,52 @@
+top_route_3: the top again from the floorplan, with the fixes that top_route_2 called for
+=========================================================================================
+
+The top was built again from its synthesis netlist (the same as ``top_route_1`` and
+``top_route_2``) in a folder beside the top of record (``build/tns_top_r3``, ``make
+TOP=build/tns_top_r3``), with the partition of record (``part_route_2``: its abstract as
+rewritten by ``make views-part``, and its slow and fast views). The top's flow carried four
+changes against ``top_route_2``:
+
+- M7 supply straps of 0.544 um every 2.7 um in place of 0.288 um every 10.8 um
+  (``top_pdn_trial``: 1.74% / 1.64% of drop on ``top_route_2``'s database);
+- ``repair_tie_fanout`` after the port buffers, one tie cell beside each constant output's
+  buffer (29 TIEHI and 48 TIELO inserted), where one TIELO had driven 48 buffers across the
+  spine at 1.1 ns of slew;
+- DLLx2 and DLLx3 barred from the repairs, so that the lockup latches stay DLLx1;
+- the two ingress clock gates (``u_beat_gate`` and ``u_skid_gate``, 308 registers each) split
+  into eight copies each of at most 40 nearby registers before the tree
+  (``flow/tns_top/gate_split.tcl``); the queues' gates (73 to 80 registers) stay whole.
+
+Stages
+------
+
+=========== ============ ====================================================================
+Stage       Time (s)     Figures (flow constraints)
+=========== ============ ====================================================================
+floorplan   26           12 M6 to M7 vias left out at the partitions' halo edge (PDN-0110)
+placement   1,052        worst setup -343.4 ps (as ``top_route_1``), chains 1,965 x 3 + 1,966
+tree        81           2 gates split into 16
+repair      865          setup slow -4.5 ps, 1 endpoint (``top_route_1``: -137.2 ps, 7)
+global      669          0 overflow; M7 demand 6.66% of a resource cut by the straps to 661,056
+                         (``top_route_1``: 4.67% of 1,021,759); 807,012 um
+=========== ============ ====================================================================
+
+The tree stage's setup figure holds ``scan_en`` by case analysis, as in ``top_route_1``; the
+global route's leaves it free, so its -763.4 ps (``top_route_1``: -721.2 ps) is the
+``scan_en`` fan-out that sign-off holds. The balance of the four node taps against the
+partitions ended within -6.6 to +10.7 ps.
+
+Detailed route
+--------------
+
+On eleven threads, beside other jobs:
+
+========= ============ ==========
+Iteration Violations   Time (min)
+========= ============ ==========
+0         17,069       40.9
+1         2,476        54.2
+========= ============ ==========
+
+Not finished at the time of this record: the later iterations, the finish, GDS, extraction
+and sign-off.
