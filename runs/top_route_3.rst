@@ -39,14 +39,20 @@ partitions ended within -6.6 to +10.7 ps.
 Detailed route
 --------------
 
-On eleven threads, beside other jobs:
+On eleven threads, beside other jobs (a partition sign-off run and a clean-clone CI run for
+part of the time):
 
 ========= ============ ==========
 Iteration Violations   Time (min)
 ========= ============ ==========
-0         17,069       40.9
+0         17,069       40.8
 1         2,476        54.2
+2         1,829        30.4
+3         54           19.0
+4 to 6    1, 1, 0      5.3
 ========= ============ ==========
 
-Not finished at the time of this record: the later iterations, the finish, GDS, extraction
-and sign-off.
+Total 9,302 s (2 h 35 min), 30.8 GB peak: converged to 0 violations, as ``top_route_2`` did
+(17,141, 2,516, 1,749, 42, 1, 1, 0 in 9,646 s on eight threads).
+
+Not finished at the time of this record: the finish, GDS, extraction and sign-off.
