@@ -55,4 +55,15 @@ Iteration Violations   Time (min)
 Total 9,302 s (2 h 35 min), 30.8 GB peak: converged to 0 violations, as ``top_route_2`` did
 (17,141, 2,516, 1,749, 42, 1, 1, 0 in 9,646 s on eight threads).
 
-Not finished at the time of this record: the finish, GDS, extraction and sign-off.
+Finish
+------
+
+Fill, final database (213 s), GDS with the partition's layout merged (45 s) and extraction
+(74 s). 45,998 cells (7,042.1 um2), SLVT 4.8%. The four top lockup latches are DLLx1, and 77
+tie cells stand beside the constant outputs' buffers. The flow's own extracted report
+(``constraints/tns_top/flow.sdc``, ``scan_en`` free): setup -721.1 ps slow (the ``scan_en``
+fan-out), hold -41.3 ps slow and -48.1 ps fast, 302 hold endpoints at fast, register to
+register in the spine nodes' queues as in ``top_route_2``; 67 pins over the 320 ps slew limit
+(``top_route_2``: 102), the worst 392.7 ps (``top_route_2``: 1,107 ps).
+
+Not finished at the time of this record: sign-off.
