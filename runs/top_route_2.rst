@@ -172,14 +172,15 @@ path starts and ends (``part-part`` inside a partition, ``part-top`` across its 
   func     fast        98.3           0.0       0     -61.7       -163.9   13261  part-part -61.7, part-top -48.4, top-top -47.3
   capture  fast        98.3           0.0       0     -61.7       -163.9   13261  part-part -61.7, part-top -48.4, top-top -47.3
   bist     fast        98.3           0.0       0     -61.7       -163.9   13262  part-part -61.7, part-top -48.4, top-top -47.3
-  tap      fast    not run
+  tap      fast        98.3           0.0       0     -61.7       -163.9   13262  part-part -61.7, part-top -48.4, top-top -47.3
   shift    fast       400.3           0.0       0     -37.6         -2.3      98  top-top -37.6, part-part -29.8
 
 A session took 5 minutes in ``shift`` and 20 to 30 minutes in the other modes with up to 17 GB,
 so no more than two ran side by side. Sessions that the kernel stopped for memory (four) or
 that were stopped by hand (to keep two side by side, or to land) were run again or are
 listed here as not run.
-Not run within the session: tap at fast.
+Tap at fast ran in the next session (build/tns_top/flat7, 40 minutes beside other jobs; a first
+start beside a detailed route was stopped by the kernel for memory).
 
 The kinds are read from the 1,000 worst failing paths of each check. At setup those all lie
 inside the partitions (-313.6 ps, as in the partition's own sign-off), so the top's own miss

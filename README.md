@@ -35,7 +35,7 @@ sign-off command.
   fast, scan-in and credit paths in the spine nodes' queues), clock-pin slew, port skew and
   electrical slew (one tie cell drives 48 constant outputs' buffers) stay open.
 - The top's flow has since taken the fixes that these results call for, for its next run
-  (`top_route_3`, not finished): M7 supply straps of 0.544 um every 2.7 um, which brought the
+  (`top_route_3`, routed to GDS with no violation, sign-off not finished): M7 supply straps of 0.544 um every 2.7 um, which brought the
   drop to 1.74% / 1.64% on `top_route_2`'s database (`top_pdn_trial`); a tie cell for each
   constant output; lockup latches kept at DLLx1; and the two ingress clock gates split into
   copies of at most 40 registers before the tree. `top_route_2` was built by the top's flow
@@ -76,7 +76,7 @@ the bench and the mutants but is not taken.
 | Top LVS, routing | clean | clean | `top_route_2`, sign-off |
 | Top DRC, macros | clean | clean (745 of 3,724 windows); macros 0 differences | `top_route_2`, sign-off (runs of their own) |
 | Top skew, partitions against the top's registers | 115 ps, 50 ps | 141.0 ps, -53.4 ps (slow) | `top_route_2`, `check-layout-top` |
-| Flat timing, final netlists, 9 of 10 mode and corner sessions | setup and hold at least 0 | setup -313.6 ps slow (inside the partitions), hold -73.1 ps slow, -61.7 ps fast; shift hold -37.6 ps fast | `top_route_2`, `scripts/flat_timing.sh` |
+| Flat timing, final netlists, all 10 mode and corner sessions | setup and hold at least 0 | setup -313.6 ps slow (inside the partitions), hold -73.1 ps slow, -61.7 ps fast; shift hold -37.6 ps fast | `top_route_2`, `scripts/flat_timing.sh` |
 
 Coverage of the RTL by the benches is 100% of lines at both levels and 99.1% (partition) and
 99.2% (top) of branches, measured by `signoff`'s coverage check, which CI runs.
