@@ -24,12 +24,13 @@ Run                      Stage reached     WNS (ps)  TNS (ns)   Hold     Overflo
 ``part_eco_1``           ECO, global route -217.7    n/a        -6.3     n/a      n/a   63,766   n/a
 ``top_route_2``          GDS, sign-off     -120.2    -1.5       -47.3    0        0     46,190   7,044
 ``part_eco_2``           GDS, sign-off     -477.9    -564.4     -38.1    0        0     63,766   8,194
+``top_route_3``          GDS, sign-off     -64.5     -0.8       -48.1    0        open  45,998   7,042
 ======================== ================= ========= ========== ======== ======== ===== ======== ===========
 
 Records: :doc:`part_synth_1`, :doc:`part_place_2`, :doc:`top_synth_1`, :doc:`queue_depth`,
 :doc:`check_floorplan`, :doc:`own_checks`, :doc:`part_route_1`, :doc:`part_route_2`, :doc:`top_route_1`,
 :doc:`part_eco_1`, :doc:`top_route_2`, :doc:`top_pdn_trial`,
-:doc:`part_eco_2`.
+:doc:`part_eco_2`, :doc:`top_route_3`.
 ``part_route_2`` figures are sign-off's, extracted (setup func slow, hold func fast); DRC
 counts the rules that sign-off judges. ``part_route_3`` is the count-gate RTL change with
 repair after the tree, stopped in hold repair (its hold figure is the flow's, with the port
@@ -44,3 +45,5 @@ partition of record stays ``part_route_2``. ``top_route_2`` figures are sign-off
 3,724 windows, see the record). :doc:`top_pdn_trial` tried wider and denser M7 supply straps
 on that database for the drop alone. ``part_eco_2`` is the ECO of ``part_eco_1`` routed again
 from scratch and signed off as a candidate (sign-off's figures); it was not taken.
+``top_route_3`` is the top again from the floorplan with the fixes of ``top_route_2``'s
+results; sign-off without drc (figures sign-off's, extracted), so it is not the top of record.

@@ -66,4 +66,39 @@ fan-out), hold -41.3 ps slow and -48.1 ps fast, 302 hold endpoints at fast, regi
 register in the spine nodes' queues as in ``top_route_2``; 67 pins over the 320 ps slew limit
 (``top_route_2``: 102), the worst 392.7 ps (``top_route_2``: 1,107 ps).
 
-Not finished at the time of this record: sign-off.
+Sign-off
+--------
+
+``signoff run signoff/tns_top.toml -D build=build/tns_top_r3`` with every check that reads the
+layout but drc (gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
+routing, power, ir, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained,
+exceptions, levels, goals, faults; build/signoff/tns_top_r3), six cores, beside flat timing
+and other jobs. The RTL-only checks (design, bench, coverage, mutants) passed the same day on
+the unchanged RTL (CI).
+
+- Pass: size, placement, structure, grid, equivalence (the gate copies included), macros,
+  crossings, power, the RTL match, gate-level runs (24), parasitics, corners, LVS.
+- ir: the drop passes at both rails against 1.8%, with each partition's 83.5 mW: 1.74% on
+  VDD at ``u_part7`` and 1.64% on VSS at ``u_part0`` (read from the run's voltage files), the
+  figures that the grid trial had given on ``top_route_2``'s database. The check fails only on
+  the pending row of ``top_route_2``'s drop, which nothing fails under here.
+- slack, open: setup -64.5 ps at SS (func, capture, bist, tap), 43 endpoints, -0.81 ns, worst
+  ``in_data[192]`` to ``u_ingress.beat[145]``: the beat-gate enable path (-120.2 ps in
+  ``top_route_2``) no longer leads. Hold -41.3 ps SS (25), -40.6 ps TT (83), -48.1 ps FF
+  (323 endpoints, -2.84 ns), register to register in the spine nodes' queues as before, and
+  output hold -9.4 ps FF on ``out_data`` (41 of 118).
+- electrical, open: 63 pins over 0.32 ns at SS (24 TT, 27 FF), worst 0.393 ns at an output
+  buffer (``top_route_2``: 94 pins, 1.107 ns).
+- routing: ERROR, not a finding of the layout: one of the check's router tiles was stopped by
+  the kernel for memory (-9) while flat timing (17.5 GB) and a DRC run shared the machine.
+  The drc run itself was stopped the same way before its first window.
+
+Own checks on this database (``make -k TOP=build/tns_top_r3 CHECKS=build/checks_r3``, with
+the partition's final database): chains 36, 64,885 of 64,885 flops described, the four top
+lockups DLLx1; scan shift PASS through all 36 chains (7,882 cycles); BIST from the TAP PASS,
+96 macros in 5,200 cycles; SLVT 4.8%, PASS. ``check-layout-top`` fails at the slow corner:
+skew 129.1 ps (limit 115; ``top_route_2``: 141.0), ``u_part3`` 69.7 ps ahead of the top's mean
+(limit 50; was 53.4), insertion at most 1,052.3 ps (limit 1,000; was 961.5).
+
+Not run: drc (about 2 h 15 min on eight cores, which the session had no longer left), flat
+timing on this top, and its views. So ``top_route_2`` stays the top of record.
