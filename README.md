@@ -35,7 +35,9 @@ sign-off command.
   fast, scan-in and credit paths in the spine nodes' queues), clock-pin slew, port skew and
   electrical slew (one tie cell drives 48 constant outputs' buffers) stay open.
 - The top's flow has since taken the fixes that these results call for, for its next run
-  (`top_route_3`, routed to GDS with no violation, sign-off not finished): M7 supply straps of 0.544 um every 2.7 um, which brought the
+  (`top_route_3`: routed to GDS with no violation; sign-off without drc gives an IR drop of
+  1.74% / 1.64%, which passes, setup -64.5 ps and hold -48.1 ps; not yet the top of record, since
+  its drc and flat timing have not run): M7 supply straps of 0.544 um every 2.7 um, which brought the
   drop to 1.74% / 1.64% on `top_route_2`'s database (`top_pdn_trial`); a tie cell for each
   constant output; lockup latches kept at DLLx1; and the two ingress clock gates split into
   copies of at most 40 registers before the tree. `top_route_2` was built by the top's flow
