@@ -89,9 +89,18 @@ the unchanged RTL (CI).
   output hold -9.4 ps FF on ``out_data`` (41 of 118).
 - electrical, open: 63 pins over 0.32 ns at SS (24 TT, 27 FF), worst 0.393 ns at an output
   buffer (``top_route_2``: 94 pins, 1.107 ns).
-- routing: ERROR, not a finding of the layout: one of the check's router tiles was stopped by
-  the kernel for memory (-9) while flat timing (17.5 GB) and a DRC run shared the machine.
-  The drc run itself was stopped the same way before its first window.
+- clocks, open: port registers up to 64.5 ps from the mean at SS (81 of 701; ``top_route_2``:
+  71.2 ps), clock-pin slew at typical 132.3 ps in func (87 pins; was 114.9 ps) and 168.5 ps in
+  bist and tap (119 pins, worst ``u_tap.instruction[1]``; was 153.4 ps).
+- sdc, constrained and exceptions pass; levels stays open (no passing run of the partition);
+  goals ERROR, since the bench, whose figures the goals read, was left out of this run.
+- routing: ERROR in this run, not a finding of the layout: one of the check's router tiles
+  was stopped by the kernel for memory (-9) while flat timing (17.5 GB) and a DRC run shared
+  the machine. Run again alone (``--only routing``, build/signoff/tns_top_r3_routing): PASS,
+  701,410 um of wire (as sign-off reports it, 7.0141e+05). The drc run was stopped the same way before its first window.
+
+The run ended SIGNOFF FAIL after 5,076 s: 16 checks pass; routing, ir (its stale pending row)
+and goals fail for the reasons above; slack, clocks, electrical and levels are open.
 
 Own checks on this database (``make -k TOP=build/tns_top_r3 CHECKS=build/checks_r3``, with
 the partition's final database): chains 36, 64,885 of 64,885 flops described, the four top
