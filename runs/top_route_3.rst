@@ -66,6 +66,11 @@ fan-out), hold -41.3 ps slow and -48.1 ps fast, 302 hold endpoints at fast, regi
 register in the spine nodes' queues as in ``top_route_2``; 67 pins over the 320 ps slew limit
 (``top_route_2``: 102), the worst 392.7 ps (``top_route_2``: 1,107 ps).
 
+Picture: ``runs/tns_top_r3_routed.png``, from the GDS without the M8 and M9 mesh, by the same
+script as the top of record's (``klayout -zz -rd gds=build/tns_top_r3/6_final.gds -rd
+image=runs/tns_top_r3_routed.png -rd width=300 -rd skip="80 90" -r flow/gds_image.py``). The
+M7 straps every 2.7 um now cover the partitions and the spine alike.
+
 Sign-off
 --------
 
