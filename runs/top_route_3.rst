@@ -114,5 +114,15 @@ lockups DLLx1; scan shift PASS through all 36 chains (7,882 cycles); BIST from t
 skew 129.1 ps (limit 115; ``top_route_2``: 141.0), ``u_part3`` 69.7 ps ahead of the top's mean
 (limit 50; was 53.4), insertion at most 1,052.3 ps (limit 1,000; was 961.5).
 
+Flat timing (``scripts/flat_timing.sh`` on this top's final netlist and the partition's, func
+mode only, two sessions side by side, build/tns_top_r3/flat)::
+
+  mode  corner  setup_wns  setup_tns_ns failing  hold_wns  hold_tns_ns failing  worst hold by kind
+  func  slow      -313.6      -3932.1    30499     -73.1        -67.7    5831  part-part -73.1, top-top -41.3, part-top -29.8
+  func  fast        98.3          0.0        0     -61.7       -164.3   13272  part-part -61.7, top-top -48.1, part-top -47.5
+
+The partitions' own misses lead as before; across the partition edge the worst hold is
+-47.5 ps at fast (``top_route_2``: -48.4 ps).
+
 Not run: drc (about 2 h 15 min on eight cores, which the session had no longer left), flat
-timing on this top, and its views. So ``top_route_2`` stays the top of record.
+timing in the other four modes, and its views. So ``top_route_2`` stays the top of record.
