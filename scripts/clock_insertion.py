@@ -1,0 +1,154 @@
+"""Clock insertion of each timing view, read from its clock-tree-path arcs, as an .rst table."""
+import argparse
+import os
+import re
+import sys
+
+CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+TIME_UNITS = {"1ps": 1.0, "1ns": 1000.0}
+NUMBER = r"([-+0-9.eE]+)"
+
+
+class Unreadable(Exception):
+    pass
+
+
+def groups(text, keyword):
+    """(argument, body) of every top-level KEYWORD (argument) { body } group in text."""
+    found = []
+    pattern = re.compile(r"\b" + keyword + r"\s*\(\s*\"?([^\")]*)\"?\s*\)\s*\{")
+    position = 0
+    while True:
+        match = pattern.search(text, position)
+        if not match:
+            return found
+        depth = 1
+        index = match.end()
+        while depth and index < len(text):
+            if text[index] == "{":
+                depth += 1
+            elif text[index] == "}":
+                depth -= 1
+            index += 1
+        if depth:
+            raise Unreadable(f"unbalanced braces after {keyword}({match.group(1)})")
+        found.append((match.group(1), text[match.end():index - 1]))
+        position = index
+
+
+def attribute(text, name, path):
+    match = re.search(r"\b" + name + r"\s*:\s*\"?([^;\"]+)\"?\s*;", text)
+    if not match:
+        raise Unreadable(f"{path}: no {name}")
+    return match.group(1).strip()
+
+
+def read_view(path):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise Unreadable(f"{path}: {error.strerror}")
+
+    # library header
+    libraries = groups(text, "library")
+    if len(libraries) != 1:
+        raise Unreadable(f"{path}: {len(libraries)} library groups")
+    _, library = libraries[0]
+    unit = attribute(library, "time_unit", path)
+    if unit not in TIME_UNITS:
+        raise Unreadable(f"{path}: time unit {unit}")
+    scale = TIME_UNITS[unit]
+    voltage = float(attribute(library, "nom_voltage", path))
+    temperature = float(attribute(library, "nom_temperature", path))
+
+    cells = groups(library, "cell")
+    if len(cells) != 1:
+        raise Unreadable(f"{path}: {len(cells)} cells, expected one")
+    cell_name, cell = cells[0]
+
+    # clock pins and their clock-tree-path arcs
+    clocks = []
+    for pin_name, pin in groups(cell, "pin"):
+        if not re.search(r"\bclock\s*:\s*true\s*;", pin):
+            continue
+        arcs = {}
+        for _, timing in groups(pin, "timing"):
+            kind = re.search(r"\btiming_type\s*:\s*(\w+)\s*;", timing)
+            if not kind or kind.group(1) not in ("min_clock_tree_path", "max_clock_tree_path"):
+                continue
+            for edge in ("rise", "fall"):
+                value = re.search(r"\bcell_" + edge + r"\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*\"" + NUMBER + r"\"\s*\)",
+                                  timing)
+                if not value:
+                    raise Unreadable(f"{path}: {pin_name} {kind.group(1)} has no scalar cell_{edge}")
+                arcs[(kind.group(1)[:3], edge)] = float(value.group(1)) * scale
+        if len(arcs) != 4:
+            raise Unreadable(f"{path}: clock pin {pin_name} has {len(arcs)} of the 4 clock-tree-path values")
+        clocks.append((pin_name, arcs))
+    if not clocks:
+        raise Unreadable(f"{path}: no clock pin with clock-tree-path arcs")
+
+    stem = os.path.splitext(os.path.basename(path))[0]
+    corner = CORNERS.get(stem.rsplit("_", 1)[-1], stem)
+    return cell_name, corner, voltage, temperature, clocks
+
+
+def span(arcs, edge):
+    return f"{arcs[('min', edge)]:,.1f} to {arcs[('max', edge)]:,.1f}"
+
+
+def table(rows, header):
+    widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(len(header))]
+    rule = "   " + " ".join("=" * width for width in widths)
+    lines = [rule, "   " + " ".join(str(header[i]).ljust(widths[i]) for i in range(len(header))).rstrip(), rule]
+    for row in rows:
+        lines.append("   " + " ".join(str(row[i]).ljust(widths[i]) for i in range(len(row))).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("views", nargs="+", help="Liberty files")
+    parser.add_argument("--out", required=True, help=".rst file to write")
+    args = parser.parse_args()
+
+    try:
+        views = [read_view(path) for path in args.views]
+    except Unreadable as error:
+        print(f"clock_insertion: cannot run: {error}")
+        return 2
+
+    rows = []
+    for cell_name, corner, voltage, temperature, clocks in views:
+        for pin_name, arcs in clocks:
+            rows.append((f"``{cell_name}``", f"``{pin_name}``", corner, f"{voltage:.2f} V, {temperature:g} C",
+                         span(arcs, "rise"), span(arcs, "fall")))
+            print(f"clock_insertion: {cell_name} {pin_name} {corner} rise {span(arcs, 'rise')} ps, "
+                  f"fall {span(arcs, 'fall')} ps")
+
+    sources = ", ".join(f"``{path}``" for path in args.views)
+    lines = [
+        f".. Generated by scripts/clock_insertion.py from {' '.join(args.views)}; do not edit.",
+        "",
+        f"Generated by ``scripts/clock_insertion.py`` from the timing views {sources}.",
+        "",
+        ".. table:: Clock insertion in the timing views, earliest to latest register, in ps",
+        "",
+    ]
+    lines += table(rows, ("View", "Clock", "Corner", "Conditions", "Rising edge", "Falling edge"))
+    temporary = args.out + ".tmp"
+    with open(temporary, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    os.replace(temporary, args.out)
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        status = main()
+    except Exception as error:
+        print(f"clock_insertion: cannot run: {type(error).__name__}: {error}")
+        status = 2
+    sys.exit(status)
