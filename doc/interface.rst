@@ -107,16 +107,34 @@ has been reported.
 Flow control
 ------------
 
-The unit accepts one beat a cycle while its queues have room. With groups
+The unit takes a beat in every cycle in which ``in_ready`` is high. With groups
 spread evenly at random, it sustains four rows a cycle (at least 3,960 rows per
-thousand cycles). Rows behind a configuration packet are accepted and held
-while the flush runs, and ``in_ready`` falls only once the queues are full.
+thousand cycles).
+
+Behind the ingress, which holds two beats, the lanes of the oldest beat are
+passed on in lane order. One cycle passes every lane up to and including the
+next configuration packet, and only when the queue of each partition that
+those rows target has room for all of them. A packet needs room in all eight
+queues. A beat therefore takes one cycle, plus one for each configuration
+packet in lanes 0 to 2. When one queue lacks room, the whole group of lanes
+waits, rows for other partitions included. Each partition has eight entries in
+its node's queue and six in its own request buffer.
 
 A configuration packet is passed on only after the end-of-flush record of the
-previous packet has been taken at ``out_data``. The lanes behind it, in the
-same beat and in later beats, wait with it, so two flushes never overlap. A
-beat with two configuration packets therefore gives two complete flushes, one
-after the other, with the rows between them in the second query.
+previous packet has been taken at ``out_data``, at the earliest three cycles
+after that transfer. While it waits, the rows ahead of it in its group and
+every lane behind it wait in the ingress, so ``in_ready`` falls within two
+beats even when the queues have room. Two flushes therefore never overlap. A
+beat with two configuration packets gives two complete flushes, one after the
+other, with the rows between them in the second query.
+
+Rows behind a packet that has been passed on go into the queues. A partition
+takes them only once it has sent its own flush-done entry, so during a long
+flush ``in_ready`` falls when a queue that a beat needs is full.
+
+Results leave at most one record every second cycle, because ``out_valid`` is
+low for at least one cycle after every transfer. While ``out_valid`` is high
+and ``out_ready`` low, ``out_data`` and ``out_valid`` hold.
 
 Group mapping
 -------------
@@ -162,8 +180,9 @@ Neither reset alone can start BIST. The start request crosses from ``tck`` to
 ``clk`` as a pulse one ``tck`` period wide, and only its rising edge starts
 BIST. The ``clk`` side of that crossing keeps sampling during ``rst_n``, so a
 start pulse that is still high when ``rst_n`` ends is not taken as new. A start
-request that overlaps ``rst_n`` may be lost; BIST_STATUS then shows no done
-bits and the test program starts it again.
+whose edge leaves the synchronizer while ``rst_n`` is low, or before the fifth
+rising edge of ``clk`` after ``rst_n`` rises, is lost. BIST_STATUS then shows no
+done bits, and the test program starts BIST again.
 
 TAP
 ---
@@ -190,20 +209,24 @@ partition's done bit is 0.
 BIST
 ----
 
-Writing 1 to BIST_CTRL starts BIST in all eight partitions. A partition waits
-until any flush it has started is finished and its merge pipeline is empty,
-then tests its twelve macros in parallel with March C- over a solid and then a
-checkerboard background. It sets ``done`` when it finishes, with a fail bit for
-each macro that gave a wrong read. All 96 macros finish within 20,000 ``clk``
-cycles of the start.
+Writing 1 to BIST_CTRL starts BIST in all eight partitions in the same cycle. A
+partition waits until any flush it has started is finished and its merge
+pipeline is empty, then tests its twelve macros in parallel with March C- over
+a solid and then a checkerboard background. It sets ``done`` when it finishes,
+with a fail bit for each macro that gave a wrong read. All 96 macros finish
+within 20,000 ``clk`` cycles of the start. A partition takes a start only while
+its BIST engine is idle, so a second write of BIST_CTRL during a run does not
+restart a partition that is still waiting or testing.
 
-While BIST runs, a partition takes no rows, so its queues fill and
-``in_ready`` falls. When BIST ends, every group is discarded, as by a flush
-without results, because the macros have been overwritten. Rows that were
-still queued are then taken normally. The query in progress when BIST starts
-gives unspecified records for the groups it had before BIST, but it still ends
-with exactly one end-of-flush record, and every later query is exact. BIST
-is normally run with no traffic.
+From the start to the end of BIST a partition appends no rows and starts no
+flush. It returns no request credit then, except for a flush that was already
+under way when BIST started, so its queues fill and ``in_ready`` falls. When
+BIST ends, every group is discarded, as by a flush without results, because
+the macros have been overwritten. N and the direction are kept. Rows that were
+still queued are then taken normally, and a waiting flush reports only the rows
+appended after BIST. The query in progress when BIST starts therefore gives
+unspecified records, but it still ends with exactly one end-of-flush record,
+and every later query is exact. BIST is normally run with no traffic.
 
 Done and fail bits stay until the next BIST start or ``rst_n``.
 
@@ -251,6 +274,16 @@ reset, uses one for each ``res_valid`` entry, records and flush-done entries
 alike, and gets one back for each ``res_credit`` pulse. A sender never sends
 without a credit, and a receiver never drops an entry.
 
+A ``req_credit`` pulse leaves in the cycle after its entry is freed. A
+``res_credit`` pulse in cycle *c* lets a partition that had no result credit
+left send its next entry in cycle *c* + 2.
+
+``req_n`` must be 1 to 8 on a flush request, because the partition does not
+clamp it. Values 9 to 15 act as 8, but with 0 a flush list never ends: its
+ranks run from 0 to 7 over and over without ``res_last``, as the partition
+bench's optional ``+wide_n`` run shows. The top clamps the field before it
+reaches a partition.
+
 A flush-done entry has ``res_valid`` and ``res_flush_done`` set and every other
 result field 0. It follows the partition's last record of that flush. A flush
 request whose partition holds no groups gives the flush-done entry alone.
@@ -274,34 +307,178 @@ With ``res_credit`` returned at once, the partition behaves as follows.
 Requests that meet
 ------------------
 
-=============================================== ==============================================
-Case                                            Outcome
-=============================================== ==============================================
-Ninth row of a group whose merge has not issued The row waits at the head of the request
-                                                buffer, and rows behind it wait too, until the
-                                                merge issues. No row is overwritten.
-Append and merge issue in the same cycle        The merge issue takes the banks; no row is
-                                                appended in that cycle.
-Two merges of one slot                          The second issues at least six cycles after the
-                                                first, so it reads the retained list that the
-                                                first wrote.
-Merge issue five cycles after another           Not allowed: the retained macros' single port
-                                                would be read and written in one cycle.
-Flush while ordinary merges are in flight       The flush walk starts only when the pending-merge
-                                                list and the scoreboard are empty, so every
-                                                merged row is reported.
-Flush merges                                    One at a time: the next issues only when the
-                                                previous list has left the result register, so
-                                                the pipeline never stalls with a read outstanding.
-Rows behind a flush                             Wait in the request buffer until the flush-done
-                                                entry has been sent and the new N and direction
-                                                are loaded.
-Two configuration packets in one beat           Two complete flushes in lane order.
-Results of two partitions at a node             Round-robin, one group at a time; a grant is held
-                                                until the group's last record. The order of
-                                                groups is free.
-Flush-done entries and records                  Travel in one stream, so the end-of-flush record
-                                                cannot pass a record.
-BIST start during traffic or a flush            BIST waits for the flush and the pipeline, then
-                                                runs; see BIST.
-=============================================== ==============================================
+The tables give the outcome wherever two requests can meet on one address or
+resource, and the bench runs that reach each case. Every run named was seen to
+reach its case in simulation of the RTL. The counts are in the tables at the
+end of this section, except for the cases marked as not counted, which the
+benches check on every flush without a count of their own.
+
+.. list-table:: Top level
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Case
+     - Outcome
+     - Bench runs
+   * - Two rows of one group in one beat
+     - Both rows go to the group's queue in the same cycle, in lane order, and
+       take two of its credits. The partition appends them in that order, one
+       a cycle, and both count in the query. If the first completes the
+       buffer, the second waits as a ninth row. Equal key and row ID give two
+       equal records.
+     - top ``settings`` (hot groups), ``workload``, ``flush_pairs``,
+       ``out_stall``
+   * - Rows for a queue without room
+     - The whole group of lanes waits, rows for other partitions included,
+       until the queue has returned enough credits. ``in_ready`` falls once
+       the ingress holds two beats.
+     - top ``workload``, ``bist_traffic``, ``out_stall`` and every other run
+       but ``in_order``
+   * - Configuration packet beside rows in one beat
+     - Rows ahead of the packet pass in the same cycle and enter their queues
+       ahead of the flush entry, so that flush reports them. Rows behind it
+       pass in a later cycle and belong to the next query.
+     - top ``flush_pairs`` (a packet in each lane), ``settings``, ``resets``,
+       ``tap``
+   * - Two configuration packets in one beat
+     - Two complete flushes in lane order. The second packet and the rows
+       between the two wait until the first end-of-flush record has been
+       taken. A query with no rows gives its end-of-flush record alone.
+     - top ``flush_pairs`` (two and four packets in a beat), ``resets``,
+       ``bist_traffic``, and the model's test on
+       ``tests/cases/two_configs_one_beat.txt``
+   * - Configuration packet while the previous flush is open
+     - The packet waits, with the rows ahead of it in its group and every lane
+       behind it, until the previous end-of-flush record has been taken. It
+       passes at the earliest three cycles after that transfer.
+     - top ``flush_pairs``, ``reset_bist``, ``resets``, ``out_stall``,
+       ``bist_traffic``, ``settings``
+   * - ``out_ready`` held low through a flush
+     - ``out_data`` and ``out_valid`` hold. The result chain stops with one
+       entry in each node's chain register and up to two in each partition's
+       result buffer, and each partition holds its list with no result
+       credit. No record is lost or reordered. The flush ends only when its
+       end-of-flush record has been taken, and the next packet waits for
+       that. Rows are still accepted until a queue that a beat needs is full.
+     - top ``out_stall`` (``out_ready`` low for 150 to 450 cycles at a time),
+       ``flush_pairs``, ``resets``, partition ``many_groups_stall``
+   * - Results of two partitions at one node
+     - Round-robin among the node's two partitions and the chain from the
+       south, one group at a time. A grant is held until the group's last
+       record, and a flush-done entry counts as a group of one. The order of
+       groups is free.
+     - every top run with a flush (not counted)
+   * - BIST started over traffic
+     - All eight partitions take the start in the same cycle and behave as the
+       partition table below gives. Apart from the end of a flush already
+       under way, no request credit returns until BIST ends, so ``in_ready``
+       falls once the queues are full. The query in
+       progress gives unspecified records and one end-of-flush record.
+     - top ``bist_traffic`` (in mid-traffic and during a flush),
+       ``reset_bist``, partition ``bist``
+   * - BIST_CTRL written again during BIST
+     - A partition whose BIST is still waiting or testing ignores the start
+       and finishes its run. A partition that has finished starts again.
+     - none. Only the partition bench's random start reaches it
+       (``resets``), where no output is checked.
+   * - BIST start near ``rst_n``
+     - A start whose edge leaves the synchronizer while ``rst_n`` is low, or
+       before the fifth rising edge of ``clk`` after it rises, is lost.
+     - top ``reset_bist`` (``rst_n`` at each cycle offset of a start, not
+       counted)
+
+.. list-table:: Partition
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Case
+     - Outcome
+     - Bench runs
+   * - Ninth row of a group whose merge has not issued
+     - The row waits at the head of the request buffer, and rows behind it
+       wait too, until the merge issues. It is then the first row of the new
+       buffer. No row is overwritten.
+     - partition ``hot_group``, ``delayed_merge``, ``layer_case``,
+       ``settings``, top ``settings``
+   * - Row append and merge issue in one cycle
+     - The issue takes the banks and the fill-count port. The row is appended
+       in a later cycle.
+     - partition ``workload``, ``delayed_merge``, ``slot_sweep``, top
+       ``in_order``, ``workload``
+   * - Row for a slot whose merge is in flight
+     - The row is appended at once to bank 0 of the emptied buffer. The merge
+       read the banks in its issue cycle, so the row goes to the slot's next
+       merge.
+     - partition ``hot_group``, ``delayed_merge``, top ``settings``
+   * - The same slot twice in the merge pipeline
+     - Does not occur at ``NETWORK_WIDTH`` = 8. A slot needs eight appends
+       after its issue before it is full again, so its next merge issues at
+       least nine cycles later, after the first has written the retained list
+       at M8. The scoreboard also holds a second merge of a slot until six
+       cycles after the first, which would bind only at a smaller width.
+     - none can reach it at this width. Partition ``hot_group`` and the other
+       runs with repeated merges show the nine-cycle spacing.
+   * - Merge issue five cycles after another
+     - The issue waits while any merge in flight is five cycles old, because
+       that merge writes the single-port retained macros at M8 in the cycle in
+       which the new one would read them at M3.
+     - partition ``workload``, ``delayed_merge``, ``many_groups_stall``, top
+       ``workload``, ``in_order``
+   * - Full pending-merge list, or no free scoreboard entry
+     - Does not occur. Take *q* as the list's fill plus the merges issued in
+       the last five cycles. While the list holds a slot, a cycle either
+       issues a merge, and then appends no row, or is held by a merge issued
+       five cycles before, so *q* cannot grow. A cycle with the list empty
+       issues nothing and adds at most one slot, which leaves *q* at five or
+       less. The list (eight entries) therefore never holds more than five
+       slots. No two merges in flight are five cycles apart and an issue needs
+       none at age 5, so at most four are in flight when one may issue, and
+       one of the five scoreboard entries is free.
+     - none can reach them
+   * - Flush behind rows
+     - The flush entry waits at the head of the request buffer until the rows
+       ahead of it are appended, the pending-merge list is empty and no
+       ordinary merge is in flight. Every row ahead of it is then reported.
+     - partition ``flush_in_flight`` (a flush 0 to 12 cycles after a buffer
+       fills), ``delayed_merge``, ``layer_case``, ``slot_sweep``, top
+       ``settings``
+   * - Rows behind a flush
+     - The rows wait in the request buffer and the node's queue until the
+       partition has sent its flush-done entry and loaded the new N and
+       direction. They belong to the next query.
+     - partition ``many_groups_stall``, ``delayed_merge``,
+       ``flush_in_flight``, ``slot_sweep``, top ``workload``, ``out_stall``
+   * - Flush merges
+     - One at a time. The next issues only when the previous list has left
+       the result register, so a flush merge meets no other merge.
+     - every partition run with a flush (not counted)
+   * - Request credits at zero
+     - The node holds its next request in the queue's output register until a
+       ``req_credit`` pulse comes back. The six entries of the request buffer
+       are then all in use, and none is overwritten.
+     - partition ``many_groups_stall``, ``bist``, ``delayed_merge``,
+       ``slot_sweep``, every top run
+   * - Result credits at zero
+     - The partition holds its list in the M7 register, or its flush-done
+       entry, and the flush walk stops until a ``res_credit`` pulse comes
+       back.
+     - partition ``many_groups_stall``, ``bist``, ``resets``, top
+       ``out_stall``, ``in_order``, ``workload``
+   * - Flush-done entry and the records of its flush
+     - One stream, so the end-of-flush record cannot pass a record.
+     - every run with a flush (not counted)
+   * - BIST start during rows or a flush
+     - BIST waits until a flush that the partition has started has ended and
+       no merge is pending or in flight. Rows and a flush that has not started
+       wait until BIST ends. BIST then clears both counts of every slot.
+     - partition ``bist``, top ``bist_traffic``
+   * - Flush request during BIST
+     - The flush waits until BIST has ended. It then reports only rows
+       appended after BIST, with its one flush-done entry.
+     - partition ``bist``, ``resets``, top ``reset_bist``
+
+The counts come from ``scripts/collision_counts.py`` (``make collision-counts``),
+which runs every bench run on the RTL with ``scripts/collision_monitor.sv``
+bound into the design.
+
+.. include:: generated/collision_counts.rst

@@ -10,7 +10,7 @@ DOCS_TOP_VIEWS ?= $(if $(wildcard $(dir $(DOCS_TOP_DB))tns_top_slow.lib),$(dir $
 DOCS_VIEWS := $(foreach corner,slow typical fast,$(DOCS_TOP_VIEWS)tns_top_$(corner).lib) \
   $(foreach corner,slow typical fast,$(PART)/tns_part_$(corner).lib)
 
-.PHONY: docs-tables check-docs-cases
+.PHONY: docs-tables collision-counts check-docs-cases
 
 # Read straight from the final databases and views, so that no layout stage is remade for a table
 docs-tables:
@@ -18,6 +18,11 @@ docs-tables:
 	openroad -threads 1 -python -no_init scripts/pin_table.py --db $(DOCS_TOP_DB) --out $(DOCS_TABLES)/tns_top_pins.rst
 	openroad -threads 1 -python -no_init scripts/pin_table.py --db $(DOCS_PART_DB) --out $(DOCS_TABLES)/tns_part_pins.rst
 	python3 scripts/clock_insertion.py $(DOCS_VIEWS) --out $(DOCS_TABLES)/clock_insertion.rst
+
+# Every bench run on the RTL with the collision monitor bound in, about five minutes on one thread
+collision-counts:
+	mkdir -p $(DOCS_TABLES)
+	python3 scripts/collision_counts.py --work build/collisions --out $(DOCS_TABLES)/collision_counts.rst
 
 # Both scripts must refuse these inputs: exit 2 for a file that is no database or view, 1 for a die without pins
 check-docs-cases:
