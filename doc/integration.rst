@@ -1,110 +1,272 @@
 Integration notes
 =================
 
-Heliotrope-TNS is delivered as one hardened block, ``tns_top``, which contains eight
-copies of the hardened partition ``tns_part``. The chip carries four of these blocks, one
-per query pipeline. This page says what chip integration needs to place, connect, time and
-test the block. Port behaviour is in :doc:`interface`.
+Heliotrope-TNS is delivered as one hardened block, ``tns_top``, which contains eight copies of
+the hardened partition ``tns_part``. The chip carries four of these blocks, one per query
+pipeline. This page gives what chip integration needs to place, connect, power, time and test
+the block. Port behaviour is in :doc:`interface`.
+
+The top of record is run ``top_route_2``. Run ``top_route_3`` is the same top built again
+with a denser M7 grid and the fixes of ``top_route_2``'s results. It has not had its DRC run
+or its views written, so it is not yet the top of record. The partition of record is
+``part_route_2``. Neither level is signed off (see `Open items`_).
 
 Placement and pins
 ------------------
 
-The block's rows enter at its south edge and its results leave at its north edge, so the
-filter unit belongs south of it and the result DMA is reached from the north. ``clk``
-enters at the south edge on the centre line of the spine, and the TAP, scan and reset pins
-are on the south edge too. The top routes signals up to M7 and brings its supply on M8 and
-M9, so chip routes can cross the block on M8 and above only where the supply mesh leaves
-room.
+Rows enter at the block's south edge and results leave at its north edge, so the filter unit
+belongs south of the block and the result DMA is reached from the north. ``clk`` enters at the
+south edge on the centre line of the spine (x = 186.636 um on a die 373.248 um wide), and the
+TAP, scan and reset pins are on the south edge too. The block's signal pins are on M5 and M7.
+The top routes signals up to M7 and brings its supply on M8 and M9, so chip routes over the
+block have only the room that the M8 and M9 mesh leaves, 3.4 um between 1.6 um straps.
 
-The die is 373.2 x 976.3 um in the current floorplan (run ``top_synth_1``), larger than the
-planned 340 x 900 um, because the partition came out at 160.4 x 239.5 um at 50% utilization.
+The pin placement is not final. The pins now spread from x = 0.7 to 210.9 um along the south
+edge and from x = 183.2 to 204.3 um along the north edge, and they are to be grouped by lane, in
+bit order, at the foot and the head of the spine. The tables below are therefore generated from the final database by ``scripts/pin_table.py``
+(``make docs-tables``) and must be made again with every new top. The top's table comes from
+``top_route_3``. The same script on ``top_route_2``'s database gives the same pins and the same
+M8 and M9 straps, line for line.
 
-Clocks, resets and modes
-------------------------
+.. include:: generated/tns_top_pins.rst
 
-========== ======================================================================
-Mode       Use
-========== ======================================================================
-``func``   normal operation; ``scan_en`` and ``test_mode`` at 0, TAP idle
-``shift``  scan shift at 10 ns; ``scan_en`` and ``test_mode`` at 1, TAP in reset
-``capture`` scan capture at 1.0 ns; ``scan_en`` 0, ``test_mode`` 1, TAP in reset
-``bist``   functional clock with ``tck`` running for BIST through the TAP
-``tap``    TAP access with ``clk`` running
-========== ======================================================================
+The partition's own table is in its R0 view, with every pin on the west edge on M4 and M6. In
+the top the east column uses that view and the west column its mirror (MY), so every
+partition's pins face the spine.
 
-Each mode has its own constraint file in ``constraints/tns_top/``. The partition's own
-files in ``constraints/tns_part/`` give 0.60 ns of each cycle to the top on both sides of
-every port. ``rst_n`` can be asserted asynchronously and must stay low for eight ``clk``
-cycles with ``clk`` running. ``trst_n`` must be low for 20 ns, or the TAP can be reset by
-five cycles of TMS high.
+.. include:: generated/tns_part_pins.rst
+
+Both scripts refuse a file that is not a database or a timing view, and the pin table also a
+die without pins (``make check-docs-cases``, inputs in ``tests/cases/``).
+
+Port budgets
+------------
+
+The table gives the largest outside delay of each port of the top. The smallest is 0 ps for
+every port, so hold is checked against data that changes right at the clock edge. The budgets
+are set in
+``constraints/tns_top/common.tcl`` and stated for sign-off in the specification's limits and in
+``signoff/tns_top.toml``. Every port is timed with a BUFx4 driver and a 4 fF load.
+
+============================= ============================ ============== ============== ==========
+Ports                         Modes                        Input (ps)     Output (ps)    Clock
+============================= ============================ ============== ============== ==========
+``in_data``, ``in_valid``     all five                     450                           ``clk``
+``in_ready``                  all five                                    450            ``clk``
+``out_ready``                 all five                     550                           ``clk``
+``out_data``, ``out_valid``   all five                                    550            ``clk``
+``scan_in``                   all five, setup in shift     2,000                         ``clk``
+``scan_out``                  all five, setup in shift                    2,000          ``clk``
+``tms``, ``tdi``              ``bist``, ``tap``            4,000                         ``tck``
+``tdo``                       ``bist``, ``tap``                           4,000          ``tck``
+``tdo``                       ``func``, ``shift``,                        4,000          ``clk``
+                              ``capture``
+``rst_n``                     all five                     1,000 at most                 none
+``trst_n``                    ``bist``, ``tap``            5,000 at most                 none
+============================= ============================ ============== ============== ==========
+
+In ``shift`` the stream ports keep these budgets on the 10 ns clock. Outside ``shift`` the
+scan ports keep a hold check alone, since the chains move only at the shift clock. ``tdo``
+leaves on the falling edge of ``tck``. With the TAP held in reset it is static, and it is
+timed on ``clk`` only so that every output has a delay. ``rst_n`` and ``trst_n`` are
+asynchronous: a ``set_max_delay`` with ``-ignore_clock_latency`` bounds the path to their
+synchronizer or to the TAP registers, and they have no hold check. ``scan_en`` and
+``test_mode`` are held by case analysis in every mode.
+
+A budget counts from the clock's mean arrival at the level's own registers, not from its pin.
+The SDC takes as ``-reference_pin`` the register whose arrival is nearest that mean at every
+corner (``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``). An input with 450 ps of input delay
+must therefore settle 450 ps after the edge as the block's registers see it. Chip timing
+should clock the block's ``clk`` pin ahead of the outside registers by the block's insertion
+delay (see `Clocks`_), as the top does for its partitions.
+
+The partition gives the top 600 ps of the cycle on each side of every request, result and BIST
+port, of ``rst_n`` and of its scan ports (``constraints/tns_part/common.tcl``), counted from the
+partition's own mean register arrival.
+
+Clocks
+------
+
+========= ======== ==================================== =======================================
+Clock     Period   Modes                                Source
+========= ======== ==================================== =======================================
+``clk``   1.0 ns   ``func``, ``capture``, ``bist``,     south edge, on the spine's centre line
+                   ``tap``
+``clk``   10 ns    ``shift``                            same pin
+``tck``   20 ns    ``bist``, ``tap``                    south edge, asynchronous to ``clk``
+========= ======== ==================================== =======================================
+
+Both clocks carry 30 ps of setup and 8 ps of hold uncertainty, with 5% derates on cells and
+nets. The only paths between the two clocks are the BIST start and status crossings (see
+:doc:`specification`), bounded by ``set_max_delay`` with no hold check. The top's tree runs a
+trunk up the spine with a tap at each node, and clocks each partition ahead of the node
+registers that talk to it by the partition's insertion.
+
+The insertion below is the earliest and the latest clock arrival at a register in each timing
+view, from the ``clk`` pin. The top's views are those of ``top_route_2``, since ``top_route_3``
+has none yet. The partition's are those of ``part_route_2``.
+
+.. include:: generated/clock_insertion.rst
+
+The top's spread at SS and TT is far wider than at FF (462.6 to 951.1 ps against 331.7 to
+387.5 ps). Its cause has not been traced.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, and no power domains. It is fed from bumps at a
+50 um pitch for each rail on M9. Sign-off places them at (25 + 50i, 25 + 50j) um for VDD and
+(50 + 50i, 50 + 50j) um for VSS, 133 of each, so that each bump has four of the other rail at
+35 um. A bump's 16 um pad covers two M9 straps of its rail, and each of those straps takes
+three feed points under the pad (``flow/tns_top/final.tcl``, sources in
+``signoff/tns_top.toml``). The chip's bump map must land on the same straps.
+
+The grid (``flow/tns_top/pdn.tcl``, sizes in ``flow/tns_top/settings.tcl``) runs down from the
+bumps as follows.
+
+========= ============ ========== ========== ==============================================
+Layer     Direction    Width (um) Pitch (um) Use
+========= ============ ========== ========== ==============================================
+M9        north-south  1.6        10         bump landing, VDD and VSS alternating every 5 um
+M8        east-west    1.6        10         mesh under M9
+M7        north-south  0.544      2.7        over the whole die, onto the partitions' M6 pins
+M6        east-west    0.288      5.4        outside the partitions, and their supply pins
+M5        north-south  0.12       5.4        outside the partitions
+M1, M2    east-west    0.018      0.54       cell rails
+========= ============ ========== ========== ==============================================
+
+``top_route_2`` has M7 straps of 0.288 um every 10.8 um. Each partition's supply pins are its
+M6 straps, 44 for each rail, 0.288 um wide at a 5.4 um pitch across its core (pin table
+above). The top ties them to its M7 straps by V6 arrays at a 0.078 um cut pitch, inside a
+1.08 um halo around each partition. The top's database has no supply pins of its own. Its
+straps on M8 and M9 are listed under the pin table, and the LEF abstract carries VDD and VSS
+with the grid's shapes.
+
+Sign-off counts each partition at 83.5 mW, every macro at its BIST power. Static drop is held
+to 1.8% at the top and 0.6% in the partition, which add up to the specification's 2.4% at the
+sign-off power. ``top_route_3`` reads 1.74% on VDD and 1.64% on VSS. The partition reads 0.83%
+and 0.78% (``part_route_2``), which is open.
+
+Modes, resets and test pins
+---------------------------
+
+=========== ======== =========== ========================== ====================== =========== =============
+Mode        ``clk``  ``tck``     ``rst_n``                  TAP pins               ``scan_en`` ``test_mode``
+=========== ======== =========== ========================== ====================== =========== =============
+``func``    1.0 ns   stopped low functional                 ``trst_n`` 0, ``tms``  0           0
+                                                            1, ``tdi`` 0
+``shift``   10 ns    stopped low drives the reset directly  as in ``func``         1           1
+``capture`` 1.0 ns   stopped low drives the reset directly  as in ``func``         0           1
+``bist``    1.0 ns   20 ns       functional                 driven by the tester   0           0
+``tap``     1.0 ns   20 ns       functional                 driven by the tester   0           0
+=========== ======== =========== ========================== ====================== =========== =============
+
+In functional use ``rst_n`` is asserted asynchronously and released through the two-stage
+synchronizer at the south edge. It must stay low for eight ``clk`` cycles with ``clk``
+running. With ``test_mode`` high the synchronizer is bypassed and ``rst_n`` drives the core
+reset directly, so the tester controls it in capture. The scan shift simulation holds it low
+while shifting, which the scan flip-flops ignore with ``scan_en`` high. ``trst_n`` must be low
+for 20 ns, or the TAP can be reset by five cycles of TMS high. Outside ``bist`` and ``tap`` the
+TAP is held in reset with ``tck`` stopped low.
 
 The IDCODE is ``32'h17E5_1001``. Its manufacturer field (bits 11 to 1) is left at zero and
-must be set to the chip's JEDEC code before tape-out; it is ``IDCODE_VALUE`` in
-``tns_tap``.
+must be set to the chip's JEDEC code before tape-out. It is ``IDCODE_VALUE`` in ``tns_tap``.
 
 Test program
 ------------
 
-Scan has 36 chains: bits 4k to 4k+3 of ``scan_in`` and ``scan_out`` belong to ``u_part``\ k,
-and bits 32 to 35 to the top. Each partition chain holds 1,782 flip-flops and ends in a
-lockup latch. The top's four chains hold 1,965, 1,965, 1,965 and 1,966 flip-flops and end in
-lockup latches too. Chains use ASAP7's ``SDFHx1``, whose only output is QN, so a chain inverts
-at each flip-flop. The chain description for the test program (chain, order, length,
-inversions and lockup latches) is generated from the final databases by
-``scripts/chain_description.py`` (``make check-chains``): the partition's first, then the top's,
-which follows each chain through the partition's description.
+Scan has 36 chains. Bits 4k to 4k+3 of ``scan_in`` and ``scan_out`` belong to ``u_part``\ k,
+and bits 32 to 35 to the top. Each partition chain holds 1,782 flip-flops, and the top's four
+hold 1,965, 1,965, 1,965 and 1,966. Every chain ends in a lockup latch. Chains use ASAP7's
+``SDFHx1``, whose only output is QN, so a chain inverts at each flip-flop. The chain
+description for the test program (chain, order, length, inversions and lockup latches) is
+generated from the final databases by ``scripts/chain_description.py`` (``make
+check-chains``), the partition's first and then the top's, which follows each chain through
+the partition's description.
 
 BIST is started through the TAP: load BIST_CTRL (``0100``) with 1, then read BIST_STATUS
-(``0101``) until all eight done bits are set, and check that the 96 fail bits are 0. The
-testbench's ``bist`` run takes 5,220 ``clk`` cycles from the update to a status with every
-done bit set.
+(``0101``) until all eight done bits are set, and check that the 96 fail bits are 0. The top
+bench's ``bist`` run takes 5,220 ``clk`` cycles from the update to a status with every done
+bit set, and ``check-bist`` takes 5,200 on the final netlists of ``top_route_2`` and
+``top_route_3``. BIST should be run with no traffic, since it discards every group.
 
 Hand-off views
 --------------
 
-The partition's views are built by ``make views-part`` from its final database, each
-timing model in an OpenROAD session that has only its own corner loaded, from
-``constraints/tns_part/views.sdc`` (no driving cell, so the top does not count the clock
-port's driver twice):
+Each level's views are built from its final database. The timing models are written each in
+an OpenROAD session with its own corner alone, from the level's ``views.sdc`` (functional
+use, ``scan_en`` and ``test_mode`` at 0, ``tck`` stopped, no driving cell, so that the
+integrator does not count the clock port's driver twice). The top's models are written with
+the partition's model of the same corner.
 
-=================================== ==========================================================
-File (under ``build/tns_part/``)    Contents
-=================================== ==========================================================
-``tns_part.lef``                    routed abstract, pins on M4 and M6 at the west edge
-``tns_part_slow.lib``               timing model at SS, 0.63 V, 100 C
-``tns_part_typical.lib``            timing model at TT, 0.70 V, 25 C
-``tns_part_fast.lib``               timing model at FF, 0.77 V, 0 C
-``6_final.gds``, ``6_final.def``    layout, macros as black boxes with their LEF pins
-``6_final.v``, ``6_final_rcx.spef`` netlist without physical cells, extracted parasitics
-=================================== ==========================================================
+=============== ================================= ====================================== =====================
+View            Partition (``build/tns_part/``)   Top (``build/tns_top/``)               Target
+=============== ================================= ====================================== =====================
+GDS             ``6_final.gds``                   ``6_final.gds``, partitions merged     ``final-part``, ``gds``
+LEF abstract    ``tns_part.lef``                  ``tns_top.lef``                        ``views-part``,
+                                                                                         ``views-top``
+Liberty         ``tns_part_slow.lib``,            ``tns_top_slow.lib``,                  ``views-part``,
+                ``_typical.lib``, ``_fast.lib``   ``_typical.lib``, ``_fast.lib``        ``views-top``
+Verilog         ``6_final.v``                     ``6_final.v``                          extraction
+SPEF            ``6_final_rcx.spef``              ``6_final_rcx.spef``                   extraction
+SDC             ``constraints/tns_part/``         ``constraints/tns_top/``               committed
+                ``{func,shift,capture,bist}.sdc`` ``{func,shift,capture,bist,tap}.sdc``
+Scan chains     ``tns_part_chains.txt``           ``tns_top_chains.txt``                 ``check-chains``
+=============== ================================= ====================================== =====================
 
-In the views of run ``part_route_2`` the clock reaches the partition's registers 278 to
-401 ps after its ``clk`` pin at the slow corner (174 to 267 ps fast), and outputs change
-455 to 538 ps after the clock edge at the pin (slow). The top's trunk therefore clocks each
-partition that much ahead of the node registers that talk to it. The models carry the
-functional arcs only (``scan_en`` at 0), so the top's shift mode times the partitions'
-functional arcs.
+Note the following about this set.
 
-The top block's own views for chip integration are built by ``make views-top`` from its
-final database and extracted parasitics, each timing model in a session with its own corner
-and the partition's model of that corner, from ``constraints/tns_top/views.sdc`` (functional
-use, ``scan_en`` and ``test_mode`` at 0, ``tck`` stopped, no driving cell):
+* Liberty is at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The models carry
+  the functional arcs only, so the top's ``shift`` mode times the partitions' functional arcs.
+  ``rst_n`` has a setup arc and no hold arc, since the constraints treat it as asynchronous.
+* ASAP7's extraction rules hold one process corner, so one SPEF file serves SS, TT and FF at
+  each level.
+* The SDC of every mode sources ``common.tcl``, which sources ``/opt/signoff/sdc.tcl`` for
+  ``at_mean_arrival``. A chip timing run without that file must put the reference pin that
+  it names in place of the call.
+* The GDS holds the fakeram macros as empty cells, since the platform has no layout for them,
+  and the top's GDS merges the partition's. The netlists leave out taps, fill and decap.
+* Views exist for ``top_route_2`` only. Those of ``top_route_3`` are made with ``make
+  views-top TOP=build/tns_top_r3``.
+* No target gathers the set into one folder yet.
 
-=================================== ==========================================================
-File (under ``build/tns_top/``)     Contents
-=================================== ==========================================================
-``tns_top.lef``                     routed abstract: signal pins at the die's edge, supply
-                                    pins with the M8 and M9 mesh
-``tns_top_slow.lib``                timing model at SS
-``tns_top_typical.lib``             timing model at TT
-``tns_top_fast.lib``                timing model at FF
-``6_final.gds``, ``6_final.def``    layout with the partitions' layout merged in
-``6_final.v``, ``6_final_rcx.spef`` netlist without physical cells, extracted parasitics
-=================================== ==========================================================
+Open items
+----------
 
-In the views of run ``top_route_2`` the clock tree path from ``clk`` is 491 to 1,010 ps at
-the slow corner (358 to 425 ps fast), and outputs change 946 to 1,108 ps after the rising
-clock edge at the pin (slow), 596 to 722 ps fast. The check of the three models against each
-other (the partition's, ``VIEW=check``) passes but for ``rst_n``, which has a setup arc and no
-hold arc: the top's constraints bound it with ``set_max_delay`` and ``set_false_path -hold``
-as an asynchronous input.
+The design is not signed off. The open items of ``signoff/pending`` and their best figures are
+as follows.
+
+======================================== ============================================================ ======================
+Item                                     Figure                                                       Run
+======================================== ============================================================ ======================
+Partition setup                          -313.6 ps at SS (func) on the count gates' enable and merge  ``part_route_2``
+                                         stages 5 to 6
+Partition hold                           -94.2 ps SS, -69.9 ps FF on the request ports                ``part_route_2``
+Partition clocks                         clock-pin slew up to 132 ps at TT on 41 of 7,132 pins,       ``part_route_2``
+                                         ``u_result.res_rank[1]`` 54 ps from the mean against 50 ps
+Partition slew                           16 pins over 0.32 ns at SS, worst 0.52 ns                    ``part_route_2``
+Partition IR drop                        0.83% VDD, 0.78% VSS against 0.6%                            ``part_route_2``
+Partition lockup latches                 resized to DLLx2 by the flow's repair, where the plan names  ``part_route_2``
+                                         DLLx1
+Top setup                                -120.2 ps at SS (func, capture, bist, tap), -64.5 ps on      ``top_route_2``,
+                                         the next top                                                 ``top_route_3``
+Top hold                                 -47.3 ps FF in every mode, -7.8 ps output hold on            ``top_route_2``,
+                                         ``out_data``, -48.1 ps and -9.4 ps on the next top           ``top_route_3``
+Top clocks                               clock-pin slew 153.4 ps at TT (bist, tap), port registers    ``top_route_2``,
+                                         71.2 ps from the mean against 50 ps, 168.5 ps and 64.5 ps    ``top_route_3``
+                                         on the next top
+Top slew                                 94 pins over 0.32 ns at SS, worst 1.107 ns, 63 pins and      ``top_route_2``,
+                                         0.393 ns on the next top                                     ``top_route_3``
+Top IR drop                              3.12% VDD, 2.95% VSS against 1.8%, 1.74% and 1.64% on the    ``top_route_2``,
+                                         next top, which passes                                       ``top_route_3``
+Partition run for the top's sign-off     no passing sign-off run of the partition to go with the top  ``part_route_2``
+Own layout check, top                    skew 141.0 ps against 115 ps, ``u_part3`` 53.4 ps ahead of   ``top_route_2``,
+                                         the mean against 50 ps, 129.1 ps, 69.7 ps and an insertion   ``top_route_3``
+                                         of 1,052.3 ps against 1,000 ps on the next top
+Own flat timing                          setup -313.6 ps at SS inside the partitions, hold -73.1 ps   ``top_route_2``
+                                         SS and -61.7 ps FF, shift hold -37.6 ps FF
+======================================== ============================================================ ======================
+
+Besides these, the pin placement is to change (see `Placement and pins`_), ``top_route_3``
+still lacks its DRC, its flat timing outside ``func`` and its views, and the IDCODE's
+manufacturer field is to be set.
