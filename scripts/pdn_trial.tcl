@@ -1,23 +1,28 @@
-# Supply-grid trial on the finished top: the top's grid is ripped up and made again with other
-# M7 straps (TRIAL_M7_WIDTH and TRIAL_M7_PITCH, um), and the database written to TRIAL_DB for
-# sign-off's power and ir checks (signoff run signoff/tns_top.toml -D build=FOLDER --only
-# power,ir). Signal wires stay as routed, so new straps may overlap them: the trial database
-# serves the drop alone, never the layout.
-# Usage: DB=build/tns_top/6_final.odb TRIAL_DB=... TRIAL_M7_WIDTH=0.544 TRIAL_M7_PITCH=5.4 \
+# Supply-grid trial on a finished level (LEVEL tns_part or tns_top): the grid is ripped up and
+# made again from the level's pdn.tcl with settings overridden by TRIAL_SET ("name value ..."),
+# and the database written to TRIAL_DB for sign-off's power and ir checks (signoff run
+# signoff/LEVEL.toml -D build=FOLDER --only power,ir). Signal wires stay as routed, so new
+# straps may overlap them: the trial database serves the drop alone, never the layout.
+# Usage: LEVEL=tns_part DB=build/tns_part/6_final.odb TRIAL_DB=... TRIAL_SET="m5_strap_pitch 2.7" \
 #          openroad -no_init -exit scripts/pdn_trial.tcl
 set flow_dir $::env(PROJECT)/flow
-foreach name {DB TRIAL_DB TRIAL_M7_WIDTH TRIAL_M7_PITCH} {
-  if { ![info exists ::env($name)] || $::env($name) eq "" } {
+foreach name {LEVEL DB TRIAL_DB TRIAL_SET} {
+  if { ![info exists ::env($name)] } {
     error "pdn_trial: $name is not set"
   }
 }
 source $flow_dir/common/libraries.tcl
-source $flow_dir/tns_top/settings.tcl
+source $flow_dir/$::env(LEVEL)/settings.tcl
 read_db $::env(DB)
-set m7_strap_width $::env(TRIAL_M7_WIDTH)
-set m7_strap_pitch $::env(TRIAL_M7_PITCH)
+foreach {name value} $::env(TRIAL_SET) {
+  if { ![info exists $name] } {
+    error "pdn_trial: $name is no setting of $::env(LEVEL)"
+  }
+  set $name $value
+  puts "pdn_trial: $name $value"
+}
 pdngen -ripup
-source $flow_dir/tns_top/pdn.tcl
+source $flow_dir/$::env(LEVEL)/pdn.tcl
 pdngen
 set block [ord::get_db_block]
 foreach net {VDD VSS} {

@@ -5,6 +5,8 @@ set utilization 0.50
 set aspect 1.5
 set growth_allowance 0.15
 set core_margin 1.08
+# the specification's largest die, um2
+set die_area_max 39000
 
 # macro columns, west to east: port strip, A, street 1, B, channel, C, street 2, D
 set column_pitch_bank 43.2
@@ -15,6 +17,12 @@ set channel_max 12.0
 set band_min 20.0
 set macro_halo 2.0
 set column_orientations {MY R0 MY R0}
+
+# supply straps; the M6 straps are the partition's supply pins
+set m5_strap_width 0.12
+set m5_strap_pitch 2.7
+set m6_strap_width 0.288
+set m6_strap_pitch 5.4
 
 # pins and layers
 set pin_layers {M4 M6}
@@ -31,3 +39,19 @@ set place_repair_timing 1
 set scan_chains 4
 set scan_chain_max 2000
 set scan_balance 0.05
+
+# clock tree: gates over gate_split_over registers get a copy for each gate_split_sinks, and
+# macro and leaf buffers take a source within clock_source_reach um
+set gate_split_over 100
+set gate_split_sinks 40
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set clock_source_reach 40
+
+# repair after the tree and after global route: the share of setup misses that repair
+# takes on (a move costs about a second at 58,000 cells) and the hold margin
+set setup_repair_tns 100
+set hold_margin 10
+
+# clock-pin slew at typical before routing, under sign-off's 60 ps
+set clock_slew_target 50
