@@ -144,23 +144,48 @@ xprop-rtl:
 vt-share-part: $(PART_CHECK_DB)
 	openroad -python -no_init scripts/vt_share.py --db $(PART_CHECK_DB)
 
-# Partition clock tree, with macro clock buffers and the ungated leaves moved by measured arrival
+# Partition clock tree with the macros and lockup latches hung on it, then setup and hold
+# repair, hold at the ports one corner a session, and clock-pin slew at the typical corner
 cts-part: $(PART)/4_cts.odb
+PART_CTS_INPUTS = $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl flow/tns_part/cts.tcl \
+  $(SETUP_TCL) flow/common/libraries_corner.tcl flow/common/port_delays.tcl flow/common/stage_report.tcl \
+  flow/common/cell_summary.tcl
 
-$(PART)/stamps/cts: $(PART)/3_place.odb FORCE
-	@$(STAMP) $@ $(PART)/3_place.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl \
-	  flow/tns_part/cts.tcl $(SETUP_TCL) flow/common/stage_report.tcl flow/common/cell_summary.tcl
+$(PART)/stamps/tree: $(PART)/3_place.odb FORCE
+	@$(STAMP) $@ $(PART)/3_place.odb $(PART_CTS_INPUTS) flow/common/gate_split.tcl flow/common/scan_reorder.tcl
 
-$(PART)/4_cts.odb: $(PART)/stamps/cts
-	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) $(RUN) 4_cts $(PART)/logs/4_cts.log \
+$(PART)/4_1_tree.odb: $(PART)/stamps/tree
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) CTS_STEP=tree $(RUN) 4_1_tree $(PART)/logs/4_1_tree.log \
 	  $(OPENROAD) flow/tns_part/cts.tcl
 
-# Partition routing: global route with electrical repair, then detailed route
+$(PART)/stamps/cts_repair: $(PART)/4_1_tree.odb FORCE
+	@$(STAMP) $@ $(PART)/4_1_tree.odb $(PART_CTS_INPUTS) flow/common/repair.tcl
+
+$(PART)/4_2_repair.odb: $(PART)/stamps/cts_repair
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) CTS_STEP=repair $(RUN) 4_2_repair $(PART)/logs/4_2_repair.log \
+	  $(OPENROAD) flow/tns_part/cts.tcl
+
+$(PART)/stamps/cts: $(PART)/4_2_repair.odb FORCE
+	@$(STAMP) $@ $(PART)/4_2_repair.odb $(PART_CTS_INPUTS) flow/common/port_hold.tcl \
+	  flow/common/clock_slew.tcl flow/common/clock_slew_stage.tcl
+
+$(PART)/4_cts.odb: $(PART)/stamps/cts
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) LEVEL=tns_part HOLD_CORNER=fast DB_IN=$(PART)/4_2_repair.odb \
+	  DB_OUT=$(PART)/4_3_hold_fast.odb $(RUN) 4_3_hold_fast $(PART)/logs/4_3_hold_fast.log \
+	  $(OPENROAD) flow/common/port_hold.tcl
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) LEVEL=tns_part HOLD_CORNER=slow DB_IN=$(PART)/4_3_hold_fast.odb \
+	  DB_OUT=$(PART)/4_3_hold_slow.odb $(RUN) 4_3_hold_slow $(PART)/logs/4_3_hold_slow.log \
+	  $(OPENROAD) flow/common/port_hold.tcl
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) LEVEL=tns_part DB_IN=$(PART)/4_3_hold_slow.odb DB_OUT=$@ \
+	  $(RUN) 4_4_clock_slew $(PART)/logs/4_4_clock_slew.log $(OPENROAD) flow/common/clock_slew_stage.tcl
+
+# Partition routing: global route with electrical, setup and hold repair, then detailed route
 route-part: $(PART)/5_2_route.odb
 
 $(PART)/stamps/grt: $(PART)/4_cts.odb FORCE
 	@$(STAMP) $@ $(PART)/4_cts.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl \
-	  flow/tns_part/route.tcl $(SETUP_TCL) flow/common/stage_report.tcl flow/common/cell_summary.tcl
+	  flow/tns_part/route.tcl flow/common/repair.tcl flow/common/port_delays.tcl $(SETUP_TCL) \
+	  flow/common/stage_report.tcl flow/common/cell_summary.tcl
 
 $(PART)/5_1_grt.odb: $(PART)/stamps/grt
 	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ROUTE_STEP=global $(RUN) 5_1_grt $(PART)/logs/5_1_grt.log \
@@ -185,7 +210,7 @@ eco-part: $(PART)/5_3_eco.odb
 
 $(PART)/stamps/eco_repair: $(PART)/5_2_route.odb FORCE
 	@$(STAMP) $@ $(PART)/5_2_route.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl \
-	  flow/tns_part/eco.tcl $(SETUP_TCL) $(PART_ECO_ENV)
+	  flow/tns_part/eco.tcl flow/common/port_delays.tcl $(SETUP_TCL) $(PART_ECO_ENV)
 
 $(PART)/5_3_eco_grt.odb: $(PART)/stamps/eco_repair
 	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ECO_STEP=repair $(PART_ECO_ENV) $(RUN) 5_3_eco_repair \
@@ -193,7 +218,7 @@ $(PART)/5_3_eco_grt.odb: $(PART)/stamps/eco_repair
 
 ECO_CLOCK_SLEW_PS ?= 50
 $(PART)/stamps/eco_clock: $(PART)/5_3_eco_grt.odb FORCE
-	@$(STAMP) $@ $(PART)/5_3_eco_grt.odb flow/tns_part/eco.tcl flow/common/libraries_corner.tcl \
+	@$(STAMP) $@ $(PART)/5_3_eco_grt.odb flow/tns_part/eco.tcl flow/common/clock_slew.tcl flow/common/libraries_corner.tcl \
 	  ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS)
 
 $(PART)/5_3_eco_clk.odb: $(PART)/stamps/eco_clock
@@ -292,6 +317,7 @@ $(TOP)/3_place.odb: $(TOP)/stamps/place
 include flow/views.mk
 -include flow/tns_top/stages.mk
 -include flow/checks.mk
+-include flow/docs.mk
 
 # Sign-off of both levels: signoff's full run for each, then the own checks on the final
 # databases. Run it as 'make -k signoff' to see every result when one of them fails.

@@ -2,7 +2,8 @@
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+# The lockup latches stay DLLx1, as the plan names them, so repair may not upsize them
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DLLx2_ASAP7* DLLx3_ASAP7*}
 
 # OCV: 5% on cells and nets, 10% on the macros that have only a typical view
 set_timing_derate -early 0.95 -cell_delay

@@ -1,9 +1,9 @@
-# Clock gates with more than gate_split_over registers are split before the tree: the gate
-# gets copies with the same clock, enable and test enable, one for each group of at most
-# gate_split_sinks nearby registers, each placed at its group's centre. A register that computes its own gate's
-# enable then sits one small subtree below a copy: with a single gate, the ingress beat gate's
-# 352 registers came 258 ps after the gate's clock pin, and its enable missed setup by
-# 120 ps (runs/top_route_2.rst). Sourced by flow/tns_top/cts.tcl ahead of the tree.
+# Clock gates with more than a given number of registers are split before the tree: the gate
+# gets copies with the same clock, enable and test enable, one for each group of nearby
+# registers, each placed at its group's centre. A register that computes its own gate's
+# enable then sits one small subtree below a copy: with a single gate, the top's ingress beat
+# gate's 352 registers came 258 ps after the gate's clock pin, and its enable missed setup by
+# 120 ps (runs/top_route_2.rst).
 
 # Centre of an instance terminal, in database units
 proc gate_split_centre { iterm } {

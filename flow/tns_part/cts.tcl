@@ -1,15 +1,37 @@
-# Partition clock tree: register tree, macro clock buffers, legalization
+# Partition clock tree in two steps (CTS_STEP): tree builds the register tree and hangs the
+# macros and the lockup latches on it, repair mends setup and hold against it
 set build $::env(BUILD_DIR)
 set flow_dir $::env(PROJECT)/flow
+set step $::env(CTS_STEP)
 source $flow_dir/common/libraries.tcl
 source $flow_dir/tns_part/settings.tcl
 file mkdir $build/reports
 
-read_db $build/3_place.odb
+read_db $build/[dict get {tree 3_place repair 4_1_tree} $step].odb
 source $flow_dir/common/design_setup.tcl
-read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+
+# Repair, then legalization of what it added
+if { $step eq "repair" } {
+  set repair_parasitics placement
+  source $flow_dir/common/repair.tcl
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  write_db $build/4_2_repair.odb
+
+  set report_file $build/reports/cts_timing.txt
+  source $flow_dir/common/stage_report.tcl
+  set summary_file $build/reports/cts_cells.txt
+  source $flow_dir/common/cell_summary.tcl
+  exit
+}
+
+read_sdc $::env(SDC_FILE)
 
 # The tree builder would give the macros a tree of their own, clocked well ahead of the
 # registers, so their clock pins leave the net now and join the register tree afterwards.
@@ -22,12 +44,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Gates whose registers spread over a street get a copy for each cluster of registers
+source $flow_dir/common/gate_split.tcl
+gate_split $gate_split_over $gate_split_sinks
+detailed_placement
+
 # Tree
 repair_clock_inverters
 set clock_buffer_drives {4 8 12f}
 set clock_vt [string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -distance_between_buffers 40 \
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers 40 \
   -root_buf BUFx12f_ASAP7_75t_$clock_vt \
   -buf_list [lmap drive $clock_buffer_drives { string cat BUFx $drive _ASAP7_75t_ $clock_vt }]
 
@@ -84,7 +112,8 @@ foreach net [tree_nets [[$block findBTerm clk] getNet]] {
   }
 }
 
-# A first guess of 35 ps for the buffer and 0.2 ps a micron of wire
+# A first guess of 35 ps for the buffer and 0.2 ps a micron of wire. Sources further than
+# clock_source_reach are left out: such long clock wires broke the clock-pin slew limit.
 proc pick_source { sources pin_x pin_y target dbu exclude } {
   set best ""
   foreach source $sources {
@@ -93,6 +122,9 @@ proc pick_source { sources pin_x pin_y target dbu exclude } {
       continue
     }
     set distance [expr { (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) }]
+    if { $distance > $::clock_source_reach } {
+      continue
+    }
     set cost [expr { abs($arrival + 0.2 * $distance - $target) + 0.2 * $distance }]
     if { $best eq "" || $cost < $best_cost } {
       set best $net
@@ -171,17 +203,35 @@ foreach item $macro_clocks {
   set name "[[[lindex $item 0] getInst] getName]/clk"
   puts "macro clock [format %.1f [arrival_ps $name]] ps $name"
 }
-write_db $build/4_1_tree.odb
 
-# No timing repair here. After the tree every repair move recomputed the required times
-# of the whole design, and neither a setup nor a hold pass finished its first round in
-# 15 minutes.
+# Chains in clock leaf order
+source $flow_dir/common/scan_reorder.tcl
+
+# Each chain's lockup latch joins the leaf net of the chain's last flop: on the root net,
+# where scan stitching left it, it hung far from any buffer with the worst clock-pin slew.
+foreach inst [$block getInsts] {
+  if { ![string match scan_lockup_* [$inst getName]] } {
+    continue
+  }
+  set net [[$inst findITerm D] getNet]
+  set driver [$net getFirstOutput]
+  while { $driver ne "NULL" && [regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]] } {
+    set driver [[[$driver getInst] findITerm A] getNet]
+    set driver [expr { $driver eq "NULL" ? "NULL" : [$driver getFirstOutput] }]
+  }
+  if { $driver eq "NULL" || ![regexp {^SDF} [[[$driver getInst] getMaster] getName]] } {
+    error "cts: no scan flop drives [$inst getName]"
+  }
+  set leaf [[[$driver getInst] findITerm CLK] getNet]
+  set clock_pin [$inst findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $leaf
+  puts "lockup [$inst getName] on [$leaf getName] of [[$driver getInst] getName]"
+}
+detailed_placement
+estimate_parasitics -placement
+
 check_placement -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-write_db $build/4_cts.odb
-
-set report_file $build/reports/cts_timing.txt
-source $flow_dir/common/stage_report.tcl
-set summary_file $build/reports/cts_cells.txt
-source $flow_dir/common/cell_summary.tcl
+write_db $build/4_1_tree.odb

@@ -1,18 +1,13 @@
 # Partition ECO on the routed database, in three steps (ECO_STEP):
-#   repair  extracted parasitics, then electrical, setup and hold repair; only new and
-#           resized cells move; the nets whose pins changed lose their wires and are
-#           routed globally again (5_3_eco_grt.odb)
+#   repair  extracted parasitics, then electrical, hold and bounded setup repair against
+#           plain port delays; only new and resized cells move; the nets whose pins changed
+#           or whose cells moved lose their wires and are routed globally again, the rest
+#           keep theirs (5_3_eco_grt.odb)
 #   clock   clock pins whose slew at the typical corner is over ECO_CLOCK_SLEW_PS get a
 #           buffer of their own near them, fed from their old driver (5_3_eco_clk.odb)
-#   route   every signal net routed again, globally and then in detail, on the ECO's
-#           placement (5_3_eco.odb), which the finish stage reads with PART_ECO=1. Routing
-#           only the nets without wires did not converge: the first attempt read 689,847
-#           markers at 30% of its first iteration (runs/part_eco_1.rst). A fresh session gave
-#           every net a global-route guide, and the 6,018 new and resized cells stand under
-#           the wires that untouched nets kept; which of the two the router could not mend
-#           was not found out.
-# The setup repair is bounded (ECO_SETUP_PASSES, ECO_SETUP_TNS_PCT) because after the tree
-# a full pass over all violating endpoints takes hours.
+#   route   a detailed route of the nets without wires on the wires that the others kept
+#           (5_3_eco.odb), which the finish stage reads with PART_ECO=1. part_eco_2 routed
+#           every net again and lost 164 ps of setup with 108 new slew misses.
 set build $::env(BUILD_DIR)
 set flow_dir $::env(PROJECT)/flow
 set step $::env(ECO_STEP)
@@ -36,9 +31,11 @@ if { $step ne "clock" } {
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
 }
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
+if { $step ne "repair" } {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+}
 
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment M2 0.45
@@ -82,10 +79,19 @@ if { $step eq "repair" } {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build/5_3_eco_before.spef
   global_route -start_incremental
+  create_clock -name clk -period 1000 [get_ports clk]
+  set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing
   foreach corner {slow fast} {
     read_spef -corner $corner $build/5_3_eco_before.spef
   }
+  set ::clock_tree_built 1
+  source $flow_dir/common/port_delays.tcl
+  read_sdc $::env(SDC_FILE)
+  puts "port delays counted from mean arrivals $::arrival_means"
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+  set_false_path -hold -from [all_inputs -no_clocks]
+  set_false_path -hold -to [all_outputs]
   report_slack "before"
 
   # Each instance's master and origin, and each net's pins, to find what the repair touched
@@ -182,73 +188,8 @@ if { $step eq "repair" } {
   estimate_parasitics -global_routing
   read_spef $build/5_3_eco_before.spef
   set limit [env_or ECO_CLOCK_SLEW_PS 55]
-  set dbu [$block getDefUnits]
-  set buffer_cell BUFx8_ASAP7_75t_[string map {VT ""} [lindex $vts 0]]
-  set index 0
-  set new_buffers {}
-  set resized {}
-  # Round 0 resizes or buffers; round 1 buffers what the resized drivers left slow, whose
-  # wires, and so parasitics, are unchanged
-  for { set round 0 } { $round < 2 } { incr round } {
-    set slow_sinks {}
-    foreach pin [all_registers -clock_pins] {
-      if { [get_property $pin slew_max] > $limit } {
-        set driver [get_full_name [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-        if { $round == 0 || $driver in $resized } {
-          dict lappend slow_sinks $driver $pin
-        }
-      }
-    }
-    dict for {driver pins} $slow_sinks {
-      set xs {}
-      set ys {}
-      foreach pin $pins {
-        set iterm [sta::sta_to_db_pin $pin]
-        set box [$iterm getBBox]
-        lappend xs [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
-        lappend ys [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
-      }
-      set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
-      set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
-
-      # Most of a net's sinks slow and near their driver: a stronger driver, which keeps the
-      # tree's depth. Far sinks are behind wire resistance, which a stronger driver doesn't mend.
-      set driver_iterm [sta::sta_to_db_pin [get_pins $driver]]
-      set driver_inst [$driver_iterm getInst]
-      set box [$driver_iterm getBBox]
-      set distance [expr { abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $y) }]
-      set sink_count [llength [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == input"]]
-      set stronger [string map {BUFx8_ BUFx16f_ BUFx12f_ BUFx16f_ BUFx4_ BUFx8_} [[$driver_inst getMaster] getName]]
-      if { $round == 0 && 2 * [llength $pins] > $sink_count && $distance < 20.0
-           && $stronger ne [[$driver_inst getMaster] getName] } {
-        $driver_inst swapMaster [[ord::get_db] findMaster $stronger]
-        lappend new_buffers [$driver_inst getName]
-        lappend resized $driver
-        puts [format "eco clock: %s now %s for %d of its %d sinks" [$driver_inst getName] $stronger \
-          [llength $pins] $sink_count]
-        continue
-      }
-      # Made by hand: insert_buffer crashes in the placer's legality check here
-      set name clkbuf_eco_$index
-      set iterms [lmap pin $pins { sta::sta_to_db_pin $pin }]
-      set source [[lindex $iterms 0] getNet]
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] $name]
-      set net [odb::dbNet_create $block ${name}_net]
-      $net setSigType CLOCK
-      foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $net
-      }
-      [$buffer findITerm A] connect $source
-      [$buffer findITerm Y] connect $net
-      $buffer setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
-      $buffer setPlacementStatus PLACED
-      lappend new_buffers $name
-      puts [format "eco clock: %s drives %d sinks of %s at (%.1f, %.1f)" $name [llength $pins] $driver $x $y]
-      incr index
-    }
-
-  }
+  source $flow_dir/common/clock_slew.tcl
+  set new_buffers [fix_clock_slew $limit clkbuf_eco]
 
   # Legalize the new buffers alone; their nets and the drivers' nets lose their wires
   legalize_only $new_buffers
@@ -277,22 +218,16 @@ if { $step eq "repair" } {
     [llength $new_buffers] $worst]
   write_db $build/5_3_eco_clk.odb
 } else {
-  # Every signal wire goes; the supply grid stays. Then the route stage's global route, with
-  # its layer adjustments, and a detailed route from scratch.
-  set destroyed 0
+  # The nets without wires follow the incremental global route's guides; every other net
+  # keeps its wires. DRT-1231 (a pin without access point) on an untouched net is mended by
+  # taking that net's wires off too and running the step again.
+  set unwired 0
   foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
+    if { ![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      incr unwired
     }
   }
-  puts "eco route: wires of $destroyed nets destroyed"
-  pin_access
-  global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion_eco_route.rpt \
-    -verbose
-  estimate_parasitics -global_routing
-  report_slack "eco route at global route"
-  write_guides $build/eco.guide
+  puts "eco route: $unwired nets to route"
   detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
   write_db $build/5_3_eco.odb
 }

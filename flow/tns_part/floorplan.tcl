@@ -50,7 +50,18 @@ set site_width 0.054
 set row_height 0.270
 set core_target [expr { ($cell_area * (1.0 + $growth_allowance) + $macro_area) / $utilization }]
 set core_width [expr { round(sqrt($core_target / $aspect) / $site_width) * $site_width }]
-set core_height [expr { round($core_width * $aspect / $row_height) * $row_height }]
+
+# The specification's die area is the ceiling: the core then takes the widest outline of the
+# same aspect that fits it, and utilization rises above the plan
+set die_target [expr { ($core_width + 2 * $core_margin) * ($core_width * $aspect + 2 * $core_margin) }]
+if { $die_target > $die_area_max } {
+  set b [expr { 2 * $core_margin * (1.0 + $aspect) }]
+  set c [expr { 4 * $core_margin * $core_margin - $die_area_max }]
+  set fitting [expr { (-$b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect) }]
+  set core_width [expr { floor($fitting / $site_width) * $site_width }]
+  puts "floorplan: die of [format %.0f $die_target] um2 over the limit, core width [format %.3f $core_width] um"
+}
+set core_height [expr { floor($core_width * $aspect / $row_height) * $row_height }]
 set die_width [expr { $core_width + 2 * $core_margin }]
 set die_height [expr { $core_height + 2 * $core_margin }]
 

@@ -8,8 +8,6 @@ set step $::env(ROUTE_STEP)
 
 read_db [expr { $step eq "global" ? "$build/4_cts.odb" : "$build/5_1_grt.odb" }]
 source $flow_dir/common/design_setup.tcl
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 
 # The M6 track grid already leaves out the third kept for the top, so M6 gets the
 # same adjustment as M4 and M5. M2 and M3 carry most pin access and get more room.
@@ -22,16 +20,14 @@ if { $step eq "global" } {
   pin_access
   global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt \
     -verbose
-  estimate_parasitics -global_routing
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
 
-  # Electrical repair on global route parasitics, legalized and its nets rerouted. Timing
-  # repair is left out for the reason given in the clock tree stage.
-  repair_design
+  # Electrical, setup and hold repair on global route parasitics, legalized and its nets
+  # routed again
+  set repair_parasitics global_routing
   global_route -start_incremental
+  source $flow_dir/common/repair.tcl
   detailed_placement
-  global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
   check_placement -verbose
 
   estimate_parasitics -global_routing
@@ -45,6 +41,8 @@ if { $step eq "global" } {
   set summary_file $build/reports/grt_cells.txt
   source $flow_dir/common/cell_summary.tcl
 } else {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
   detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/maze.log \
     -drc_report_iter_step 5 -verbose 1
   write_db $build/5_2_route.odb

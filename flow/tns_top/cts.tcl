@@ -15,7 +15,6 @@ foreach corner {slow fast} {
 
 read_db [expr { $step eq "tree" ? "$build/3_place.odb" : "$build/4_1_tree.odb" }]
 source $flow_dir/common/design_setup.tcl
-set_dont_use $top_dont_use
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
@@ -137,7 +136,7 @@ if { $step eq "tree" } {
     }
     $iterm connect [lindex $node_nets [node_of $inst]]
   }
-  source $flow_dir/tns_top/gate_split.tcl
+  source $flow_dir/common/gate_split.tcl
   gate_split $gate_split_over $gate_split_sinks
   detailed_placement
 
@@ -309,61 +308,12 @@ for { set node 0 } { $node < $nodes } { incr node } {
 close $report
 write_db $build/4_2_balance.odb
 
-# With PLAIN_PORT_DELAYS=1 the port delays become plain numbers against the mean arrival:
-# with the SDC's -reference_pin delays, repair made no progress in minutes. The reference
-# register's early or late arrival is taken as the mean scaled by the derate. One number
-# serves both corners, so setup takes the slow corner's mean and hold the fast one's.
 set ::clock_tree_built 1
-set ::arrival_means {}
-proc plain_delay { command sign args } {
-  set index [lsearch -exact $args -reference_pin]
-  if { $index < 0 } {
-    return [uplevel 1 [list $command {*}$args]]
-  }
-  set args [lreplace $args $index [expr { $index + 1 }]]
-  set clock [lindex $args [expr { [lsearch -exact $args -clock] + 1 }]]
-  set sides {}
-  set words {}
-  set value_index -1
-  for { set index 0 } { $index < [llength $args] } { incr index } {
-    set word [lindex $args $index]
-    if { $word in {-max -min} } {
-      lappend sides $word
-      continue
-    }
-    lappend words $word
-    if { $word eq "-clock" } {
-      incr index
-      lappend words [lindex $args $index]
-    } elseif { $value_index < 0 && [string is double -strict $word] } {
-      set value_index [expr { [llength $words] - 1 }]
-    }
-  }
-  if { [llength $sides] == 0 } {
-    set sides {-max -min}
-  }
-  foreach side $sides {
-    set corner [expr { $side eq "-max" ? "slow" : "fast" }]
-    if { ![dict exists $::arrival_means $clock $corner] } {
-      dict set ::arrival_means $clock $corner [mean_clock_arrival $clock $corner]
-    }
-    set late [expr { ($side eq "-max") == ($sign > 0) }]
-    set arrival [expr { ($late ? 1.05 : 0.95) * [dict get $::arrival_means $clock $corner] }]
-    set value [expr { [lindex $words $value_index] + $sign * $arrival }]
-    uplevel 1 [list $command $side {*}[lreplace $words $value_index $value_index $value]]
-  }
-}
 if { [info exists ::env(PLAIN_PORT_DELAYS)] && $::env(PLAIN_PORT_DELAYS) } {
-  foreach {command sign} {set_input_delay 1 set_output_delay -1} {
-    rename ::sta::$command ::sta::plain_$command
-    rename ::$command ""
-    foreach target [list ::sta::$command ::$command] {
-      proc $target { args } "plain_delay ::sta::plain_$command $sign {*}\$args"
-    }
-  }
+  source $flow_dir/common/port_delays.tcl
 }
 read_sdc $::env(SDC_FILE)
-if { [dict size $::arrival_means] > 0 } {
+if { [info exists ::arrival_means] } {
   puts "port delays counted from mean arrivals $::arrival_means"
 }
 estimate_parasitics -placement
@@ -375,7 +325,7 @@ estimate_parasitics -placement
 # 1 ns setup paths are left out: scan_en alone stalled the first repair pass for minutes.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 repair_timing -setup -skip_last_gasp
-if { [dict size $::arrival_means] > 0 } {
+if { [info exists ::arrival_means] } {
   set_false_path -hold -from [all_inputs -no_clocks]
   set_false_path -hold -to [all_outputs]
 }
@@ -386,7 +336,7 @@ global_connect
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-write_db $build/4_cts.odb
+write_db $build/4_2_repair.odb
 
 set report_file $build/reports/cts_timing.txt
 source $flow_dir/common/stage_report.tcl

@@ -15,7 +15,6 @@ foreach corner {slow fast} {
 
 read_db $build/2_floorplan.odb
 source $flow_dir/common/design_setup.tcl
-set_dont_use $top_dont_use
 read_sdc $sdc_file
 
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer

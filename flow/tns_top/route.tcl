@@ -1,4 +1,4 @@
-# Top routing to M7: ROUTE_STEP global, with electrical and hold repair, or detailed
+# Top routing to M7: ROUTE_STEP global, with electrical, setup and hold repair, or detailed
 set build $::env(BUILD_DIR)
 set flow_dir $::env(PROJECT)/flow
 source $flow_dir/common/libraries.tcl
@@ -14,9 +14,6 @@ foreach corner {slow fast} {
 
 read_db [expr { $step eq "global" ? "$build/4_cts.odb" : "$build/5_1_grt.odb" }]
 source $flow_dir/common/design_setup.tcl
-set_dont_use $top_dont_use
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 
 # The spine holds every top cell, so M2 and M3 get room for pin access. Over the
 # partitions only M7 is free.
@@ -26,26 +23,18 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$max_layer 0.25
 
 if { $step eq "global" } {
-  # Hold repair on placement parasitics. The input ports reach the ingress skid registers,
-  # whose gated clock comes late, so those paths take hold buffers. On global route
-  # parasitics the same repair made no progress in 14 minutes.
-  estimate_parasitics -placement
-  repair_timing -hold -hold_margin 5
-  detailed_placement
-  check_placement -verbose
-
   pin_access
   global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt \
     -verbose
-  estimate_parasitics -global_routing
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
 
-  # Electrical repair on global route parasitics, legalized and its nets rerouted
-  repair_design
+  # Electrical, setup and hold repair on global route parasitics against plain port delays,
+  # legalized and its nets routed again. With the SDC's -reference_pin delays the hold repair
+  # made no progress in 14 minutes.
+  set repair_parasitics global_routing
   global_route -start_incremental
+  source $flow_dir/common/repair.tcl
   detailed_placement
-  global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
   check_placement -verbose
   global_connect
 
@@ -60,6 +49,8 @@ if { $step eq "global" } {
   set summary_file $build/reports/grt_cells.txt
   source $flow_dir/common/cell_summary.tcl
 } else {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
   detailed_route -output_drc $build/reports/route_drc.rpt \
     -drc_report_iter_step 5 -verbose 1
   write_db $build/5_2_route.odb

@@ -22,11 +22,15 @@ set clock_layer M5
 # placement
 set place_density 0.50
 
-# The lockup latches stay DLLx1, as the plan names them: the repairs may not upsize them
-# (set_dont_use after design_setup.tcl in each stage that repairs)
-set top_dont_use {DLLx2_ASAP7* DLLx3_ASAP7*}
-
 # Clock gates with more than gate_split_over registers (the two ingress gates, 308 each; the
 # queues' gates have 73 to 80) are split into copies of at most gate_split_sinks before the tree
 set gate_split_over 100
 set gate_split_sinks 40
+
+# repair after the tree and after global route: the share of setup misses that repair
+# takes on (a move costs about a second at 58,000 cells) and the hold margin
+set setup_repair_tns 100
+set hold_margin 10
+
+# clock-pin slew at typical before routing, under sign-off's 60 ps
+set clock_slew_target 50

@@ -10,7 +10,7 @@ PART_CLOCK_LATENCY_PS ?= 380
 TOP_PART_LIB_SLOW = $(wildcard $(PART)/tns_part_slow.lib)
 TOP_PART_LIB_FAST = $(wildcard $(PART)/tns_part_fast.lib)
 
-# Repair after the tree with the port delays as plain numbers (see flow/tns_top/cts.tcl)
+# Repair after the tree with the port delays as plain numbers (see flow/common/port_delays.tcl)
 PLAIN_PORT_DELAYS ?= 1
 
 TOP_ENV = BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) PART_LIB_SLOW=$(TOP_PART_LIB_SLOW) \
@@ -26,23 +26,35 @@ TOP_STAGE_INPUTS = $(TOP_SDC_INPUTS) $(TOP_PART_LIB_SLOW) $(TOP_PART_LIB_FAST) \
 cts-top: $(TOP)/4_cts.odb
 
 $(TOP)/stamps/tree: $(TOP)/3_place.odb FORCE
-	@$(STAMP) $@ $(TOP)/3_place.odb $(TOP_STAGE_INPUTS) flow/tns_top/cts.tcl flow/tns_top/gate_split.tcl
+	@$(STAMP) $@ $(TOP)/3_place.odb $(TOP_STAGE_INPUTS) flow/tns_top/cts.tcl flow/common/gate_split.tcl
 
 $(TOP)/4_1_tree.odb: $(TOP)/stamps/tree
 	$(TOP_ENV) CTS_STEP=tree $(RUN) 4_1_tree $(TOP)/logs/4_1_tree.log $(OPENROAD) flow/tns_top/cts.tcl
 
 $(TOP)/stamps/cts: $(TOP)/4_1_tree.odb FORCE
-	@$(STAMP) $@ $(TOP)/4_1_tree.odb $(TOP_STAGE_INPUTS) flow/tns_top/cts.tcl \
+	@$(STAMP) $@ $(TOP)/4_1_tree.odb $(TOP_STAGE_INPUTS) flow/tns_top/cts.tcl flow/common/port_delays.tcl \
 	  PART_CLOCK_LATENCY_PS=$(PART_CLOCK_LATENCY_PS) PLAIN_PORT_DELAYS=$(PLAIN_PORT_DELAYS)
 
-$(TOP)/4_cts.odb: $(TOP)/stamps/cts
+$(TOP)/4_2_repair.odb: $(TOP)/stamps/cts
 	$(TOP_ENV) CTS_STEP=repair $(RUN) 4_2_repair $(TOP)/logs/4_2_repair.log $(OPENROAD) flow/tns_top/cts.tcl
+
+# Clock-pin slew at the typical corner, with the partition's typical model
+TOP_PART_LIB_TYPICAL = $(wildcard $(PART)/tns_part_typical.lib)
+$(TOP)/stamps/clock_slew: $(TOP)/4_2_repair.odb FORCE
+	@$(STAMP) $@ $(TOP)/4_2_repair.odb $(TOP_STAGE_INPUTS) $(TOP_PART_LIB_TYPICAL) \
+	  flow/common/libraries_corner.tcl flow/common/clock_slew.tcl flow/common/clock_slew_stage.tcl
+
+$(TOP)/4_cts.odb: $(TOP)/stamps/clock_slew
+	BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) LEVEL=tns_top PART_LIB=$(TOP_PART_LIB_TYPICAL) \
+	  DB_IN=$(TOP)/4_2_repair.odb DB_OUT=$@ $(RUN) 4_3_clock_slew $(TOP)/logs/4_3_clock_slew.log \
+	  $(OPENROAD) flow/common/clock_slew_stage.tcl
 
 # Routing: global route with electrical repair, then detailed route
 route-top: $(TOP)/5_2_route.odb
 
 $(TOP)/stamps/grt: $(TOP)/4_cts.odb FORCE
-	@$(STAMP) $@ $(TOP)/4_cts.odb $(TOP_STAGE_INPUTS) flow/tns_top/route.tcl
+	@$(STAMP) $@ $(TOP)/4_cts.odb $(TOP_STAGE_INPUTS) flow/tns_top/route.tcl flow/common/repair.tcl \
+	  flow/common/port_delays.tcl
 
 $(TOP)/5_1_grt.odb: $(TOP)/stamps/grt
 	$(TOP_ENV) ROUTE_STEP=global $(RUN) 5_1_grt $(TOP)/logs/5_1_grt.log $(OPENROAD) flow/tns_top/route.tcl

@@ -1,0 +1,76 @@
+# Clock pins over a slew limit at the loaded corner: a driver whose slow sinks are most of its
+# near sinks becomes stronger, which keeps the tree's depth; otherwise the slow sinks get a
+# buffer of their own at their centroid, fed from their old driver. Far sinks sit behind wire
+# resistance, which a stronger driver does not mend. Returns the new and resized cells.
+proc fix_clock_slew { limit prefix } {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set buffer_cell BUFx8_ASAP7_75t_[string map {VT ""} [lindex $::vts 0]]
+  set index 0
+  set new_buffers {}
+  set resized {}
+  # Round 0 resizes or buffers; round 1 buffers what the resized drivers left slow, whose
+  # wires, and so parasitics, are unchanged
+  for { set round 0 } { $round < 2 } { incr round } {
+    set slow_sinks {}
+    foreach pin [all_registers -clock_pins] {
+      if { [get_property $pin slew_max] > $limit } {
+        set driver [get_full_name [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+        if { $round == 0 || $driver in $resized } {
+          dict lappend slow_sinks $driver $pin
+        }
+      }
+    }
+    dict for {driver pins} $slow_sinks {
+      set xs {}
+      set ys {}
+      foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        set box [$iterm getBBox]
+        lappend xs [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+        lappend ys [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+      }
+      set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
+      set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+
+      # Most of a net's sinks slow and near their driver: a stronger driver, which keeps the
+      # tree's depth. Far sinks are behind wire resistance, which a stronger driver doesn't mend.
+      set driver_iterm [sta::sta_to_db_pin [get_pins $driver]]
+      set driver_inst [$driver_iterm getInst]
+      set box [$driver_iterm getBBox]
+      set distance [expr { abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $y) }]
+      set sink_count [llength [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == input"]]
+      set stronger [string map {BUFx8_ BUFx16f_ BUFx12f_ BUFx16f_ BUFx4_ BUFx8_} [[$driver_inst getMaster] getName]]
+      if { $round == 0 && 2 * [llength $pins] > $sink_count && $distance < 20.0
+           && $stronger ne [[$driver_inst getMaster] getName] } {
+        $driver_inst swapMaster [[ord::get_db] findMaster $stronger]
+        lappend new_buffers [$driver_inst getName]
+        lappend resized $driver
+        puts [format "eco clock: %s now %s for %d of its %d sinks" [$driver_inst getName] $stronger \
+          [llength $pins] $sink_count]
+        continue
+      }
+      # Made by hand: insert_buffer crashes in the placer's legality check here
+      set name ${prefix}_$index
+      set iterms [lmap pin $pins { sta::sta_to_db_pin $pin }]
+      set source [[lindex $iterms 0] getNet]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+      $buffer setPlacementStatus PLACED
+      lappend new_buffers $name
+      puts [format "eco clock: %s drives %d sinks of %s at (%.1f, %.1f)" $name [llength $pins] $driver $x $y]
+      incr index
+    }
+
+  }
+
+  return $new_buffers
+}

@@ -1,0 +1,60 @@
+# Port delays as plain numbers against the mean clock arrival, for repair after the tree.
+# With the SDC's -reference_pin delays every repair move timed the whole design again, and
+# repair made no progress in minutes. The reference register's early or late arrival is
+# taken as the mean scaled by the derate. One number serves all loaded corners, so -max
+# delays take plain_setup_corner's mean and -min delays plain_hold_corner's. Sourced ahead
+# of read_sdc; sign-off keeps the -reference_pin delays.
+set ::arrival_means {}
+if { ![info exists ::plain_setup_corner] } {
+  set ::plain_setup_corner slow
+}
+if { ![info exists ::plain_hold_corner] } {
+  set ::plain_hold_corner fast
+}
+
+proc plain_delay { command sign args } {
+  set index [lsearch -exact $args -reference_pin]
+  if { $index < 0 } {
+    return [uplevel 1 [list $command {*}$args]]
+  }
+  set args [lreplace $args $index [expr { $index + 1 }]]
+  set clock [lindex $args [expr { [lsearch -exact $args -clock] + 1 }]]
+  set sides {}
+  set words {}
+  set value_index -1
+  for { set index 0 } { $index < [llength $args] } { incr index } {
+    set word [lindex $args $index]
+    if { $word in {-max -min} } {
+      lappend sides $word
+      continue
+    }
+    lappend words $word
+    if { $word eq "-clock" } {
+      incr index
+      lappend words [lindex $args $index]
+    } elseif { $value_index < 0 && [string is double -strict $word] } {
+      set value_index [expr { [llength $words] - 1 }]
+    }
+  }
+  if { [llength $sides] == 0 } {
+    set sides {-max -min}
+  }
+  foreach side $sides {
+    set corner [expr { $side eq "-max" ? $::plain_setup_corner : $::plain_hold_corner }]
+    if { ![dict exists $::arrival_means $clock $corner] } {
+      dict set ::arrival_means $clock $corner [mean_clock_arrival $clock $corner]
+    }
+    set late [expr { ($side eq "-max") == ($sign > 0) }]
+    set arrival [expr { ($late ? 1.05 : 0.95) * [dict get $::arrival_means $clock $corner] }]
+    set value [expr { [lindex $words $value_index] + $sign * $arrival }]
+    uplevel 1 [list $command $side {*}[lreplace $words $value_index $value_index $value]]
+  }
+}
+
+foreach {command sign} {set_input_delay 1 set_output_delay -1} {
+  rename ::sta::$command ::sta::plain_$command
+  rename ::$command ""
+  foreach target [list ::sta::$command ::$command] {
+    proc $target { args } "plain_delay ::sta::plain_$command $sign {*}\$args"
+  }
+}
