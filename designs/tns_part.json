@@ -37,6 +37,7 @@
       "+test=settings",
       "+test=bist",
       "+test=resets",
+      "+test=reset_first_cycle",
       "+test=slot_sweep"
     ]
   },

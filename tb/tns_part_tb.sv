@@ -1251,6 +1251,219 @@ module tns_part_tb;
     return_policy = RETURN_AT_ONCE;
     for (int k = 0; k < 30; k++) queue_row(slots[k % 4], random_word());
     flush_and_settle(7, 1'b1);
+    test_reset_cases();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Reset cases: the end of the resets run, and reset_first_cycle
+  //--------------------------------------------------------------------------
+
+  // The top's pipeline passes its 8-cycle minimum on to the partition unchanged
+  localparam int RESET_CYCLES = 8;
+
+  // rst_n low with every input random, none of which may count afterwards
+  task automatic reset_with_noise(int low_cycles);
+    hold_reset = 1'b1;
+    repeat (low_cycles) begin
+      tick();
+      drive_random_everything();
+    end
+    hold_reset = 1'b0;
+    tick();
+  endtask
+
+  task automatic wait_rows_sent(int count);
+    int start;
+    start = tick_count;
+    while (rows_sent < count) begin
+      if (tick_count - start > 2000) fail($sformatf("only %0d of %0d rows sent", rows_sent, count));
+      tick();
+    end
+  endtask
+
+  // A query in the slots of the one cut short. Its keys are worse than any
+  // from before the reset, so a list or row that outlived it would lead.
+  task automatic recovery_query(int slots[$]);
+    for (int k = 0; k < 20; k++) queue_row(slots[k % slots.size()], 32'h8000_0000 | random_word());
+    queue_flush(random_n(), random_word() & 1);
+    settle(4000);
+  endtask
+
+  // rst_n in each cycle from the row that fills the first of three buffers,
+  // through their merges and the flush behind them, to the rows queued behind
+  // the flush. With a BIST start right after the flush, the reset meets BIST
+  // waiting for the flush, then running.
+  task automatic reset_sweep_traffic(return_policy_t policy, bit with_bist, int last_offset);
+    int slots [$];
+    int mark;
+    for (int offset = 0; offset <= last_offset; offset++) begin
+      pick_slots(4, slots);
+      return_policy = policy;
+      burst_timer = 0;
+
+      // Seven rows in three slots and three in a fourth, all with small keys
+      for (int k = 0; k < 7; k++)
+        for (int i = 0; i < 3; i++) queue_row(slots[i], random_below(64));
+      for (int k = 0; k < 3; k++) queue_row(slots[3], random_below(64));
+      queue_gap(12);
+      mark = rows_sent + 24;
+
+      // Three buffers fill back to back, a flush and more rows follow
+      for (int i = 0; i < 3; i++) queue_row(slots[i], random_below(64));
+      queue_flush(random_n(), 1'b1);
+      for (int k = 0; k < 5; k++) queue_row(slots[k % 4], random_below(64));
+      wait_rows_sent(mark + 1);
+      if (with_bist) begin
+        while (request_queue.size() != 0) tick();
+        pulse_bist();
+      end
+      ticks(offset);
+      if (offset % 2 == 0) reset_with_noise(RESET_CYCLES);
+      else apply_reset(RESET_CYCLES);
+      return_policy = RETURN_AT_ONCE;
+      recovery_query(slots);
+    end
+  endtask
+
+  // Random traffic from a fresh seed, then rst_n at a random cycle. Rounds
+  // with BIST reset it while it runs or after it ends, and every fourth round
+  // drives every input at random, against no model, before the reset.
+  task automatic reset_random_rounds(int rounds);
+    int unsigned seed;
+    int slots [$];
+    int length;
+    int start;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    for (int round = 0; round < rounds; round++) begin
+      random_state = (seed * 32'h2545_F491) ^ ((round + 1) * 32'h9E37_79B9);
+      if (random_state == 0) random_state = 1;
+      $display("reset round %0d, generator at %08h", round, random_state);
+      pick_slots(random_between(1, 48), slots);
+      length = random_between(0, 1500);
+
+      if (round % 4 == 3) begin
+        checks_armed = 1'b0;
+        random_inputs = 1'b1;
+        ticks(length);
+        random_inputs = 1'b0;
+      end else begin
+        return_policy = return_policy_t'(random_below(4));
+        burst_timer = 0;
+        start = tick_count;
+        while (tick_count - start < length) begin
+          if (request_queue.size() < 4) begin
+            case (random_below(16))
+              0: queue_flush(random_n(), random_word() & 1);
+              1: queue_gap(random_between(1, 20));
+              default: queue_row(slots[random_below(slots.size())], random_below(4) == 0 ? random_below(16) : random_word());
+            endcase
+          end
+          tick();
+        end
+        if (round % 4 == 2) begin
+          return_policy = RETURN_AT_ONCE;
+          settle();
+          pulse_bist();
+          for (int k = 0; k < 10; k++) queue_row(slots[random_below(slots.size())], random_word());
+          ticks(random_below(6000));
+        end
+      end
+
+      if (random_below(3) == 0) reset_with_noise(random_between(RESET_CYCLES, 24));
+      else apply_reset(RESET_CYCLES);
+      return_policy = RETURN_AT_ONCE;
+      recovery_query(slots);
+    end
+  endtask
+
+  // Flush-done entries need a result credit each, so a partition that took a
+  // result credit while in reset would send one entry too many here
+  task automatic reset_then_withheld_credits();
+    int slots [$];
+    pick_slots(6, slots);
+    for (int k = 0; k < 40; k++) queue_row(slots[k % 6], random_word());
+    drain();
+    reset_with_noise(RESET_CYCLES);
+    return_policy = RETURN_WITHHELD;
+    for (int k = 0; k < 30; k++) queue_row(slots[k % 6], random_word());
+    queue_flush(8, 1'b0);
+    queue_flush(8, 1'b0);
+    queue_flush(8, 1'b0);
+    ticks(400);
+    return_policy = RETURN_AT_ONCE;
+    settle();
+  endtask
+
+  // A row, a flush and a BIST start, each in the first cycle that rst_n is
+  // high again. The partition's ports give no cycle to wait after reset, and
+  // the node holds its credits from then on.
+  task automatic reset_first_cycle();
+    int slots [$];
+    pick_slots(3, slots);
+
+    // Row
+    for (int k = 0; k < 30; k++) queue_row(slots[k % 3], random_word());
+    ticks(25);
+    hold_reset = 1'b1;
+    ticks(RESET_CYCLES);
+    queue_row(slots[0], random_word());
+    queue_flush(8, 1'b0);
+    hold_reset = 1'b0;
+    tick();
+    send(request_queue.pop_front());
+    settle(2000);
+
+    // Flush, whose settings must hold for the next query
+    for (int k = 0; k < 30; k++) queue_row(slots[k % 3], random_word());
+    ticks(25);
+    hold_reset = 1'b1;
+    ticks(RESET_CYCLES);
+    queue_flush(3, 1'b1);
+    for (int k = 0; k < 12; k++) queue_row(slots[k % 3], random_word());
+    queue_flush(8, 1'b0);
+    hold_reset = 1'b0;
+    tick();
+    send(request_queue.pop_front());
+    settle(2000);
+
+    // BIST start
+    ticks(20);
+    hold_reset = 1'b1;
+    ticks(RESET_CYCLES);
+    hold_reset = 1'b0;
+    tick();
+    bist_start = 1'b1;
+    model_discard_groups();
+    bist_state = BIST_RUNNING;
+    bist_start_tick = tick_count;
+    bist_credit_tick = -1;
+    wait_bist();
+    flush_and_settle(random_n(), 1'b0);
+  endtask
+
+  task automatic test_reset_cases();
+    int slots [$];
+    apply_reset(RESET_CYCLES);
+
+    reset_sweep_traffic(RETURN_AT_ONCE, 1'b0, 104);
+    reset_sweep_traffic(RETURN_RANDOM, 1'b0, 80);
+    reset_sweep_traffic(RETURN_AT_ONCE, 1'b1, 90);
+    reset_then_withheld_credits();
+    reset_random_rounds(8);
+
+    // BIST runs to its end after all of these
+    settle();
+    pulse_bist();
+    wait_bist();
+    pick_slots(10, slots);
+    recovery_query(slots);
+    pass();
+  endtask
+
+  task automatic test_reset_first_cycle();
+    apply_reset(10);
+    reset_first_cycle();
     pass();
   endtask
 
@@ -1278,6 +1491,7 @@ module tns_part_tb;
       "settings":          test_settings();
       "bist":              test_bist();
       "resets":            test_resets();
+      "reset_first_cycle": test_reset_first_cycle();
       "slot_sweep":        test_slot_sweep();
       default:             fail($sformatf("unknown test %s", test_name));
     endcase
