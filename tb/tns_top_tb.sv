@@ -1335,7 +1335,7 @@ module tns_top_tb;
     bench.put_random_config();
     bench.end_beat();
     bench.put_query(300, 0, 2047, 1);
-    finish_run();
+    run_reset_cases();
   endtask
 
   // rst_n falls at each clk cycle offset of a BIST start crossing. A BIST that
@@ -1400,7 +1400,7 @@ module tns_top_tb;
     if (bist_cycles > BIST_LIMIT) fail($sformatf("BIST took %0d cycles", bist_cycles));
     expect_status({96'd0, 8'hFF}, "BIST after the sweep");
     bench.put_query(300, 0, 2047, 0);
-    finish_run();
+    run_crossing_cases();
   endtask
 
   // TAP controller, instruction decoding and data register lengths
@@ -1494,6 +1494,413 @@ module tns_top_tb;
     check_idcode_selected();
     if (bist_starts != 0) fail("BIST started in the TAP run");
     expect_status('0, "end of the TAP run");
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Reset cases, run at the end of the resets and reset_bist runs
+  //--------------------------------------------------------------------------
+
+  // Beats on the pins in the first cycle after rst_n rises
+  bit     rst_n_seen = 1'b1;
+  longint releases_offered = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && !rst_n_seen && in_valid) releases_offered++;
+    rst_n_seen = rst_n;
+  end
+
+  // rst_n for the given cycles, with a new query offered from the first cycle
+  // after it, led by a configuration packet when asked
+  task automatic reset_with_offer(input int low_cycles, input int rows, input bit packet_first);
+    longint offered;
+    offered = releases_offered;
+    in_gap_percent = 0;
+    rst_request = low_cycles;
+    while (rst_n) @(posedge clk);
+    if (packet_first) bench.put_random_config();
+    bench.put_query(rows, 0, 2047, $urandom_range(0, 2));
+    bench.end_beat();
+    wait_ready();
+    if (releases_offered != offered + 1) fail("no beat on the pins in the first cycle after rst_n");
+  endtask
+
+  // One random TAP step; BIST_CTRL only ever shifts zeros
+  task automatic tap_random_step();
+    bit [255:0] unused;
+    bit         data;
+    data = $urandom_range(0, 1);
+    if (model_ir == IR_BIST_CTRL) data = 1'b0;
+    tap_push($urandom_range(0, 1), data, MARK_NONE);
+    tap_run(unused);
+  endtask
+
+  // trst_n at its minimum, released 9 ns before a rising edge of tck that
+  // sees TMS low, so the controller leaves Test-Logic-Reset on that edge
+  task automatic trst_then_access();
+    @(negedge tck);
+    #(1.0);
+    tms = 1'b1;
+    trst_n = 1'b0;
+    #(20.0);
+    trst_n = 1'b1;
+    tms = 1'b0;
+    check_idcode_selected();
+  endtask
+
+  // rst_n at each cycle from a flush's configuration packet being taken to
+  // its first records, then at wider steps through the flush
+  task automatic reset_sweep_flush();
+    int     offsets[$];
+    longint taken;
+    for (int d = 0; d <= 47; d++) offsets.push_back(d);
+    for (int d = 56; d <= 400; d += 24) offsets.push_back(d);
+    foreach (offsets[i]) begin
+      bench.put_random_rows(100, 0, 2047, i % 3);
+      bench.put_random_config();
+      bench.end_beat();
+      taken = bench.beats_accepted + bench.beats.size() + offer_valid;
+      wait_accepted(taken);
+      wait_cycles(offsets[i]);
+      reset_with_offer(8, 40, i % 2);
+      drain();
+    end
+  endtask
+
+  // Test-Logic-Reset by TMS while rows and a flush are in flight; IDCODE is
+  // read in the first cycles after
+  task automatic tms_reset_in_traffic();
+    for (int i = 0; i < 3; i++) begin
+      select_ir(IR_BYPASS);
+      for (int q = 0; q < 2; q++) bench.put_query(300, 0, 2047, q);
+      bench.end_beat();
+      wait_accepted(bench.beats_accepted + 40 + 50 * i);
+      tap_reset_by_tms();
+      check_idcode_selected();
+      drain();
+    end
+  endtask
+
+  // Both resets at their minimum lengths, trst_n falling from 21 ns before
+  // rst_n to 14 ns after it
+  task automatic both_resets_sweep();
+    real lead[$] = '{-21.3, -9.7, -3.1, 0.4, 2.6, 4.9, 7.3, 9.8, 14.2};
+    foreach (lead[i]) begin
+      select_ir(IR_BYPASS);
+      bench.put_query(300, 0, 2047, i % 3);
+      bench.end_beat();
+      wait_accepted(bench.beats_accepted + 30);
+      @(posedge clk);
+      fork
+        begin
+          wait_cycles(30);
+          #(0.1);
+          rst_request = 8;
+        end
+        begin
+          #(30.5 + lead[i]);
+          pulse_trst(20.0);
+        end
+      join
+      wait_ready();
+      tap_idle(1);
+      check_idcode_selected();
+      drain();
+    end
+  endtask
+
+  // Random traffic and TAP steps from a fresh seed, then a reset at a random
+  // cycle, of kind 0 rst_n, 1 trst_n, 2 TMS, 3 rst_n and trst_n, 4 rst_n and
+  // TMS in turn. From the sixth round on, rounds that end in rst_n drive the
+  // stream pins at random, against no model.
+  task automatic reset_random_rounds(input int rounds);
+    int     kind;
+    int     length;
+    int     low;
+    bit     garbage;
+    longint stop;
+    for (int round = 0; round < rounds; round++) begin
+      void'($urandom(seed * 1000 + round));
+      kind = round % 5;
+      garbage = round >= 5 && kind != 1 && kind != 2;
+      length = $urandom_range(50, 2500);
+      $display("reset round %0d: seed %0d, kind %0d after %0d cycles", round, seed * 1000 + round, kind, length);
+
+      // Random start
+      select_ir(IR_BYPASS);
+      if (garbage) begin
+        checks_on = 1'b0;
+        garbage_mode = 1'b1;
+      end else begin
+        in_gap_percent = $urandom_range(0, 30);
+        bench.empty_lane_percent = $urandom_range(0, 30);
+        out_ready_mode = 1;
+        out_ready_percent = $urandom_range(10, 100);
+        for (int q = 0; q < 4; q++) begin
+          low = $urandom_range(0, 2000);
+          bench.put_query($urandom_range(20, 400), low, low + $urandom_range(0, 47), q % 3);
+        end
+        bench.end_beat();
+      end
+      stop = cycle + length;
+      while (cycle < stop) tap_random_step();
+
+      // Reset
+      case (kind)
+        0: begin
+          rst_request = $urandom_range(0, 2) == 0 ? $urandom_range(9, 30) : 8;
+          wait_ready();
+          tap_reset_by_tms();
+        end
+        1: begin
+          #($urandom_range(0, 19) + 0.37);
+          pulse_trst(20.0);
+          tap_idle(1);
+        end
+        2: tap_reset_by_tms();
+        3: begin
+          rst_request = 8;
+          #($urandom_range(0, 12) + 0.21);
+          pulse_trst(20.0);
+          wait_ready();
+          tap_idle(1);
+        end
+        default: begin
+          rst_request = 8;
+          tap_reset_by_tms();
+          wait_ready();
+        end
+      endcase
+      check_idcode_selected();
+
+      // Recovery
+      in_gap_percent = 0;
+      bench.empty_lane_percent = 0;
+      out_ready_mode = 0;
+      bench.put_query(200, 0, 2047, round % 3);
+      drain();
+    end
+  endtask
+
+  task automatic run_reset_cases();
+    drain();
+    cycle_limit = cycle + 400000;
+    max_ready_low = 0;
+    status_known = 1'b0;
+
+    reset_sweep_flush();
+    tms_reset_in_traffic();
+    trst_then_access();
+    select_ir(IR_BYPASS);
+    trst_then_access();
+    both_resets_sweep();
+    reset_random_rounds(10);
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Resets across the clk and tck crossings
+  //--------------------------------------------------------------------------
+
+  // A query sent once a start pulse is over ends within 800 cycles, unless
+  // BIST holds the partitions
+  task automatic bist_holds_traffic(output bit running);
+    longint waited;
+    bench.put_random_config();
+    bench.end_beat();
+    bench.put_query(40, 0, 2047, 0);
+    bench.end_beat();
+    waited = 0;
+    while (!(bench.idle() && !offer_valid) && waited < 800) begin
+      @(posedge clk);
+      waited++;
+    end
+    running = waited >= 800;
+  endtask
+
+  // rst_n falls at each cycle offset from the edge of tck that enters
+  // Update-DR of BIST_CTRL. The start pulse rises 10 to 20 cycles after that
+  // edge and is 20 cycles wide. Falling 6 or more cycles before the edge,
+  // rst_n leaves the unit ready before the pulse can rise, so BIST must run.
+  // Falling 15 or more cycles after the edge, it must leave BIST stopped:
+  // either BIST began and was stopped, or the pulse was still high when rst_n
+  // ended and is not new. Between the two, either outcome passes.
+  task automatic start_sweep_rst();
+    bit [255:0] captured;
+    bit         running;
+    string      ran = "";
+    status_known = 1'b0;
+    select_ir(IR_BIST_CTRL);
+    for (int offset = -16; offset <= 44; offset++) begin
+      fork
+        tap_dr(1, 256'd1, captured);
+        begin
+          @(tap_capture_event);
+          wait_cycles(40 + offset);
+          rst_request = 8;
+        end
+      join
+      wait_ready();
+      while (cycle < tap_update_cycle + 100) @(posedge clk);
+      bist_holds_traffic(running);
+      if (running) ran = {ran, $sformatf(" %0d", offset)};
+      if (offset <= -6 && !running) fail($sformatf("rst_n ended before a start pulse (offset %0d) and BIST did not run", offset));
+      if (offset >= 15 && running) fail($sformatf("BIST runs after rst_n at offset %0d from the start's Update-DR", offset));
+      if (running) begin
+        rst_request = 8;
+        wait_ready();
+      end
+      drain();
+    end
+    $display("start crossing, rst_n: BIST ran at offsets%s", ran);
+  endtask
+
+  // trst_n falls at each cycle offset from the edge of tck that enters
+  // Update-DR of BIST_CTRL. Before that edge there is no update, so BIST must
+  // not run. From 23 cycles on, the pulse has crossed and BIST must run.
+  task automatic start_sweep_trst();
+    bit [255:0] captured;
+    bit         running;
+    string      ran = "";
+    status_known = 1'b0;
+    for (int offset = -20; offset <= 44; offset++) begin
+      select_ir(IR_BIST_CTRL);
+      fork
+        tap_dr(1, 256'd1, captured);
+        begin
+          @(tap_capture_event);
+          wait_cycles(40 + offset);
+          #(0.3);
+          tap_commands.delete();
+          pulse_trst(20.0);
+        end
+      join
+      tap_idle(1);
+      while (cycle < tap_update_cycle + 100) @(posedge clk);
+      bist_holds_traffic(running);
+      if (running) ran = {ran, $sformatf(" %0d", offset)};
+      if (offset < 0 && running) fail($sformatf("trst_n before Update-DR (offset %0d) and BIST runs", offset));
+      if (offset >= 23 && !running) fail($sformatf("trst_n at offset %0d, after the start had crossed, and BIST did not run", offset));
+      if (running) begin
+        rst_request = 8;
+        wait_ready();
+      end
+      drain();
+    end
+    $display("start crossing, trst_n: BIST ran at offsets%s", ran);
+  endtask
+
+  // BIST to its end with Test-Logic-Reset by TMS right after the start and
+  // again while it runs. Returns the cycles from the start's Update-DR to the
+  // first beat taken after BIST, which ends that long after every later start.
+  task automatic status_reference(output longint resume_delay);
+    longint update_cycle;
+    longint bist_cycles;
+    int     starts_before;
+    starts_before = bist_starts;
+    start_bist(update_cycle);
+    tap_reset_by_tms();
+    wait_cycles(100);
+    bench.log_accepts = 1'b1;
+    bench.accept_cycles.delete();
+    bench.put_random_config();
+    bench.put_query(400, 0, 2047, 0);
+    bench.end_beat();
+    wait_cycles(1500);
+    tap_reset_by_tms();
+    check_idcode_selected();
+    wait_bist_done(update_cycle, bist_cycles);
+    if (bist_starts != starts_before + 1) fail("Test-Logic-Reset by TMS started BIST");
+    resume_delay = -1;
+    for (int i = 1; i < bench.accept_cycles.size() && resume_delay < 0; i++) begin
+      if (bench.accept_cycles[i] - bench.accept_cycles[i - 1] > 1000) resume_delay = bench.accept_cycles[i] - update_cycle;
+    end
+    bench.log_accepts = 1'b0;
+    if (resume_delay < 0) fail("no stall of the stream seen while BIST ran");
+    $display("status crossing: BIST started at cycle %0d, rows taken again %0d cycles after", update_cycle, resume_delay);
+    drain();
+    status_known = 1'b1;
+    status_value = {96'd0, 8'hFF};
+    expect_status({96'd0, 8'hFF}, "BIST with Test-Logic-Reset by TMS");
+  endtask
+
+  // trst_n at each cycle from one tck period before the Capture-DR of
+  // BIST_STATUS into the first shift, with every done bit set. Bits shifted
+  // before the reset are checked by the TAP monitor, and the status read
+  // afterwards must be unchanged.
+  task automatic status_sweep_trst();
+    bit [255:0] captured;
+    for (int offset = -25; offset <= 25; offset++) begin
+      select_ir(IR_BIST_STATUS);
+      fork
+        tap_dr(8, '0, captured);
+        begin
+          @(negedge tck);
+          wait_cycles(50 + offset);
+          #(0.3);
+          tap_commands.delete();
+          pulse_trst(20.0);
+        end
+      join
+      tap_idle(1);
+      select_ir(IR_BIST_STATUS);
+      tap_dr(8, '0, captured);
+      if (captured[7:0] != 8'hFF) fail($sformatf("done bits %b after trst_n at offset %0d from Capture-DR", captured[7:0], offset));
+    end
+  endtask
+
+  // rst_n at every third cycle from 18 before to 42 after the point where
+  // the reference BIST let rows in again, which spans the done bits rising
+  // and crossing into tck, so every phase of a tck period is met. A read is
+  // started so that its Capture-DR comes 9 to 29 cycles after rst_n falls,
+  // while the cleared done bits are crossing. It may show any done bit, but
+  // no fail bit. The next read must show zero, and the stream must carry on
+  // exactly.
+  task automatic status_sweep_rst(input longint resume_delay);
+    bit [255:0] captured;
+    longint     update_cycle;
+    longint     fall;
+    string      seen = "";
+    for (int offset = -18; offset <= 42; offset += 3) begin
+      start_bist(update_cycle);
+      wait_cycles(100);
+      select_ir(IR_BIST_STATUS);
+      bench.put_random_config();
+      bench.put_query(400, 0, 2047, 1);
+      bench.end_beat();
+      status_known = 1'b0;
+      fall = update_cycle + resume_delay + offset;
+      while (cycle < fall - 41) @(posedge clk);
+      fork
+        tap_dr(20, '0, captured);
+        begin
+          while (cycle < fall) @(posedge clk);
+          rst_request = 8;
+        end
+      join
+      if (captured[19:8] != 12'd0) fail($sformatf("fail bits %h in the read as rst_n fell at offset %0d", captured[19:8], offset));
+      seen = {seen, $sformatf(" %0d:%h", offset, captured[7:0])};
+      status_known = 1'b1;
+      status_value = '0;
+      tap_dr(20, '0, captured);
+      if (captured[19:0] != 20'd0) fail($sformatf("status %h after rst_n at offset %0d from the end of BIST", captured[19:0], offset));
+      wait_ready();
+      drain();
+    end
+    $display("status crossing, rst_n: done bits read as rst_n fell, by offset:%s", seen);
+  endtask
+
+  task automatic run_crossing_cases();
+    longint resume_delay;
+    drain();
+    cycle_limit = cycle + 600000;
+    max_ready_low = 0;
+
+    start_sweep_rst();
+    start_sweep_trst();
+    status_reference(resume_delay);
+    status_sweep_trst();
+    status_sweep_rst(resume_delay);
     finish_run();
   endtask
 
