@@ -23,6 +23,7 @@ many_groups_stall  many groups flushed with result credits withheld for long str
 settings           N and direction changed at every flush while merges are in flight
 bist               BIST on an idle partition, no credit while it runs, groups gone after
 resets             reset in mid-traffic and mid-flush, random start, request right after
+reset_first_cycle  a row, a flush and a BIST start in the first cycle after ``rst_n`` (fails)
 slot_sweep         every slot through a lone merge, a partial buffer and two merges
 ================== ======================================================================
 
@@ -43,6 +44,128 @@ tap                instruction capture, BYPASS, IDCODE, TDO timing, BIST_CTRL ca
 
 The top bench also runs ``settings`` and ``flush_pairs`` with a second seed. The figures above
 come from the benches on the RTL with our own macro models (``sim/``).
+
+Resets
+------
+
+The unit has three resets: ``rst_n`` for the ``clk`` domain, ``trst_n`` for the TAP, and
+Test-Logic-Reset reached by five ``tck`` edges with TMS high. The partition has ``rst_n`` only.
+A reset case counts as covered only where the bench judges the outcome. While a reset acts, the
+outputs must be idle. Afterwards the model starts again with no groups and N = 8 ascending,
+every record is checked against it, every credit must come home, and the TAP is checked by
+reading IDCODE and BIST_STATUS and by the monitor that follows TDO on every edge.
+
+The benches hold every reset at the minimum of :doc:`interface`: ``rst_n`` low for 8 ``clk``
+cycles, ``trst_n`` low for 20 ns and five TMS ones. The interface gives no minimum for the
+partition's ``rst_n``, so its bench uses the same 8 cycles, which is what the top's reset
+pipeline passes on. Longer resets appear in a few places. The top already has the twelve runs
+that sign-off allows, so the new top cases continue the ``resets`` and ``reset_bist`` runs. The
+partition's new cases continue its ``resets`` run, apart from the first-cycle case, which has a
+run of its own because it fails.
+
+====================== ===== ===================== ========================================================
+Case                   Level Run                   What the run does and checks
+====================== ===== ===================== ========================================================
+``rst_n`` alone        part  ``resets``            every partition case below
+\                      top   ``resets``            while rows are taken, in a flush, with ``out_ready``
+                                                   low, and the flush sweep below
+``trst_n`` alone       top   ``resets``, ``bist``  in Shift-DR in mid-traffic, during BIST (BIST finishes),
+                                                   after BIST (status kept)
+TMS reset alone        top   ``tap``, ``resets``   from each of the 16 controller states, and three times
+                                                   in mid-traffic with a flush in flight
+Mid-traffic, then      part  ``resets``            ``rst_n`` at each cycle 0 to 104 after the row that
+recovery                                           fills the first of three buffers, through their merges,
+                                                   the flush behind them and the rows behind the flush; 0
+                                                   to 80 with result credits returned at random; 0 to 90
+                                                   after a BIST start that waits for that flush. A query in
+                                                   the same slots follows, with keys worse than any before,
+                                                   so a row or list that outlived the reset would lead.
+\                      top   ``resets``            ``rst_n`` at each cycle 0 to 47 after a configuration
+                                                   packet is taken, then every 24 cycles to 400, through
+                                                   the flush's records, each followed by a query
+First cycle after      part  ``reset_first_cycle`` a row, a flush and a BIST start on the pins in the first
+``rst_n``                                          cycle that ``rst_n`` is high (fails, see below)
+\                      top   ``resets``            a beat on the pins in the first cycle after each of the
+                                                   63 resets of the flush sweep, half of them led by a
+                                                   configuration packet
+First cycle after      top   ``resets``            TMS low at the first ``tck`` edge after the release,
+``trst_n``                                         IDCODE read from there on
+First cycle after TMS  top   ``tap``, ``resets``   the edge after the five TMS ones leaves
+reset                                              Test-Logic-Reset, IDCODE read from there on
+Minimum lengths,       top   ``resets``            ``trst_n`` falling at nine points from 21.3 ns before to
+together                                           14.2 ns after ``rst_n``; random rounds with ``rst_n``
+                                                   and ``trst_n``, and with ``rst_n`` and a TMS reset
+Random start           part  ``resets``            eight rounds, each from its own generator state derived
+                                                   from ``+seed``: random rows, flushes and credit returns,
+                                                   ``rst_n`` at a random cycle; two rounds reset BIST while
+                                                   it runs or after it, two drive every input at random
+\                      top   ``resets``            ten rounds seeded 1000 x seed + round: random beats,
+                                                   gaps, ``out_ready`` and TAP steps, each kind of reset
+                                                   twice at a random cycle; three rounds drive the stream
+                                                   pins at random
+Inputs during reset    part  ``resets``            random requests, credits and BIST starts while ``rst_n``
+                                                   is low, none of which may count
+\                      top   ``resets``            beats offered during ``rst_n`` wait for ``in_ready``
+BIST start crossing,   top   ``reset_bist``        ``rst_n`` falling at each cycle from 16 before to 44
+``rst_n``                                          after the ``tck`` edge that enters Update-DR of
+                                                   BIST_CTRL. BIST must run from -6 down and must not run
+                                                   from 15 up; between the two the interface allows either.
+                                                   The run's older sweep (-12 to 34) accepts either
+                                                   outcome.
+BIST start crossing,   top   ``reset_bist``        ``trst_n`` falling at each cycle from 20 before to 44
+``trst_n``                                         after the same edge. BIST must not run when ``trst_n``
+                                                   comes first, and must run from 23 on, once the pulse has
+                                                   crossed.
+BIST start crossing,   top   ``reset_bist``        TMS reset right after Update-DR and again while BIST
+TMS reset                                          runs: exactly one start, every done bit set at the end
+Status crossing,       top   ``reset_bist``        ``trst_n`` falling at each cycle from 25 before to 25
+``trst_n``                                         after a Capture-DR of BIST_STATUS with every done bit
+                                                   set. Bits shifted before the reset are checked, and the
+                                                   next read must show every done bit.
+Status crossing,       top   ``reset_bist``        ``rst_n`` falling at every third cycle from 18 before to
+``rst_n``                                          42 after the cycle at which rows are taken again after
+                                                   BIST, one BIST run each. A read captured 9 to 29 cycles
+                                                   after ``rst_n`` falls may show any done bit but no fail
+                                                   bit, and the next read must show zero.
+====================== ===== ===================== ========================================================
+
+In run ``top_function`` (``signoff run signoff/tns_top.toml --only
+lock,design,bench,mutants,coverage``), BIST ran where ``rst_n`` fell from 16 cycles before to 9
+cycles after the Update-DR edge, and where ``trst_n`` fell from 21 cycles after it on. In the
+status sweep, rows were taken again 5,154 cycles after the Update-DR edge, and the read during
+the crossing showed the done bits set from offset 18 on, so the sweep spans their rise.
+Every top run passed there, with coverage (100% of lines, 99.2% of branches) and mutants (30 of
+30, 20 of 20) unchanged, and the top runs took 17.7 s in all (``resets`` 2.7 s, ``reset_bist``
+8.0 s). In run ``part_function``, made the same way with ``signoff/tns_part.toml``, every
+partition run passed but ``reset_first_cycle``, so coverage and mutants could not run. With
+that run left out of the list, they gave 100% of lines, 99.1% of branches, 29 of 30 and 19 of
+20, the same as before.
+
+Misses and weak points
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Miss. The partition drops a request (row or flush) and a BIST start that arrive in the first
+  cycle in which ``rst_n`` is high at its pins, because its input register is cleared by the
+  reset that it registers one cycle later. The row case fails with "flush-done entry with 1
+  groups unreported". The node holds its six credits from the end of reset, and the interface
+  names no cycle to wait, so the entry and its credit are lost. Either the partition must take
+  the entry, or the interface must say that the first entry may come one cycle after ``rst_n``
+  rises. The top never sends that early, because its ingress leaves reset last and a beat then
+  needs several cycles to reach a node's queue, so no top run meets it. While
+  ``reset_first_cycle`` fails, the partition's bench, coverage, mutants and gate-level checks
+  cannot pass.
+* The interface gives no minimum low time for the partition's ``rst_n``. The bench assumes the
+  top's 8 cycles.
+* The start register loads on the ``tck`` edge that leaves Update-DR, not on the falling edge
+  within it, where IEEE 1149.1 places the update. A ``trst_n`` between the two (offsets 10 to
+  20) cancels the start. The interface does not say whether it should, so the bench accepts
+  either outcome there.
+* The status crossing is swept with ``rst_n`` at every third cycle, which meets every ``clk``
+  phase of a ``tck`` period but not every cycle, because each point takes a full BIST run.
+* A TMS reset is synchronous to ``tck`` and the start pulse ends on the next edge, so the TMS
+  reset meets the start crossing at one point only.
+* Every fail bit reads 0, since the macro models have no faults. A reset while a fail bit is
+  set and crossing is not tested.
 
 Coverage and mutants
 --------------------

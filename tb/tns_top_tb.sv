@@ -1498,7 +1498,7 @@ module tns_top_tb;
   endtask
 
   //--------------------------------------------------------------------------
-  // Reset cases, run at the end of the resets and reset_bist runs
+  // Reset cases, run at the end of the resets run
   //--------------------------------------------------------------------------
 
   // Beats on the pins in the first cycle after rst_n rises
