@@ -23,7 +23,7 @@ many_groups_stall  many groups flushed with result credits withheld for long str
 settings           N and direction changed at every flush while merges are in flight
 bist               BIST on an idle partition, no credit while it runs, groups gone after
 resets             reset in mid-traffic and mid-flush, random start, request right after
-reset_first_cycle  a row, a flush and a BIST start in the first cycle after ``rst_n`` (fails)
+reset_first_cycle  a row, a flush and a BIST start in the first cycle after ``rst_n``
 slot_sweep         every slot through a lone merge, a partial buffer and two merges
 ================== ======================================================================
 
@@ -144,16 +144,14 @@ that run left out of the list, they gave 100% of lines, 99.1% of branches, 29 of
 Misses and weak points
 ~~~~~~~~~~~~~~~~~~~~~~
 
-* Miss. The partition drops a request (row or flush) and a BIST start that arrive in the first
-  cycle in which ``rst_n`` is high at its pins, because its input register is cleared by the
-  reset that it registers one cycle later. The row case fails with "flush-done entry with 1
-  groups unreported". The node holds its six credits from the end of reset, and the interface
-  names no cycle to wait, so the entry and its credit are lost. Either the partition must take
-  the entry, or the interface must say that the first entry may come one cycle after ``rst_n``
-  rises. The top never sends that early, because its ingress leaves reset last and a beat then
-  needs several cycles to reach a node's queue, so no top run meets it. While
-  ``reset_first_cycle`` fails, the partition's bench, coverage, mutants and gate-level checks
-  cannot pass.
+* Found by ``reset_first_cycle`` and fixed in the RTL. The partition dropped a request (row or
+  flush) and a BIST start that arrived in the first cycle in which ``rst_n`` is high at its
+  pins, because its input register was cleared by the reset that it registers one cycle later
+  ("flush-done entry with 1 groups unreported"). The node holds its six credits from the end of
+  reset, so the entry and its credit were lost. The input strobes (``req_valid``,
+  ``res_credit``, ``bist_start``) now leave reset with the pin, and every partition run passes
+  (run ``part_bench_reset``: 15 of 15 bench items). The top never sends that early, because its
+  ingress leaves reset last.
 * The interface gives no minimum low time for the partition's ``rst_n``. The bench assumes the
   top's 8 cycles.
 * The start register loads on the ``tck`` edge that leaves Update-DR, not on the falling edge

@@ -59,8 +59,10 @@ module tns_part #(
     reset_n <= rst_n;
   end
 
+  // The input strobes leave reset with the pin, a cycle ahead of the rest, so an entry in
+  // the first cycle after reset reaches the request buffer as it leaves reset
   always @(posedge clk) begin
-    if (!reset_n) begin
+    if (!rst_n) begin
       req_valid_q <= 1'b0;
       res_credit_q <= 1'b0;
       bist_start_q <= 1'b0;
