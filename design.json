@@ -7,15 +7,16 @@
     "rtl/part/tns_part.v",
     "rtl/part/tns_part_append.v",
     "rtl/part/tns_part_bist.v",
-    "rtl/part/tns_part_compare_exchange.v",
     "rtl/part/tns_part_counts.v",
+    "rtl/part/tns_part_exchange_group.v",
     "rtl/part/tns_part_flush_walk.v",
     "rtl/part/tns_part_merge.v",
     "rtl/part/tns_part_pending.v",
+    "rtl/part/tns_part_record_compare.v",
     "rtl/part/tns_part_request_buffer.v",
     "rtl/part/tns_part_result.v",
     "rtl/part/tns_part_scoreboard.v",
-    "rtl/part/tns_part_sort_layer.v",
+    "rtl/part/tns_part_sort_stage.v",
     "rtl/part/tns_sram_256x128.v",
     "rtl/part/tns_sram_256x64.v",
     "rtl/top/tns_bist_start.v",

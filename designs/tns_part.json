@@ -4,8 +4,9 @@
     "rtl/common/tns_clock_gate.v",
     "rtl/part/tns_sram_256x64.v",
     "rtl/part/tns_sram_256x128.v",
-    "rtl/part/tns_part_compare_exchange.v",
-    "rtl/part/tns_part_sort_layer.v",
+    "rtl/part/tns_part_record_compare.v",
+    "rtl/part/tns_part_exchange_group.v",
+    "rtl/part/tns_part_sort_stage.v",
     "rtl/part/tns_part_request_buffer.v",
     "rtl/part/tns_part_append.v",
     "rtl/part/tns_part_counts.v",

@@ -1,8 +1,8 @@
 // Merge pipeline M0 to M7 of the partition
 // A merge enters at M0 with its slot and settings and moves one stage a cycle,
 // never stalling. M2 to M4 sort the new buffer with a bitonic network, M5 and
-// M6 merge it with the retained list that is read at M3, and M7 truncates the
-// result to N. The M7 register is the retained-list write data of an ordinary
+// M6 merge it with the retained list that is read at M3, each stage doing two
+// network layers at one compare depth, and M7 truncates the result to N. The M7 register is the retained-list write data of an ordinary
 // merge and the list that the result port sends for a flush merge.
 module tns_part_merge #(
   parameter NETWORK_WIDTH = 8
@@ -199,26 +199,25 @@ module tns_part_merge #(
   end
 
   // M2: sort layers 1 and 2
-  wire [519:0] layer1;
-  wire [519:0] layer2;
+  wire [519:0] sorted2;
   reg  [519:0] stage2_records;
   reg          stage2_flush;
   reg  [7:0]   stage2_slot;
   reg  [3:0]   stage2_n;
   reg          stage2_descending;
 
-  tns_part_sort_layer #(.BLOCK(2), .DISTANCE(1)) u_layer1 (
+  tns_part_sort_stage #(
+    .FIRST_BLOCK     (2),
+    .FIRST_DISTANCE  (1),
+    .SECOND_BLOCK    (4),
+    .SECOND_DISTANCE (2)
+  ) u_sort2 (
     .records_in  (stage1_records),
-    .records_out (layer1)
-  );
-
-  tns_part_sort_layer #(.BLOCK(4), .DISTANCE(2)) u_layer2 (
-    .records_in  (layer1),
-    .records_out (layer2)
+    .records_out (sorted2)
   );
 
   always @(posedge clk_stage2) begin
-    stage2_records <= layer2;
+    stage2_records <= sorted2;
     stage2_flush <= stage1_flush;
     stage2_slot <= stage1_slot;
     stage2_n <= stage1_n;
@@ -226,8 +225,7 @@ module tns_part_merge #(
   end
 
   // M3: sort layers 3 and 4, retained read
-  wire [519:0] layer3;
-  wire [519:0] layer4;
+  wire [519:0] sorted3;
   reg  [519:0] stage3_records;
   reg          stage3_flush;
   reg  [7:0]   stage3_slot;
@@ -235,14 +233,14 @@ module tns_part_merge #(
   reg          stage3_descending;
   reg  [3:0]   stage3_retained_count;
 
-  tns_part_sort_layer #(.BLOCK(4), .DISTANCE(1)) u_layer3 (
+  tns_part_sort_stage #(
+    .FIRST_BLOCK     (4),
+    .FIRST_DISTANCE  (1),
+    .SECOND_BLOCK    (8),
+    .SECOND_DISTANCE (4)
+  ) u_sort3 (
     .records_in  (stage2_records),
-    .records_out (layer3)
-  );
-
-  tns_part_sort_layer #(.BLOCK(8), .DISTANCE(4)) u_layer4 (
-    .records_in  (layer3),
-    .records_out (layer4)
+    .records_out (sorted3)
   );
 
   assign retained_read = stage2_valid;
@@ -250,7 +248,7 @@ module tns_part_merge #(
   assign retained_read_slot = stage2_slot;
 
   always @(posedge clk_stage3) begin
-    stage3_records <= layer4;
+    stage3_records <= sorted3;
     stage3_flush <= stage2_flush;
     stage3_slot <= stage2_slot;
     stage3_n <= stage2_n;
@@ -259,8 +257,7 @@ module tns_part_merge #(
   end
 
   // M4: sort layers 5 and 6, retained capture
-  wire [519:0] layer5;
-  wire [519:0] layer6;
+  wire [519:0] sorted4;
   wire [519:0] retained_records;
   reg  [519:0] stage4_records;
   reg  [519:0] stage4_retained;
@@ -269,14 +266,14 @@ module tns_part_merge #(
   reg  [3:0]   stage4_n;
   reg          stage4_descending;
 
-  tns_part_sort_layer #(.BLOCK(8), .DISTANCE(2)) u_layer5 (
+  tns_part_sort_stage #(
+    .FIRST_BLOCK     (8),
+    .FIRST_DISTANCE  (2),
+    .SECOND_BLOCK    (8),
+    .SECOND_DISTANCE (1)
+  ) u_sort4 (
     .records_in  (stage3_records),
-    .records_out (layer5)
-  );
-
-  tns_part_sort_layer #(.BLOCK(8), .DISTANCE(1)) u_layer6 (
-    .records_in  (layer5),
-    .records_out (layer6)
+    .records_out (sorted4)
   );
 
   generate
@@ -289,7 +286,7 @@ module tns_part_merge #(
   endgenerate
 
   always @(posedge clk_stage4) begin
-    stage4_records <= layer6;
+    stage4_records <= sorted4;
     stage4_flush <= stage3_flush;
     stage4_slot <= stage3_slot;
     stage4_n <= stage3_n;
@@ -300,9 +297,10 @@ module tns_part_merge #(
     stage4_retained <= retained_records;
   end
 
-  // M5: better of new record i and retained record 7-i, then half-cleaner 4
-  wire [519:0] selected;
-  wire [519:0] layer8;
+  // M5: better of new record i and retained record 7-i, then half-cleaner 4.
+  // The select keeps the lower record of an exchange, so each group takes new
+  // records i and i+4 as a and c, and their retained partners as b and d.
+  wire [519:0] merged5;
   reg  [519:0] stage5_records;
   reg          stage5_flush;
   reg  [7:0]   stage5_slot;
@@ -310,25 +308,22 @@ module tns_part_merge #(
   reg          stage5_descending;
 
   generate
-    for (i = 0; i < 8; i = i + 1) begin : g_select
-      wire [64:0] new_record;
-      wire [64:0] old_record;
-      wire        old_better;
-
-      assign new_record = stage4_records[65*i +: 65];
-      assign old_record = stage4_retained[65*(7-i) +: 65];
-      assign old_better = (new_record[64] != old_record[64]) ? new_record[64] : (old_record[63:0] < new_record[63:0]);
-      assign selected[65*i +: 65] = old_better ? old_record : new_record;
+    for (i = 0; i < 4; i = i + 1) begin : g_select
+      tns_part_exchange_group u_group (
+        .a     (stage4_records[65*i +: 65]),
+        .b     (stage4_retained[65*(7-i) +: 65]),
+        .c     (stage4_records[65*(i+4) +: 65]),
+        .d     (stage4_retained[65*(3-i) +: 65]),
+        .a_out (merged5[65*i +: 65]),
+        .b_out (),
+        .c_out (merged5[65*(i+4) +: 65]),
+        .d_out ()
+      );
     end
   endgenerate
 
-  tns_part_sort_layer #(.BLOCK(8), .DISTANCE(4)) u_layer8 (
-    .records_in  (selected),
-    .records_out (layer8)
-  );
-
   always @(posedge clk_stage5) begin
-    stage5_records <= layer8;
+    stage5_records <= merged5;
     stage5_flush <= stage4_flush;
     stage5_slot <= stage4_slot;
     stage5_n <= stage4_n;
@@ -336,26 +331,25 @@ module tns_part_merge #(
   end
 
   // M6: half-cleaners 2 and 1
-  wire [519:0] layer9;
-  wire [519:0] layer10;
+  wire [519:0] merged6;
   reg  [519:0] stage6_records;
   reg          stage6_flush;
   reg  [7:0]   stage6_slot;
   reg  [3:0]   stage6_n;
   reg          stage6_descending;
 
-  tns_part_sort_layer #(.BLOCK(8), .DISTANCE(2)) u_layer9 (
+  tns_part_sort_stage #(
+    .FIRST_BLOCK     (8),
+    .FIRST_DISTANCE  (2),
+    .SECOND_BLOCK    (8),
+    .SECOND_DISTANCE (1)
+  ) u_merge6 (
     .records_in  (stage5_records),
-    .records_out (layer9)
-  );
-
-  tns_part_sort_layer #(.BLOCK(8), .DISTANCE(1)) u_layer10 (
-    .records_in  (layer9),
-    .records_out (layer10)
+    .records_out (merged6)
   );
 
   always @(posedge clk_stage6) begin
-    stage6_records <= layer10;
+    stage6_records <= merged6;
     stage6_flush <= stage5_flush;
     stage6_slot <= stage5_slot;
     stage6_n <= stage5_n;
