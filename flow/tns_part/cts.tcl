@@ -172,7 +172,30 @@ foreach net [tree_nets [[$block findBTerm clk] getNet]] {
   }
 }
 
-# Three rounds that move each buffer's input by the error measured at its sinks
+# The clock gates and their copies too, with the registers of their whole branch: their
+# branches came out up to 100 ps apart, the merge stages' among them
+proc branch_sinks { net } {
+  set sinks {}
+  foreach branch_net [tree_nets $net] {
+    foreach iterm [$branch_net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [regexp {^(SDF|DLL)} [[$inst getMaster] getName]] } {
+        lappend sinks "[$inst getName]/CLK"
+      }
+    }
+  }
+  return $sinks
+}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    set sinks [branch_sinks [[$inst findITerm GCLK] getNet]]
+    if { [llength $sinks] > 0 } {
+      lappend balanced [list $inst $sinks]
+    }
+  }
+}
+
+# Three rounds that move each buffer's or gate's input by the error measured at its sinks
 for { set round 0 } { $round < 3 } { incr round } {
   estimate_parasitics -placement
   set moved 0
@@ -183,11 +206,12 @@ for { set round 0 } { $round < 3 } { incr round } {
     if { abs($error) < 15.0 } {
       continue
     }
-    set input [$buffer findITerm A]
-    set driver_arrival [arrival_ps "[$buffer getName]/A"]
+    lassign [expr { [string match ICG* [[$buffer getMaster] getName]] ? {CLK GCLK} : {A Y} }] in_pin out_pin
+    set input [$buffer findITerm $in_pin]
+    set driver_arrival [arrival_ps "[$buffer getName]/$in_pin"]
     lassign [iterm_center $input] x y
     set source [pick_source $sources $x $y [expr { $driver_arrival - $error }] $dbu \
-      [tree_nets [[$buffer findITerm Y] getNet]]]
+      [tree_nets [[$buffer findITerm $out_pin] getNet]]]
     if { $source != [$input getNet] } {
       $input disconnect
       $input connect $source
