@@ -24,8 +24,8 @@ if { $step eq "global" } {
   # Electrical, setup and hold repair on global route parasitics, legalized and its nets
   # routed again
   set repair_parasitics global_routing
-  global_route -start_incremental
   source $flow_dir/common/repair.tcl
+  global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
   check_placement -verbose

@@ -31,8 +31,8 @@ if { $step eq "global" } {
   # legalized and its nets routed again. With the SDC's -reference_pin delays the hold repair
   # made no progress in 14 minutes.
   set repair_parasitics global_routing
-  global_route -start_incremental
   source $flow_dir/common/repair.tcl
+  global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
   check_placement -verbose
