@@ -292,6 +292,7 @@ $(TOP)/3_place.odb: $(TOP)/stamps/place
 include flow/views.mk
 -include flow/tns_top/stages.mk
 -include flow/checks.mk
+include flow/handoff.mk
 
 # Sign-off of both levels: signoff's full run for each, then the own checks on the final
 # databases. Run it as 'make -k signoff' to see every result when one of them fails.
