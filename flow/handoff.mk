@@ -116,7 +116,7 @@ handoff-bad-inputs: $(TOP)/6_final_alone.gds $(PART)/6_final.gds
 	! python3 scripts/handoff_check.py tests/cases/handoff_damaged/MANIFEST.tsv > $(HANDOFF_CHECKS)/damaged.txt
 	cat $(HANDOFF_CHECKS)/damaged.txt
 	grep -q "FAIL tns_part/tns_part.v: empty" $(HANDOFF_CHECKS)/damaged.txt
-	grep -q "FAIL tns_part/tns_part.lef: missing" $(HANDOFF_CHECKS)/damaged.txt
+	grep -q "FAIL tns_part/tns_part.gds: missing" $(HANDOFF_CHECKS)/damaged.txt
 	! klayout -zz -rd top_gds=$(TOP)/6_final_alone.gds -rd block_gds=$(PART)/6_final.gds -rd block=tns_part \
 	  -rd block_lef=tests/cases/tns_part_narrow.lef -rd allow_empty="fakeram_.*" \
 	  -rd out_gds=$(HANDOFF_CHECKS)/narrow.gds -r scripts/merge_gds.py > $(HANDOFF_CHECKS)/narrow.txt

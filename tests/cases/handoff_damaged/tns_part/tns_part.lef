@@ -1,0 +1,1 @@
+LEF stand-in for the damaged hand-off set
