@@ -26,6 +26,11 @@ read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT)/constraints/$design/views.sdc
 
+# Read once more after the constraints: with the parasitics read only ahead of them, the
+# output arcs counted the 4 fF port load twice and the models missed the level's own
+# timing by up to 28 ps (flow/common/views_check.tcl)
+read_spef $::env(SPEF)
+
 report_parasitic_annotation
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
