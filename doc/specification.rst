@@ -200,7 +200,34 @@ Retained column D          16.7        retained macros 2-3, pins west
 Bands of about 24 um above and below the columns carry logic and the routes
 around them. The sorted records cross bank column B on M5 and M6, which the
 macros leave free. The partition routes on M1 to M6 and leaves one M6 track in
-three free for the top's buses. Its supply pins are its M6 straps.
+three free for the top's buses. Its supply pins are its M6 straps. The die may
+not exceed 39,000 um2, so the outline shrinks to that size when 50% would need
+more.
+
+The west-edge pins are placed in groups, south to north: the scan inputs with
+``scan_en`` and ``test_mode``, the request port, ``clk`` and ``rst_n``, the
+result port, then the BIST port with the scan outputs. Each bus keeps its bit
+order, so the node's registers across the spine see the same order.
+
+The clock tree is built from leaves of at most 20 registers within 30 um. A
+clock gate with more than 100 registers is copied once for every 40 of them and
+each copy placed among its own registers, so a gated branch never spans a street.
+The macros hang on buffers of their own, fed from the register tree at about the
+registers' mean arrival. Each chain's lockup latch sits on the leaf of the chain's
+last flop, and the chains are stitched again after the tree in clock-leaf order,
+so most shift paths join flops with the same clock arrival. The tree is held to
+these figures:
+
+=============================================== ============ =====================
+Figure                                          Target       Checked by
+=============================================== ============ =====================
+Register clock arrival, every corner            500 ps       own layout figures
+Spread of the registers' arrivals               115 ps       own layout figures
+Clock-pin slew at the typical corner            60 ps        sign-off (clocks)
+Port registers against the mean arrival         50 ps        sign-off (clocks)
+=============================================== ============ =====================
+
+The spread is half of the 230 ps that the stage budget leaves for wire and skew.
 
 Top
 ~~~
