@@ -927,6 +927,75 @@ module tns_part_tb;
       end
       queue_gap(random_below(15));
     end
+
+    // Records that agree above a bit position and are random below it, so that the
+    // comparators decide at every slice of the record. The first buffer of a group
+    // may take that bit clear and the later rows set, or the other way round, which
+    // puts every new record on one side of every retained one.
+    for (int round = 0; round < 256; round++) begin
+      int slots [$];
+      int position;
+      int order;
+      int rows;
+      logic [63:0] prefix;
+      logic [63:0] low_mask;
+      logic [63:0] record;
+      position = round % 64;
+      low_mask = (64'd1 << position) - 64'd1;
+      pick_slots(4, slots);
+      flush_and_settle(8, random_word() & 1);
+      foreach (slots[i]) begin
+        prefix = {random_word(), random_word()};
+        order = random_below(3);
+        rows = random_between(17, 24);
+        for (int k = 0; k < rows; k++) begin
+          record = prefix & ~low_mask | {random_word(), random_word()} & low_mask;
+          if (order != 0) record[position] = (order == 1) == (k >= 8);
+          queue_row_with_id(slots[i], record[63:32], record[31:0]);
+        end
+      end
+    end
+
+    // New records made from the best few retained records of their group, with the
+    // bits below about the same position redrawn. They fall between the retained
+    // records, so an error in the order of the new list changes which records are kept.
+    // The sweep takes about 125,000 cycles, so the watchdog is moved on for it.
+    tick_limit = tick_count + 250000;
+    for (int round = 0; round < 768; round++) begin
+      int slots [$];
+      int position;
+      int redrawn;
+      int window;
+      logic [63:0] prefix;
+      logic [63:0] low_mask;
+      logic [63:0] record;
+      record_t base;
+      position = round % 64;
+      low_mask = (64'd1 << position) - 64'd1;
+      pick_slots(4, slots);
+      flush_and_settle(8, random_word() & 1);
+      foreach (slots[i]) begin
+        prefix = {random_word(), random_word()};
+        for (int k = 0; k < 8; k++) begin
+          record = prefix & ~low_mask | {random_word(), random_word()} & low_mask;
+          queue_row_with_id(slots[i], record[63:32], record[31:0]);
+        end
+      end
+      drain();
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        foreach (slots[i]) begin
+          window = random_between(1, 4);
+          for (int k = buffer == 0 ? 8 : random_between(1, 8); k > 0; k--) begin
+            base = query_lists[slots[i]][random_below(window)];
+            redrawn = position - random_below(position < 3 ? position + 1 : 3);
+            low_mask = (64'd1 << redrawn) - 64'd1;
+            record = {base.key, base.id} & ~low_mask | {random_word(), random_word()} & low_mask;
+            queue_row_with_id(slots[i], record[63:32], record[31:0]);
+          end
+        end
+        drain();
+      end
+    end
     flush_and_settle(8, 1'b0);
     pass();
   endtask
