@@ -77,6 +77,10 @@ rows of other groups behind it wait too.
 
 The merge pipeline carries eight records with the slot, N, direction and a
 flush flag beside them, so new settings never reach a merge in flight.
+Each stage from M2 to M6 does its two layers at one compare depth, because the
+records fall into groups of four whose six comparisons are all made from the
+stage register, with the first layer's swaps picking the second layer's and
+every output a 4:1 selection of the group's inputs.
 
 ========= ===================================================================== =========
 Stage     Work                                                                  Layers
@@ -239,11 +243,47 @@ Period                                 1,000
 Setup uncertainty                      30
 Scan flip-flop clock-to-output         about 105
 Setup                                  about 35
-5% derate on about 800 ps of path      about 40
-Left for logic and wire                about 790
-Two compare-exchange layers            about 560
-Left for wire and skew                 about 230
+5% derate on about 600 ps of path      about 30
+Left for logic and wire                about 800
+One compare depth and a 4:1 selection  about 490
+Left for wire and skew                 about 310
 ====================================== ========
+
+The logic of a sort or merge stage is the path from a record bit in the stage
+register to a record bit of the next one. A register bit feeds three comparators
+and two selections (about 40 ps of buffering). The 65-bit compare is a prefix
+tree over slices of 2, 4, 8, 16 and 32 bits behind the invalid bit (about
+270 ps). The first layer's swaps then pick each second-layer swap from the four
+cross comparisons (about 95 ps), every swap drives 130 select inputs through two
+buffer levels (about 50 ps), and each output bit is a 4:1 selection in two gates
+(about 35 ps). The figures are those of the worst M5 to M6 path in the
+synthesized netlist below, taken without the derate. The levels of the tree are
+marked to be kept, because synthesis meets its own delay target with room to
+spare here and would otherwise rebuild the compare as a ripple chain.
+
+Synthesis was measured at both versions of the merge unit. Run ``part_synth_1``
+has the two layers of a stage chained, and run ``part_synth_2`` the groups of
+four described above, with the rest of the partition the same. Both were
+built by ``make synth-part`` and timed by ``scripts/merge_stage_timing.tcl`` at
+the slow corner with ideal clocks and no parasitics, in the flow's constraints.
+Levels count the cells between the two registers.
+
+============ ============== ====== ============== ======
+Stage path   part_synth_1   Levels part_synth_2   Levels
+             slack (ps)            slack (ps)
+============ ============== ====== ============== ======
+M1 to M2     209.8          21     382.0          21
+M2 to M3     208.3          20     387.8          18
+M3 to M4     211.5          22     358.2          21
+M4 to M5     212.4          22     382.5          21
+M5 to M6     217.8          23     390.9          21
+M6 to M7     427.3          12     439.2          12
+============ ============== ====== ============== ======
+
+The new network costs 5,149 cells and 460 um2 at synthesis (56,719 cells and
+6,677.9 um2 of cells in ``part_synth_2`` against 51,570 and 6,217.8 um2), with
+the same 7,128 flip-flops. These slacks leave out wire and clock skew, so they
+show the room gained and are not a layout result.
 
 Each partition port is given 0.60 ns outside the partition on each side. A
 partition input is registered within a few cells of its pin, so it has about
