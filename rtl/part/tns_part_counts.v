@@ -1,7 +1,9 @@
 // Fill and retained counts of the 256 slots
 // Both arrays are flip-flops, one 4-bit count a slot, clocked in groups of 16
-// slots through their own clock gates. Each array has one write port and one
-// read port, and every slot reports whether either of its counts is non-zero.
+// slots through their own clock gates. A fill-count write waits a cycle in a
+// register before it reaches the array, so the fill gates are enabled from that
+// register. Until the write lands, the register is forwarded to the fill read
+// port and to the occupied vector, which therefore show it from the next cycle.
 module tns_part_counts (
   input  wire         clk,
   input  wire         rst_n,
@@ -29,6 +31,30 @@ module tns_part_counts (
 
   assign clear_all = ~rst_n | clear;
 
+  // Fill write register
+  // Group and entry are held one-hot, and a second entry vector marks a
+  // non-zero count, so that the occupied vector takes the write in flight
+  // through one gate. A clear drops the write beside it and the one in
+  // flight, as it would have overwritten both in the array.
+  reg [15:0] delayed_group;
+  reg [15:0] delayed_entry;
+  reg [15:0] delayed_nonzero;
+  reg [3:0]  delayed_value;
+
+  always @(posedge clk) begin
+    if (clear_all) begin
+      delayed_group <= 16'd0;
+    end else begin
+      delayed_group <= {15'd0, fill_write} << fill_write_slot[7:4];
+    end
+  end
+
+  always @(posedge clk) begin
+    delayed_entry <= 16'd1 << fill_write_slot[3:0];
+    delayed_nonzero <= {15'd0, fill_write_value != 4'd0} << fill_write_slot[3:0];
+    delayed_value <= fill_write_value;
+  end
+
   genvar group;
   genvar entry;
 
@@ -41,7 +67,7 @@ module tns_part_counts (
 
       tns_clock_gate u_gate_fill (
         .clk         (clk),
-        .enable      (clear_all | (fill_write & (fill_write_slot[7:4] == GROUP))),
+        .enable      (clear_all | delayed_group[group]),
         .test_enable (scan_en),
         .gated_clk   (clk_fill)
       );
@@ -56,14 +82,19 @@ module tns_part_counts (
       for (entry = 0; entry < 16; entry = entry + 1) begin : g_entry
         localparam [3:0] ENTRY = entry;
 
-        reg [3:0] fill;
-        reg [3:0] retained;
+        reg  [3:0] fill;
+        reg  [3:0] retained;
+        wire       forward;
+        wire [3:0] fill_current;
+
+        assign forward = delayed_group[group] & delayed_entry[entry];
+        assign fill_current = forward ? delayed_value : fill;
 
         always @(posedge clk_fill) begin
           if (clear_all) begin
             fill <= 4'd0;
-          end else if (fill_write && (fill_write_slot == {GROUP, ENTRY})) begin
-            fill <= fill_write_value;
+          end else begin
+            fill <= fill_current;
           end
         end
 
@@ -75,13 +106,16 @@ module tns_part_counts (
           end
         end
 
-        assign fill_counts[64*group+4*entry +: 4] = fill;
+        assign fill_counts[64*group+4*entry +: 4] = fill_current;
         assign retained_counts[64*group+4*entry +: 4] = retained;
-        assign occupied[16*group+entry] = (|fill) | (|retained);
+        assign occupied[16*group+entry] = ((|fill) & ~forward) | (delayed_group[group] & delayed_nonzero[entry]) | (|retained);
       end
     end
   endgenerate
 
+  // Read ports
+  // The fill read selects among the forwarded counts, which settle long
+  // before the read slot arrives, so the forwarding stays off the slot's path.
   assign fill_read_value = fill_counts[4*fill_read_slot +: 4];
   assign retained_read_value = retained_counts[4*retained_read_slot +: 4];
 
