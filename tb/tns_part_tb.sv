@@ -724,6 +724,7 @@ module tns_part_tb;
     for (int pass_number = 0; pass_number < 9; pass_number++)
       for (int slot = 0; slot < 64; slot++) queue_row(slot * 4 + 1, random_word());
     flush_and_settle(8, 1'b0);
+    count_write_cases();
     pass();
   endtask
 
@@ -1252,6 +1253,64 @@ module tns_part_tb;
     for (int k = 0; k < 30; k++) queue_row(slots[k % 4], random_word());
     flush_and_settle(7, 1'b1);
     pass();
+  endtask
+
+  // Registered fill-count write
+  // The count array takes a fill write one cycle late, and the cases below
+  // put a reader of the same slot in the cycle between.
+
+  task automatic count_write_cases();
+    int slots [$];
+
+    // Appends to one slot in consecutive cycles, from every fill count
+    for (int lead = 0; lead < 8; lead++) begin
+      pick_slots(1, slots);
+      for (int k = 0; k < lead; k++) queue_row(slots[0], random_word());
+      queue_gap(12);
+      for (int k = 0; k < 10; k++) queue_row(slots[0], random_word());
+      queue_gap(12);
+      flush_and_settle(random_n(), random_word() & 1);
+    end
+
+    // Merge issued in the cycle after the eighth row, the ninth row right
+    // behind it and rows of a second slot around both
+    for (int variant = 0; variant < 4; variant++) begin
+      pick_slots(2, slots);
+      for (int k = 0; k < 7; k++) queue_row(slots[0], random_word());
+      if (variant[0]) queue_gap(12);
+      queue_row(slots[0], random_word());
+      if (variant[1]) queue_row(slots[1], random_word());
+      for (int k = 0; k < 3; k++) queue_row(slots[0], random_word());
+      queue_row(slots[1], random_word());
+      queue_gap(12);
+      flush_and_settle(8, variant[0]);
+    end
+
+    // Flush walk straight after an append to an empty slot, at every
+    // position within a group of 16 slots
+    for (int entry = 0; entry < 16; entry++) begin
+      int slot;
+      slot = 16 * random_below(16) + entry;
+      for (int k = 0; k <= entry % 7; k++) queue_row(slot, random_word());
+      flush_and_settle(random_n(), random_word() & 1);
+      queue_row(slot ^ 16, random_word());
+      flush_and_settle(random_n(), random_word() & 1);
+    end
+
+    // Reset with an append or a merge issue in flight. The slot must come
+    // back empty, so the rows after the reset are its only records. Only a
+    // one-cycle reset, shorter than the top ever gives, lets a row appended in
+    // the reset cycle reach the array after it, so that length is run too.
+    for (int length = 1; length <= 8; length += 7) begin
+      for (int offset = 0; offset <= 20; offset++) begin
+        pick_slots(1, slots);
+        for (int k = 0; k < (offset < 6 ? 3 : 8); k++) queue_row(slots[0], random_word());
+        ticks(offset < 6 ? offset + 1 : offset);
+        apply_reset(length);
+        for (int k = 0; k < 3; k++) queue_row(slots[0], random_word());
+        flush_and_settle(8, 1'b0);
+      end
+    end
   endtask
 
   // Run selection
