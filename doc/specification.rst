@@ -111,6 +111,22 @@ flush merge issues only when that list has left, so the pipeline never stalls
 with an SRAM read outstanding. After the last group the partition sends its
 flush-done entry, loads the new N and direction and takes rows again.
 
+The fill-count array is written one cycle after the append or merge issue that
+changes it. The slot and the new count wait in a register, and the array's
+clock gates are enabled from that register rather than from the append
+decision, which is the longest path in the partition. Until the write lands,
+the register is forwarded to every reader of the count: the append decision of
+the next row, the fill count read when a flush merge issues, and the occupied
+vector that the flush walk searches. Every reader therefore sees the count that
+an immediate write would have given, and the ports behave as before, cycle for
+cycle. For example, when the eighth row of a slot is appended in one cycle and
+its merge issues in the next, a ninth row of that slot sees a count of 8 from
+the register in the issue cycle and a count of 0 in the cycle after, so it goes
+to bank 0. A reset or the clear at the end of BIST drops the write in flight
+together with the array's contents. ``scripts/counts_equiv.sh`` proves the
+registered version equivalent to the immediate one at the boundary of the
+count and append logic.
+
 Clocks and resets
 -----------------
 
