@@ -49,8 +49,10 @@ set clock_cluster_diameter 30
 set clock_source_reach 40
 
 # repair after the tree and after global route: the share of setup misses that repair
-# takes on (a move costs about a second at 58,000 cells) and the hold margin
+# takes on, its moves (each times most of the design again: about 3 s at 60,000 cells, so
+# 3,600 endpoints took hours) and the hold margin
 set setup_repair_tns 100
+set setup_repair_moves 400
 set hold_margin 10
 
 # clock-pin slew at typical before routing, under sign-off's 60 ps
