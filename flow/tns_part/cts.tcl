@@ -141,6 +141,12 @@ foreach item $macro_clocks {
   set pin [lindex $item 0]
   lassign [iterm_center $pin] pin_x pin_y
   set source [pick_source $sources $pin_x $pin_y [expr { $mean_latency - 35.0 }] $dbu {}]
+  if { $source eq "" } {
+    set reach $::clock_source_reach
+    set ::clock_source_reach 1e9
+    set source [pick_source $sources $pin_x $pin_y [expr { $mean_latency - 35.0 }] $dbu {}]
+    set ::clock_source_reach $reach
+  }
   set macro [$pin getInst]
   set buffer [odb::dbInst_create $block $macro_buffer "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]"]
   set net [odb::dbNet_create $block "[$buffer getName]_net"]
@@ -212,7 +218,7 @@ for { set round 0 } { $round < 3 } { incr round } {
     lassign [iterm_center $input] x y
     set source [pick_source $sources $x $y [expr { $driver_arrival - $error }] $dbu \
       [tree_nets [[$buffer findITerm $out_pin] getNet]]]
-    if { $source != [$input getNet] } {
+    if { $source ne "" && $source != [$input getNet] } {
       $input disconnect
       $input connect $source
       incr moved
