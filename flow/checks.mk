@@ -6,11 +6,11 @@ CHECK_TOP_DB ?= $(TOP)/6_final.odb
 CHECKS ?= build/checks
 LAYOUT_CORNERS := slow typical
 
-.PHONY: own-checks coverage check-chains check-scan-part check-scan-top check-bist check-xprop \
-        check-layout-part check-layout-top check-vt-part check-vt-top
+.PHONY: own-checks coverage check-chains check-scan-part check-scan-top check-scan-damaged check-bist-program \
+        check-bist check-bist-fault check-xprop check-layout-part check-layout-top check-vt-part check-vt-top
 
-own-checks: check-scan-part check-scan-top check-bist check-xprop check-layout-part check-layout-top \
-            check-vt-part check-vt-top
+own-checks: check-scan-part check-scan-top check-bist check-bist-fault check-xprop check-layout-part \
+            check-layout-top check-vt-part check-vt-top
 
 # Chain descriptions for the test program; the top's follows each chain through the partition's
 check-chains: $(CHECK_PART_DB) $(CHECK_TOP_DB)
@@ -23,11 +23,37 @@ check-scan-part: check-chains
 	scripts/scan_shift_sim.sh $(CHECK_PART_DB) $(CHECKS)/tns_part_chains.txt $(CHECKS)/scan_part
 
 check-scan-top: check-chains
-	scripts/scan_shift_sim.sh $(CHECK_TOP_DB) $(CHECKS)/tns_top_chains.txt $(CHECKS)/scan_top $(CHECK_PART_DB)
+	scripts/scan_shift_sim.sh $(CHECK_TOP_DB) $(CHECKS)/tns_top_chains.txt $(CHECKS)/scan_top \
+	  $(CHECK_PART_DB) $(CHECKS)/tns_part_chains.txt
 
-# BIST from the TAP on both netlists, within 20,000 clk cycles
-check-bist: $(CHECK_PART_DB) $(CHECK_TOP_DB)
-	scripts/bist_gate_sim.sh --limit 20000 $(CHECK_TOP_DB) $(CHECK_PART_DB) $(CHECKS)/bist
+# Seen to fail: the partition's description with one flop left out and the chain shortened to match
+check-scan-damaged: check-chains
+	awk -f tests/cases/chains_drop_flop.awk $(CHECKS)/tns_part_chains.txt $(CHECKS)/tns_part_chains.txt \
+	  > $(CHECKS)/tns_part_chains_damaged.txt
+	scripts/scan_shift_sim.sh $(CHECK_PART_DB) $(CHECKS)/tns_part_chains_damaged.txt $(CHECKS)/scan_damaged; \
+	  test $$? -eq 1
+	grep "^chain 2: described 1781 flops" $(CHECKS)/scan_damaged/sim.log
+
+# BIST description and TAP vectors for the test program, read from the final netlists
+CHECK_PART_NETLIST ?= $(CHECK_PART_DB:.odb=.v)
+CHECK_TOP_NETLIST ?= $(CHECK_TOP_DB:.odb=.v)
+BIST_FAIL_EXAMPLE ?= u_part5/g_bank[2].u_bank.u_macro
+
+check-bist-program: $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST)
+	python3 scripts/bist_program.py --top-netlist $(CHECK_TOP_NETLIST) --part-netlist $(CHECK_PART_NETLIST) \
+	  --fail-example '$(BIST_FAIL_EXAMPLE)' --limit 20000 --out $(CHECKS)
+
+# BIST from the TAP on both netlists with those vectors: every macro passes within 20,000 clk cycles
+check-bist: check-bist-program
+	scripts/bist_gate_sim.sh $(CHECK_TOP_DB) $(CHECK_PART_DB) $(CHECKS)/tns_top_bist.txt \
+	  $(CHECKS)/tns_top_bist.vec $(CHECKS)/bist
+
+# The same with one stuck bit in the example macro, which must read as the description says
+check-bist-fault: check-bist-program
+	scripts/bist_gate_sim.sh --model tests/cases/fakeram_256x64_stuck_one.v \
+	  --model tests/cases/fakeram_256x128_stuck_one.v --stuck '$(BIST_FAIL_EXAMPLE)' \
+	  $(CHECK_TOP_DB) $(CHECK_PART_DB) $(CHECKS)/tns_top_bist.txt $(CHECKS)/tns_top_bist_fail.vec \
+	  $(CHECKS)/bist_fault
 
 # No control output unknown after reset, four-state on the RTL
 check-xprop:

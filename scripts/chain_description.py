@@ -4,22 +4,71 @@ openroad -python scripts/chain_description.py --db build/tns_part/3_place.odb
 python3 scripts/chain_description.py --netlist NETLIST.v --level tns_part
 openroad -python scripts/chain_description.py --db build/tns_top/6_final.odb --block-chains tns_part=CHAINS
 A chain that enters a hardened block follows the block's own description (default build/<block>/chains.txt),
-and the block's flops and lockup latch appear as INSTANCE/NAME.
+and the block's flops and lockup latch appear as INSTANCE/NAME. The shift and capture settings
+come from the level's mode files (default constraints/<level>/shift.sdc and capture.sdc).
 Exits 1 when a chain is broken or a scan flop is on no chain, and 2 when the input cannot be read.
 """
 import argparse
 import os
 import re
+import subprocess
 import sys
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 LATCH = re.compile(r"^D[HL]Lx")
 BUFFER = re.compile(r"^(BUFx|HB\d)")
 INVERTER = re.compile(r"^INVx")
+CLOCK_INVERTER = re.compile(r"^(INVx|CKINVDCx)")
+CLOCK_GATE = re.compile(r"^ICGx")
 SCAN_IN = re.compile(r"^scan_in\[(\d+)\]$")
 
 # Output pin of each chain element and whether the cell itself inverts
 ELEMENT_OUTPUT = {"flop": ("QN", 1), "lockup": ("Q", 0)}
+
+# Active edge of a flop, or open phase of a latch, with its clock pin at the root's polarity
+NATIVE_EDGE = [(re.compile(r"^SDFHx"), "rise"), (re.compile(r"^SDFLx"), "fall"),
+               (re.compile(r"^DLLx"), "low"), (re.compile(r"^DHLx"), "high")]
+INVERTED_EDGE = {"rise": "fall", "fall": "rise", "low": "high", "high": "low"}
+# Edge after which the element's output carries the new bit: a latch follows as it opens
+LAUNCH_EDGE = {"rise": "rise", "fall": "fall", "low": "fall", "high": "rise"}
+
+MODES = ("shift", "capture")
+# Pins that the mode files leave free. Shifting never depends on rst_n, since every scan flop
+# resets synchronously, and in capture test_mode hands it straight to the reset tree, so it is
+# held released in both modes and a pattern that wants a reset drives it low itself.
+FREE_PINS = {"shift": {"rst_n": "1"}, "capture": {"rst_n": "1"}}
+
+# Mode files read with the SDC commands stubbed, so that their clocks and held pins can be listed
+SDC_STUB = r"""
+proc create_clock {args} {
+  set name ""
+  set period ""
+  set sources {}
+  for {set i 0} {$i < [llength $args]} {incr i} {
+    switch -- [lindex $args $i] {
+      -name { incr i; set name [lindex $args $i] }
+      -period { incr i; set period [lindex $args $i] }
+      -waveform { incr i }
+      -add {}
+      default { set sources [lindex $args $i] }
+    }
+  }
+  foreach source $sources { puts "clock $name $period $source" }
+}
+proc set_case_analysis {value objects} {
+  foreach object $objects { puts "case $object $value" }
+}
+proc get_ports {args} { return [lindex $args end] }
+proc get_clocks {args} { return [lindex $args end] }
+rename source tcl_source
+proc source {path} {
+  if {[file dirname [file normalize $path]] eq [file normalize [lindex $::argv 0]]} {
+    uplevel 1 [list tcl_source $path]
+  }
+}
+proc unknown {args} { return "" }
+tcl_source [file join [lindex $::argv 0] [lindex $::argv 1].sdc]
+"""
 
 
 class Unreadable(Exception):
@@ -151,6 +200,90 @@ def is_chain_element(master, pin):
     return None
 
 
+def read_mode(directory, mode):
+    """Clocks {port: period in ps} and held pins {pin: level} of one mode file."""
+    path = os.path.join(directory, f"{mode}.sdc")
+    if not os.path.isfile(path):
+        raise Unreadable(f"no mode file {path}")
+    try:
+        result = subprocess.run(["tclsh", "/dev/stdin", directory, mode], input=SDC_STUB, text=True,
+                                capture_output=True, timeout=60)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise Unreadable(f"{path}: {error}")
+    if result.returncode != 0:
+        raise Unreadable(f"{path}: {result.stderr.strip()[:200]}")
+    clocks = {}
+    pins = {}
+    for line in result.stdout.splitlines():
+        words = line.split()
+        if len(words) == 4 and words[0] == "clock":
+            clocks[words[3]] = float(words[2])
+        elif len(words) == 3 and words[0] == "case" and words[2] in ("0", "1"):
+            pins[words[1]] = words[2]
+        else:
+            raise Unreadable(f"{path}: cannot read '{line}'")
+    return clocks, pins
+
+
+def read_modes(directory):
+    """Clock, period and held pins of each scan mode: [(mode, clock, period in ps, {pin: level})]."""
+    modes = []
+    for mode in MODES:
+        clocks, pins = read_mode(directory, mode)
+        if len(clocks) != 1 or not pins:
+            raise Unreadable(f"{mode} in {directory}: {len(clocks)} clocks and {len(pins)} held pins, "
+                             f"expected one clock")
+        for pin, level in FREE_PINS[mode].items():
+            if pins.setdefault(pin, level) != level:
+                raise Unreadable(f"{mode} in {directory} holds {pin} at {pins[pin]}, not {level}")
+        clock, period = next(iter(clocks.items()))
+        modes.append((mode, clock, period, pins))
+    return modes
+
+
+def clock_source(netlist, net):
+    """Net behind the buffer, inverter or clock gate that drives a clock net, and its inversion."""
+    for instance, pin in netlist.loads.get(net, []):
+        master, pins = netlist.cells[instance]
+        if pin == "GCLK" and CLOCK_GATE.match(master):
+            return pins.get("CLK"), 0
+        if pin == "Y" and (BUFFER.match(master) or master == "assign"):
+            return pins.get("A"), 0
+        if pin == "Y" and CLOCK_INVERTER.match(master):
+            return pins.get("A"), 1
+    return None, 0
+
+
+def clock_root(netlist, net, memo):
+    """Input port that clocks a net and the parity of the inversions on the way."""
+    first = net
+    steps = []
+    while net not in memo:
+        ports = netlist.input_ports.get(net)
+        if ports:
+            memo[net] = (ports[0], 0)
+            break
+        source, inversion = clock_source(netlist, net)
+        if source is None or len(steps) > 200:
+            raise ValueError(f"clock net {first} reaches no input port (stops at {net})")
+        steps.append((net, inversion))
+        net = source
+    root, inversion = memo[net]
+    for step, step_inversion in reversed(steps):
+        inversion ^= step_inversion
+        memo[step] = (root, inversion)
+    return memo[first]
+
+
+def element_clock(netlist, instance, memo):
+    master, pins = netlist.cells[instance]
+    edges = [edge for pattern, edge in NATIVE_EDGE if pattern.match(master)]
+    if len(edges) != 1 or "CLK" not in pins:
+        raise ValueError(f"{instance} ({master}) has no known clock edge or no net on CLK")
+    root, inversion = clock_root(netlist, pins["CLK"], memo)
+    return root, INVERTED_EDGE[edges[0]] if inversion else edges[0]
+
+
 def read_chain_file(path):
     """Chains of a block as this script writes them: {chain: description}."""
     try:
@@ -162,13 +295,15 @@ def read_chain_file(path):
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
-        if words[0] == "chain" and len(words) == 13:
+        if words[0] == "mode":
+            continue
+        if words[0] == "chain" and len(words) == 19:
             chains[int(words[1])] = {"in": words[3], "in_inversion": int(words[4]), "length": int(words[6]),
                                      "out": words[10], "parity": int(words[12]), "flops": [], "lockup": None}
-        elif len(words) == 6 and int(words[0]) in chains and words[1] == "lockup":
-            chains[int(words[0])]["lockup"] = [words[2], words[3], words[4], int(words[5])]
-        elif len(words) == 6 and int(words[0]) in chains and words[1].isdigit():
-            chains[int(words[0])]["flops"].append([words[2], words[3], words[4], int(words[5])])
+        elif len(words) == 8 and int(words[0]) in chains and words[1] == "lockup":
+            chains[int(words[0])]["lockup"] = words[2:5] + [int(words[5])] + words[6:]
+        elif len(words) == 8 and int(words[0]) in chains and words[1].isdigit():
+            chains[int(words[0])]["flops"].append(words[2:5] + [int(words[5])] + words[6:])
         else:
             raise Unreadable(f"block chains {path}: cannot read line {number}: '{line}'")
     if not chains:
@@ -211,7 +346,7 @@ def next_elements(netlist, net, blocks=None):
     return found
 
 
-def trace(netlist, chain, port, blocks=None):
+def trace(netlist, chain, port, blocks, clocks):
     """Chain from its scan-in port to its scan-out port, or an error naming the break."""
     nets = [net for net, ports in netlist.input_ports.items() if port in ports]
     if len(nets) != 1:
@@ -235,8 +370,11 @@ def trace(netlist, chain, port, blocks=None):
         if kind == "port":
             if lockup is None:
                 raise ValueError(f"chain {chain}: reaches {name} without a lockup latch")
+            first = elements[0]
+            last = elements[-1]
             return {"chain": chain, "in": port, "in_inversion": start_inversion, "flops": elements[:-1],
-                    "lockup": elements[-1], "out": name}
+                    "lockup": last, "out": name, "capture": (first[4], first[5]),
+                    "launch": (last[4], LAUNCH_EDGE[last[5]])}
         if lockup is not None:
             raise ValueError(f"chain {chain}: {kind} {name} follows the lockup latch {lockup}")
         if name in visited:
@@ -253,8 +391,13 @@ def trace(netlist, chain, port, blocks=None):
                 elements[-1][3] ^= inner["in_inversion"]
             else:
                 start_inversion ^= inner["in_inversion"]
-            for flop_name, flop_master, flop_pin, flop_inversion in inner["flops"] + [inner["lockup"]]:
-                elements.append([f"{instance}/{flop_name}", flop_master, flop_pin, flop_inversion])
+            for flop_name, flop_master, flop_pin, flop_inversion, flop_clock, flop_edge in \
+                    inner["flops"] + [inner["lockup"]]:
+                if flop_clock not in pins:
+                    raise ValueError(f"chain {chain}: {instance} has no net on its clock {flop_clock}")
+                root, clock_inversion = clock_root(netlist, pins[flop_clock], clocks)
+                edge = INVERTED_EDGE[flop_edge] if clock_inversion else flop_edge
+                elements.append([f"{instance}/{flop_name}", flop_master, flop_pin, flop_inversion, root, edge])
             lockup = elements[-1][0]
             if inner["out"] not in pins:
                 raise ValueError(f"chain {chain}: {instance} has no net on {inner['out']}")
@@ -264,7 +407,7 @@ def trace(netlist, chain, port, blocks=None):
         pin, cell_inversion = ELEMENT_OUTPUT[kind]
         if pin not in pins:
             raise ValueError(f"chain {chain}: {name} has no net on {pin}")
-        elements.append([name, master, pin, cell_inversion])
+        elements.append([name, master, pin, cell_inversion, *element_clock(netlist, name, clocks)])
         if kind == "lockup":
             lockup = name
         net = pins[pin]
@@ -282,20 +425,27 @@ def chain_ports(netlist):
     return [ports[k] for k in sorted(ports)]
 
 
-def write_description(path, source, chains):
+def write_description(path, source, modes_from, modes, chains):
     lines = [
-        f"# Generated by scripts/chain_description.py from {source}; rerun it instead of editing",
-        "# chain <k> in <port> <inversion to first flop> flops <n> lockup <latch> out <port> parity <p>",
-        "# <k> <position> <flop> <master> <output pin> <inversion to next element>",
+        f"# Generated by scripts/chain_description.py from {source} and the mode files in {modes_from};",
+        "# rerun it instead of editing.",
+        "# mode <mode> clock <port> period_ns <ns> rate_mhz <MHz> <pin> <held level> ...",
+        "# chain <k> in <port> <inversion to first flop> flops <n> lockup <latch> out <port> parity <p>"
+        " capture <clock> <edge> launch <clock> <edge>",
+        "# <k> <position> <flop> <master> <output pin> <inversion to next element> <clock> <edge or open phase>",
         "# A bit shifted in at the port comes out <n> shift cycles later, complemented when <p> is 1.",
+        "# The first flop captures scan_in at the capture edge; scan_out changes after the launch edge.",
     ]
+    for mode, clock, period, pins in modes:
+        held = " ".join(f"{pin} {level}" for pin, level in pins.items())
+        lines.append(f"mode {mode} clock {clock} period_ns {period / 1000:g} rate_mhz {1e6 / period:g} {held}")
     for chain in chains:
         lines.append(f"chain {chain['chain']} in {chain['in']} {chain['in_inversion']} flops {len(chain['flops'])} "
-                     f"lockup {chain['lockup'][0]} out {chain['out']} parity {chain['parity']}")
-        for position, (name, master, pin, inversion) in enumerate(chain["flops"]):
-            lines.append(f"{chain['chain']} {position} {name} {master} {pin} {inversion}")
-        name, master, pin, inversion = chain["lockup"]
-        lines.append(f"{chain['chain']} lockup {name} {master} {pin} {inversion}")
+                     f"lockup {chain['lockup'][0]} out {chain['out']} parity {chain['parity']} "
+                     f"capture {' '.join(chain['capture'])} launch {' '.join(chain['launch'])}")
+        for position, element in enumerate(chain["flops"]):
+            lines.append(f"{chain['chain']} {position} {' '.join(str(field) for field in element)}")
+        lines.append(f"{chain['chain']} lockup {' '.join(str(field) for field in chain['lockup'])}")
     directory = os.path.dirname(path)
     if directory:
         os.makedirs(directory, exist_ok=True)
@@ -313,6 +463,7 @@ def main():
     parser.add_argument("--out", help="default build/<level>/chains.txt")
     parser.add_argument("--block-chains", action="append", default=[], metavar="MASTER=PATH",
                         help="chain description of a hardened block (default build/<master>/chains.txt)")
+    parser.add_argument("--constraints", help="folder of the mode files (default constraints/<level>)")
     args = parser.parse_args()
 
     try:
@@ -331,6 +482,9 @@ def main():
             paths[master] = path
         blocks = {master: read_chain_file(paths.get(master, os.path.join("build", master, "chains.txt")))
                   for master in block_masters(netlist)}
+        root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+        modes_from = args.constraints or os.path.join(root, "constraints", netlist.name)
+        modes = read_modes(modes_from)
     except Unreadable as error:
         print(f"chain_description: cannot run: {error}")
         return 2
@@ -338,12 +492,13 @@ def main():
     out = args.out or os.path.join("build", netlist.name, "chains.txt")
     chains = []
     broken = []
+    clocks = {}
     for chain, port in enumerate(ports):
         if port != f"scan_in[{chain}]":
             broken.append(f"scan-in ports are not numbered from 0 ({port})")
             break
         try:
-            description = trace(netlist, chain, port, blocks)
+            description = trace(netlist, chain, port, blocks, clocks)
         except ValueError as error:
             broken.append(str(error))
             continue
@@ -354,6 +509,13 @@ def main():
             parity ^= flop[3]
         description["parity"] = parity
         chains.append(description)
+
+        # Every element on the modes' clock
+        for mode, clock, period, pins in modes:
+            others = [element[0] for element in description["flops"] + [description["lockup"]]
+                      if element[4] != clock]
+            if others:
+                broken.append(f"chain {chain}: {len(others)} elements not on {mode}'s clock {clock}, e.g. {others[0]}")
 
     on_chain = {flop[0] for chain in chains for flop in chain["flops"]}
     scan_flops = [name for name, (master, pins) in netlist.cells.items() if SCAN_FLOP.match(master)]
@@ -372,10 +534,13 @@ def main():
 
     source = args.db or args.netlist
     if chains and not broken:
-        write_description(out, source, chains)
+        write_description(out, source, os.path.relpath(modes_from), modes, chains)
+    for mode, clock, period, pins in modes:
+        print(f"mode {mode}: {clock} every {period / 1000:g} ns, " + ", ".join(f"{p} {v}" for p, v in pins.items()))
     for chain in chains:
         print(f"chain {chain['chain']}: {chain['in']} -> {len(chain['flops'])} flops -> "
-              f"{chain['lockup'][0]} ({chain['lockup'][1]}) -> {chain['out']}, parity {chain['parity']}")
+              f"{chain['lockup'][0]} ({chain['lockup'][1]}) -> {chain['out']}, parity {chain['parity']}, "
+              f"capture {' '.join(chain['capture'])}, launch {' '.join(chain['launch'])}")
     lengths = [len(chain["flops"]) for chain in chains]
     if lengths:
         print(f"chain_description: {len(chains)} chains, {sum(lengths)} of {len(scan_flops)} scan flops, "

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Scan shift simulation of a stitched database against its chain description
-# Usage: scripts/scan_shift_sim.sh DB [CHAINS] [WORK] [PART_DB]
-# CHAINS defaults to chains.txt beside DB, WORK to scan_sim beside DB. The top needs PART_DB,
-# the partition's database, and a description from scripts/chain_description.py with --block-chains.
+# Usage: scripts/scan_shift_sim.sh DB [CHAINS] [WORK] [PART_DB PART_CHAINS]
+# CHAINS defaults to chains.txt beside DB, WORK to scan_sim beside DB. The top needs the partition's
+# database and description, and its own description from scripts/chain_description.py with --block-chains.
 set -euo pipefail
 
 fail() {
@@ -10,19 +10,21 @@ fail() {
   exit 1
 }
 
-[ $# -ge 1 ] || fail "usage: scripts/scan_shift_sim.sh DB [CHAINS] [WORK] [PART_DB]"
+[ $# -ge 1 ] || fail "usage: scripts/scan_shift_sim.sh DB [CHAINS] [WORK] [PART_DB PART_CHAINS]"
 db=$(realpath -m "$1")
 chains=$(realpath -m "${2:-$(dirname "$db")/chains.txt}")
 work=$(realpath -m "${3:-$(dirname "$db")/scan_sim}")
 part_db=${4:+$(realpath -m "$4")}
+part_chains=${5:+$(realpath -m "$5")}
 cd "$(dirname "$0")/.."
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 timeout_seconds=${SCAN_SIM_TIMEOUT:-3600}
+threads=${NUM_CORES:-4}
 
 for tool in openroad yosys iverilog vvp verilator python3 timeout; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
-for file in "$db" "$chains" $part_db; do
+for file in "$db" "$chains" $part_db $part_chains; do
   [ -f "$file" ] || fail "no file $file"
 done
 rm -rf "$work"
@@ -49,7 +51,7 @@ foreach lib [[ord::get_db] getLibs] {
 puts "level [[ord::get_db_block] getName]"
 write_verilog -remove_cells \$physical $work/$2.v
 EOF
-  openroad -threads 4 -no_init -exit "$work/$2.tcl" > "$work/$2.log" 2>&1 \
+  openroad -threads "$threads" -no_init -exit "$work/$2.tcl" > "$work/$2.log" 2>&1 \
     || fail "write_verilog of $1 failed, see $work/$2.log"
 }
 netlist "$db" netlist
@@ -57,10 +59,12 @@ level=$(sed -n 's/^level \(.*\)$/\1/p' "$work/netlist.log")
 bench=tests/scan/${level}_scan_tb.sv
 [ -f "$bench" ] || fail "no testbench $bench for $level"
 netlists=("$work/netlist.v")
+block_chains=()
 if [ "$level" = tns_top ]; then
-  [ -n "$part_db" ] || fail "the top needs the partition's database"
+  [ -n "$part_chains" ] || fail "the top needs the partition's database and description"
   netlist "$part_db" part
   netlists+=("$work/part.v")
+  block_chains=(--block-chains "$part_chains")
 fi
 
 # Cell models from the typical Liberty of every Vt; clock gates come from the generator
@@ -76,8 +80,8 @@ done
 echo "write_verilog -noattr $work/cells.v" >> "$work/cells.ys"
 yosys -q -l "$work/cells.log" -s "$work/cells.ys" > /dev/null || fail "cell models failed, see $work/cells.log"
 
-python3 tests/scan/scan_bench_data.py --chains "$chains" "${netlists[@]/#/--netlist=}" --out "$work" \
-  || fail "testbench data from $chains"
+python3 tests/scan/scan_bench_data.py --chains "$chains" "${block_chains[@]}" "${netlists[@]/#/--netlist=}" \
+  --out "$work" || fail "testbench data from $chains"
 sources=("$bench" "${netlists[@]}" "$work/cells.v" "$work/clock_gate_cells.v" sim/fakeram_256x64.v \
   sim/fakeram_256x128.v)
 
@@ -90,7 +94,7 @@ if [ "$level" = tns_top ]; then
 hier_block -module "tns_part"
 EOF
   start=$(date +%s)
-  timeout "$timeout_seconds" verilator --binary --timing --hierarchical -j 4 --build-jobs 4 \
+  timeout "$timeout_seconds" verilator --binary --timing --hierarchical -j "$threads" --build-jobs "$threads" \
     -Wno-fatal -Wno-lint -Wno-style -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     --top-module "${level}_scan_tb" -o scan_sim --Mdir "$work/obj" -I"$work" "$work/hierarchy.vlt" \
     "${sources[@]}" > "$work/compile.log" 2>&1 || { grep -m 10 "%Error" "$work/compile.log"; fail "compile"; }

@@ -5,13 +5,14 @@ module tns_top_scan_tb;
 
   `include "scan_chains.svh"
 
-  // Shift clock of 100 MHz
-  localparam real PERIOD = 10.0;
-
   reg          clk;
   reg          rst_n;
   reg          scan_en;
   reg          test_mode;
+  reg          tck;
+  reg          tms;
+  reg          tdi;
+  reg          trst_n;
   reg  [35:0]  scan_in;
   wire [35:0]  scan_out;
 
@@ -20,7 +21,6 @@ module tns_top_scan_tb;
   wire         out_valid;
   wire         tdo;
 
-  // The TAP is held in reset with tck stopped, since its flops are on no chain
   tns_top dut (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -30,11 +30,11 @@ module tns_top_scan_tb;
     .out_data  (out_data),
     .out_valid (out_valid),
     .out_ready (1'b0),
-    .tck       (1'b0),
-    .tms       (1'b1),
-    .tdi       (1'b0),
+    .tck       (tck),
+    .tms       (tms),
+    .tdi       (tdi),
     .tdo       (tdo),
-    .trst_n    (1'b0),
+    .trst_n    (trst_n),
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .scan_in   (scan_in),
@@ -47,6 +47,7 @@ module tns_top_scan_tb;
   integer snapshot_errors;
   integer mismatches [0:CHAINS-1];
   integer measured_length [0:CHAINS-1];
+  integer off_edge [0:CHAINS-1];
   reg     steady [0:CHAINS-1];
 
   function integer length_of(input integer chain);
@@ -96,8 +97,27 @@ module tns_top_scan_tb;
     end
   endtask
 
-  integer cycle;
-  integer chain;
+  integer  cycle;
+  integer  chain;
+  realtime last_rise;
+  realtime last_fall;
+  reg [CHAINS-1:0] scan_out_before;
+
+  // scan_out may change only at its chain's launch edge
+  always @(scan_out) begin : launch_check
+    integer bit_index;
+    for (bit_index = 0; bit_index < CHAINS; bit_index = bit_index + 1) begin
+      if (cycle > 0 && scan_out[bit_index] !== scan_out_before[bit_index]
+          && $realtime != (LAUNCH_RISE[bit_index] ? last_rise : last_fall)) begin
+        if (off_edge[bit_index] < 3) begin
+          $display("chain %0d: scan_out changed at %0t, off its %s edge", bit_index, $realtime,
+                   LAUNCH_RISE[bit_index] ? "rising" : "falling");
+        end
+        off_edge[bit_index] = off_edge[bit_index] + 1;
+      end
+    end
+    scan_out_before = scan_out;
+  end
 
   initial begin
     $readmemb("scan_stream.mem", stream);
@@ -106,36 +126,42 @@ module tns_top_scan_tb;
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
       mismatches[chain] = 0;
       measured_length[chain] = -1;
+      off_edge[chain] = 0;
     end
 
-    // Shift mode from the start; reset is held, since shifting must not depend on it
-    clk = 1'b0;
-    rst_n = 1'b0;
-    scan_en = 1'b1;
-    test_mode = 1'b1;
+    // Shift mode pins and period as the description gives them
+    `SHIFT_CLOCK = 1'b0;
+    `include "scan_shift_mode.svh"
     scan_in = {CHAINS{1'b0}};
+    cycle = 0;
     #(PERIOD / 2);
 
+    // Each bit is driven half a cycle ahead of its chain's capture edge
     for (cycle = 0; cycle < STREAM_CYCLES; cycle = cycle + 1) begin
-      scan_in = stream[cycle];
-      #(PERIOD * 0.4);
+      #(PERIOD * 0.1);
+      scan_in = (scan_in & CAPTURE_FALL) | (stream[cycle] & ~CAPTURE_FALL);
+      #(PERIOD * 0.3);
       observe(cycle);
       if (cycle == SNAPSHOT_CYCLE) begin
         check_snapshot;
       end
       #(PERIOD * 0.1);
-      clk = 1'b1;
-      #(PERIOD / 2);
-      clk = 1'b0;
+      `SHIFT_CLOCK = 1'b1;
+      last_rise = $realtime;
+      #(PERIOD * 0.1);
+      scan_in = (scan_in & ~CAPTURE_FALL) | (stream[cycle] & CAPTURE_FALL);
+      #(PERIOD * 0.4);
+      `SHIFT_CLOCK = 1'b0;
+      last_fall = $realtime;
     end
 
     // Results per chain
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-      $display("chain %0d: described %0d flops parity %0d, measured %0d flops parity %b, %0d output mismatches",
+      $display("chain %0d: described %0d flops parity %0d, measured %0d parity %b, %0d mismatches, %0d off edge",
                chain, length_of(chain), PARITIES[chain], measured_length[chain], steady[chain],
-               mismatches[chain]);
+               mismatches[chain], off_edge[chain]);
       if (measured_length[chain] != length_of(chain) || steady[chain] !== PARITIES[chain]
-          || mismatches[chain] != 0) begin
+          || mismatches[chain] != 0 || off_edge[chain] != 0) begin
         errors = errors + 1;
       end
     end
