@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # BIST launched from the TAP in a gate-level simulation of tns_top with the tns_part netlist
-# Usage: scripts/bist_gate_sim.sh [--limit CYCLES] [--model FILE]... TOP PART WORK
-# TOP and PART are databases (.odb) or netlists (.v). A --model file replaces the simulation
-# model of the macro that it declares.
+# Usage: scripts/bist_gate_sim.sh [--model FILE]... [--stuck PARTITION/MACRO] TOP PART DESCRIPTION VECTORS WORK
+# TOP and PART are databases (.odb) or netlists (.v); DESCRIPTION and VECTORS come from
+# scripts/bist_program.py. A --model file replaces the models of the macros that it declares.
 set -euo pipefail
 
 fail() {
@@ -10,13 +10,13 @@ fail() {
   exit 1
 }
 
-limit=20000
 models=()
+stuck=
 while [ $# -gt 0 ]; do
   case "$1" in
-    --limit)
-      [ $# -ge 2 ] || fail "--limit needs a number"
-      limit=$2
+    --stuck)
+      [[ "${2:-}" == u_part*/* ]] || fail "--stuck needs PARTITION/MACRO"
+      stuck=$2
       shift 2
       ;;
     --model)
@@ -29,20 +29,22 @@ while [ $# -gt 0 ]; do
       ;;
   esac
 done
-[ $# -eq 3 ] || fail "usage: scripts/bist_gate_sim.sh [--limit CYCLES] [--model FILE]... TOP PART WORK"
-[[ "$limit" =~ ^[0-9]+$ ]] || fail "limit $limit is not a number"
+[ $# -eq 5 ] || fail "usage: scripts/bist_gate_sim.sh [--model FILE]... [--stuck PARTITION/MACRO] TOP PART DESCRIPTION VECTORS WORK"
 top=$(realpath -m "$1")
 part=$(realpath -m "$2")
-work=$(realpath -m "$3")
+description=$(realpath -m "$3")
+vectors=$(realpath -m "$4")
+work=$(realpath -m "$5")
 cd "$(dirname "$0")/.."
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 build_seconds=${BIST_BUILD_TIMEOUT:-5400}
 run_seconds=${BIST_RUN_TIMEOUT:-3600}
+threads=${NUM_CORES:-4}
 
 for tool in openroad yosys verilator python3 timeout; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
-for source in "$top" "$part" "${models[@]}"; do
+for source in "$top" "$part" "$description" "$vectors" "${models[@]}"; do
   [ -f "$source" ] || fail "no file $source"
 done
 rm -rf "$work"
@@ -74,7 +76,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells \$physical $work/$name.v
 EOF
-  openroad -threads 4 -no_init -exit "$work/$name.tcl" > "$work/$name.log" 2>&1 \
+  openroad -threads "$threads" -no_init -exit "$work/$name.tcl" > "$work/$name.log" 2>&1 \
     || fail "write_verilog of $source failed, see $work/$name.log"
 }
 netlist "$top" top
@@ -88,9 +90,11 @@ grep -q "^ *tns_part " "$top_netlist" || fail "$top_netlist instantiates no tns_
 # Macro models: the project's, each replaced by a --model file that declares the same module
 declare -A model_of
 for model in sim/fakeram_256x64.v sim/fakeram_256x128.v "${models[@]}"; do
-  module=$(sed -n 's/^module \([A-Za-z_0-9]*\).*/\1/p' "$model" | head -n 1)
-  [ -n "$module" ] || fail "no module in $model"
-  model_of[$module]=$(realpath "$model")
+  modules=$(sed -n 's/^module \([A-Za-z_0-9]*\).*/\1/p' "$model")
+  [ -n "$modules" ] || fail "no module in $model"
+  for module in $modules; do
+    model_of[$module]=$(realpath "$model")
+  done
 done
 for module in "${!model_of[@]}"; do
   echo "bist_gate_sim: $module from ${model_of[$module]}"
@@ -134,26 +138,49 @@ cat > "$work/hierarchy.vlt" << 'EOF'
 `verilator_config
 hier_block -module "tns_part"
 EOF
+mapfile -t model_files < <(printf "%s\n" "${model_of[@]}" | sort -u)
 start=$(date +%s)
 status=0
-timeout "$build_seconds" verilator --binary --timing --hierarchical -j 4 --build-jobs 4 \
+timeout "$build_seconds" verilator --binary --timing --hierarchical -j "$threads" --build-jobs "$threads" \
   -Wno-fatal -Wno-lint -Wno-style -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   --top-module tns_top_bist_tb -o bist_sim --Mdir "$work/obj" "$work/hierarchy.vlt" \
   tests/bist/tns_top_bist_tb.sv "$top_netlist" "$part_netlist" "$work/cells.v" "$work/clock_gates.v" \
-  "${model_of[@]}" > "$work/build.log" 2>&1 || status=$?
+  "${model_files[@]}" > "$work/build.log" 2>&1 || status=$?
 build_time=$(( $(date +%s) - start ))
 [ "$status" -eq 124 ] && fail "build timed out after $build_seconds s"
 [ "$status" -eq 0 ] || { grep -m 10 "%Error" "$work/build.log" || true; fail "build exited with $status, see $work/build.log"; }
 echo "bist_gate_sim: built in $build_time s"
 
 # Run
+plusargs=("+vectors=$vectors")
+if [ -n "$stuck" ]; then
+  plusargs+=("+stuck_partition=${stuck%%/*}" "+stuck_macro=${stuck#*/}")
+fi
 start=$(date +%s)
 status=0
-(cd "$work" && timeout "$run_seconds" obj/bist_sim +cycle_limit="$limit" > sim.log 2>&1) || status=$?
+(cd "$work" && timeout "$run_seconds" obj/bist_sim "${plusargs[@]}" > sim.log 2>&1) || status=$?
 run_time=$(( $(date +%s) - start ))
-grep "^bist_gate" "$work/sim.log" | head -n 40
+grep -E "^(bist_gate|fakeram|FIGURE)" "$work/sim.log" | head -n 40
 echo "bist_gate_sim: ran in $run_time s"
+
+# Status bits that read wrong, by macro
+awk 'NR == FNR && $1 == "status" { what[$2] = $3 " " $4 " " $5; next }
+     match($0, /BIST_STATUS\[[0-9]+\]/) {
+       bit = substr($0, RSTART + 12, RLENGTH - 13)
+       print "bist_gate_sim: status bit " bit " (" what[bit] ") read wrong"
+     }' "$description" "$work/sim.log"
+
 [ "$status" -eq 124 ] && fail "simulation timed out after $run_seconds s"
 [ "$status" -eq 0 ] || fail "simulation exited with $status, see $work/sim.log"
 grep -q "^bist_gate: PASS" "$work/sim.log" || fail "no pass line in $work/sim.log"
-echo "bist_gate_sim: PASS $top with $part"
+if [ -n "$stuck" ]; then
+  armed=$(grep -c "stuck at 1 in" "$work/sim.log" || true)
+  [ "$armed" -eq 1 ] || fail "$armed macros took the stuck bit for $stuck, expected one"
+fi
+
+# Cycle count against the description
+expected=$(awk '$1 == "cycles" && $2 == "expected" { print $3 }' "$description")
+measured=$(awk '$1 == "FIGURE" && $2 == "bist_cycles" { print $3 }' "$work/sim.log")
+[ -n "$expected" ] || fail "no expected cycle count in $description"
+[ "$measured" = "$expected" ] || fail "BIST took ${measured:-no} cycles, the description expects $expected"
+echo "bist_gate_sim: PASS $top with $part, vectors $vectors"
