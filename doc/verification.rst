@@ -119,6 +119,8 @@ copies), ``make own-checks`` gave:
   (limit 115) and ``u_part3``'s registers sit 53.4 ps ahead of the top's mean (limit 50), so
   the check fails and stops before the typical corner.
 
+The test program's chain and BIST descriptions, checked on ``part_route_2`` with ``top_route_3`` and ``top_route_2``, are in :doc:`test_program`.
+
 The layout limits other than the SLVT share are ours: utilization within 5 points of the
 planned 50%, insertion at most 500 ps in the partition, and a skew of at most 115 ps, half of
 the 230 ps that the stage budget leaves for wire and skew. The partition bench's optional ``+wide_n`` run

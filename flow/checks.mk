@@ -26,13 +26,17 @@ check-scan-top: check-chains
 	scripts/scan_shift_sim.sh $(CHECK_TOP_DB) $(CHECKS)/tns_top_chains.txt $(CHECKS)/scan_top \
 	  $(CHECK_PART_DB) $(CHECKS)/tns_part_chains.txt
 
-# Seen to fail: the partition's description with one flop left out and the chain shortened to match
+# Seen to fail: the partition's description with a wrong launch edge (chain 1), a flop left out
+# (chain 2) and a wrong capture edge (chain 3); chain 0 must still pass
 check-scan-damaged: check-chains
-	awk -f tests/cases/chains_drop_flop.awk $(CHECKS)/tns_part_chains.txt $(CHECKS)/tns_part_chains.txt \
+	awk -f tests/cases/chains_damaged.awk $(CHECKS)/tns_part_chains.txt $(CHECKS)/tns_part_chains.txt \
 	  > $(CHECKS)/tns_part_chains_damaged.txt
 	scripts/scan_shift_sim.sh $(CHECK_PART_DB) $(CHECKS)/tns_part_chains_damaged.txt $(CHECKS)/scan_damaged; \
 	  test $$? -eq 1
-	grep "^chain 2: described 1781 flops" $(CHECKS)/scan_damaged/sim.log
+	grep "^chain 0: .* 0 mismatches, 0 off edge" $(CHECKS)/scan_damaged/sim.log
+	grep "^chain 1: .* 0 mismatches, [1-9][0-9]* off edge" $(CHECKS)/scan_damaged/sim.log
+	grep "^chain 2: described 1781 flops parity 1, measured 1782 parity 0, [1-9]" $(CHECKS)/scan_damaged/sim.log
+	grep "^chain 3: .* [1-9][0-9]* mismatches" $(CHECKS)/scan_damaged/sim.log
 
 # BIST description and TAP vectors for the test program, read from the final netlists
 CHECK_PART_NETLIST ?= $(CHECK_PART_DB:.odb=.v)

@@ -1,9 +1,6 @@
 """BIST description and TAP vectors for the test program.
 
-python3 scripts/bist_program.py --top-netlist TOP.v --part-netlist PART.v --out DIR
-    [--fail-example u_part5/g_bank[2].u_bank.u_macro] [--limit 20000]
-Writes DIR/tns_top_bist.txt, DIR/tns_top_bist.vec (all macros pass) and DIR/tns_top_bist_fail.vec
-(the example macro fails). Exits 2 when an input cannot be read.
+python3 scripts/bist_program.py --top-netlist TOP.v --part-netlist PART.v --out DIR [--fail-example PART/MACRO]
 """
 import argparse
 import os
@@ -163,7 +160,7 @@ def read_tap(path):
     registers["IDCODE"].update(length=32, capture=int(idcode.group(1).replace("_", ""), 16))
     registers["BIST_CTRL"].update(length=1, capture=0)
     registers["BIST_STATUS"].update(length=int(status.group(1)) + 1, capture=0)
-    # Every other code selects BYPASS; the test program uses all ones
+    # Every other code selects BYPASS, and the test program uses all ones
     bypass = (1 << ir_length) - 1
     if bypass in [registers[name]["code"] for name in ("IDCODE", "BIST_CTRL", "BIST_STATUS")]:
         raise Unreadable(f"{path}: all ones is a named instruction")
@@ -312,7 +309,7 @@ def main():
         "# sequence <first vector> <last vector> <step>",
         "# status <bit> <done|fail> <partition> <macro> <master>",
         "# Vector numbers count from 1, one a tck period, as in tns_top_bist.vec.",
-        f"mode bist " + " ".join(f"{clock} period_ns {period / 1000:g}" for clock, period in sorted(clocks.items()))
+        "mode bist " + " ".join(f"{clock} period_ns {period / 1000:g}" for clock, period in sorted(clocks.items()))
         + " " + " ".join(f"{pin} {level}" for pin, level in held.items()),
         " ".join(["reset"] + [f"{pin} low_ns {low}" for pin, low in RESET_LOW_NS.items()]
                  + [f"settle_ns {SETTLE_NS}"]),

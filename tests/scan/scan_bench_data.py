@@ -14,6 +14,7 @@ CHAIN = re.compile(r"^chain (\d+) in (\S+) ([01]) flops (\d+) lockup (\S+) out (
                    r"capture (\S+) (rise|fall) launch (\S+) (rise|fall)$")
 ELEMENT = re.compile(r"^(\d+) (\d+|lockup) (\S+) (\S+) (QN|Q) ([01]) (\S+) (rise|fall|low|high)$")
 OUTPUT_INVERSION = {"QN": 1, "Q": 0}
+LAUNCH_EDGE = {"rise": "rise", "fall": "fall", "low": "fall", "high": "rise"}
 
 # Shift cycles around the longest chain, so that every window covers it with room
 MARGIN = 4
@@ -73,13 +74,17 @@ def read_chains(path):
             parity ^= flop[2]
         if parity != chain["parity"]:
             raise Unreadable(f"{path}: chain {index} parity {chain['parity']} disagrees with its flops")
+        first = chain["flops"][0] if chain["flops"] else chain["lockup_element"]
+        last = chain["lockup_element"]
+        if chain["capture"] != first[3:] or chain["launch"] != (last[3], LAUNCH_EDGE[last[4]]):
+            raise Unreadable(f"{path}: chain {index} edges disagree with its first flop and lockup latch")
     return modes, chains
 
 
 def compare_blocks(chains, block_path):
     """Top chain elements inside a partition (INSTANCE/NAME) against the partition's own description.
 
-    The partition's own run checks those flops in simulation; the top's run sees only its ports.
+    The partition's own run checks those flops in simulation, and the top's run sees only its ports.
     Each stretch of one instance must be one whole partition chain, in order. The inversion after
     the partition's lockup latch belongs to the top's wiring, so it is not compared.
     """

@@ -120,7 +120,7 @@ module tns_part_scan_tb;
       if (cycle > 0 && scan_out[bit_index] !== scan_out_before[bit_index]
           && $realtime != (LAUNCH_RISE[bit_index] ? last_rise : last_fall)) begin
         if (off_edge[bit_index] < 3) begin
-          $display("chain %0d: scan_out changed at %0t, off its %s edge", bit_index, $realtime,
+          $display("chain %0d: scan_out changed at %0.1f ns, off its %0s edge", bit_index, $realtime,
                    LAUNCH_RISE[bit_index] ? "rising" : "falling");
         end
         off_edge[bit_index] = off_edge[bit_index] + 1;
