@@ -36,6 +36,7 @@ make ci-flow > build/ci/flow.log 2>&1 &
 flow_pid=$!
 
 step model python3 -m pytest -q tests
+step merge_equiv scripts/merge_equiv.sh build/ci/merge_equiv
 step part_function signoff run signoff/tns_part.toml -j 4 \
   --only lock,design,bench,mutants,coverage --out build/ci/part_function
 step top_function signoff run signoff/tns_top.toml -j 4 \
