@@ -107,7 +107,7 @@ module tns_part_counts (
           end
         end
 
-        assign fill_counts[64*group+4*entry +: 4] = fill_current;
+        assign fill_counts[64*group+4*entry +: 4] = fill;
         assign retained_counts[64*group+4*entry +: 4] = retained;
         assign occupied[16*group+entry] = (|fill) | (|retained);
       end
@@ -115,9 +115,13 @@ module tns_part_counts (
   endgenerate
 
   // Read ports
-  // The fill read selects among the forwarded counts, which settle long
-  // before the read slot arrives, so the forwarding stays off the slot's path.
-  assign fill_read_value = fill_counts[4*fill_read_slot +: 4];
+  // The write in flight is matched against the read slot beside the 256-way
+  // read and replaces its result, so the wide fan-out of the write register
+  // stays off the read path.
+  wire read_forward;
+
+  assign read_forward = delayed_group[fill_read_slot[7:4]] & delayed_entry[fill_read_slot[3:0]];
+  assign fill_read_value = read_forward ? delayed_value : fill_counts[4*fill_read_slot +: 4];
   assign retained_read_value = retained_counts[4*retained_read_slot +: 4];
 
 endmodule
