@@ -22,6 +22,7 @@ for tool in git yosys sby timeout; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 [ -f "$counts" ] || fail "no counts file $counts"
+git cat-file -e "$reference^{commit}" 2> /dev/null || fail "revision $reference is not in this checkout"
 rm -rf "$work"
 mkdir -p "$work/reference/rtl/part" "$work/reference/rtl/common" "$work/candidate/rtl/part" "$work/candidate/rtl/common"
 
