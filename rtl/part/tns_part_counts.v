@@ -45,7 +45,7 @@ module tns_part_counts (
     if (clear_all) begin
       delayed_group <= 16'd0;
     end else begin
-      delayed_group <= {15'd0, fill_write} << fill_write_slot[7:4];
+      delayed_group <= fill_write ? 16'd1 << fill_write_slot[7:4] : 16'd0;
     end
   end
 
