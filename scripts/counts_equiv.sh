@@ -26,12 +26,14 @@ git cat-file -e "$reference^{commit}" 2> /dev/null || fail "revision $reference 
 rm -rf "$work"
 mkdir -p "$work/reference/rtl/part" "$work/reference/rtl/common" "$work/candidate/rtl/part" "$work/candidate/rtl/common"
 
-# Both sides
-for file in $(git ls-tree --name-only "$reference" rtl/part/ rtl/common/); do
-  git show "$reference:$file" > "$work/reference/$file" || fail "no $file at $reference"
+# Both sides are today's RTL, the reference with the reference revision's counts unit, so
+# that later changes elsewhere in the partition do not show as differences
+for side in reference candidate; do
+  cp rtl/part/*.v "$work/$side/rtl/part/"
+  cp rtl/common/*.v "$work/$side/rtl/common/"
 done
-cp rtl/part/*.v "$work/candidate/rtl/part/"
-cp rtl/common/*.v "$work/candidate/rtl/common/"
+git show "$reference:rtl/part/tns_part_counts.v" > "$work/reference/rtl/part/tns_part_counts.v" \
+  || fail "no rtl/part/tns_part_counts.v at $reference"
 cp "$counts" "$work/candidate/rtl/part/tns_part_counts.v"
 
 # The clock gate wrapper's cell, latching its enable while the clock is low
