@@ -147,3 +147,108 @@ their plusargs (``test=NAME``) in ``tb/tns_part_tb.sv`` (part) and
        queue entry; registers re-counted in :doc:`specification`.
      - top flip-flop count at the first synthesis and chain lengths after
        stitching (``runs/``).
+
+Review of the pipeline change
+-----------------------------
+
+The partition's RTL changed after ``part_route_2`` (run record ``part_synth_2``): the merge
+stages compute their two exchange layers at one compare depth, the fill-count write is
+registered and forwarded, and the input strobes leave reset with the pin. The changed plan and
+RTL were read against the requirements by a reviewer who had no part in the change, with
+concrete cases worked cycle by cycle, lockstep simulations of the old and new RTL (2 million
+cycles, no mismatch), the two proofs and the four-state reset simulation. Rows 17 to 21 are its
+findings, and rows 22 to 29 group the cases it worked without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - After reset with no row in the request buffer the head slot is unknown, and the
+       registered fill write shifted a one by that slot, which gives an unknown group
+       vector even with no write. The fill count and ``occupied`` of a slot then go
+       unknown in four-state simulation, and ``in_ready`` and ``req_credit`` with them.
+     - medium
+     - The write register takes a one-hot group only when a write is made.
+     - ``scripts/xprop_sim.sh`` (CI step ``xprop-rtl``).
+   * - 18
+     - The counts proof took the whole partition from its reference revision, so it
+       failed once the input-strobe change was on the same branch (the strobes differ
+       in the first cycle after reset).
+     - medium
+     - The proof compares today's partition with the reference's counts unit against
+       today's partition with the new one.
+     - ``scripts/counts_equiv.sh``.
+   * - 19
+     - The larger cell area puts the partition at its die ceiling (161.6 x 241.1 um),
+       and the top's outline formula then gives 375.84 x 982.80 um, 369,376 um2 against
+       the top's 369,000.
+     - medium
+     - The spine is 47.5 um, which gives 374.98 x 982.80 um (368,526 um2).
+     - the top's floorplan run and sign-off's ``goals`` (not yet run on the new outline).
+   * - 20
+     - The stage budget was worked from M5 to M6, not from the worst stage (M3 to M4,
+       32.7 ps less slack at synthesis), and the spread target still quoted the old
+       230 ps for wire and skew.
+     - low
+     - Budget taken from the worst stage in :doc:`specification`.
+     - ``scripts/merge_stage_timing.tcl`` on the synthesized netlist.
+   * - 21
+     - In the four M5 groups two outputs are unused, but the kept swap that drives
+       them keeps about 20 cells with no load.
+     - low
+     - Open: the kept swap in M5 needs a variant without the attribute.
+     - synthesized netlist; not yet changed.
+   * - 22
+     - Appends to one slot in consecutive cycles see the forwarded count.
+     - none
+     - n/a
+     - lockstep simulation (about 186,000 times); part ``hot_group``.
+   * - 23
+     - A merge issued the cycle after a slot's eighth row, with its ninth row waiting in
+       that cycle (reads 8, then 0, goes to bank 0).
+     - none
+     - n/a
+     - lockstep simulation; part ``hot_group``.
+   * - 24
+     - A flush walk right after an append: ``occupied`` takes the write in flight, and
+       the flush merge's fill read with a write in flight.
+     - none
+     - n/a
+     - ``scripts/counts_equiv.sh`` (k-induction); part ``flush_in_flight``.
+   * - 25
+     - A reset or the BIST clear with a count write in flight drops the write, as the
+       old design did; one-cycle and 1-to-10-cycle resets in traffic.
+     - none
+     - n/a
+     - lockstep simulation; part ``resets``.
+   * - 26
+     - Equal keys, invalid records in every position of a group of four, unknown data in
+       invalid records, the descending direction and ties broken by row ID.
+     - none
+     - n/a
+     - ``scripts/merge_equiv.sh`` (7,585 equivalences); part ``layer_case``;
+       ``tests/test_model.py``.
+   * - 27
+     - N from 1 to 8, a slot's retained list merged twice (read at M3 at least nine
+       cycles after issue, after the write at M8), merge latency of 8 cycles and 889 rows
+       per thousand cycles.
+     - none
+     - n/a
+     - part ``settings``, ``latency``, ``workload``.
+   * - 28
+     - BIST over traffic, a row, credit or BIST start in the first cycle after reset, and
+       inputs while ``rst_n`` is low.
+     - none
+     - n/a
+     - part ``bist``, ``reset_first_cycle``, ``resets``.
+   * - 29
+     - The 52 new flip-flops: 7,180 in all, chains of 1,795 against 2,000.
+     - none
+     - n/a
+     - chain description of the next routed partition (``check-chains``).

@@ -247,7 +247,7 @@ Clock-pin slew at the typical corner            60 ps        sign-off (clocks)
 Port registers against the mean arrival         50 ps        sign-off (clocks)
 =============================================== ============ =====================
 
-The spread is half of the 230 ps that the stage budget leaves for wire and skew.
+The spread target keeps well inside the 277 ps that the stage budget leaves for wire and skew.
 
 Top
 ~~~
@@ -288,8 +288,8 @@ Scan flip-flop clock-to-output         about 105
 Setup                                  about 35
 5% derate on about 600 ps of path      about 30
 Left for logic and wire                about 800
-One compare depth and a 4:1 selection  about 490
-Left for wire and skew                 about 310
+One compare depth and a 4:1 selection  about 523
+Left for wire and skew                 about 277
 ====================================== ========
 
 The logic of a sort or merge stage is the path from a record bit in the stage
@@ -300,7 +300,8 @@ tree over slices of 2, 4, 8, 16 and 32 bits behind the invalid bit (about
 cross comparisons (about 95 ps), every swap drives 130 select inputs through two
 buffer levels (about 50 ps), and each output bit is a 4:1 selection in two gates
 (about 35 ps). The figures are those of the worst M5 to M6 path in the
-synthesized netlist below, taken without the derate. The levels of the tree are
+synthesized netlist below, taken without the derate. The worst stage is M3 to M4,
+32.7 ps slower at synthesis, and the table takes its 523 ps. The levels of the tree are
 marked to be kept, because synthesis meets its own delay target with room to
 spare here and would otherwise rebuild the compare as a ripple chain.
 

@@ -1,7 +1,8 @@
 # Top floorplan targets, read by the flow
 
-# two columns of four partitions around the spine
-set spine 48.0
+# two columns of four partitions around the spine; 47.5 um keeps the die within the
+# specification's 369,000 um2 with partitions at their 39,000 um2
+set spine 47.5
 set channel 4.32
 set die_margin 2.16
 set partition_grid_x 0.432
