@@ -25,12 +25,18 @@ Run                      Stage reached     WNS (ps)  TNS (ns)   Hold     Overflo
 ``top_route_2``          GDS, sign-off     -120.2    -1.5       -47.3    0        0     46,190   7,044
 ``part_eco_2``           GDS, sign-off     -477.9    -564.4     -38.1    0        0     63,766   8,194
 ``top_route_3``          GDS, sign-off     -64.5     -0.8       -48.1    0        open  45,998   7,042
+``part_synth_2``         synthesis         n/a       n/a        n/a      n/a      n/a   59,605   6,890
+``part_cts_trial``       global route      -505.5    -635.9     -20.6    0        n/a   n/a      n/a
+``part_route_4`` (tree)  clock tree        0.0       0.0        0.0      n/a      n/a   n/a      n/a
+``part_route_4`` (route) global route      -7.2      -0.1       0.0      0        n/a   59,530   8,027
+``top_place_4``          global route      -138.1    -2.9       0.0      0        n/a   n/a      n/a
 ======================== ================= ========= ========== ======== ======== ===== ======== ===========
 
 Records: :doc:`part_synth_1`, :doc:`part_place_2`, :doc:`top_synth_1`, :doc:`queue_depth`,
 :doc:`check_floorplan`, :doc:`own_checks`, :doc:`part_route_1`, :doc:`part_route_2`, :doc:`top_route_1`,
 :doc:`part_eco_1`, :doc:`top_route_2`, :doc:`top_pdn_trial`,
-:doc:`part_eco_2`, :doc:`top_route_3`.
+:doc:`part_eco_2`, :doc:`top_route_3`, :doc:`part_pdn_trial`, :doc:`part_synth_2`,
+:doc:`part_cts_trial`, :doc:`part_route_4`, :doc:`top_place_4`.
 ``part_route_2`` figures are sign-off's, extracted (setup func slow, hold func fast); DRC
 counts the rules that sign-off judges. ``part_route_3`` is the count-gate RTL change with
 repair after the tree, stopped in hold repair (its hold figure is the flow's, with the port
@@ -47,3 +53,9 @@ on that database for the drop alone. ``part_eco_2`` is the ECO of ``part_eco_1``
 from scratch and signed off as a candidate (sign-off's figures); it was not taken.
 ``top_route_3`` is the top again from the floorplan with the fixes of ``top_route_2``'s
 results; sign-off without drc (figures sign-off's, extracted), so it is not the top of record.
+``part_synth_2`` is the partition's RTL after the merge and count-gate changes. ``part_cts_trial``
+tried the new tree and repair stages on the old netlist without setup repair (its record).
+``part_route_4`` is the new RTL through the new stages; its tree and global-route rows are the
+flow's figures with plain port delays after repair. ``top_place_4`` is the top with the new pin
+plan and repair stages through global route, on the new partition's placed abstract and the old
+partition's timing views. :doc:`part_pdn_trial` tried denser M5 straps on ``part_route_2``.

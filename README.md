@@ -7,81 +7,76 @@ the result DMA. It is built in ASAP7 at 1.0 GHz as eight hardened partitions (`t
 with eight 256x64 buffer banks and four 256x128 retained-list macros) around a top level
 (`tns_top`) with the ingress, four spine nodes, the egress, a 1149.1 TAP and March C- BIST.
 
-![Routed partition](runs/tns_part_routed.png) ![Routed top](runs/tns_top_routed.png)
+![Routed top](runs/tns_top_r3_routed.png)
 
-Left, the routed partition, 160.4 x 239.5 um, M1 to M6: macro columns A to D, streets between
-them, ports on the west edge (run `part_route_2`). Right, the routed top, 373.2 x 976.3 um,
-from its GDS without the M8 and M9 supply mesh: eight partitions around the spine, the top's
-wiring in the spine up to M7 (run `top_route_2`).
+The routed top (`top_route_3`), 373.2 x 976.3 um from its GDS without the M8 and M9 supply
+mesh: eight partitions around the spine, the top's wiring in the spine up to M7.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS and have been through the
-sign-off command.
+The design is **not signed off**, and release 1.0 has not been made. Figures below name the
+run that gave them; runs are described in `runs/` and their table is `runs/README.rst`.
 
-- The partition (`part_route_2`) had a full sign-off run: LVS, DRC, equivalence, crossings,
-  the grid, power, the benches, coverage, mutants and gate-level runs pass; setup at the slow
-  corner (-313.6 ps), hold (-94.2 ps slow, -69.9 ps fast), clock-pin slew, electrical slew
-  and IR drop stay open. An ECO (hold, slew and clock-slew repair on the routed database,
-  `part_eco_1`), routed again from scratch (`part_eco_2`), met hold no better than -38 ps and
-  lost 164 ps of setup with 108 slew misses, so it was not taken: the partition of record is
-  still `part_route_2`.
-- The top (`top_route_2`) was routed in detail with no violation, finished and streamed with
-  the partition's layout merged, and had every sign-off check: LVS, DRC (745 of the die's
-  3,724 windows, in a run of its own), routing, macros, power, gate-level runs, equivalence,
-  the RTL match, crossings, the benches, coverage and mutants pass. IR drop with the bumps as
-  sources is 3.12% against 1.8% once the partitions' power is counted. Setup at the slow
-  corner (-120.2 ps at a clock gate's enable in the ingress), hold (-40.1 ps slow, -47.3 ps
-  fast, scan-in and credit paths in the spine nodes' queues), clock-pin slew, port skew and
-  electrical slew (one tie cell drives 48 constant outputs' buffers) stay open.
-- The top's flow has since taken the fixes that these results call for, for its next run
-  (`top_route_3`: routed to GDS with no violation; sign-off without drc gives an IR drop of
-  1.74% / 1.64%, which passes, setup -64.5 ps and hold -48.1 ps; not yet the top of record, since
-  its drc and flat timing have not run): M7 supply straps of 0.544 um every 2.7 um, which brought the
-  drop to 1.74% / 1.64% on `top_route_2`'s database (`top_pdn_trial`); a tie cell for each
-  constant output; lockup latches kept at DLLx1; and the two ingress clock gates split into
-  copies of at most 40 registers before the tree. `top_route_2` was built by the top's flow
-  as it stood before commit `104d21c`, so HEAD's top flow no longer rebuilds it as recorded.
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Unit throughput, groups spread evenly | at least 3,960 rows/kcycle | 3,993 | top bench `workload`, sign-off, `5df2f93` |
+| Unit throughput, groups in order | at least 3,960 rows/kcycle | 3,999 | top bench `in_order`, `5df2f93` |
+| Partition throughput | at least 888 rows/kcycle | 889 | partition bench `workload`, `5df2f93` |
+| Merge latency | at most 15 cycles | 8 | partition bench `latency`, `5df2f93` |
+| BIST, all 96 macros | at most 20,000 cycles | 5,128 at the partition pins (final netlists of `top_route_3`, `part_route_2`) | `check-bist`, `658fff5` |
+| Partition cells | 75,000 bar | 59,605 at synthesis, 59,530 at global route | `part_synth_2`, `part_route_4`, `beef037` |
+| Partition die | at most 39,000 um2 | 38,955 (161.568 x 241.110 um) | `part_route_4` floorplan |
+| Partition scan chains | 4, within 5%, at most 2,000 | 4 x 1,795 | `part_route_4` |
+| Partition setup, slow corner | at least 0 | -7.2 ps at global route (flow's figure); sign-off open | `part_route_4` |
+| Partition IR drop | at most 0.6% | 0.34% / 0.32% with the new M5 straps on `part_route_2`'s database | `part_pdn_trial` |
+| Top setup, slow corner | at least 0 | -120.2 ps (`top_route_2`), -64.5 ps (`top_route_3`) | sign-off |
+| Top hold | at least 0 | -47.3 ps fast (`top_route_2`), -48.1 ps (`top_route_3`) | sign-off |
+| Top IR drop, bumps as sources | at most 1.8% | 1.74% / 1.64% | `top_route_3`, sign-off |
+| Top DRC, LVS | clean | clean | `top_route_2`, sign-off |
+| Top die | at most 369,000 um2 | 364,418 (`top_route_2`); 369,376 with the new partition and a 48 um spine, so the spine is now 47.5 um | `top_place_4` |
+| SLVT share | at most 35% of cells | 24.0% (partition at global route), 4.8% (top) | `part_route_4`, `top_route_3` |
+| Flat timing, all 10 mode and corner sessions | setup and hold at least 0 | setup -313.6 ps slow, hold -73.1 ps slow and -61.7 ps fast on `part_route_2` with `top_route_2` | `scripts/flat_timing.sh` |
+
+Coverage of the RTL by the benches is 100% of lines at both levels and 99.3% (partition) and
+99.2% (top) of branches, measured by `signoff`'s coverage check, which CI runs.
+
+### Partition
+
+`part_route_2`'s sign-off report (setup -313.6 ps at the slow corner on the count gates'
+enables and merge stage 5 to 6, run record `part_route_2`) is the reason for the RTL changes of
+`part_synth_2`: the merge stages compute their two exchange layers at one compare depth (proved
+equal to the old network by `scripts/merge_equiv.sh`), the fill-count write is registered and
+forwarded so that the count gates take their enables from a register (proved equal by
+`scripts/counts_equiv.sh`), and the input strobes leave reset with the pin. The changed
+pipeline had a design review (`doc/design_review.rst`, rows 17 to 29), whose findings were fixed
+in commits `d515799` to `5b54fb0` except row 21 (about 20 kept cells with no load in M5).
+
+The RTL is **frozen** at commit `5b54fb0`. The partition of this round (`part_route_4`) was
+built from commit `beef037`, whose RTL differs from the frozen one in two places that keep the
+same logic at every register boundary: the fill read's forwarding sits beside the 256-way read
+instead of in front of it, and the fill-write register takes a one-hot group only when a write
+is made (row 17). A rebuild from HEAD makes its netlist from the frozen RTL.
+
+The partition's flow now repairs setup and hold after the tree and again at global route
+against plain port delays, mends hold at the ports one corner a session and clock-pin slew at
+the typical corner, copies clock gates among their registers, hangs each lockup latch on its
+chain's last leaf and stitches the chains again in clock-leaf order, groups its pins by port,
+bars DLLx2 and DLLx3, and has M5 straps every 2.7 um. `part_route_4` met setup after the tree
+(+0.2 ps, 233 endpoints mended) and read -7.2 ps (18 endpoints) at global route with hold met,
+so it went on to detailed routing.
+
+### Top
+
+The top of record is still `top_route_2`, which HEAD's top flow no longer rebuilds as
+recorded; `top_route_3` is the latest routed top (sign-off without drc). Neither was built with
+the new partition, so the top must be run again from the new partition's views: its flow now
+has the rows in at the spine's foot and results out at its head in lane and bit order, repair at
+global route, clock-pin slew mended before routing and a 47.5 um spine. `top_place_4` took these
+through global route on the new partition's abstract: setup -138.1 ps at the slow corner on the
+ingress hash, hold met. It also showed that setup repair at the top must run with one corner
+loaded at a time (`runs/top_place_4.rst`).
 
 Open items, each with its figure, are in `signoff/pending`.
-
-The RTL is **frozen** at commit `74f0647`: `rtl/` and `sim/` have not changed
-since then. The layout runs call for no further change of the logic: the
-partition's worst paths read -35.7 ps after placement and -313.6 ps after extraction on two
-path families of the same depth (the count gates' enables and merge stage 5 to 6), and the
-top's on a clock gate whose clock pin the tree reaches 258 ps ahead of the registers that
-it clocks and that compute its enable; these are left to layout (repair on routed parasitics,
-the tree), not to logic. The count-gate change
-that the partition's first run called for shortens one of the two families only; it passed
-the bench and the mutants but is not taken.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Unit throughput, groups spread evenly | at least 3,960 rows/kcycle | 3,993 | top bench `workload`, sign-off |
-| Unit throughput, groups in order | at least 3,960 rows/kcycle | 3,999 | top bench `in_order` |
-| Partition throughput | at least 888 rows/kcycle | 889 | partition bench `workload` |
-| Merge latency | at most 15 cycles | 8 | partition bench `latency` |
-| BIST, all 96 macros | at most 20,000 cycles | 5,220 (RTL), 5,200 (final top and partition netlists) | top bench `bist`, `check-bist` |
-| Partition cells | 50,000 planned, 75,000 bar | 51,570 at synthesis, 58,321 routed | `part_synth_1`, `part_route_2` |
-| Top cells | 34,000 planned, 51,000 bar | 40,364 at synthesis, 46,190 routed | `top_synth_1`, `top_route_2` |
-| Partition scan chains | 4, within 5%, at most 2,000 | 4 x 1,782 | `part_route_2` |
-| Top scan chains | 4, within 5%, at most 2,000 | 1,965, 1,965, 1,965, 1,966; 36 chains shift clean on the final netlists | `top_route_2`, `check-scan-top` |
-| Partition utilization | 50% | 50.6% | `part_route_2` |
-| SLVT share | at most 35% of cells | 25.0% (partition), 4.7% (top) | `part_route_2`, `top_route_2` |
-| Partition setup, slow corner | at least 0 | -313.6 ps | `part_route_2`, sign-off |
-| Partition hold, fast corner | at least 0 | -69.9 ps (-94.2 ps slow) | `part_route_2`, sign-off |
-| Partition IR drop | at most 0.6% | 0.83% | `part_route_2`, sign-off |
-| Partition DRC, LVS | clean | clean | `part_route_2`, sign-off |
-| Top setup, slow corner | at least 0 | -120.2 ps (func, capture, bist, tap) | `top_route_2`, sign-off |
-| Top hold | at least 0 | -40.1 ps slow, -47.3 ps fast (every mode) | `top_route_2`, sign-off |
-| Top IR drop, bumps as sources | at most 1.8% | 3.12% VDD, 2.95% VSS with the partitions' 83.5 mW each (0.28% with the top's cells alone); 1.74% / 1.64% with the next run's M7 straps on the same database | `top_route_2`, sign-off; `top_pdn_trial` |
-| Top LVS, routing | clean | clean | `top_route_2`, sign-off |
-| Top DRC, macros | clean | clean (745 of 3,724 windows); macros 0 differences | `top_route_2`, sign-off (runs of their own) |
-| Top skew, partitions against the top's registers | 115 ps, 50 ps | 141.0 ps, -53.4 ps (slow) | `top_route_2`, `check-layout-top` |
-| Flat timing, final netlists, all 10 mode and corner sessions | setup and hold at least 0 | setup -313.6 ps slow (inside the partitions), hold -73.1 ps slow, -61.7 ps fast; shift hold -37.6 ps fast | `top_route_2`, `scripts/flat_timing.sh` |
-
-Coverage of the RTL by the benches is 100% of lines at both levels and 99.1% (partition) and
-99.2% (top) of branches, measured by `signoff`'s coverage check, which CI runs.
 
 ## Layout of the repository
 
