@@ -7,10 +7,19 @@ CHECKS ?= build/checks
 LAYOUT_CORNERS := slow typical
 
 .PHONY: own-checks coverage check-chains check-scan-part check-scan-top check-scan-damaged check-bist-program \
-        check-bist check-bist-fault check-xprop check-layout-part check-layout-top check-vt-part check-vt-top
+        check-bist check-bist-fault check-xprop check-layout-part check-layout-top check-vt-part check-vt-top \
+        check-merge-equiv check-counts-equiv
 
 own-checks: check-scan-part check-scan-top check-bist check-bist-fault check-xprop check-layout-part \
-            check-layout-top check-vt-part check-vt-top
+            check-layout-top check-vt-part check-vt-top check-merge-equiv check-counts-equiv
+
+# The partition's merge unit and count arrays against the RTL before their change; the
+# counts proof takes up to half an hour
+check-merge-equiv:
+	scripts/merge_equiv.sh $(CHECKS)/merge_equiv
+
+check-counts-equiv:
+	scripts/counts_equiv.sh $(CHECKS)/counts_equiv
 
 # Chain descriptions for the test program; the top's follows each chain through the partition's
 check-chains: $(CHECK_PART_DB) $(CHECK_TOP_DB)
