@@ -14,7 +14,10 @@ Runs
 Partition run      What it shows
 ================== ======================================================================
 workload           random slots at full rate, 889 rows per thousand cycles over 16 rounds
-hot_group          one slot at full rate, 889 rows per thousand cycles
+hot_group          one slot at full rate, 889 rows per thousand cycles, then the registered
+                   fill-count write's cases (appends in consecutive cycles, a merge the
+                   cycle after the eighth row, a flush right after an append, a reset with
+                   a write in flight)
 delayed_merge      ninth and later rows of a full buffer wait behind another merge
 latency            first record 11 cycles after the flush request, merge latency 8
 layer_case         the review's layer-count case and its descending and N = 8 variants
@@ -61,7 +64,7 @@ partition's ``rst_n``, so its bench uses the same 8 cycles, which is what the to
 pipeline passes on. Longer resets appear in a few places. The top already has the twelve runs
 that sign-off allows, so the new top cases continue the ``resets`` and ``reset_bist`` runs. The
 partition's new cases continue its ``resets`` run, apart from the first-cycle case, which has a
-run of its own because it fails.
+run of its own because it first failed.
 
 ====================== ===== ===================== ========================================================
 Case                   Level Run                   What the run does and checks
@@ -198,6 +201,18 @@ BIST background select, BIST compare enable   With fault-free macros both backgr
 
 Open
 ----
+
+Proofs of the pipeline change
+-----------------------------
+
+Two changes of the partition's pipeline keep its behaviour at the ports and are proved so
+against the RTL before them (``make check-merge-equiv check-counts-equiv``, both in
+``make own-checks``). ``scripts/merge_equiv.sh`` matches the merge unit's registers and ports by
+name and proves each stage's logic equal to the chained network of commit ``631c914``
+(7,585 equivalences, about 30 s); CI runs it. ``scripts/counts_equiv.sh`` proves today's
+partition with the registered fill-count write sequentially equal, by k-induction, to today's
+partition with the count arrays of ``631c914`` (up to 30 minutes). Each fails on its bad case
+in ``tests/cases/`` (commands in the scripts' headers).
 
 Gate level and own checks
 -------------------------
