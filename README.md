@@ -117,7 +117,17 @@ make -k signoff      # signoff's full run at both levels, then make own-checks
 make -k own-checks   # scan shift, BIST from the TAP, four-state reset, layout figures, SLVT
 make flat-timing     # flat timing of both levels' final netlists, every mode and corner
 make coverage        # signoff's coverage check at both levels
+make handoff         # views of both levels for chip integration, with a manifest and checks
+make docs-tables     # pin and clock-insertion tables of doc/integration.rst from the final databases
 ```
+
+`make handoff` gathers into `build/handoff/` the GDS (the top's with the partition merged), the
+LEF abstract, Liberty at the three corners, the final netlist, SPEF for each corner and the SDC
+of every mode, at both levels, with `MANIFEST.tsv` (file, level, view, corner or mode, build
+folder, size, sha256, commit). `scripts/handoff_check.py` checks that a copy of the set is
+complete, and each timing model is timed against its own level's netlist and parasitics. The
+models of record were written before the views script read the parasitics again after the
+constraints, so they are estimates until the views are built again.
 
 The top's drc check alone needs about two hours on nine cores (the deck splits the GDS into
 745 windows of about 1.4 core-minutes each, after some 12 minutes of preparation), so it is
