@@ -29,6 +29,7 @@ Run                      Stage reached     WNS (ps)  TNS (ns)   Hold     Overflo
 ``part_cts_trial``       global route      -505.5    -635.9     -20.6    0        n/a   n/a      n/a
 ``part_route_4`` (tree)  clock tree        0.0       0.0        0.0      n/a      n/a   n/a      n/a
 ``part_route_4`` (route) global route      -7.2      -0.1       0.0      0        n/a   59,530   8,027
+``part_route_4``         GDS, sign-off     -39.0     -1.2       -11.7    0        open  59,530   8,027
 ``top_place_4``          global route      -138.1    -2.9       0.0      0        n/a   n/a      n/a
 ======================== ================= ========= ========== ======== ======== ===== ======== ===========
 
@@ -56,6 +57,7 @@ results; sign-off without drc (figures sign-off's, extracted), so it is not the 
 ``part_synth_2`` is the partition's RTL after the merge and count-gate changes. ``part_cts_trial``
 tried the new tree and repair stages on the old netlist without setup repair (its record).
 ``part_route_4`` is the new RTL through the new stages; its tree and global-route rows are the
-flow's figures with plain port delays after repair. ``top_place_4`` is the top with the new pin
+flow's figures with plain port delays after repair, its last row sign-off's without drc; it is
+the partition of record. ``top_place_4`` is the top with the new pin
 plan and repair stages through global route, on the new partition's placed abstract and the old
 partition's timing views. :doc:`part_pdn_trial` tried denser M5 straps on ``part_route_2``.

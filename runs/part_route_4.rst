@@ -46,3 +46,49 @@ Utilization                    50.6%          50.6%
 
 Stage times: synthesis 177 s, floorplan 30 s, placement 472 s, tree 255 s, repair 504 s, port
 hold 79 s and 67 s, clock slew 43 s, global route with repair 1,384 s.
+
+Detailed route, finish and sign-off
+-----------------------------------
+
+The router converged on 12 threads in 6,030 s (``part_route_2``: 6,504 s on 8)::
+
+   [INFO DRT-0199]   Number of violations = 16730.
+   [INFO DRT-0199]   Number of violations = 2033.
+   [INFO DRT-0199]   Number of violations = 1553.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+
+Finish 130 s, GDS 13 s, extraction 51 s, the three timing views a session each. Sign-off ran
+every check but drc, gatesim, the bench's checks and the project checks
+(``signoff run signoff/tns_part.toml --only lock,size,equiv,rtl,structure,crossings,placement,
+macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,
+constrained,exceptions,goals``, 906 s on 12 threads, from the build folder's commit ``7f56eb5``):
+lock, size, structure, equivalence, RTL match, crossings, grid, macros, LVS, parasitics,
+corners, power, placement, routing, sdc, constrained and exceptions pass; the die passes its goal
+(38,956 um2).
+
+=============================== ============== ==============
+Figure (sign-off, extracted)    part_route_2   part_route_4
+=============================== ============== ==============
+Setup WNS, func, SS (ps)        -313.6         -39.0
+Setup endpoints, TNS            3,807, -491 ns 115, -1.24 ns
+Hold WNS SS / TT / FF (ps)      -94.2 / -79.0  -31.6 / -17.3
+                                / -69.9        / -11.7
+Hold endpoints                  1,681 (FF)     2
+IR drop VDD / VSS               0.83% / 0.78%  0.24% / 0.21%
+Clock-pin slew at TT (ps)       132            42.6
+Port registers from mean, SS    54 ps          58.3 ps
+Slew misses at SS               16             92
+Power (mW)                      83.5           84.5
+Cells at the finish             58,321         59,530
+Lockup latches                  DLLx2          DLLx1
+=============================== ============== ==============
+
+What stays open. Setup misses on 115 endpoints of merge stage 5 to 6, by at most 39 ps, where
+the two stage gates' copies reach the launch and capture registers up to 138 ps apart; the
+routed skew at the registers is 141.8 ps at SS. Hold misses on two ``scan_in`` ports into
+their chains' first flops (the port-hold sessions saw them met on placement parasitics). Slew
+misses on the net of ``scan_en``, whose far branches reach the merge-stage gate copies' SE pins
+at 0.384 ns. The request port registers sit 58 ps ahead of the mean at SS. An ECO on the routed
+database (``make eco-part``: repair on extracted parasitics, then an incremental route) is the
+next stage for all four; drc has not run yet.

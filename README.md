@@ -26,9 +26,14 @@ run that gave them; runs are described in `runs/` and their table is `runs/READM
 | BIST, all 96 macros | at most 20,000 cycles | 5,128 at the partition pins (final netlists of `top_route_3`, `part_route_2`) | `check-bist`, `658fff5` |
 | Partition cells | 75,000 bar | 59,605 at synthesis, 59,530 at global route | `part_synth_2`, `part_route_4`, `beef037` |
 | Partition die | at most 39,000 um2 | 38,955 (161.568 x 241.110 um) | `part_route_4` floorplan |
-| Partition scan chains | 4, within 5%, at most 2,000 | 4 x 1,795 | `part_route_4` |
-| Partition setup, slow corner | at least 0 | -7.2 ps at global route (flow's figure); sign-off open | `part_route_4` |
-| Partition IR drop | at most 0.6% | 0.34% / 0.32% with the new M5 straps on `part_route_2`'s database | `part_pdn_trial` |
+| Partition scan chains | 4, within 5%, at most 2,000 | 4 x 1,795, lockups DLLx1 | `part_route_4` |
+| Partition setup, slow corner | at least 0 | -39.0 ps (115 endpoints; `part_route_2`: -313.6 ps) | `part_route_4`, sign-off, `7f56eb5` |
+| Partition hold | at least 0 | -31.6 ps SS, -11.7 ps FF on two `scan_in` ports (`part_route_2`: -94.2 / -69.9 ps) | `part_route_4`, sign-off |
+| Partition clock-pin slew at typical | at most 60 ps | 42.6 ps (`part_route_2`: 132 ps) | `part_route_4`, sign-off |
+| Partition port registers from the mean | at most 50 ps | 58.3 ps SS, 45.5 TT, 39.6 FF | `part_route_4`, sign-off |
+| Partition slew | at most 0.32 ns | 92 pins over at SS on the `scan_en` net (worst 0.384 ns) | `part_route_4`, sign-off |
+| Partition LVS, routing, equivalence, crossings | clean | clean; drc not yet run | `part_route_4`, sign-off |
+| Partition IR drop | at most 0.6% | 0.24% VDD / 0.21% VSS (`part_route_2`: 0.83% / 0.78%) | `part_route_4`, sign-off |
 | Top setup, slow corner | at least 0 | -120.2 ps (`top_route_2`), -64.5 ps (`top_route_3`) | sign-off |
 | Top hold | at least 0 | -47.3 ps fast (`top_route_2`), -48.1 ps (`top_route_3`) | sign-off |
 | Top IR drop, bumps as sources | at most 1.8% | 1.74% / 1.64% | `top_route_3`, sign-off |
@@ -62,8 +67,12 @@ against plain port delays, mends hold at the ports one corner a session and cloc
 the typical corner, copies clock gates among their registers, hangs each lockup latch on its
 chain's last leaf and stitches the chains again in clock-leaf order, groups its pins by port,
 bars DLLx2 and DLLx3, and has M5 straps every 2.7 um. `part_route_4` met setup after the tree
-(+0.2 ps, 233 endpoints mended) and read -7.2 ps (18 endpoints) at global route with hold met,
-so it went on to detailed routing.
+(+0.2 ps, 233 endpoints mended), read -7.2 ps (18 endpoints) at global route with hold met, and
+routed to 0 violations in 6,030 s. It is the partition of record. Sign-off without drc passes
+LVS, routing, equivalence, the RTL match, crossings, grid, macros, power, IR drop and the die
+goal; setup (-39.0 ps on merge stage 5 to 6, where the stage gates' copies reach launch and
+capture up to 138 ps apart), hold on two `scan_in` ports, port-register skew at the slow corner
+and slew on the `scan_en` net stay open for the ECO stage.
 
 ### Top
 
