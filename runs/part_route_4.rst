@@ -92,3 +92,17 @@ misses on the net of ``scan_en``, whose far branches reach the merge-stage gate 
 at 0.384 ns. The request port registers sit 58 ps ahead of the mean at SS. An ECO on the routed
 database (``make eco-part``: repair on extracted parasitics, then an incremental route) is the
 next stage for all four; drc has not run yet.
+
+ECO repair step, started at the end of the round (``make eco-part``, step ``repair`` only):
+on extracted parasitics with plain port delays, setup at SS went from -39.0 ps (115 endpoints)
+to +1.9 ps with 18 buffers and some resizing, hold at FF from +1.0 to +10.0 ps with 54 buffers,
+for 141 new, resized or moved instances and 305 nets to route again::
+
+   before slow setup -39.0 ps (115 endpoints) hold 16.4 ps
+   after setup repair slow setup 1.9 ps (0 endpoints) hold 22.1 ps
+   eco: 141 instances new, resized or moved; 0 more nets lose their wires; 305 nets to route
+
+Its electrical repair found 7 slew misses where sign-off counts 92 on the ``scan_en`` net, so
+the ECO's repair does not yet read the limit that sign-off applies. The port-hold misses on
+``scan_in`` are outside this step, which leaves port hold out. The clock and route steps, the
+finish and sign-off of the ECO, and the partition's drc had not finished when the round ended.
