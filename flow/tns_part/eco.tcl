@@ -111,8 +111,17 @@ if { $step eq "repair" } {
     }
   }
 
-  # Electrical repair first: slew misses on long nets that no repair saw after routing
-  repair_design
+  # Bare ports and port-register skew, on the extracted parasitics (flow/common/eco_fixes.tcl)
+  source $flow_dir/common/eco_fixes.tcl
+  set port_edits [buffer_bare_ports [env_or ECO_SCAN_IN_STAGES 4]]
+  lappend port_edits {*}[fix_port_skew clk slow [env_or ECO_PORT_SKEW_PS 40] 75 4]
+  puts "eco: [llength $port_edits] port and clock edits"
+  report_slack "after port edits"
+
+  # Electrical repair: slew misses on long nets that no repair saw after routing. Changed
+  # nets are estimated from global route, which reads shorter than the routed wires, hence
+  # the margin (part_route_4: 92 pins over at sign-off)
+  repair_design -slew_margin [env_or ECO_SLEW_MARGIN_PCT 10]
   report_slack "after repair_design"
 
   # Hold, with setup allowed to stay as it is: the request-port registers and the paths
@@ -122,7 +131,7 @@ if { $step eq "repair" } {
   report_slack "after hold repair"
 
   # Setup, bounded
-  repair_timing -setup -skip_last_gasp -skip_gate_cloning \
+  repair_timing -setup -skip_last_gasp -skip_gate_cloning -setup_margin [env_or ECO_SETUP_MARGIN_PS 5] \
     -max_passes [env_or ECO_SETUP_PASSES 50] -repair_tns [env_or ECO_SETUP_TNS_PCT 100] -verbose
   report_slack "after setup repair"
 

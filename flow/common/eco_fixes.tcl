@@ -1,0 +1,211 @@
+# Targeted ECO edits on a routed database, made with the extracted parasitics loaded and ahead
+# of the resizer's repairs (flow/tns_part/eco.tcl):
+#   buffer_bare_ports  a buffer between each port and its logic where the chains' restitching
+#                      left none (sign-off's port_buffers found scan_in[1], scan_in[3] and
+#                      scan_out[0] bare in part_route_4), and on bare scan_in ports a chain of
+#                      them, since the shift paths from scan_in missed hold there
+#   fix_port_skew      the leaf drivers of port registers sized one step at a time until each
+#                      port register's clock arrives within a bar of the mean at the slow corner
+#                      (part_route_4: 74 of 177 port registers over 50 ps, at 313 and 427 ps
+#                      against a mean of 371 ps)
+# Both return the names of the instances that they added or resized.
+
+proc eco_buffer_master { size } {
+  return [[ord::get_db] findMaster BUF${size}_ASAP7_75t_[string map {VT ""} [lindex $::vts 0]]]
+}
+
+proc eco_is_buffer { inst } {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+# A chain of count buffers at the pin's location; the first one's input joins net_in, the last
+# one's output drives a new net, which is returned with the buffers' names.
+proc eco_buffer_chain { name count net_in x y } {
+  set block [ord::get_db_block]
+  set names {}
+  set previous $net_in
+  for { set index 0 } { $index < $count } { incr index } {
+    set buffer [odb::dbInst_create $block [eco_buffer_master x2] ${name}_$index]
+    set net [odb::dbNet_create $block ${name}_${index}_net]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend names [$buffer getName]
+    set previous $net
+  }
+  return [list $previous $names]
+}
+
+proc buffer_bare_ports { scan_in_stages } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set added {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || $name eq "clk" } {
+      continue
+    }
+    set bare 0
+    if { [$bterm getIoType] eq "INPUT" } {
+      foreach iterm [$net getITerms] {
+        if { ![eco_is_buffer [$iterm getInst]] } {
+          set bare 1
+        }
+      }
+    } else {
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          incr loads
+        } elseif { ![eco_is_buffer [$iterm getInst]] } {
+          set bare 1
+        }
+      }
+      if { $loads > 0 } {
+        set bare 1
+      }
+    }
+    if { !$bare } {
+      continue
+    }
+    # At the pin, pulled inside the core; the legaliser finds the sites
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 2000), [$core xMax] - 4000) }]
+    set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2000), [$core yMax] - 2000) }]
+    set base eco_port_[regsub -all {[^A-Za-z0-9]} $name _]
+    if { [$bterm getIoType] eq "INPUT" } {
+      set count [expr { [string match "scan_in*" $name] ? $scan_in_stages : 1 }]
+      set loads [$net getITerms]
+      lassign [eco_buffer_chain $base $count $net $x $y] out names
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $out
+      }
+    } else {
+      # The port moves to the buffer's output; the old net keeps its driver and loads
+      set port_net [odb::dbNet_create $block ${base}_port]
+      $bterm disconnect
+      $bterm connect $port_net
+      lassign [eco_buffer_chain $base 1 $net $x $y] out names
+      foreach iterm [$out getITerms] {
+        $iterm disconnect
+        $iterm connect $port_net
+      }
+      odb::dbNet_destroy $out
+    }
+    puts "eco ports: $name gets [llength $names] buffer(s): $names"
+    lappend added {*}$names
+  }
+  return $added
+}
+
+# Registers that a data input reaches through logic, or that reach an output: the port
+# registers of sign-off's port skew check. Scan and test pins are left out.
+proc port_register_clock_pins { } {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if { ![regexp {^(scan_in|scan_en|test_mode)} [get_full_name $port]] } {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if { ![regexp {^scan_out} [get_full_name $port]] } {
+      lappend outputs $port
+    }
+  }
+  set insts {}
+  foreach pin [concat [all_fanout -from $inputs -endpoints_only -flat] \
+                 [all_fanin -to $outputs -startpoints_only -flat]] {
+    set inst [get_full_name $pin]
+    if { [string first / $inst] < 0 } {
+      continue
+    }
+    set inst [string range $inst 0 [expr { [string last / $inst] - 1 }]]
+    dict set insts $inst 1
+  }
+  set pins {}
+  foreach inst [dict keys $insts] {
+    set clock_pin [get_pins -quiet "[string map {\[ \\\[ \] \\\]} $inst]/CLK"]
+    if { [llength $clock_pin] == 1 } {
+      lappend pins $clock_pin
+    }
+  }
+  return $pins
+}
+
+proc fix_port_skew { clock corner bar_ps slew_cap_ps rounds } {
+  set ladder {x4 x5 x6f x8 x10 x12f x16f x24}
+  set pins [port_register_clock_pins]
+  set changed {}
+  for { set round 0 } { $round <= $rounds } { incr round } {
+    set mean [mean_clock_arrival $clock $corner]
+    # Leaf drivers with their port registers' deviations from the mean
+    set by_driver {}
+    set worst 0.0
+    set over 0
+    foreach pin $pins {
+      set arrival [get_property $pin arrival_max_rise]
+      set deviation [expr { $arrival - $mean }]
+      set worst [expr { max($worst, abs($deviation)) }]
+      if { abs($deviation) > $bar_ps } {
+        incr over
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        dict lappend by_driver [get_full_name $driver] $deviation
+      }
+    }
+    puts [format "eco port skew: round %d, mean %.1f ps, %d of %d port registers over %.0f ps, worst %.1f ps" \
+      $round $mean $over [llength $pins] $bar_ps $worst]
+    if { $round == $rounds || $over == 0 } {
+      break
+    }
+    set moved 0
+    dict for {driver deviations} $by_driver {
+      set early 0
+      foreach deviation $deviations {
+        if { $deviation < 0 } {
+          incr early
+        }
+      }
+      if { $early != 0 && $early != [llength $deviations] } {
+        puts "eco port skew: $driver has early and late port registers, left as it is"
+        continue
+      }
+      set inst [[sta::sta_to_db_pin [get_pins $driver]] getInst]
+      set master [[$inst getMaster] getName]
+      if { ![regexp {^BUF(x[0-9]+f?)_} $master -> size] || [set step [lsearch -exact $ladder $size]] < 0 } {
+        puts "eco port skew: $driver ($master) is not a buffer on the ladder, left as it is"
+        continue
+      }
+      set step [expr { $early ? $step - 1 : $step + 1 }]
+      if { $step < 0 || $step >= [llength $ladder] } {
+        continue
+      }
+      set new_master [eco_buffer_master [lindex $ladder $step]]
+      $inst swapMaster $new_master
+      # The leaf's clock pins must keep their slew
+      set out_net [[$inst findITerm Y] getNet]
+      set slew 0.0
+      foreach pin [get_pins -of_objects [get_nets [$out_net getName]] -filter "direction == input"] {
+        set slew [expr { max($slew, [get_property $pin slew_max]) }]
+      }
+      if { $slew > $slew_cap_ps } {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        puts [format "eco port skew: %s to %s would give %.1f ps of slew, kept %s" [$inst getName] \
+          [$new_master getName] $slew $master]
+        continue
+      }
+      puts [format "eco port skew: %s %s -> %s (%s), clock-pin slew %.1f ps" [$inst getName] $master \
+        [$new_master getName] [expr { $early ? "later" : "earlier" }] $slew]
+      lappend changed [$inst getName]
+      incr moved
+    }
+    if { $moved == 0 } {
+      break
+    }
+  }
+  return [lsort -unique $changed]
+}
