@@ -16,7 +16,9 @@ estimate_parasitics -$repair_parasitics
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 report_worst_slack -max -digits 1
 repair_design
-repair_timing -setup -skip_last_gasp -repair_tns $setup_repair_tns -max_iterations $setup_repair_moves
+if { $setup_repair_moves > 0 } {
+  repair_timing -setup -skip_last_gasp -repair_tns $setup_repair_tns -max_iterations $setup_repair_moves
+}
 set_false_path -hold -from [all_inputs -no_clocks]
 set_false_path -hold -to [all_outputs]
 repair_timing -hold -hold_margin $hold_margin

@@ -323,8 +323,12 @@ estimate_parasitics -placement
 # port hold is left out of this repair in that case.
 # scan_en and test_mode are held in every sign-off mode, and shift runs at 10 ns, so their
 # 1 ns setup paths are left out: scan_en alone stalled the first repair pass for minutes.
+# Setup moves here only where setup_repair_moves is set: the top repairs setup with the slow
+# corner alone in the next stage (flow/common/setup_corner.tcl)
 set_false_path -setup -from [get_ports {scan_en test_mode}]
-repair_timing -setup -skip_last_gasp
+if { $setup_repair_moves > 0 } {
+  repair_timing -setup -skip_last_gasp -max_iterations $setup_repair_moves
+}
 if { [info exists ::arrival_means] } {
   set_false_path -hold -from [all_inputs -no_clocks]
   set_false_path -hold -to [all_outputs]

@@ -31,8 +31,11 @@ set gate_split_sinks 40
 # repair after the tree and after global route: the share of setup misses that repair
 # takes on, its moves (each times most of the design again: about 3 s at 60,000 cells, so
 # 3,600 endpoints took hours) and the hold margin
+# Setup is repaired with the slow corner alone (flow/common/setup_corner.tcl) after the tree,
+# so the two-corner repairs make no setup moves
 set setup_repair_tns 100
-set setup_repair_moves 400
+set setup_repair_moves 0
+set setup_corner_moves 600
 set hold_margin 10
 
 # clock-pin slew at typical before routing, under sign-off's 60 ps

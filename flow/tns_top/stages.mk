@@ -38,15 +38,25 @@ $(TOP)/stamps/cts: $(TOP)/4_1_tree.odb FORCE
 $(TOP)/4_2_repair.odb: $(TOP)/stamps/cts
 	$(TOP_ENV) CTS_STEP=repair $(RUN) 4_2_repair $(TOP)/logs/4_2_repair.log $(OPENROAD) flow/tns_top/cts.tcl
 
+# Setup with the slow corner alone, its port delays from that corner's mean arrival
+$(TOP)/stamps/setup_slow: $(TOP)/4_2_repair.odb FORCE
+	@$(STAMP) $@ $(TOP)/4_2_repair.odb $(TOP_STAGE_INPUTS) flow/common/libraries_corner.tcl \
+	  flow/common/setup_corner.tcl flow/common/port_delays.tcl
+
+$(TOP)/4_2_setup_slow.odb: $(TOP)/stamps/setup_slow
+	BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) LEVEL=tns_top PART_LIB=$(TOP_PART_LIB_SLOW) SETUP_CORNER=slow \
+	  DB_IN=$(TOP)/4_2_repair.odb DB_OUT=$@ $(RUN) 4_2_setup_slow $(TOP)/logs/4_2_setup_slow.log \
+	  $(OPENROAD) flow/common/setup_corner.tcl
+
 # Clock-pin slew at the typical corner, with the partition's typical model
 TOP_PART_LIB_TYPICAL = $(wildcard $(PART)/tns_part_typical.lib)
-$(TOP)/stamps/clock_slew: $(TOP)/4_2_repair.odb FORCE
-	@$(STAMP) $@ $(TOP)/4_2_repair.odb $(TOP_STAGE_INPUTS) $(TOP_PART_LIB_TYPICAL) \
+$(TOP)/stamps/clock_slew: $(TOP)/4_2_setup_slow.odb FORCE
+	@$(STAMP) $@ $(TOP)/4_2_setup_slow.odb $(TOP_STAGE_INPUTS) $(TOP_PART_LIB_TYPICAL) \
 	  flow/common/libraries_corner.tcl flow/common/clock_slew.tcl flow/common/clock_slew_stage.tcl
 
 $(TOP)/4_cts.odb: $(TOP)/stamps/clock_slew
 	BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) LEVEL=tns_top PART_LIB=$(TOP_PART_LIB_TYPICAL) \
-	  DB_IN=$(TOP)/4_2_repair.odb DB_OUT=$@ $(RUN) 4_3_clock_slew $(TOP)/logs/4_3_clock_slew.log \
+	  DB_IN=$(TOP)/4_2_setup_slow.odb DB_OUT=$@ $(RUN) 4_3_clock_slew $(TOP)/logs/4_3_clock_slew.log \
 	  $(OPENROAD) flow/common/clock_slew_stage.tcl
 
 # Routing: global route with electrical repair, then detailed route
