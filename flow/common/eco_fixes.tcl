@@ -14,8 +14,9 @@ proc eco_buffer_master { size } {
   return [[ord::get_db] findMaster BUF${size}_ASAP7_75t_[string map {VT ""} [lindex $::vts 0]]]
 }
 
+# Buffers and inverters stand between a port and its logic
 proc eco_is_buffer { inst } {
-  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
 }
 
 # A chain of count buffers at the pin's location; the first one's input joins net_in, the last
@@ -55,16 +56,10 @@ proc buffer_bare_ports { scan_in_stages } {
         }
       }
     } else {
-      set loads 0
       foreach iterm [$net getITerms] {
-        if { [$iterm isInputSignal] } {
-          incr loads
-        } elseif { ![eco_is_buffer [$iterm getInst]] } {
+        if { [$iterm isOutputSignal] && ![eco_is_buffer [$iterm getInst]] } {
           set bare 1
         }
-      }
-      if { $loads > 0 } {
-        set bare 1
       }
     }
     if { !$bare } {
@@ -102,37 +97,67 @@ proc buffer_bare_ports { scan_in_stages } {
 }
 
 # Registers that a data input reaches through logic, or that reach an output: the port
-# registers of sign-off's port skew check. Scan and test pins are left out.
+# registers of sign-off's port skew check, found in the database. Scan and test pins are left
+# out.
+proc eco_is_sequential { inst } {
+  set master [$inst getMaster]
+  return [expr { [$master isBlock] || [regexp {^(SDF|DFF|DLL|ICG)} [$master getName]] }]
+}
+
 proc port_register_clock_pins { } {
-  set inputs {}
-  foreach port [all_inputs -no_clocks] {
-    if { ![regexp {^(scan_in|scan_en|test_mode)} [get_full_name $port]] } {
-      lappend inputs $port
-    }
-  }
-  set outputs {}
-  foreach port [all_outputs] {
-    if { ![regexp {^scan_out} [get_full_name $port]] } {
-      lappend outputs $port
-    }
-  }
-  set insts {}
-  foreach pin [concat [all_fanout -from $inputs -endpoints_only -flat] \
-                 [all_fanin -to $outputs -startpoints_only -flat]] {
-    set inst [get_full_name $pin]
-    if { [string first / $inst] < 0 } {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$net isSpecial] || [regexp {^(clk|scan_in|scan_en|test_mode|scan_out)} $name] } {
       continue
     }
-    set inst [string range $inst 0 [expr { [string last / $inst] - 1 }]]
-    dict set insts $inst 1
+    set input [expr { [$bterm getIoType] eq "INPUT" }]
+    set nets [list $net]
+    set seen {}
+    for { set depth 0 } { $depth < 40 && [llength $nets] > 0 } { incr depth } {
+      set next {}
+      foreach net $nets {
+        if { [dict exists $seen [$net getName]] } {
+          continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+          if { $input != [$iterm isInputSignal] } {
+            continue
+          }
+          set inst [$iterm getInst]
+          if { [eco_is_sequential $inst] } {
+            dict set registers [$inst getName] $inst
+            continue
+          }
+          foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if { $other_net eq "NULL" || [$other_net isSpecial] } {
+              continue
+            }
+            if { ($input && [$other isOutputSignal]) || (!$input && [$other isInputSignal]) } {
+              lappend next $other_net
+            }
+          }
+        }
+      }
+      set nets $next
+    }
   }
   set pins {}
-  foreach inst [dict keys $insts] {
-    set clock_pin [get_pins -quiet "[string map {\[ \\\[ \] \\\]} $inst]/CLK"]
+  dict for {name inst} $registers {
+    if { [[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL" } {
+      continue
+    }
+    # Database names carry the netlist's escapes already (u_x.g\[1\].q), as get_pins wants them
+    set clock_pin [get_pins -quiet "$name/CLK"]
     if { [llength $clock_pin] == 1 } {
       lappend pins $clock_pin
     }
   }
+  puts "eco port skew: [llength $pins] port registers"
   return $pins
 }
 
@@ -141,6 +166,8 @@ proc fix_port_skew { clock corner bar_ps slew_cap_ps rounds } {
   set pins [port_register_clock_pins]
   set changed {}
   for { set round 0 } { $round <= $rounds } { incr round } {
+    # Timing brought up to date first: the properties below need the timing graph
+    worst_slack -max
     set mean [mean_clock_arrival $clock $corner]
     # Leaf drivers with their port registers' deviations from the mean
     set by_driver {}
@@ -188,6 +215,7 @@ proc fix_port_skew { clock corner bar_ps slew_cap_ps rounds } {
       $inst swapMaster $new_master
       # The leaf's clock pins must keep their slew
       set out_net [[$inst findITerm Y] getNet]
+      worst_slack -max
       set slew 0.0
       foreach pin [get_pins -of_objects [get_nets [$out_net getName]] -filter "direction == input"] {
         set slew [expr { max($slew, [get_property $pin slew_max]) }]
