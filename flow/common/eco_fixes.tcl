@@ -161,27 +161,59 @@ proc port_register_clock_pins { } {
   return $pins
 }
 
-proc fix_port_skew { clock corner bar_ps slew_cap_ps rounds } {
-  set ladder {x4 x5 x6f x8 x10 x12f x16f x24}
+# A clock pin's arrival at one corner, as sign-off's helper measures it (/opt/signoff/sdc.tcl,
+# which the SDC sources): the rising edge, the clock's name, in ps
+proc eco_clock_arrival { pin clock corner } {
+  set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [sta::time_sta_ui [dict get $rising $clock $corner]]
+}
+
+# The deviations from the mean of the port registers that a leaf driver clocks
+proc eco_driver_deviations { driver_inst pins clock corner mean } {
+  set out [[$driver_inst findITerm Y] getNet]
+  set deviations {}
+  foreach pin $pins {
+    if { [[[sta::sta_to_db_pin $pin] getNet] getName] eq [$out getName] } {
+      lappend deviations [expr { [eco_clock_arrival $pin $clock $corner] - $mean }]
+    }
+  }
+  return $deviations
+}
+
+proc eco_worst_abs { values } {
+  set worst 0.0
+  foreach value $values {
+    set worst [expr { max($worst, abs($value)) }]
+  }
+  return $worst
+}
+
+# Port registers whose clock arrives over bar_ps from the mean at the corner: a leaf driver
+# whose port registers are all late takes its input one buffer further up the tree; one whose
+# port registers are all early gets a buffer in front of it. A move stays only where it brings
+# that driver's worst port register nearer the mean. Resizing the leaf drivers did not move
+# them (the late ones sit one BUFx8 behind another leaf).
+proc fix_port_skew { clock corner bar_ps rounds } {
+  set block [ord::get_db_block]
   set pins [port_register_clock_pins]
   set changed {}
+  set index 0
   for { set round 0 } { $round <= $rounds } { incr round } {
-    # Timing brought up to date first: the properties below need the timing graph
     worst_slack -max
     set mean [mean_clock_arrival $clock $corner]
-    # Leaf drivers with their port registers' deviations from the mean
-    set by_driver {}
-    set worst 0.0
+    set drivers {}
     set over 0
+    set worst 0.0
     foreach pin $pins {
-      set arrival [get_property $pin arrival_max_rise]
-      set deviation [expr { $arrival - $mean }]
+      set deviation [expr { [eco_clock_arrival $pin $clock $corner] - $mean }]
       set worst [expr { max($worst, abs($deviation)) }]
       if { abs($deviation) > $bar_ps } {
         incr over
-        set net [get_nets -of_objects $pin]
-        set driver [get_pins -of_objects $net -filter "direction == output"]
-        dict lappend by_driver [get_full_name $driver] $deviation
+        set driver [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+        dict set drivers [$driver getName] $driver
+        if { $round == 0 } {
+          puts [format "eco port skew: %s %+.1f ps, leaf driver %s" [get_full_name $pin] $deviation [$driver getName]]
+        }
       }
     }
     puts [format "eco port skew: round %d, mean %.1f ps, %d of %d port registers over %.0f ps, worst %.1f ps" \
@@ -190,46 +222,62 @@ proc fix_port_skew { clock corner bar_ps slew_cap_ps rounds } {
       break
     }
     set moved 0
-    dict for {driver deviations} $by_driver {
-      set early 0
-      foreach deviation $deviations {
-        if { $deviation < 0 } {
-          incr early
+    dict for {name driver} $drivers {
+      set before [eco_driver_deviations $driver $pins $clock $corner $mean]
+      set late [llength [lsearch -all -inline -not [lmap d $before { expr { $d > 0 } }] 0]]
+      if { $late != 0 && $late != [llength $before] } {
+        puts "eco port skew: $name clocks early and late port registers, left as it is"
+        continue
+      }
+      set input [$driver findITerm A]
+      if { $input eq "NULL" || ![eco_is_buffer $driver] } {
+        puts "eco port skew: $name is not a buffer, left as it is"
+        continue
+      }
+      set input_net [$input getNet]
+      if { $late } {
+        # One level up: the input of the buffer that drives this one's input
+        set upstream [[$input_net getFirstOutput] getInst]
+        if { ![eco_is_buffer $upstream] } {
+          puts "eco port skew: $name is fed by [$upstream getName], not a buffer, left as it is"
+          continue
         }
+        set target [[$upstream findITerm A] getNet]
+        $input disconnect
+        $input connect $target
+        set undo [list hoist $target]
+      } else {
+        set buffer [odb::dbInst_create $block [$driver getMaster] eco_skew_$index]
+        set net [odb::dbNet_create $block eco_skew_${index}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $input_net
+        [$buffer findITerm Y] connect $net
+        $input disconnect
+        $input connect $net
+        $buffer setLocation {*}[$driver getLocation]
+        $buffer setPlacementStatus PLACED
+        set undo [list insert $buffer $net]
+        incr index
       }
-      if { $early != 0 && $early != [llength $deviations] } {
-        puts "eco port skew: $driver has early and late port registers, left as it is"
-        continue
-      }
-      set inst [[sta::sta_to_db_pin [get_pins $driver]] getInst]
-      set master [[$inst getMaster] getName]
-      if { ![regexp {^BUF(x[0-9]+f?)_} $master -> size] || [set step [lsearch -exact $ladder $size]] < 0 } {
-        puts "eco port skew: $driver ($master) is not a buffer on the ladder, left as it is"
-        continue
-      }
-      set step [expr { $early ? $step - 1 : $step + 1 }]
-      if { $step < 0 || $step >= [llength $ladder] } {
-        continue
-      }
-      set new_master [eco_buffer_master [lindex $ladder $step]]
-      $inst swapMaster $new_master
-      # The leaf's clock pins must keep their slew
-      set out_net [[$inst findITerm Y] getNet]
       worst_slack -max
-      set slew 0.0
-      foreach pin [get_pins -of_objects [get_nets [$out_net getName]] -filter "direction == input"] {
-        set slew [expr { max($slew, [get_property $pin slew_max]) }]
+      set after [eco_driver_deviations $driver $pins $clock $corner $mean]
+      if { [eco_worst_abs $after] < [eco_worst_abs $before] } {
+        puts [format "eco port skew: %s %s, its port registers' worst %.1f -> %.1f ps" $name \
+          [expr { $late ? "fed one buffer higher" : "behind a new buffer" }] [eco_worst_abs $before] [eco_worst_abs $after]]
+        lappend changed $name
+        if { !$late } {
+          lappend changed [[lindex $undo 1] getName]
+        }
+        incr moved
+      } else {
+        $input disconnect
+        $input connect $input_net
+        if { !$late } {
+          odb::dbInst_destroy [lindex $undo 1]
+          odb::dbNet_destroy [lindex $undo 2]
+        }
+        puts [format "eco port skew: %s not moved (%.1f -> %.1f ps)" $name [eco_worst_abs $before] [eco_worst_abs $after]]
       }
-      if { $slew > $slew_cap_ps } {
-        $inst swapMaster [[ord::get_db] findMaster $master]
-        puts [format "eco port skew: %s to %s would give %.1f ps of slew, kept %s" [$inst getName] \
-          [$new_master getName] $slew $master]
-        continue
-      }
-      puts [format "eco port skew: %s %s -> %s (%s), clock-pin slew %.1f ps" [$inst getName] $master \
-        [$new_master getName] [expr { $early ? "later" : "earlier" }] $slew]
-      lappend changed [$inst getName]
-      incr moved
     }
     if { $moved == 0 } {
       break

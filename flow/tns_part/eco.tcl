@@ -1,6 +1,8 @@
 # Partition ECO on the routed database, in three steps (ECO_STEP):
-#   repair  extracted parasitics, then electrical, hold and bounded setup repair against
-#           plain port delays; only new and resized cells move; the nets whose pins changed
+#   repair  extracted parasitics; a buffer at each bare port and the port registers' leaf
+#           drivers sized toward the mean arrival (flow/common/eco_fixes.tcl); then electrical,
+#           hold and bounded setup repair against plain port delays; only new and resized
+#           cells move; the nets whose pins changed
 #           or whose cells moved lose their wires and are routed globally again, the rest
 #           keep theirs (5_3_eco_grt.odb)
 #   clock   clock pins whose slew at the typical corner is over ECO_CLOCK_SLEW_PS get a
@@ -114,8 +116,13 @@ if { $step eq "repair" } {
   # Bare ports and port-register skew, on the extracted parasitics (flow/common/eco_fixes.tcl)
   source $flow_dir/common/eco_fixes.tcl
   set port_edits [buffer_bare_ports [env_or ECO_SCAN_IN_STAGES 4]]
-  lappend port_edits {*}[fix_port_skew clk slow [env_or ECO_PORT_SKEW_PS 40] 75 4]
+  lappend port_edits {*}[fix_port_skew clk slow [env_or ECO_PORT_SKEW_PS 40] 3]
   puts "eco: [llength $port_edits] port and clock edits"
+  # The resizer wants its own estimates under the extracted parasitics again after the edits
+  estimate_parasitics -global_routing
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_3_eco_before.spef
+  }
   report_slack "after port edits"
 
   # Electrical repair: slew misses on long nets that no repair saw after routing. Changed
