@@ -79,16 +79,17 @@ proc buffer_bare_ports { scan_in_stages } {
         $iterm connect $out
       }
     } else {
-      # The port moves to the buffer's output; the old net keeps its driver and loads
+      # The port moves to the buffer's output; the old net keeps its driver and loads. No net
+      # is destroyed here: that left the resizer's parasitics inconsistent (EST-0104).
       set port_net [odb::dbNet_create $block ${base}_port]
       $bterm disconnect
       $bterm connect $port_net
-      lassign [eco_buffer_chain $base 1 $net $x $y] out names
-      foreach iterm [$out getITerms] {
-        $iterm disconnect
-        $iterm connect $port_net
-      }
-      odb::dbNet_destroy $out
+      set buffer [odb::dbInst_create $block [eco_buffer_master x2] ${base}_0]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set names [list [$buffer getName]]
     }
     puts "eco ports: $name gets [llength $names] buffer(s): $names"
     lappend added {*}$names
