@@ -80,10 +80,8 @@ if { $step eq "repair" } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build/5_3_eco_before.spef
-  global_route -start_incremental
   create_clock -name clk -period 1000 [get_ports clk]
   set_propagated_clock [all_clocks]
-  estimate_parasitics -global_routing
   foreach corner {slow fast} {
     read_spef -corner $corner $build/5_3_eco_before.spef
   }
@@ -113,17 +111,22 @@ if { $step eq "repair" } {
     }
   }
 
-  # Bare ports and port-register skew, on the extracted parasitics (flow/common/eco_fixes.tcl)
+  # Bare ports and port-register skew, on the extracted parasitics (flow/common/eco_fixes.tcl).
+  # These edits come before the resizer's incremental session: made inside it, they left
+  # its parasitics inconsistent (EST-0104), and estimate_parasitics did not mend that.
   source $flow_dir/common/eco_fixes.tcl
   set port_edits [buffer_bare_ports [env_or ECO_SCAN_IN_STAGES 4]]
   lappend port_edits {*}[fix_port_skew clk slow [env_or ECO_PORT_SKEW_PS 40] 3]
   puts "eco: [llength $port_edits] port and clock edits"
-  # The resizer wants its own estimates under the extracted parasitics again after the edits
+  report_slack "after port edits"
+
+  # The resizer's session: global route estimates for the nets it changes, extraction for
+  # the rest
+  global_route -start_incremental
   estimate_parasitics -global_routing
   foreach corner {slow fast} {
     read_spef -corner $corner $build/5_3_eco_before.spef
   }
-  report_slack "after port edits"
 
   # Electrical repair: slew misses on long nets that no repair saw after routing. Changed
   # nets are estimated from global route, which reads shorter than the routed wires, hence
@@ -190,6 +193,20 @@ if { $step eq "repair" } {
   }
   puts "eco: [dict size $moved] instances new, resized or moved; $touched more nets lose their wires; $unwired nets to route"
   global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+  # Every net without wires needs guides for the route step; the edits made ahead of the
+  # incremental session are not among the router's changed nets, so where any lacks guides
+  # the whole design is routed globally again (the wired nets keep their wires)
+  set unguided 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+         && [llength [$net getGuides]] == 0 } {
+      incr unguided
+    }
+  }
+  puts "eco: $unguided nets to route have no guides"
+  if { $unguided > 0 } {
+    global_route -congestion_report_file $build/reports/congestion_eco_full.rpt
+  }
   # Every net on global route estimates now, which read somewhat worse than extraction
   estimate_parasitics -global_routing
   report_slack "eco at global route"
