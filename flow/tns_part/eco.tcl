@@ -120,6 +120,17 @@ if { $step eq "repair" } {
   puts "eco: [llength $port_edits] port and clock edits"
   report_slack "after port edits"
 
+  # The new cells legalized alone, then a full global route, which the incremental session
+  # needs once the netlist has changed (EST-0005 without it)
+  set new_cells {}
+  foreach inst [$block getInsts] {
+    if { ![dict exists $before_master [$inst getName]] } {
+      lappend new_cells [$inst getName]
+    }
+  }
+  legalize_only $new_cells
+  global_route -congestion_report_file $build/reports/congestion_eco_edits.rpt
+
   # The resizer's session: global route estimates for the nets it changes, extraction for
   # the rest
   global_route -start_incremental
