@@ -208,15 +208,24 @@ ECO_HOLD_MARGIN_PS ?= 10
 ECO_SLEW_MARGIN_PCT ?= 10
 ECO_SCAN_IN_STAGES ?= 4
 ECO_PORT_SKEW_PS ?= 40
+PART_ECO_EDITS_ENV = ECO_SCAN_IN_STAGES=$(ECO_SCAN_IN_STAGES) ECO_PORT_SKEW_PS=$(ECO_PORT_SKEW_PS)
 PART_ECO_ENV = ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_SETUP_TNS_PCT=$(ECO_SETUP_TNS_PCT) \
   ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
-  ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT) ECO_SCAN_IN_STAGES=$(ECO_SCAN_IN_STAGES) \
-  ECO_PORT_SKEW_PS=$(ECO_PORT_SKEW_PS)
+  ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT)
 eco-part: $(PART)/5_3_eco.odb
 
-$(PART)/stamps/eco_repair: $(PART)/5_2_route.odb FORCE
+# Bare ports and port-register skew, edited in the database (flow/common/eco_fixes.tcl)
+$(PART)/stamps/eco_edits: $(PART)/5_2_route.odb FORCE
 	@$(STAMP) $@ $(PART)/5_2_route.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl \
-	  flow/tns_part/eco.tcl flow/common/port_delays.tcl flow/common/eco_fixes.tcl $(SETUP_TCL) $(PART_ECO_ENV)
+	  flow/tns_part/eco.tcl flow/common/port_delays.tcl flow/common/eco_fixes.tcl $(SETUP_TCL) $(PART_ECO_EDITS_ENV)
+
+$(PART)/5_3_eco_edits.odb: $(PART)/stamps/eco_edits
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ECO_STEP=edits $(PART_ECO_EDITS_ENV) $(RUN) 5_3_eco_edits \
+	  $(PART)/logs/5_3_eco_edits.log $(OPENROAD) flow/tns_part/eco.tcl
+
+$(PART)/stamps/eco_repair: $(PART)/5_3_eco_edits.odb FORCE
+	@$(STAMP) $@ $(PART)/5_3_eco_edits.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl \
+	  flow/tns_part/eco.tcl flow/common/port_delays.tcl $(SETUP_TCL) $(PART_ECO_ENV)
 
 $(PART)/5_3_eco_grt.odb: $(PART)/stamps/eco_repair
 	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ECO_STEP=repair $(PART_ECO_ENV) $(RUN) 5_3_eco_repair \

@@ -1,6 +1,8 @@
-# Partition ECO on the routed database, in three steps (ECO_STEP):
-#   repair  extracted parasitics; a buffer at each bare port and the port registers' leaf
-#           drivers sized toward the mean arrival (flow/common/eco_fixes.tcl); then electrical,
+# Partition ECO on the routed database, in four steps (ECO_STEP):
+#   edits   extracted parasitics; a buffer at each bare port and the port registers' leaf
+#           drivers moved up or down the tree toward the mean arrival (flow/common/eco_fixes.tcl)
+#           (5_3_eco_edits.odb)
+#   repair  extracted parasitics, then electrical,
 #           hold and bounded setup repair against plain port delays; only new and resized
 #           cells move; the nets whose pins changed
 #           or whose cells moved lose their wires and are routed globally again, the rest
@@ -26,7 +28,7 @@ if { $step eq "clock" } {
 }
 source $flow_dir/tns_part/settings.tcl
 file mkdir $build/reports
-read_db $build/[dict get {repair 5_2_route.odb clock 5_3_eco_grt.odb route 5_3_eco_clk.odb} $step]
+read_db $build/[dict get {edits 5_2_route.odb repair 5_3_eco_edits.odb clock 5_3_eco_grt.odb route 5_3_eco_clk.odb} $step]
 if { $step ne "clock" } {
   source $flow_dir/common/design_setup.tcl
 } else {
@@ -74,16 +76,20 @@ proc report_slack { label } {
   }
 }
 
-if { $step eq "repair" } {
-  # Extraction of the routed database; unchanged nets keep these parasitics, changed
-  # nets get global route estimates
+if { $step in {edits repair} } {
+  # Extraction of the database that the step reads; unchanged nets keep these parasitics,
+  # changed nets (and those that an earlier step left without wires) get global route
+  # estimates
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build/5_3_eco_before.spef
+  set spef $build/[expr { $step eq "edits" ? "5_3_eco_edits.spef" : "5_3_eco_before.spef" }]
+  write_spef $spef
+  global_route -start_incremental
   create_clock -name clk -period 1000 [get_ports clk]
   set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
   foreach corner {slow fast} {
-    read_spef -corner $corner $build/5_3_eco_before.spef
+    read_spef -corner $corner $spef
   }
   set ::clock_tree_built 1
   source $flow_dir/common/port_delays.tcl
@@ -94,7 +100,7 @@ if { $step eq "repair" } {
   set_false_path -hold -to [all_outputs]
   report_slack "before"
 
-  # Each instance's master and origin, and each net's pins, to find what the repair touched
+  # Each instance's master and origin, and each net's pins, to find what the step touched
   set before_master {}
   set before_location {}
   foreach inst [$block getInsts] {
@@ -111,50 +117,32 @@ if { $step eq "repair" } {
     }
   }
 
-  # Bare ports and port-register skew, on the extracted parasitics (flow/common/eco_fixes.tcl).
-  # These edits come before the resizer's incremental session: made inside it, they left
-  # its parasitics inconsistent (EST-0104), and estimate_parasitics did not mend that.
-  source $flow_dir/common/eco_fixes.tcl
-  set port_edits [buffer_bare_ports [env_or ECO_SCAN_IN_STAGES 4]]
-  lappend port_edits {*}[fix_port_skew clk slow [env_or ECO_PORT_SKEW_PS 40] 3]
-  puts "eco: [llength $port_edits] port and clock edits"
-  report_slack "after port edits"
+  if { $step eq "edits" } {
+    # Bare ports and port-register skew (flow/common/eco_fixes.tcl), edited in the database.
+    # They have a session of their own: any resizer command after such edits stops with
+    # EST-0104 (inconsistent parasitics), which estimate_parasitics does not mend.
+    source $flow_dir/common/eco_fixes.tcl
+    set port_edits [buffer_bare_ports [env_or ECO_SCAN_IN_STAGES 4]]
+    lappend port_edits {*}[fix_port_skew clk slow [env_or ECO_PORT_SKEW_PS 40] 3]
+    puts "eco: [llength $port_edits] port and clock edits"
+  } else {
+    # Electrical repair: slew misses on long nets that no repair saw after routing. Changed
+    # nets are estimated from global route, which reads shorter than the routed wires, hence
+    # the margin (part_route_4: 92 pins over at sign-off)
+    repair_design -slew_margin [env_or ECO_SLEW_MARGIN_PCT 10]
+    report_slack "after repair_design"
 
-  # The new cells legalized alone, then a full global route, which the incremental session
-  # needs once the netlist has changed (EST-0005 without it)
-  set new_cells {}
-  foreach inst [$block getInsts] {
-    if { ![dict exists $before_master [$inst getName]] } {
-      lappend new_cells [$inst getName]
-    }
+    # Hold, with setup allowed to stay as it is: the request-port registers and the paths
+    # inside that the tree left short
+    repair_timing -hold -hold_margin [env_or ECO_HOLD_MARGIN_PS 10] -skip_last_gasp \
+      -max_buffer_percent 10 -verbose
+    report_slack "after hold repair"
+
+    # Setup, bounded
+    repair_timing -setup -skip_last_gasp -skip_gate_cloning -setup_margin [env_or ECO_SETUP_MARGIN_PS 5] \
+      -max_passes [env_or ECO_SETUP_PASSES 50] -repair_tns [env_or ECO_SETUP_TNS_PCT 100] -verbose
+    report_slack "after setup repair"
   }
-  legalize_only $new_cells
-  global_route -congestion_report_file $build/reports/congestion_eco_edits.rpt
-
-  # The resizer's session: global route estimates for the nets it changes, extraction for
-  # the rest
-  global_route -start_incremental
-  estimate_parasitics -global_routing
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/5_3_eco_before.spef
-  }
-
-  # Electrical repair: slew misses on long nets that no repair saw after routing. Changed
-  # nets are estimated from global route, which reads shorter than the routed wires, hence
-  # the margin (part_route_4: 92 pins over at sign-off)
-  repair_design -slew_margin [env_or ECO_SLEW_MARGIN_PCT 10]
-  report_slack "after repair_design"
-
-  # Hold, with setup allowed to stay as it is: the request-port registers and the paths
-  # inside that the tree left short
-  repair_timing -hold -hold_margin [env_or ECO_HOLD_MARGIN_PS 10] -skip_last_gasp \
-    -max_buffer_percent 10 -verbose
-  report_slack "after hold repair"
-
-  # Setup, bounded
-  repair_timing -setup -skip_last_gasp -skip_gate_cloning -setup_margin [env_or ECO_SETUP_MARGIN_PS 5] \
-    -max_passes [env_or ECO_SETUP_PASSES 50] -repair_tns [env_or ECO_SETUP_TNS_PCT 100] -verbose
-  report_slack "after setup repair"
 
   # Only new and resized cells move
   set changed_cells {}
@@ -204,9 +192,7 @@ if { $step eq "repair" } {
   }
   puts "eco: [dict size $moved] instances new, resized or moved; $touched more nets lose their wires; $unwired nets to route"
   global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
-  # Every net without wires needs guides for the route step; the edits made ahead of the
-  # incremental session are not among the router's changed nets, so where any lacks guides
-  # the whole design is routed globally again (the wired nets keep their wires)
+  # Every net without wires needs guides for the route step
   set unguided 0
   foreach net [$block getNets] {
     if { ![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
@@ -216,12 +202,12 @@ if { $step eq "repair" } {
   }
   puts "eco: $unguided nets to route have no guides"
   if { $unguided > 0 } {
-    global_route -congestion_report_file $build/reports/congestion_eco_full.rpt
+    error "eco: $unguided nets without wires have no guides for the route step"
   }
   # Every net on global route estimates now, which read somewhat worse than extraction
   estimate_parasitics -global_routing
   report_slack "eco at global route"
-  write_db $build/5_3_eco_grt.odb
+  write_db $build/[expr { $step eq "edits" ? "5_3_eco_edits.odb" : "5_3_eco_grt.odb" }]
 } elseif { $step eq "clock" } {
   # Long clock wires to a few far sinks (the lockup latches on the root's wire buffer, the
   # result registers at the ends of their gate's branches): each driver whose sinks are over
