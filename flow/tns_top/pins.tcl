@@ -12,8 +12,8 @@ set dbu [$block getDefUnits]
 set die_top [expr { [[$block getDieArea] yMax] / double($dbu) }]
 set spine_left [expr { [[[$block findInst u_part0] getBBox] xMax] / double($dbu) + $partition_halo }]
 set spine_right [expr { [[[$block findInst u_part4] getBBox] xMin] / double($dbu) - $partition_halo }]
-set clock_pin_x [expr { ([[lindex [[$block findBTerm clk] getBPins] 0] getBBox] xMin] \
-  + [[lindex [[$block findBTerm clk] getBPins] 0] getBBox] xMax]) / 2.0 / $dbu }]
+set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set clock_pin_x [expr { ([$clock_box xMin] + [$clock_box xMax]) / 2.0 / $dbu }]
 
 # Each lane's fields that the logic reads: row ID and key (bits 63:0), group (74:64) and kind
 # (127:126); bits 125:75 are ignored by the lane layout
