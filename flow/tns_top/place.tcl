@@ -18,8 +18,9 @@ source $flow_dir/common/design_setup.tcl
 read_sdc $sdc_file
 
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+# The pins stand where the floorplan put them (flow/tns_top/pins.tcl): the stream buses one by
+# one at the spine's ends, the rest west of it
 global_placement -skip_io -density $place_density
-source $flow_dir/tns_top/pins.tcl
 global_placement -timing_driven -density $place_density
 write_db $build/3_1_global_place.odb
 
