@@ -282,6 +282,19 @@ $(PART)/6_final.gds: $(PART)/stamps/gds
 	mv $@.tmp $@
 
 # Picture of the routed partition
+# Pin plans of the floorplans: every signal pin coloured by group, the pin edges magnified
+runs/tns_part_pins.png: $(PART)/2_floorplan.odb flow/pin_plan.tcl flow/pin_plan.py
+	DB=$(PART)/2_floorplan.odb LISTING=$(PART)/reports/pin_plan.txt \
+	  $(RUN) 2_pin_plan $(PART)/logs/2_pin_plan.log $(OPENROAD) flow/pin_plan.tcl
+	klayout -zz -rd listing=$(PART)/reports/pin_plan.txt -rd design=tns_part -rd image=$@ -rd width=500 \
+	  -r flow/pin_plan.py
+
+runs/tns_top_pins.png: $(TOP)/2_floorplan.odb flow/pin_plan.tcl flow/pin_plan.py
+	DB=$(TOP)/2_floorplan.odb LISTING=$(TOP)/reports/pin_plan.txt \
+	  $(RUN) 2_pin_plan $(TOP)/logs/2_pin_plan.log $(OPENROAD) flow/pin_plan.tcl
+	klayout -zz -rd listing=$(TOP)/reports/pin_plan.txt -rd design=tns_top -rd image=$@ -rd width=800 \
+	  -r flow/pin_plan.py
+
 runs/tns_part_routed.png: $(PART)/6_final.gds flow/gds_image.py
 	klayout -zz -rd gds=$(PART)/6_final.gds -rd image=$@ -rd width=400 -r flow/gds_image.py
 

@@ -24,9 +24,10 @@ windows = {
     # region (um) and magnification along x and y; the windows stand to the right of the die,
     # one above the other: the spine's foot, its head, and the south-west corner where rows land
     # when the spine's tracks run out
-    "tns_top": [((155.0, -0.5, 220.0, 4.0), (6.0, 30.0)), ((155.0, 978.3, 220.0, 983.3), (6.0, 30.0)),
-                ((-0.5, -0.5, 64.5, 4.0), (6.0, 30.0))],
-    "tns_part": [((-0.5, 0.0, 3.0, 243.0), (40.0, 2.0))],
+    "tns_top": [((155.0, -0.5, 220.0, 4.0), (6.0, 30.0), "spine foot, x 155-220 um"),
+                ((155.0, 978.3, 220.0, 983.3), (6.0, 30.0), "spine head, x 155-220 um"),
+                ((-0.5, -0.5, 64.5, 4.0), (6.0, 30.0), "south edge, x 0-65 um")],
+    "tns_part": [((-0.5, 0.0, 1.0, 243.0), (40.0, 2.0), "west edge")],
 }[design]
 lane_colors = [0xd02020, 0xf06080, 0xa00060, 0xff9090]
 
@@ -91,7 +92,7 @@ for name, _, box in pins:
 # Magnified windows
 x_at = die[2] + 0.08 * width_um
 y_at = die[1]
-for (wx0, wy0, wx1, wy1), (scale_x, scale_y) in windows:
+for (wx0, wy0, wx1, wy1), (scale_x, scale_y), title in windows:
     def place(x, y):
         return x_at + (x - wx0) * scale_x, y_at + (y - wy0) * scale_y
     fx0, fy0 = place(wx0, wy0)
@@ -107,13 +108,14 @@ for (wx0, wy0, wx1, wy1), (scale_x, scale_y) in windows:
         x0, y0, x1, y1 = pin_shape(box, 0.4)
         if x1 > wx0 and x0 < wx1 and y1 > wy0 and y0 < wy1:
             top.shapes(layers[group_of(name)[0]]).insert(box_um(*place(max(x0, wx0), max(y0, wy0)), *place(min(x1, wx1), min(y1, wy1))))
+    top.shapes(layers["frame"]).insert(pya.Text(title, pya.Trans(round(fx0 / layout.dbu), round((fy1 + 0.005 * height_um) / layout.dbu))))
     y_at = fy1 + 0.04 * height_um
 
 # Legend: a swatch and the group's name for each group
 legend_y = die[1] - 0.05 * height_um
 for index, key in enumerate([key for key in colors if key not in ("die", "macro", "frame")]):
-    x = die[0] + (index % 3) * 0.7 * width_um
-    y = legend_y - (index // 3) * 0.03 * height_um
+    x = die[0] + (index % 2) * 0.6 * width_um
+    y = legend_y - (index // 2) * 0.03 * height_um
     top.shapes(layers[key]).insert(box_um(x, y, x + 0.04 * width_um, y + 0.015 * height_um))
     top.shapes(layers[key]).insert(pya.Text(key, pya.Trans(round((x + 0.05 * width_um) / layout.dbu), round(y / layout.dbu))))
 
