@@ -258,6 +258,17 @@ if { $step in {edits repair} } {
     }
   }
   puts "eco route: $unwired nets to route"
+  # The router routes every net that has guides, over the old wires of the others, which gave
+  # 775,188 violations a third of the way through its first pass; the wired nets' guides go,
+  # so that it routes only the nets without wires
+  set cleared 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]] > 0 } {
+      $net clearGuides
+      incr cleared
+    }
+  }
+  puts "eco route: guides taken off $cleared wired nets"
   detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
   write_db $build/5_3_eco.odb
 }
