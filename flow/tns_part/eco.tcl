@@ -258,17 +258,30 @@ if { $step in {edits repair} } {
     }
   }
   puts "eco route: $unwired nets to route"
-  # The router routes every net that has guides, over the old wires of the others, which gave
-  # 775,188 violations a third of the way through its first pass; the wired nets' guides go,
-  # so that it routes only the nets without wires
-  set cleared 0
-  foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]] > 0 } {
-      $net clearGuides
-      incr cleared
+  # Kept wires did not serve: a third of the way through its first pass the router counted
+  # 775,188 violations with every net's guides and 775,250 with only the unwired nets' guides,
+  # and 1,739,398 at four fifths, over wires that had routed clean. So every signal net loses its
+  # wires and is routed again along the guides of the incremental global route, as the
+  # routed stage was; ECO_ROUTE_ALL=0 keeps them and takes the kept nets' guides off.
+  if { [env_or ECO_ROUTE_ALL 1] } {
+    set destroyed 0
+    foreach net [$block getNets] {
+      if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
     }
+    puts "eco route: wires taken off $destroyed more nets; every signal net is routed again"
+  } else {
+    set cleared 0
+    foreach net [$block getNets] {
+      if { ![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]] > 0 } {
+        $net clearGuides
+        incr cleared
+      }
+    }
+    puts "eco route: guides taken off $cleared wired nets"
   }
-  puts "eco route: guides taken off $cleared wired nets"
   detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
   write_db $build/5_3_eco.odb
 }
