@@ -69,8 +69,17 @@ $(TOP)/stamps/grt: $(TOP)/4_cts.odb FORCE
 $(TOP)/5_1_grt.odb: $(TOP)/stamps/grt
 	$(TOP_ENV) ROUTE_STEP=global $(RUN) 5_1_grt $(TOP)/logs/5_1_grt.log $(OPENROAD) flow/tns_top/route.tcl
 
-$(TOP)/stamps/route: $(TOP)/5_1_grt.odb FORCE
-	@$(STAMP) $@ $(TOP)/5_1_grt.odb $(TOP_STAGE_INPUTS) flow/tns_top/route.tcl
+# Setup at global route with the slow corner alone
+$(TOP)/stamps/grt_setup: $(TOP)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_1_grt.odb $(TOP_STAGE_INPUTS) flow/tns_top/grt_setup.tcl \
+	  flow/common/libraries_corner.tcl flow/common/port_delays.tcl
+
+$(TOP)/5_1_grt_setup.odb: $(TOP)/stamps/grt_setup
+	BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) PART_LIB=$(TOP_PART_LIB_SLOW) $(RUN) 5_1_grt_setup \
+	  $(TOP)/logs/5_1_grt_setup.log $(OPENROAD) flow/tns_top/grt_setup.tcl
+
+$(TOP)/stamps/route: $(TOP)/5_1_grt_setup.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_1_grt_setup.odb $(TOP_STAGE_INPUTS) flow/tns_top/route.tcl
 
 $(TOP)/5_2_route.odb: $(TOP)/stamps/route
 	$(TOP_ENV) ROUTE_STEP=detailed $(RUN) 5_2_route $(TOP)/logs/5_2_route.log \

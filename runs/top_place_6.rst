@@ -1,0 +1,43 @@
+top_place_6: the top with its stream pins placed one by one, through global route
+===============================================================================
+
+``top_place_5`` with one change, the pins (``flow/tns_top/pins.tcl``, commit ``49e14cf`` and
+the two after it; built with ``f8d59d8``): the 308 read ``in_data`` bits with ``in_valid`` and ``in_ready`` on every
+second M5 track at the spine's foot in lane and bit order, ``out_*`` likewise at its head, the
+TAP, reset, scan and unread ``in_data`` pins on the south edge west of the spine, and placement
+keeps the floorplan's pins (``runs/tns_top_pins.png``). Same partition views (``part_route_4``),
+same RTL, 6 threads. Stage times: floorplan 23 s, placement 675 s, tree 76 s, two-corner repair
+300 s, slow-corner setup 194 s, clock-pin slew 62 s, global route with repair 2,194 s.
+
+===================================== ================= =================
+Figure (flow estimates)               top_place_5       top_place_6
+===================================== ================= =================
+Setup before the slow-corner stage    -558.3 ps         -315.2 ps
+Setup after the slow-corner stage     -171.0 ps         -0.1 ps
+Setup at global route, SS             -183.1 ps (61)    -52.6 ps (45)
+Setup TNS at global route, SS         -3.5 ns           -0.49 ns
+Hold at global route, SS / FF         0.0 / 0.0         0.0 / 0.0
+Hold buffers at global route          n/a               2,636
+Overflow at global route              0                 0
+Cells after global route              50,590            49,046
+Clock-pin slew after its stage, TT    72.3 ps           160.7 ps
+===================================== ================= =================
+
+With the rows entering at the spine's foot, the ingress hash meets timing: the slow-corner stage
+ended at -0.1 ps, on a queue's slot-gate enable. At global route the worst paths are inside the
+spine nodes' request queues, from a queue's ``write_index`` register through the slot decode to
+the slot gates' enables (-52.6 ps, 45 endpoints), on nets whose slew global-route parasitics put
+at 196 to 275 ps::
+
+     17   15.5  195.9  144.7 1227.5 ^ u_node2.g_side[0].u_queue.write_index[0]$_SDFF_PN0_/QN
+      3   17.1  274.5  121.3 1597.5 ^ _44039_/Y (NAND2x1_ASAP7_75t_R)
+                     9.5 1831.7 v u_node2.g_side[0].u_queue.g_slot[1].u_gate.u_icg/ENA
+                          -52.6   slack (VIOLATED)
+
+The global-route stage makes no setup moves at the top (one plain port delay cannot serve both
+corners there), so these paths had no setup repair on global-route parasitics. A setup repair
+with the slow corner alone after global route is the next step, ahead of detailed routing.
+The clock-pin slew stage left 160.7 ps at typical on one pin (``top_place_5``: 72.3 ps); that
+pin was not traced in this run.
+
+Not run: detailed route, sign-off, flat timing. The top of record stays ``top_route_2``.
