@@ -31,13 +31,17 @@ Run                      Stage reached     WNS (ps)  TNS (ns)   Hold     Overflo
 ``part_route_4`` (route) global route      -7.2      -0.1       0.0      0        n/a   59,530   8,027
 ``part_route_4``         GDS, sign-off     -39.0     -1.2       -11.7    0        open  59,530   8,027
 ``top_place_4``          global route      -138.1    -2.9       0.0      0        n/a   n/a      n/a
+``top_place_5``          global route      -183.1    -3.5       0.0      0        n/a   50,590   n/a
+``top_place_6``          global route      -52.6     -0.5       0.0      0        n/a   49,046   n/a
+``top_place_6`` (setup)  global route      -11.2     -0.0       not run  0        n/a   n/a      n/a
 ======================== ================= ========= ========== ======== ======== ===== ======== ===========
 
 Records: :doc:`part_synth_1`, :doc:`part_place_2`, :doc:`top_synth_1`, :doc:`queue_depth`,
 :doc:`check_floorplan`, :doc:`own_checks`, :doc:`part_route_1`, :doc:`part_route_2`, :doc:`top_route_1`,
 :doc:`part_eco_1`, :doc:`top_route_2`, :doc:`top_pdn_trial`,
 :doc:`part_eco_2`, :doc:`top_route_3`, :doc:`part_pdn_trial`, :doc:`part_synth_2`,
-:doc:`part_cts_trial`, :doc:`part_route_4`, :doc:`top_place_4`.
+:doc:`part_cts_trial`, :doc:`part_route_4`, :doc:`top_place_4`, :doc:`top_place_5`,
+:doc:`top_place_6`, :doc:`part_eco_3`.
 ``part_route_2`` figures are sign-off's, extracted (setup func slow, hold func fast); DRC
 counts the rules that sign-off judges. ``part_route_3`` is the count-gate RTL change with
 repair after the tree, stopped in hold repair (its hold figure is the flow's, with the port

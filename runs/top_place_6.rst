@@ -15,6 +15,7 @@ Figure (flow estimates)               top_place_5       top_place_6
 Setup before the slow-corner stage    -558.3 ps         -315.2 ps
 Setup after the slow-corner stage     -171.0 ps         -0.1 ps
 Setup at global route, SS             -183.1 ps (61)    -52.6 ps (45)
+Setup after its slow-corner repair    not run           -11.2 ps (1)
 Setup TNS at global route, SS         -3.5 ns           -0.49 ns
 Hold at global route, SS / FF         0.0 / 0.0         0.0 / 0.0
 Hold buffers at global route          n/a               2,636
@@ -35,8 +36,15 @@ at 196 to 275 ps::
                           -52.6   slack (VIOLATED)
 
 The global-route stage makes no setup moves at the top (one plain port delay cannot serve both
-corners there), so these paths had no setup repair on global-route parasitics. A setup repair
-with the slow corner alone after global route is the next step, ahead of detailed routing.
+corners there), so these paths had no setup repair on global-route parasitics. The flow now has
+that repair as a stage of its own after global route (``flow/tns_top/grt_setup.tcl``, 476 s on
+4 threads, ``f8b4004``): the slow corner alone, the design routed globally again, 600 moves at
+most, the changed nets routed again incrementally. On this run it read -77.6 ps (65 endpoints,
+TNS -0.65 ns) after its fresh global route and ended at -11.2 ps on a single endpoint
+(``u_ingress.beat[68]``), with 24 buffers inserted, 4 removed, 80 cells resized (70 of them to
+a faster Vt) and 15 pin swaps. Hold was not timed again after it; the fast corner's hold after
+this stage is open. With setup nearly met and no overflow, the top is ready for detailed
+routing.
 The clock-pin slew stage left 160.7 ps at typical on one pin (``top_place_5``: 72.3 ps); that
 pin was not traced in this run.
 
