@@ -78,12 +78,23 @@ and slew on the `scan_en` net stay open for the ECO stage.
 
 The top of record is still `top_route_2`, which HEAD's top flow no longer rebuilds as
 recorded; `top_route_3` is the latest routed top (sign-off without drc). Neither was built with
-the new partition, so the top must be run again from the new partition's views: its flow now
-has the rows in at the spine's foot and results out at its head in lane and bit order, repair at
-global route, clock-pin slew mended before routing and a 47.5 um spine. `top_place_4` took these
-through global route on the new partition's abstract: setup -138.1 ps at the slow corner on the
-ingress hash, hold met. It also showed that setup repair at the top must run with one corner
-loaded at a time (`runs/top_place_4.rst`).
+the new partition. This round took the top, with HEAD's flow and `part_route_4`'s views,
+through global route twice:
+
+- `top_place_5` repaired setup with the slow corner alone after the tree (one plain port delay
+  had made every input look 320 ps late at the fast corner in `top_place_4`) and read -183.1 ps
+  at global route on the ingress hash. Its pin plan picture showed why: the pin placer, given
+  an ordered group a lane, had put 109 to 135 of the read `in_data` bits at the spine's head,
+  982 um from the ingress.
+- `top_place_6` places the stream pins one by one (`flow/tns_top/pins.tcl`,
+  `runs/tns_top_pins.png`): the read `in_data` bits on every second M5 track at the spine's
+  foot in lane and bit order, `out_*` at its head. Setup after the slow-corner stage went from
+  -171.0 to -0.1 ps, -52.6 ps at global route (the queues' slot-gate enables), and -11.2 ps on
+  one endpoint after a new setup repair at global route with the slow corner alone
+  (`flow/tns_top/grt_setup.tcl`). Hold was met at global route before that last repair.
+
+The top is ready for detailed routing; that, its sign-off, flat timing and its views are the
+next runs.
 
 Open items, each with its figure, are in `signoff/pending`.
 
@@ -116,10 +127,11 @@ and Python 3 with pytest. `.ci/run` installs pytest and make where they are miss
 make ci              # every check of a landing (the test command)
 make place-part      # partition: synthesis, floorplan, placement, timing report, picture
 make route-part      # partition clock tree and routing
-make eco-part        # partition ECO on the routed database (repair, clock slew, route)
+make eco-part        # partition ECO on the routed database (port edits, repair, clock slew, route)
 make final-part      # fill, final database, GDS, routed picture (PART_ECO=1: from the ECO)
 make views-part      # partition LEF and Liberty per corner, one corner a session
 make place-top       # top: synthesis, floorplan, placement of the eight partitions
+make runs/tns_top_pins.png runs/tns_part_pins.png   # pin plan pictures of both floorplans
 make cts-top route-top final-top gds   # top trunk and trees, routing, finish, GDS, picture
 make views-top       # top LEF and Liberty per corner for chip integration
 make -k signoff      # signoff's full run at both levels, then make own-checks
