@@ -65,3 +65,19 @@ The step was meant to route only the 287 nets without wires. Twice the router co
 routed clean in ``part_route_4``; both runs were stopped. The step now takes every signal net's
 wires off and routes them all again along the guides (``ECO_ROUTE_ALL=1``), as the routed stage
 does. That run, on 14 threads:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 16451.
+   [INFO DRT-0199]   Number of violations = 2010.
+   [INFO DRT-0199]   Number of violations = 1435.
+   [INFO DRT-0199]   Number of violations = 40.
+   [INFO DRT-0199]   Number of violations = 10.
+   [INFO DRT-0199]   Number of violations = 10.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 19:55:57, elapsed time = 01:35:25, memory = 20537.27 (MB), peak = 25912.27 (MB)
+
+5,971 s in all (``part_route_4``'s route: 6,030 s on 12 threads, 16,730 violations after the
+first pass). Finish 187 s, GDS 20 s, extraction 80 s, the three timing views 152 to 161 s, each
+a session of its own, run side by side; the views check found no failure. 59,662 cells
+(``part_route_4``: 59,530), 7,180 flip-flops.
