@@ -177,7 +177,8 @@ functional runs hold off, and the idle ``else`` of the BIST engine's start test 
 ``tns_part_bist.v``, which its clock gate makes unreachable.
 
 ``signoff``'s mutants check passes at both levels on its default draw (top 30 of 30 and 20 of
-20, partition 29 of 30 and 19 of 20). Other draws passed with less margin (partition 27 of 30 and
+20, partition 29 of 30 and 19 of 20; the partition's sign-off run of ``part_eco_3`` drew 26 of 30
+and 19 of 20). Other draws passed with less margin (partition 27 of 30 and
 15 of 20 with ``--seed 1``, top 29 of 30 and 15 of 20 with ``--seed 2``). The survivors seen are
 listed here, because no test catches them yet.
 
@@ -197,6 +198,10 @@ BIST background select, BIST compare enable   With fault-free macros both backgr
                                               needed.
 ``res_id`` reset removed (top)                No stimulus found that shows the reset value at
                                               the pins.
+A merge select's ``ab_swap`` stuck at 0       Seen in the sign-off run of ``part_eco_3``
+(``u_merge.g_select[3]``)                     (survivor 4); not yet analysed, no test written.
+A select compare's ``greater_2[30]`` stuck    Seen in the same run (survivor 16); not yet
+at 1 (``u_merge.g_select[0]``)                analysed, no test written.
 ============================================= ===============================================
 
 Open

@@ -31,6 +31,7 @@ Run                      Stage reached     WNS (ps)  TNS (ns)   Hold     Overflo
 ``part_route_4`` (route) global route      -7.2      -0.1       0.0      0        n/a   59,530   8,027
 ``part_route_4``         GDS, sign-off     -39.0     -1.2       -11.7    0        open  59,530   8,027
 ``top_place_4``          global route      -138.1    -2.9       0.0      0        n/a   n/a      n/a
+``part_eco_3``           GDS, sign-off     -50.1     -2.1       -14.8    0        0     59,662   8,044
 ``top_place_5``          global route      -183.1    -3.5       0.0      0        n/a   50,590   n/a
 ``top_place_6``          global route      -52.6     -0.5       0.0      0        n/a   49,046   n/a
 ``top_place_6`` (setup)  global route      -11.2     -0.0       not run  0        n/a   n/a      n/a

@@ -81,3 +81,68 @@ does. That run, on 14 threads:
 first pass). Finish 187 s, GDS 20 s, extraction 80 s, the three timing views 152 to 161 s, each
 a session of its own, run side by side; the views check found no failure. 59,662 cells
 (``part_route_4``: 59,530), 7,180 flip-flops.
+
+Sign-off
+--------
+
+The full run (``signoff run signoff/tns_part.toml -j 12 --record``, about 33 minutes, from the
+build folder at ``3ff9c08``) ends ``SIGNOFF FAIL``: 25 checks pass, slack and electrical stay
+open, and clocks fails only because its pending row had nothing left under it (the row is now
+removed). drc passes on its draw of 85 of the die's 425 windows, as do LVS, routing (0 opens,
+0 violations, nothing above M6), equivalence and the RTL match (``scan_en`` = 0), crossings,
+grid, macros, power, IR drop, bench, coverage, mutants, gatesim, sdc, constrained and
+exceptions. ``runs/signoff.csv`` holds its figures.
+
+=============================== ============== ================================
+Figure (sign-off, extracted)    part_route_4   part_eco_3
+=============================== ============== ================================
+Setup WNS, func, SS (ps)        -39.0          -50.1
+Setup endpoints, TNS            115, -1.24 ns  120, -2.07 ns
+Hold WNS SS / TT / FF (ps)      -31.6 / -17.3  -3.9 / -11.4 / -14.8
+                                / -11.7
+Hold endpoints (FF)             2 (scan_in)    42 (req_key into req_key_q)
+Slew misses SS / TT / FF        92 / 79 / 111  0 / 0 / 24
+Ports without a buffer          3              0
+Port registers from mean, SS    58.3 ps        33.9 ps (TT 24.7, FF 20.1)
+Clock-pin slew at TT (ps)       42.6           42.2
+IR drop VDD / VSS               0.24% / 0.21%  0.25% / 0.21%
+Power (mW)                      84.5           84.5
+drc                             not run        pass (85 of 425 windows)
+Cells                           59,530         59,662
+=============================== ============== ================================
+
+What the ECO closed: the bare ports, the ``scan_in`` hold misses, the port-register skew and the
+slew misses at SS and TT. What it left or made:
+
+- Setup, -50.1 ps on 120 endpoints. The worst path now runs from the request buffer's read
+  pointer through the 256-entry read to the buffer banks' ``ce_in`` (``g_bank[7]``, whose
+  fakeram view is typical only and carries the 10% derate); merge stage 5 to 6 is among the
+  rest. The repair step had ended at +5.5 ps on the extracted parasitics of the old wires, but
+  the route step then routed every net again, so those wires are gone: the setup margin the
+  repair bought was spent by the new routing.
+- Hold at the request ports, -14.8 ps at FF on 42 endpoints. The three early leaves got a
+  buffer in front (``eco_skew_*``, about 38 ps at FF), which moved their port registers' clocks
+  toward the mean and took the same amount from the input hold of ``req_key`` and ``req_id``
+  into them. The repair step leaves input hold out (port hold has its own one-corner sessions
+  in the tree stage, which the ECO does not run), so nothing mended it. The ECO needs a port
+  hold session per corner after its repair step.
+- Slew at FF, 24 pins just over (0.3296 ns); the repair's 10% margin covered SS and TT.
+
+Own checks on the final database: layout figures at SS utilization 0.506 (pass), insertion
+293.8 to 426.4 ps (pass, limit 500), register skew 132.6 ps (fail, limit 115; 100.4 ps at
+typical passes); SLVT 23.9% of cells (pass, limit 35%); chain description 4 chains of 1,795 flops
+with DLLx1 lockups, and the scan shift simulation on the final netlist passes (7,198 shift
+cycles, 7,180 flops checked, 0 wrong).
+
+Mutants: the check passes (26 of 30, 19 of 20), with survivors in ``tns_part_exchange_group.v``
+(``u_merge.g_select[3].u_group.ab_swap`` stuck at 0) and ``tns_part_record_compare.v``
+(``greater_2[30]`` of a select's compare stuck at 1) besides the scoreboard's ``age`` bit listed
+before; no test has yet been written for the two new ones (``doc/verification.rst``).
+
+``part_eco_3`` is the partition of record: every check that ``part_route_4`` passed still
+passes, drc has run and passes, clocks passes, the bare ports, the ``scan_in`` hold misses and
+the slew misses at SS and TT are gone; setup is 11 ps worse and new hold misses stand at the
+request ports. Next: a port-hold
+session per corner in the ECO after its repair step, setup repair on the extracted parasitics
+of a routed database whose route is kept (an incremental detailed route that works on this
+kit, or an ECO whose changes fit the old wires), and the read-pointer path to the banks.

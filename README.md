@@ -24,22 +24,23 @@ run that gave them; runs are described in `runs/` and their table is `runs/READM
 | Partition throughput | at least 888 rows/kcycle | 889 | partition bench `workload`, `5df2f93` |
 | Merge latency | at most 15 cycles | 8 | partition bench `latency`, `5df2f93` |
 | BIST, all 96 macros | at most 20,000 cycles | 5,128 at the partition pins (final netlists of `top_route_3`, `part_route_2`) | `check-bist`, `658fff5` |
-| Partition cells | 75,000 bar | 59,605 at synthesis, 59,530 at global route | `part_synth_2`, `part_route_4`, `beef037` |
+| Partition cells | 75,000 bar | 59,605 at synthesis, 59,662 at the finish | `part_synth_2`, `part_eco_3` |
 | Partition die | at most 39,000 um2 | 38,955 (161.568 x 241.110 um) | `part_route_4` floorplan |
-| Partition scan chains | 4, within 5%, at most 2,000 | 4 x 1,795, lockups DLLx1 | `part_route_4` |
-| Partition setup, slow corner | at least 0 | -39.0 ps (115 endpoints; `part_route_2`: -313.6 ps) | `part_route_4`, sign-off, `7f56eb5` |
-| Partition hold | at least 0 | -31.6 ps SS, -11.7 ps FF on two `scan_in` ports (`part_route_2`: -94.2 / -69.9 ps) | `part_route_4`, sign-off |
-| Partition clock-pin slew at typical | at most 60 ps | 42.6 ps (`part_route_2`: 132 ps) | `part_route_4`, sign-off |
-| Partition port registers from the mean | at most 50 ps | 58.3 ps SS, 45.5 TT, 39.6 FF | `part_route_4`, sign-off |
-| Partition slew | at most 0.32 ns | 92 pins over at SS on the `scan_en` net (worst 0.384 ns) | `part_route_4`, sign-off |
-| Partition LVS, routing, equivalence, crossings | clean | clean; drc not yet run | `part_route_4`, sign-off |
-| Partition IR drop | at most 0.6% | 0.24% VDD / 0.21% VSS (`part_route_2`: 0.83% / 0.78%) | `part_route_4`, sign-off |
+| Partition scan chains | 4, within 5%, at most 2,000 | 4 x 1,795, lockups DLLx1; shift simulation on the final netlist passes | `part_eco_3`, own checks |
+| Partition setup, slow corner | at least 0 | -50.1 ps (120 endpoints; `part_route_4`: -39.0 ps, `part_route_2`: -313.6 ps) | `part_eco_3`, sign-off, `3ff9c08` |
+| Partition hold | at least 0 | -3.9 ps SS, -14.8 ps FF on the `req_key` ports (42 endpoints at FF; `part_route_4`: -31.6 / -11.7 ps on two `scan_in` ports) | `part_eco_3`, sign-off |
+| Partition clock-pin slew at typical | at most 60 ps | 42.2 ps (`part_route_2`: 132 ps) | `part_eco_3`, sign-off |
+| Partition port registers from the mean | at most 50 ps | 33.9 ps SS, 24.7 TT, 20.1 FF (`part_route_4`: 58.3 ps SS) | `part_eco_3`, sign-off |
+| Partition slew | at most 0.32 ns | 24 pins over at FF (worst 0.3296 ns), none at SS and TT (`part_route_4`: 92 at SS) | `part_eco_3`, sign-off |
+| Partition drc, LVS, routing, equivalence, crossings | clean | clean (drc on its draw of 85 of 425 windows) | `part_eco_3`, sign-off |
+| Partition IR drop | at most 0.6% | 0.25% VDD / 0.21% VSS (`part_route_2`: 0.83% / 0.78%) | `part_eco_3`, sign-off |
+| Partition register skew (own check) | at most 115 ps | 132.6 ps SS, 100.4 ps typical | `part_eco_3`, `scripts/layout_figures.tcl` |
 | Top setup, slow corner | at least 0 | -120.2 ps (`top_route_2`), -64.5 ps (`top_route_3`) | sign-off |
 | Top hold | at least 0 | -47.3 ps fast (`top_route_2`), -48.1 ps (`top_route_3`) | sign-off |
 | Top IR drop, bumps as sources | at most 1.8% | 1.74% / 1.64% | `top_route_3`, sign-off |
 | Top DRC, LVS | clean | clean | `top_route_2`, sign-off |
-| Top die | at most 369,000 um2 | 364,418 (`top_route_2`); 369,376 with the new partition and a 48 um spine, so the spine is now 47.5 um | `top_place_4` |
-| SLVT share | at most 35% of cells | 24.0% (partition at global route), 4.8% (top) | `part_route_4`, `top_route_3` |
+| Top die | at most 369,000 um2 | 364,418 (`top_route_2`); 368,526 (374.976 x 982.800 um) with the new partition and a 47.5 um spine | `top_place_6` floorplan |
+| SLVT share | at most 35% of cells | 23.9% (partition, final), 4.8% (top) | `part_eco_3`, `top_route_3` |
 | Flat timing, all 10 mode and corner sessions | setup and hold at least 0 | setup -313.6 ps slow, hold -73.1 ps slow and -61.7 ps fast on `part_route_2` with `top_route_2` | `scripts/flat_timing.sh` |
 
 Coverage of the RTL by the benches is 100% of lines at both levels and 99.3% (partition) and
@@ -56,23 +57,27 @@ forwarded so that the count gates take their enables from a register (proved equ
 pipeline had a design review (`doc/design_review.rst`, rows 17 to 29), whose findings were fixed
 in commits `d515799` to `5b54fb0` except row 21 (about 20 kept cells with no load in M5).
 
-The RTL is **frozen** at commit `5b54fb0`. The partition of this round (`part_route_4`) was
-built from commit `beef037`, whose RTL differs from the frozen one in two places that keep the
+The RTL is **frozen** at commit `5b54fb0`. The partition of record (`part_route_4` and its
+ECO `part_eco_3`) was synthesized from commit `beef037` (RTL unchanged up to `7f56eb5`), whose RTL differs from the frozen one in two places that keep the
 same logic at every register boundary: the fill read's forwarding sits beside the 256-way read
 instead of in front of it, and the fill-write register takes a one-hot group only when a write
-is made (row 17). A rebuild from HEAD makes its netlist from the frozen RTL.
+is made (row 17). `part_eco_3`'s sign-off ran its RTL match against the frozen RTL and passed
+(every output and register next state proved equal, with `scan_en` at 0). A rebuild from HEAD
+makes its netlist from the frozen RTL.
 
-The partition's flow now repairs setup and hold after the tree and again at global route
+The partition's flow repairs setup and hold after the tree and again at global route
 against plain port delays, mends hold at the ports one corner a session and clock-pin slew at
 the typical corner, copies clock gates among their registers, hangs each lockup latch on its
 chain's last leaf and stitches the chains again in clock-leaf order, groups its pins by port,
-bars DLLx2 and DLLx3, and has M5 straps every 2.7 um. `part_route_4` met setup after the tree
-(+0.2 ps, 233 endpoints mended), read -7.2 ps (18 endpoints) at global route with hold met, and
-routed to 0 violations in 6,030 s. It is the partition of record. Sign-off without drc passes
-LVS, routing, equivalence, the RTL match, crossings, grid, macros, power, IR drop and the die
-goal; setup (-39.0 ps on merge stage 5 to 6, where the stage gates' copies reach launch and
-capture up to 138 ps apart), hold on two `scan_in` ports, port-register skew at the slow corner
-and slew on the `scan_en` net stay open for the ECO stage.
+bars DLLx2 and DLLx3, and has M5 straps every 2.7 um. `part_route_4` routed to 0 violations
+with setup at -39.0 ps. Its ECO (`part_eco_3`, `make eco-part`) buffers bare ports, moves the
+port registers' leaf clocks toward the mean arrival, repairs slew, hold and setup on extracted
+parasitics, and routes the design again along the ECO's guides (kept wires gave the router
+hundreds of thousands of false violations on this kit). `part_eco_3` is the partition of
+record. Its sign-off passes 25 checks, drc, clocks, LVS, IR drop, bench, coverage, mutants and
+gatesim among them; setup (-50.1 ps, the request buffer's read to the banks' `ce_in`), input
+hold at the request ports (-14.8 ps at FF, from the ECO's clock moves, which its repair did
+not follow with port hold) and 24 slew pins at FF stay open (`runs/part_eco_3.rst`).
 
 ### Top
 
