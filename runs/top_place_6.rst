@@ -42,9 +42,18 @@ that repair as a stage of its own after global route (``flow/tns_top/grt_setup.t
 most, the changed nets routed again incrementally. On this run it read -77.6 ps (65 endpoints,
 TNS -0.65 ns) after its fresh global route and ended at -11.2 ps on a single endpoint
 (``u_ingress.beat[68]``), with 24 buffers inserted, 4 removed, 80 cells resized (70 of them to
-a faster Vt) and 15 pin swaps. Hold was not timed again after it; the fast corner's hold after
-this stage is open. With setup nearly met and no overflow, the top is ready for detailed
-routing.
+a faster Vt) and 15 pin swaps. Hold was not timed again in that stage.
+
+A timing session with one corner loaded at a time on ``5_1_grt_setup.odb`` (global route run
+again, plain port delays from that corner's mean, nothing repaired; a script outside the flow)
+read, at the fast corner, setup +116.6 ps and hold -78.1 ps on 702 endpoints, the worst from
+``in_data`` ports into the ingress skid registers; at typical, setup -7.3 ps, hold -87.1 ps
+(668 endpoints) and a worst clock-pin slew of 164 ps at ``u_tap.dr_shift[69]/CLK`` on the
+``tck`` tree. The top's repairs leave port hold out (one plain number cannot serve two
+corners), and unlike the partition's flow the top's has no one-corner port-hold stage yet, so
+the input ports' hold misses stand; how many of the 702 endpoints are inside the spine was not
+counted. Before detailed routing the top needs that port-hold stage at both corners, and the
+``tck`` tree's slew mended.
 The clock-pin slew stage left 160.7 ps at typical on one pin (``top_place_5``: 72.3 ps); that
 pin was not traced in this run.
 

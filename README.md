@@ -96,10 +96,14 @@ through global route twice:
   foot in lane and bit order, `out_*` at its head. Setup after the slow-corner stage went from
   -171.0 to -0.1 ps, -52.6 ps at global route (the queues' slot-gate enables), and -11.2 ps on
   one endpoint after a new setup repair at global route with the slow corner alone
-  (`flow/tns_top/grt_setup.tcl`). Hold was met at global route before that last repair.
+  (`flow/tns_top/grt_setup.tcl`). Hold was met at global route before that last repair, with
+  the ports left out; a one-corner timing session afterwards read -78.1 ps at FF on 702
+  endpoints, the worst from `in_data` into the ingress skid registers, and 164 ps of clock-pin
+  slew at typical on the `tck` tree.
 
-The top is ready for detailed routing; that, its sign-off, flat timing and its views are the
-next runs.
+Next for the top: a one-corner port-hold stage at both corners (the partition's flow has one,
+the top's not yet), the `tck` tree's slew, then detailed routing, sign-off, flat timing and its
+views on `part_eco_3`'s views.
 
 Open items, each with its figure, are in `signoff/pending`.
 
