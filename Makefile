@@ -166,7 +166,7 @@ $(PART)/4_2_repair.odb: $(PART)/stamps/cts_repair
 	  $(OPENROAD) flow/tns_part/cts.tcl
 
 $(PART)/stamps/cts: $(PART)/4_2_repair.odb FORCE
-	@$(STAMP) $@ $(PART)/4_2_repair.odb $(PART_CTS_INPUTS) flow/common/port_hold.tcl \
+	@$(STAMP) $@ $(PART)/4_2_repair.odb $(PART_CTS_INPUTS) flow/common/port_hold.tcl flow/common/corner_session.tcl \
 	  flow/common/clock_slew.tcl flow/common/clock_slew_stage.tcl
 
 $(PART)/4_cts.odb: $(PART)/stamps/cts

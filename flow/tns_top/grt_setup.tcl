@@ -4,36 +4,14 @@
 # routes it globally again, repairs setup on global-route parasitics against the slow corner's
 # plain port delays, legalizes, routes the changed nets again, writes 5_1_grt_setup.odb.
 set build $::env(BUILD_DIR)
-set flow_dir $::env(PROJECT)/flow
-set corner slow
-source $flow_dir/common/libraries_corner.tcl
-source $flow_dir/tns_top/settings.tcl
-if { [info exists ::env(PART_LIB)] && $::env(PART_LIB) ne "" } {
-  read_liberty $::env(PART_LIB)
-}
 file mkdir $build/reports
-read_db $build/5_1_grt.odb
-source $flow_dir/common/design_setup.tcl
+set level tns_top
+set corner slow
+set db_in $build/5_1_grt.odb
+set parasitics global_routing
+set congestion_report $build/reports/congestion_setup.rpt
+source $::env(PROJECT)/flow/common/corner_session.tcl
 
-# As in flow/tns_top/route.tcl
-set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-$max_layer 0.25
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion_setup.rpt
-
-create_clock -name clk -period 1000 [get_ports clk]
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-set ::clock_tree_built 1
-set ::plain_setup_corner $corner
-set ::plain_hold_corner $corner
-source $flow_dir/common/port_delays.tcl
-read_sdc $::env(SDC_FILE)
-puts "port delays counted from mean arrivals $::arrival_means"
-estimate_parasitics -global_routing
-
-set_false_path -setup -from [get_ports {scan_en test_mode}]
 report_worst_slack -max -digits 1
 report_tns -digits 1
 repair_timing -setup -skip_last_gasp -repair_tns $setup_repair_tns -max_iterations $setup_corner_moves

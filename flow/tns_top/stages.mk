@@ -41,7 +41,7 @@ $(TOP)/4_2_repair.odb: $(TOP)/stamps/cts
 # Setup with the slow corner alone, its port delays from that corner's mean arrival
 $(TOP)/stamps/setup_slow: $(TOP)/4_2_repair.odb FORCE
 	@$(STAMP) $@ $(TOP)/4_2_repair.odb $(TOP_STAGE_INPUTS) flow/common/libraries_corner.tcl \
-	  flow/common/setup_corner.tcl flow/common/port_delays.tcl
+	  flow/common/setup_corner.tcl flow/common/corner_session.tcl flow/common/port_delays.tcl
 
 $(TOP)/4_2_setup_slow.odb: $(TOP)/stamps/setup_slow
 	BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) LEVEL=tns_top PART_LIB=$(TOP_PART_LIB_SLOW) SETUP_CORNER=slow \
@@ -71,7 +71,7 @@ $(TOP)/5_1_grt.odb: $(TOP)/stamps/grt
 
 # Setup at global route with the slow corner alone
 $(TOP)/stamps/grt_setup: $(TOP)/5_1_grt.odb FORCE
-	@$(STAMP) $@ $(TOP)/5_1_grt.odb $(TOP_STAGE_INPUTS) flow/tns_top/grt_setup.tcl \
+	@$(STAMP) $@ $(TOP)/5_1_grt.odb $(TOP_STAGE_INPUTS) flow/tns_top/grt_setup.tcl flow/common/corner_session.tcl \
 	  flow/common/libraries_corner.tcl flow/common/port_delays.tcl
 
 $(TOP)/5_1_grt_setup.odb: $(TOP)/stamps/grt_setup
