@@ -37,7 +37,7 @@ TOP_RTL = $(sort $(wildcard rtl/top/*.v rtl/common/*.v))
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-part floorplan-part place-part synth-top floorplan-top place-top \
         check-floorplan check-place chains-part scan-sim-part xprop-rtl vt-share-part \
-        ci-flow ci clean-part clean-top cts-part route-part eco-part final-part
+        ci-flow ci clean-part clean-top cts-part route-part eco-part reroute-part final-part
 
 synth-part: $(PART)/1_synth.v
 floorplan-part: $(PART)/2_floorplan.odb
@@ -225,7 +225,7 @@ $(PART)/5_3_eco_edits.odb: $(PART)/stamps/eco_edits
 
 $(PART)/stamps/eco_repair: $(PART)/5_3_eco_edits.odb FORCE
 	@$(STAMP) $@ $(PART)/5_3_eco_edits.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl \
-	  flow/tns_part/eco.tcl flow/common/port_delays.tcl $(SETUP_TCL) $(PART_ECO_ENV)
+	  flow/tns_part/eco.tcl flow/common/eco_fixes.tcl flow/common/port_delays.tcl $(SETUP_TCL) $(PART_ECO_ENV)
 
 $(PART)/5_3_eco_grt.odb: $(PART)/stamps/eco_repair
 	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ECO_STEP=repair $(PART_ECO_ENV) $(RUN) 5_3_eco_repair \
@@ -233,7 +233,7 @@ $(PART)/5_3_eco_grt.odb: $(PART)/stamps/eco_repair
 
 ECO_CLOCK_SLEW_PS ?= 50
 $(PART)/stamps/eco_clock: $(PART)/5_3_eco_grt.odb FORCE
-	@$(STAMP) $@ $(PART)/5_3_eco_grt.odb flow/tns_part/eco.tcl flow/common/clock_slew.tcl flow/common/libraries_corner.tcl \
+	@$(STAMP) $@ $(PART)/5_3_eco_grt.odb flow/tns_part/eco.tcl flow/common/eco_fixes.tcl flow/common/clock_slew.tcl flow/common/libraries_corner.tcl \
 	  ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS)
 
 $(PART)/5_3_eco_clk.odb: $(PART)/stamps/eco_clock
@@ -241,16 +241,67 @@ $(PART)/5_3_eco_clk.odb: $(PART)/stamps/eco_clock
 	  $(RUN) 5_3_eco_clock $(PART)/logs/5_3_eco_clock.log $(OPENROAD) flow/tns_part/eco.tcl
 
 $(PART)/stamps/eco_route: $(PART)/5_3_eco_clk.odb FORCE
-	@$(STAMP) $@ $(PART)/5_3_eco_clk.odb flow/tns_part/eco.tcl $(SETUP_TCL)
+	@$(STAMP) $@ $(PART)/5_3_eco_clk.odb flow/tns_part/eco.tcl flow/common/eco_fixes.tcl $(SETUP_TCL)
 
 $(PART)/5_3_eco.odb: $(PART)/stamps/eco_route
 	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ECO_STEP=route $(RUN) 5_3_eco_route \
 	  $(PART)/logs/5_3_eco_route.log $(OPENROAD) flow/tns_part/eco.tcl
 
+# Second ECO round (flow/tns_part/reroute.tcl): the first round's database without wires, the
+# registers named by ECO_ADVANCE clocked from ECO_ADVANCE_LEVELS buffers higher, then global
+# route with its repairs, one-corner setup (with a margin) and hold repairs at global route,
+# and a detailed route. Finish with PART_ECO=2.
+ECO_ADVANCE ?= u_request_buffer.read_pointer*
+ECO_ADVANCE_LEVELS ?= 2
+REROUTE_SETUP_MARGIN_PS ?= 25
+REROUTE_HOLD_MARGIN_PS ?= 15
+PART_GRT_CORNER_INPUTS = $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl flow/common/grt_corner.tcl \
+  flow/common/corner_session.tcl flow/common/libraries_corner.tcl flow/common/port_delays.tcl $(SETUP_TCL)
+reroute-part: $(PART)/5_4_route.odb
+
+$(PART)/stamps/reroute_edits: $(PART)/5_3_eco.odb FORCE
+	@$(STAMP) $@ $(PART)/5_3_eco.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl \
+	  flow/tns_part/reroute.tcl flow/common/eco_fixes.tcl $(SETUP_TCL) \
+	  ECO_ADVANCE="$(ECO_ADVANCE)" ECO_ADVANCE_LEVELS=$(ECO_ADVANCE_LEVELS)
+
+$(PART)/5_4_edits.odb: $(PART)/stamps/reroute_edits
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ECO_ADVANCE="$(ECO_ADVANCE)" ECO_ADVANCE_LEVELS=$(ECO_ADVANCE_LEVELS) \
+	  $(RUN) 5_4_edits $(PART)/logs/5_4_edits.log $(OPENROAD) flow/tns_part/reroute.tcl
+
+$(PART)/stamps/reroute_grt: $(PART)/5_4_edits.odb FORCE
+	@$(STAMP) $@ $(PART)/5_4_edits.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl \
+	  flow/tns_part/route.tcl flow/common/repair.tcl flow/common/port_delays.tcl $(SETUP_TCL)
+
+$(PART)/5_4_grt.odb: $(PART)/stamps/reroute_grt
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ROUTE_STEP=global DB_IN=$(PART)/5_4_edits.odb DB_OUT=$@ \
+	  ROUTE_TAG=_reroute $(RUN) 5_4_grt $(PART)/logs/5_4_grt.log $(OPENROAD) flow/tns_part/route.tcl
+
+$(PART)/stamps/reroute_corners: $(PART)/5_4_grt.odb FORCE
+	@$(STAMP) $@ $(PART)/5_4_grt.odb $(PART_GRT_CORNER_INPUTS) \
+	  SETUP_MARGIN=$(REROUTE_SETUP_MARGIN_PS) HOLD_MARGIN=$(REROUTE_HOLD_MARGIN_PS)
+
+$(PART)/5_4_grt_hold.odb: $(PART)/stamps/reroute_corners
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) LEVEL=tns_part GRT_REPAIR=setup CORNER=slow \
+	  GRT_SETUP_MARGIN_PS=$(REROUTE_SETUP_MARGIN_PS) DB_IN=$(PART)/5_4_grt.odb DB_OUT=$(PART)/5_4_grt_setup.odb \
+	  $(RUN) 5_4_grt_setup $(PART)/logs/5_4_grt_setup.log $(OPENROAD) flow/common/grt_corner.tcl
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) LEVEL=tns_part GRT_REPAIR=hold CORNER=fast \
+	  GRT_HOLD_MARGIN_PS=$(REROUTE_HOLD_MARGIN_PS) DB_IN=$(PART)/5_4_grt_setup.odb DB_OUT=$(PART)/5_4_grt_hold_fast.odb \
+	  $(RUN) 5_4_grt_hold_fast $(PART)/logs/5_4_grt_hold_fast.log $(OPENROAD) flow/common/grt_corner.tcl
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) LEVEL=tns_part GRT_REPAIR=hold CORNER=slow \
+	  GRT_HOLD_MARGIN_PS=$(REROUTE_HOLD_MARGIN_PS) DB_IN=$(PART)/5_4_grt_hold_fast.odb DB_OUT=$@ \
+	  $(RUN) 5_4_grt_hold_slow $(PART)/logs/5_4_grt_hold_slow.log $(OPENROAD) flow/common/grt_corner.tcl
+
+$(PART)/stamps/reroute_route: $(PART)/5_4_grt_hold.odb FORCE
+	@$(STAMP) $@ $(PART)/5_4_grt_hold.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/route.tcl $(SETUP_TCL)
+
+$(PART)/5_4_route.odb: $(PART)/stamps/reroute_route
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ROUTE_STEP=detailed DB_IN=$(PART)/5_4_grt_hold.odb DB_OUT=$@ \
+	  ROUTE_TAG=_reroute $(RUN) 5_4_route $(PART)/logs/5_4_route.log $(OPENROAD) flow/tns_part/route.tcl
+
 # Partition finish: fill, final database and DEF, extracted timing, then the GDS. It reads the
-# routed database, or with PART_ECO=1 the ECO's (whose detailed route has not converged yet).
+# routed database, with PART_ECO=1 the ECO's, with PART_ECO=2 the second ECO round's.
 PART_ECO ?= 0
-PART_ROUTED = $(if $(filter 1,$(PART_ECO)),$(PART)/5_3_eco.odb,$(PART)/5_2_route.odb)
+PART_ROUTED = $(if $(filter 2,$(PART_ECO)),$(PART)/5_4_route.odb,$(if $(filter 1,$(PART_ECO)),$(PART)/5_3_eco.odb,$(PART)/5_2_route.odb))
 final-part: $(PART)/6_final.gds runs/tns_part_routed.png
 
 $(PART)/stamps/final: $(PART_ROUTED) FORCE

@@ -1,8 +1,44 @@
 # Clock pins over a slew limit at the loaded corner: a driver whose slow sinks are most of its
 # near sinks becomes stronger, which keeps the tree's depth; otherwise the slow sinks get a
 # buffer of their own at their centroid, fed from their old driver. Far sinks sit behind wire
-# resistance, which a stronger driver does not mend. Returns the new and resized cells.
-proc fix_clock_slew { limit prefix } {
+# resistance, which a stronger driver does not mend. With span (um) over 0, a driver's slow
+# sinks are first cut into groups whose bounding box is at most span wide and high, in order
+# along the longer side of their spread, and each group gets a buffer of its own: top_place_6
+# left 160.7 ps at typical on the tck tree, whose sinks run the length of the spine, with one
+# buffer at their centroid. Returns the new and resized cells.
+proc clock_slew_groups { pins dbu span } {
+  set points {}
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    lappend points [list $pin [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] \
+      [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+  }
+  if { $span <= 0 } {
+    return [list $points]
+  }
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set index [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+  set groups {}
+  set group {}
+  foreach point [lsort -real -index $index $points] {
+    set trial [linsert $group end $point]
+    set txs [lmap p $trial { lindex $p 1 }]
+    set tys [lmap p $trial { lindex $p 2 }]
+    if { [llength $group] > 0 && ([tcl::mathfunc::max {*}$txs] - [tcl::mathfunc::min {*}$txs] > $span
+                                  || [tcl::mathfunc::max {*}$tys] - [tcl::mathfunc::min {*}$tys] > $span) } {
+      lappend groups $group
+      set group [list $point]
+    } else {
+      set group $trial
+    }
+  }
+  lappend groups $group
+  return $groups
+}
+
+proc fix_clock_slew { limit prefix { span 0 } } {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set buffer_cell BUFx8_ASAP7_75t_[string map {VT ""} [lindex $::vts 0]]
@@ -51,23 +87,29 @@ proc fix_clock_slew { limit prefix } {
         continue
       }
       # Made by hand: insert_buffer crashes in the placer's legality check here
-      set name ${prefix}_$index
-      set iterms [lmap pin $pins { sta::sta_to_db_pin $pin }]
-      set source [[lindex $iterms 0] getNet]
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] $name]
-      set net [odb::dbNet_create $block ${name}_net]
-      $net setSigType CLOCK
-      foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $net
+      foreach group [clock_slew_groups $pins $dbu $span] {
+        set name ${prefix}_$index
+        set gxs [lmap point $group { lindex $point 1 }]
+        set gys [lmap point $group { lindex $point 2 }]
+        set x [expr { [tcl::mathop::+ {*}$gxs] / [llength $gxs] }]
+        set y [expr { [tcl::mathop::+ {*}$gys] / [llength $gys] }]
+        set iterms [lmap point $group { sta::sta_to_db_pin [lindex $point 0] }]
+        set source [[lindex $iterms 0] getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        foreach iterm $iterms {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+        $buffer setPlacementStatus PLACED
+        lappend new_buffers $name
+        puts [format "eco clock: %s drives %d sinks of %s at (%.1f, %.1f)" $name [llength $iterms] $driver $x $y]
+        incr index
       }
-      [$buffer findITerm A] connect $source
-      [$buffer findITerm Y] connect $net
-      $buffer setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
-      $buffer setPlacementStatus PLACED
-      lappend new_buffers $name
-      puts [format "eco clock: %s drives %d sinks of %s at (%.1f, %.1f)" $name [llength $pins] $driver $x $y]
-      incr index
     }
 
   }

@@ -1,6 +1,7 @@
 # Clock-pin slew at the typical corner, where sign-off holds it to 60 ps, mended before
 # routing with flow/common/clock_slew.tcl. Reads DB_IN, writes DB_OUT; LEVEL names the
-# settings, and at the top PART_LIB is the partition's typical model.
+# settings (clock_slew_target, and clock_slew_span where sinks spread), and at the top PART_LIB
+# is the partition's typical model.
 set build $::env(BUILD_DIR)
 set flow_dir $::env(PROJECT)/flow
 set corner typical
@@ -17,7 +18,7 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 source $flow_dir/common/clock_slew.tcl
-set cells [fix_clock_slew $clock_slew_target clkbuf_slew]
+set cells [fix_clock_slew $clock_slew_target clkbuf_slew [expr { [info exists clock_slew_span] ? $clock_slew_span : 0 }]]
 detailed_placement
 check_placement -verbose
 global_connect

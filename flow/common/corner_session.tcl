@@ -1,5 +1,5 @@
 # A timing session with one corner loaded, shared by flow/common/port_hold.tcl,
-# flow/common/setup_corner.tcl and flow/tns_top/grt_setup.tcl. The port delays are counted
+# flow/common/setup_corner.tcl and flow/common/grt_corner.tcl. The port delays are counted
 # from that corner's mean arrival: one plain number cannot serve two corners. The caller sets
 # level, corner, db_in and parasitics (placement, or global_routing, which routes the design
 # globally first, with congestion_report as its report).

@@ -8,7 +8,32 @@
 #                      port register's clock arrives within a bar of the mean at the slow corner
 #                      (part_route_4: 74 of 177 port registers over 50 ps, at 313 and 427 ps
 #                      against a mean of 371 ps)
-# Both return the names of the instances that they added or resized.
+#   advance_register_clocks
+#                      named registers clocked from a new buffer fed some levels higher up
+#                      the tree, so that their clock comes earlier (useful skew for a
+#                      launching register whose paths miss setup at every endpoint)
+# Each returns the names of the instances that it added or resized.
+
+# Detailed placement that moves only the named cells: every other placed cell is LOCKED around it
+proc legalize_only { names } {
+  set movable {}
+  foreach name $names {
+    dict set movable $name 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![$inst isFixed] && ![dict exists $movable [$inst getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+}
 
 proc eco_buffer_master { size } {
   return [[ord::get_db] findMaster BUF${size}_ASAP7_75t_[string map {VT ""} [lindex $::vts 0]]]
@@ -285,4 +310,70 @@ proc fix_port_skew { clock corner bar_ps rounds } {
     }
   }
   return [lsort -unique $changed]
+}
+
+# The registers whose instance names match one of patterns get their clock from a new buffer,
+# fed from the clock net levels buffers above their present leaf net, placed at their pins'
+# centroid; returns the new buffer's name. part_eco_3: u_request_buffer.read_pointer (3
+# registers) launched the 95 worst of the 120 setup misses at SS (to the banks' ce_in and we_in,
+# the pending slots, the counts), -50.1 ps, with its clock at 421.9 ps behind two buffers below
+# a leaf at 320 ps; the banks clocked it at 374 to 412 ps.
+proc advance_register_clocks { patterns levels name } {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set iterms {}
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if { [string match $pattern [$inst getName]] } {
+        set clock_pin [$inst findITerm CLK]
+        if { $clock_pin eq "NULL" } {
+          error "eco advance: [$inst getName] has no CLK pin"
+        }
+        lappend iterms $clock_pin
+        break
+      }
+    }
+  }
+  if { [llength $iterms] == 0 } {
+    error "eco advance: no register matches $patterns"
+  }
+  set leaf [[lindex $iterms 0] getNet]
+  foreach iterm $iterms {
+    if { [[$iterm getNet] getName] ne [$leaf getName] } {
+      error "eco advance: [[$iterm getInst] getName] is on [[$iterm getNet] getName], not on [$leaf getName]"
+    }
+  }
+  # levels buffers up from the leaf net
+  set source $leaf
+  for { set level 0 } { $level < $levels } { incr level } {
+    set driver [[$source getFirstOutput] getInst]
+    if { ![eco_is_buffer $driver] || [regexp {^INV} [[$driver getMaster] getName]] } {
+      error "eco advance: [$driver getName] drives [$source getName] and is not a buffer"
+    }
+    set source [[$driver findITerm A] getNet]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
+  set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+  set buffer [odb::dbInst_create $block [eco_buffer_master x8] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "eco advance: %d registers moved from %s to %s, fed from %s %d levels up, at (%.1f, %.1f)" \
+    [llength $iterms] [$leaf getName] [$net getName] [$source getName] $levels \
+    [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+  return [list $name]
 }

@@ -46,26 +46,8 @@ set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$max_layer 0.25
 
-# Detailed placement that moves only the named cells: every other placed cell is LOCKED around it
-proc legalize_only { names } {
-  set movable {}
-  foreach name $names {
-    dict set movable $name 1
-  }
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { ![$inst isFixed] && ![dict exists $movable [$inst getName]] } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  global_connect
-}
+# legalize_only and the edits
+source $flow_dir/common/eco_fixes.tcl
 
 proc report_slack { label } {
   foreach corner {slow fast} {
@@ -121,7 +103,6 @@ if { $step in {edits repair} } {
     # Bare ports and port-register skew (flow/common/eco_fixes.tcl), edited in the database.
     # They have a session of their own: any resizer command after such edits stops with
     # EST-0104 (inconsistent parasitics), which estimate_parasitics does not mend.
-    source $flow_dir/common/eco_fixes.tcl
     set port_edits [buffer_bare_ports [env_or ECO_SCAN_IN_STAGES 4]]
     lappend port_edits {*}[fix_port_skew clk slow [env_or ECO_PORT_SKEW_PS 40] 3]
     puts "eco: [llength $port_edits] port and clock edits"

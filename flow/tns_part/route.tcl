@@ -1,4 +1,6 @@
-# Partition routing: ROUTE_STEP global, with electrical repair, or detailed
+# Partition routing: ROUTE_STEP global, with electrical repair, or detailed. DB_IN and DB_OUT
+# default to the flow's files (4_cts.odb to 5_1_grt.odb, 5_1_grt.odb to 5_2_route.odb); the
+# second ECO round (flow/tns_part/reroute.tcl) names its own, and ROUTE_TAG marks its reports.
 set build $::env(BUILD_DIR)
 set flow_dir $::env(PROJECT)/flow
 source $flow_dir/common/libraries.tcl
@@ -6,7 +8,13 @@ source $flow_dir/tns_part/settings.tcl
 file mkdir $build/reports
 set step $::env(ROUTE_STEP)
 
-read_db [expr { $step eq "global" ? "$build/4_cts.odb" : "$build/5_1_grt.odb" }]
+proc env_or { name default } {
+  return [expr { [info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default }]
+}
+set db_in [env_or DB_IN [expr { $step eq "global" ? "$build/4_cts.odb" : "$build/5_1_grt.odb" }]]
+set db_out [env_or DB_OUT [expr { $step eq "global" ? "$build/5_1_grt.odb" : "$build/5_2_route.odb" }]]
+set tag [env_or ROUTE_TAG ""]
+read_db $db_in
 source $flow_dir/common/design_setup.tcl
 
 # The M6 track grid already leaves out the third kept for the top, so M6 gets the
@@ -18,7 +26,7 @@ set_global_routing_layer_adjustment M4-$max_layer 0.25
 
 if { $step eq "global" } {
   pin_access
-  global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt \
+  global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion$tag.rpt \
     -verbose
 
   # Electrical, setup and hold repair on global route parasitics, legalized and its nets
@@ -27,23 +35,23 @@ if { $step eq "global" } {
   source $flow_dir/common/repair.tcl
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_repair$tag.rpt
   check_placement -verbose
 
   estimate_parasitics -global_routing
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
-  write_guides $build/route.guide
-  write_db $build/5_1_grt.odb
+  write_guides $build/route$tag.guide
+  write_db $db_out
 
-  set report_file $build/reports/grt_timing.txt
+  set report_file $build/reports/grt_timing$tag.txt
   source $flow_dir/common/stage_report.tcl
-  set summary_file $build/reports/grt_cells.txt
+  set summary_file $build/reports/grt_cells$tag.txt
   source $flow_dir/common/cell_summary.tcl
 } else {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
-  detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/maze.log \
+  detailed_route -output_drc $build/reports/route_drc$tag.rpt -output_maze $build/maze$tag.log \
     -drc_report_iter_step 5 -verbose 1
-  write_db $build/5_2_route.odb
+  write_db $db_out
 }

@@ -12,9 +12,9 @@ foreach corner {slow fast} {
   }
 }
 
-# The detailed route reads the global route after its slow-corner setup repair
-# (flow/tns_top/grt_setup.tcl)
-read_db [expr { $step eq "global" ? "$build/4_cts.odb" : "$build/5_1_grt_setup.odb" }]
+# The detailed route reads the global route after its one-corner setup and hold repairs
+# (flow/common/grt_corner.tcl)
+read_db [expr { $step eq "global" ? "$build/4_cts.odb" : "$build/5_1_grt_hold.odb" }]
 source $flow_dir/common/design_setup.tcl
 
 # The spine holds every top cell, so M2 and M3 get room for pin access. Over the

@@ -40,3 +40,5 @@ set hold_margin 10
 
 # clock-pin slew at typical before routing, under sign-off's 60 ps
 set clock_slew_target 50
+# a slow driver's sinks get one buffer for each 40 um group (the tck tree runs the spine's length)
+set clock_slew_span 40

@@ -48,15 +48,30 @@ $(TOP)/4_2_setup_slow.odb: $(TOP)/stamps/setup_slow
 	  DB_IN=$(TOP)/4_2_repair.odb DB_OUT=$@ $(RUN) 4_2_setup_slow $(TOP)/logs/4_2_setup_slow.log \
 	  $(OPENROAD) flow/common/setup_corner.tcl
 
+# Hold with one corner loaded, the fast one first, input ports included (top_place_6 read -78.1 ps
+# at FF on 702 endpoints after global route, in_data into the ingress skid registers, which the
+# two-corner repairs leave out)
+$(TOP)/stamps/port_hold: $(TOP)/4_2_setup_slow.odb FORCE
+	@$(STAMP) $@ $(TOP)/4_2_setup_slow.odb $(TOP_STAGE_INPUTS) flow/common/libraries_corner.tcl \
+	  flow/common/port_hold.tcl flow/common/corner_session.tcl flow/common/port_delays.tcl
+
+$(TOP)/4_3_hold_slow.odb: $(TOP)/stamps/port_hold
+	BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) LEVEL=tns_top PART_LIB=$(TOP_PART_LIB_FAST) HOLD_CORNER=fast \
+	  DB_IN=$(TOP)/4_2_setup_slow.odb DB_OUT=$(TOP)/4_3_hold_fast.odb $(RUN) 4_3_hold_fast \
+	  $(TOP)/logs/4_3_hold_fast.log $(OPENROAD) flow/common/port_hold.tcl
+	BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) LEVEL=tns_top PART_LIB=$(TOP_PART_LIB_SLOW) HOLD_CORNER=slow \
+	  DB_IN=$(TOP)/4_3_hold_fast.odb DB_OUT=$@ $(RUN) 4_3_hold_slow \
+	  $(TOP)/logs/4_3_hold_slow.log $(OPENROAD) flow/common/port_hold.tcl
+
 # Clock-pin slew at the typical corner, with the partition's typical model
 TOP_PART_LIB_TYPICAL = $(wildcard $(PART)/tns_part_typical.lib)
-$(TOP)/stamps/clock_slew: $(TOP)/4_2_setup_slow.odb FORCE
-	@$(STAMP) $@ $(TOP)/4_2_setup_slow.odb $(TOP_STAGE_INPUTS) $(TOP_PART_LIB_TYPICAL) \
+$(TOP)/stamps/clock_slew: $(TOP)/4_3_hold_slow.odb FORCE
+	@$(STAMP) $@ $(TOP)/4_3_hold_slow.odb $(TOP_STAGE_INPUTS) $(TOP_PART_LIB_TYPICAL) \
 	  flow/common/libraries_corner.tcl flow/common/clock_slew.tcl flow/common/clock_slew_stage.tcl
 
 $(TOP)/4_cts.odb: $(TOP)/stamps/clock_slew
 	BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) LEVEL=tns_top PART_LIB=$(TOP_PART_LIB_TYPICAL) \
-	  DB_IN=$(TOP)/4_2_setup_slow.odb DB_OUT=$@ $(RUN) 4_3_clock_slew $(TOP)/logs/4_3_clock_slew.log \
+	  DB_IN=$(TOP)/4_3_hold_slow.odb DB_OUT=$@ $(RUN) 4_4_clock_slew $(TOP)/logs/4_4_clock_slew.log \
 	  $(OPENROAD) flow/common/clock_slew_stage.tcl
 
 # Routing: global route with electrical repair, then detailed route
@@ -69,17 +84,31 @@ $(TOP)/stamps/grt: $(TOP)/4_cts.odb FORCE
 $(TOP)/5_1_grt.odb: $(TOP)/stamps/grt
 	$(TOP_ENV) ROUTE_STEP=global $(RUN) 5_1_grt $(TOP)/logs/5_1_grt.log $(OPENROAD) flow/tns_top/route.tcl
 
-# Setup at global route with the slow corner alone
+# Setup at global route with the slow corner alone, then hold at the fast and the slow corner
+# alone, input ports included (flow/common/grt_corner.tcl)
+TOP_GRT_CORNER_INPUTS = $(TOP_STAGE_INPUTS) flow/common/grt_corner.tcl flow/common/corner_session.tcl \
+  flow/common/libraries_corner.tcl flow/common/port_delays.tcl
 $(TOP)/stamps/grt_setup: $(TOP)/5_1_grt.odb FORCE
-	@$(STAMP) $@ $(TOP)/5_1_grt.odb $(TOP_STAGE_INPUTS) flow/tns_top/grt_setup.tcl flow/common/corner_session.tcl \
-	  flow/common/libraries_corner.tcl flow/common/port_delays.tcl
+	@$(STAMP) $@ $(TOP)/5_1_grt.odb $(TOP_GRT_CORNER_INPUTS)
 
 $(TOP)/5_1_grt_setup.odb: $(TOP)/stamps/grt_setup
-	BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) PART_LIB=$(TOP_PART_LIB_SLOW) $(RUN) 5_1_grt_setup \
-	  $(TOP)/logs/5_1_grt_setup.log $(OPENROAD) flow/tns_top/grt_setup.tcl
+	BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) LEVEL=tns_top PART_LIB=$(TOP_PART_LIB_SLOW) GRT_REPAIR=setup \
+	  CORNER=slow DB_IN=$(TOP)/5_1_grt.odb DB_OUT=$@ $(RUN) 5_1_grt_setup $(TOP)/logs/5_1_grt_setup.log \
+	  $(OPENROAD) flow/common/grt_corner.tcl
 
-$(TOP)/stamps/route: $(TOP)/5_1_grt_setup.odb FORCE
-	@$(STAMP) $@ $(TOP)/5_1_grt_setup.odb $(TOP_STAGE_INPUTS) flow/tns_top/route.tcl
+$(TOP)/stamps/grt_hold: $(TOP)/5_1_grt_setup.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_1_grt_setup.odb $(TOP_GRT_CORNER_INPUTS)
+
+$(TOP)/5_1_grt_hold.odb: $(TOP)/stamps/grt_hold
+	BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) LEVEL=tns_top PART_LIB=$(TOP_PART_LIB_FAST) GRT_REPAIR=hold \
+	  CORNER=fast DB_IN=$(TOP)/5_1_grt_setup.odb DB_OUT=$(TOP)/5_1_grt_hold_fast.odb $(RUN) 5_1_grt_hold_fast \
+	  $(TOP)/logs/5_1_grt_hold_fast.log $(OPENROAD) flow/common/grt_corner.tcl
+	BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) LEVEL=tns_top PART_LIB=$(TOP_PART_LIB_SLOW) GRT_REPAIR=hold \
+	  CORNER=slow DB_IN=$(TOP)/5_1_grt_hold_fast.odb DB_OUT=$@ $(RUN) 5_1_grt_hold_slow \
+	  $(TOP)/logs/5_1_grt_hold_slow.log $(OPENROAD) flow/common/grt_corner.tcl
+
+$(TOP)/stamps/route: $(TOP)/5_1_grt_hold.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_1_grt_hold.odb $(TOP_STAGE_INPUTS) flow/tns_top/route.tcl
 
 $(TOP)/5_2_route.odb: $(TOP)/stamps/route
 	$(TOP_ENV) ROUTE_STEP=detailed $(RUN) 5_2_route $(TOP)/logs/5_2_route.log \
