@@ -1,5 +1,6 @@
-# Targeted ECO edits on a routed database, made with the extracted parasitics loaded and ahead
-# of the resizer's repairs (flow/tns_part/eco.tcl):
+# Targeted edits, made ahead of the resizer's repairs: on a routed database with the extracted
+# parasitics loaded (flow/tns_part/eco.tcl, flow/tns_part/reroute.tcl), and fix_port_skew also
+# in the top's repair after its tree (flow/tns_top/cts.tcl):
 #   buffer_bare_ports  a buffer between each port and its logic where the chains' restitching
 #                      left none (sign-off's port_buffers found scan_in[1], scan_in[3] and
 #                      scan_out[0] bare in part_route_4), and on bare scan_in ports a chain of
@@ -123,8 +124,8 @@ proc buffer_bare_ports { scan_in_stages } {
 }
 
 # Registers that a data input reaches through logic, or that reach an output: the port
-# registers of sign-off's port skew check, found in the database. Scan and test pins are left
-# out.
+# registers of sign-off's port skew check, found in the database. Scan and test pins, and the
+# TAP's pins at the top (tck's domain), are left out.
 proc eco_is_sequential { inst } {
   set master [$inst getMaster]
   return [expr { [$master isBlock] || [regexp {^(SDF|DFF|DLL|ICG)} [$master getName]] }]
@@ -136,7 +137,7 @@ proc port_register_clock_pins { } {
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     set net [$bterm getNet]
-    if { $net eq "NULL" || [$net isSpecial] || [regexp {^(clk|scan_in|scan_en|test_mode|scan_out)} $name] } {
+    if { $net eq "NULL" || [$net isSpecial] || [regexp {^(clk|scan_in|scan_en|test_mode|scan_out|tck|tms|tdi|tdo|trst_n)} $name] } {
       continue
     }
     set input [expr { [$bterm getIoType] eq "INPUT" }]

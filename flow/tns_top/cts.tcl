@@ -318,6 +318,17 @@ if { [info exists ::arrival_means] } {
 }
 estimate_parasitics -placement
 
+# Port registers' clocks toward the registers' mean arrival at the slow corner
+# (flow/common/eco_fixes.tcl): top_place_6's ingress registers came up to 71 ps late, and the
+# one-corner port hold at FF then put 90.8 ps of hold buffers on in_data, which cost 300 ps of
+# setup at SS, where that session does not look.
+if { $port_skew_bar > 0 } {
+  source $flow_dir/common/eco_fixes.tcl
+  set skew_cells [fix_port_skew clk slow $port_skew_bar 3]
+  puts "port skew: [llength $skew_cells] clock cells moved or added"
+  estimate_parasitics -placement
+}
+
 # Setup, then hold at both corners, legalized. With plain port delays the slow corner's
 # hold at the ports reads one corner's latency against the other's, hundreds of ps off, so
 # port hold is left out of this repair in that case.

@@ -37,6 +37,8 @@ set setup_repair_tns 100
 set setup_repair_moves 0
 set setup_corner_moves 600
 set hold_margin 10
+# port registers' clocks moved toward the mean where they arrive over this far from it (ps, SS)
+set port_skew_bar 35
 
 # clock-pin slew at typical before routing, under sign-off's 60 ps
 set clock_slew_target 50

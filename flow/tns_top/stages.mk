@@ -32,7 +32,7 @@ $(TOP)/4_1_tree.odb: $(TOP)/stamps/tree
 	$(TOP_ENV) CTS_STEP=tree $(RUN) 4_1_tree $(TOP)/logs/4_1_tree.log $(OPENROAD) flow/tns_top/cts.tcl
 
 $(TOP)/stamps/cts: $(TOP)/4_1_tree.odb FORCE
-	@$(STAMP) $@ $(TOP)/4_1_tree.odb $(TOP_STAGE_INPUTS) flow/tns_top/cts.tcl flow/common/port_delays.tcl \
+	@$(STAMP) $@ $(TOP)/4_1_tree.odb $(TOP_STAGE_INPUTS) flow/tns_top/cts.tcl flow/common/port_delays.tcl flow/common/eco_fixes.tcl \
 	  PART_CLOCK_LATENCY_PS=$(PART_CLOCK_LATENCY_PS) PLAIN_PORT_DELAYS=$(PLAIN_PORT_DELAYS)
 
 $(TOP)/4_2_repair.odb: $(TOP)/stamps/cts
