@@ -249,7 +249,8 @@ $(PART)/5_3_eco.odb: $(PART)/stamps/eco_route
 
 # Second ECO round (flow/tns_part/reroute.tcl): the first round's database without wires, the
 # registers named by ECO_ADVANCE clocked from ECO_ADVANCE_LEVELS buffers higher, then global
-# route with its repairs, one-corner setup (with a margin) and hold repairs at global route,
+# route with its repairs, one-corner setup (with a margin, twice: the first pass's +25 ps read -3.1 ps
+# once legalized and routed globally again) and input-port hold repairs at global route,
 # and a detailed route. Finish with PART_ECO=2.
 ECO_ADVANCE ?= u_request_buffer.read_pointer*
 ECO_ADVANCE_LEVELS ?= 2
@@ -278,16 +279,19 @@ $(PART)/5_4_grt.odb: $(PART)/stamps/reroute_grt
 
 $(PART)/stamps/reroute_corners: $(PART)/5_4_grt.odb FORCE
 	@$(STAMP) $@ $(PART)/5_4_grt.odb $(PART_GRT_CORNER_INPUTS) \
-	  SETUP_MARGIN=$(REROUTE_SETUP_MARGIN_PS) HOLD_MARGIN=$(REROUTE_HOLD_MARGIN_PS)
+	  SETUP_MARGIN=$(REROUTE_SETUP_MARGIN_PS) HOLD_MARGIN=$(REROUTE_HOLD_MARGIN_PS) HOLD_SCOPE=ports
 
 $(PART)/5_4_grt_hold.odb: $(PART)/stamps/reroute_corners
 	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) LEVEL=tns_part GRT_REPAIR=setup CORNER=slow \
 	  GRT_SETUP_MARGIN_PS=$(REROUTE_SETUP_MARGIN_PS) DB_IN=$(PART)/5_4_grt.odb DB_OUT=$(PART)/5_4_grt_setup.odb \
 	  $(RUN) 5_4_grt_setup $(PART)/logs/5_4_grt_setup.log $(OPENROAD) flow/common/grt_corner.tcl
-	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) LEVEL=tns_part GRT_REPAIR=hold CORNER=fast \
-	  GRT_HOLD_MARGIN_PS=$(REROUTE_HOLD_MARGIN_PS) DB_IN=$(PART)/5_4_grt_setup.odb DB_OUT=$(PART)/5_4_grt_hold_fast.odb \
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) LEVEL=tns_part GRT_REPAIR=setup CORNER=slow \
+	  GRT_SETUP_MARGIN_PS=$(REROUTE_SETUP_MARGIN_PS) DB_IN=$(PART)/5_4_grt_setup.odb DB_OUT=$(PART)/5_4_grt_setup2.odb \
+	  $(RUN) 5_4_grt_setup2 $(PART)/logs/5_4_grt_setup2.log $(OPENROAD) flow/common/grt_corner.tcl
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) LEVEL=tns_part GRT_REPAIR=hold CORNER=fast HOLD_SCOPE=ports \
+	  GRT_HOLD_MARGIN_PS=$(REROUTE_HOLD_MARGIN_PS) DB_IN=$(PART)/5_4_grt_setup2.odb DB_OUT=$(PART)/5_4_grt_hold_fast.odb \
 	  $(RUN) 5_4_grt_hold_fast $(PART)/logs/5_4_grt_hold_fast.log $(OPENROAD) flow/common/grt_corner.tcl
-	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) LEVEL=tns_part GRT_REPAIR=hold CORNER=slow \
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) LEVEL=tns_part GRT_REPAIR=hold CORNER=slow HOLD_SCOPE=ports \
 	  GRT_HOLD_MARGIN_PS=$(REROUTE_HOLD_MARGIN_PS) DB_IN=$(PART)/5_4_grt_hold_fast.odb DB_OUT=$@ \
 	  $(RUN) 5_4_grt_hold_slow $(PART)/logs/5_4_grt_hold_slow.log $(OPENROAD) flow/common/grt_corner.tcl
 

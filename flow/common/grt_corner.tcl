@@ -6,7 +6,8 @@
 # after it. Reads DB_IN, routes it globally again, repairs on global-route parasitics,
 # legalizes, routes the changed nets again, writes DB_OUT. LEVEL names the settings; at the top
 # PART_LIB is the partition's model of the corner. GRT_SETUP_MARGIN_PS (default 0) is the setup
-# repair's margin, GRT_HOLD_MARGIN_PS (default the level's hold_margin) the hold repair's.
+# repair's margin, GRT_HOLD_MARGIN_PS (default the level's hold_margin) the hold repair's, and
+# HOLD_SCOPE (flow/common/corner_session.tcl) the paths that hold repair takes on.
 set build $::env(BUILD_DIR)
 file mkdir $build/reports
 set level $::env(LEVEL)
@@ -27,6 +28,7 @@ if { $repair eq "setup" } {
     -setup_margin $margin
 } elseif { $repair eq "hold" } {
   set margin [expr { [info exists ::env(GRT_HOLD_MARGIN_PS)] && $::env(GRT_HOLD_MARGIN_PS) ne "" ? $::env(GRT_HOLD_MARGIN_PS) : $hold_margin }]
+  hold_scope
   repair_timing -hold -hold_margin $margin
 } else {
   error "grt_corner: GRT_REPAIR is $repair, not setup or hold"

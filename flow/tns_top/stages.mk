@@ -38,41 +38,44 @@ $(TOP)/stamps/cts: $(TOP)/4_1_tree.odb FORCE
 $(TOP)/4_2_repair.odb: $(TOP)/stamps/cts
 	$(TOP_ENV) CTS_STEP=repair $(RUN) 4_2_repair $(TOP)/logs/4_2_repair.log $(OPENROAD) flow/tns_top/cts.tcl
 
+# Clock-pin slew at the typical corner, with the partition's typical model, ahead of the
+# one-corner repairs so that they see the final clock: its buffers moved the ingress
+# registers' clocks, whose long leaf wires had left them 60 to 84 ps behind the mean at FF
+TOP_PART_LIB_TYPICAL = $(wildcard $(PART)/tns_part_typical.lib)
+$(TOP)/stamps/clock_slew: $(TOP)/4_2_repair.odb FORCE
+	@$(STAMP) $@ $(TOP)/4_2_repair.odb $(TOP_STAGE_INPUTS) $(TOP_PART_LIB_TYPICAL) \
+	  flow/common/libraries_corner.tcl flow/common/clock_slew.tcl flow/common/clock_slew_stage.tcl
+
+$(TOP)/4_2_clock_slew.odb: $(TOP)/stamps/clock_slew
+	BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) LEVEL=tns_top PART_LIB=$(TOP_PART_LIB_TYPICAL) \
+	  DB_IN=$(TOP)/4_2_repair.odb DB_OUT=$@ $(RUN) 4_2_clock_slew $(TOP)/logs/4_2_clock_slew.log \
+	  $(OPENROAD) flow/common/clock_slew_stage.tcl
+
 # Setup with the slow corner alone, its port delays from that corner's mean arrival
-$(TOP)/stamps/setup_slow: $(TOP)/4_2_repair.odb FORCE
-	@$(STAMP) $@ $(TOP)/4_2_repair.odb $(TOP_STAGE_INPUTS) flow/common/libraries_corner.tcl \
+$(TOP)/stamps/setup_slow: $(TOP)/4_2_clock_slew.odb FORCE
+	@$(STAMP) $@ $(TOP)/4_2_clock_slew.odb $(TOP_STAGE_INPUTS) flow/common/libraries_corner.tcl \
 	  flow/common/setup_corner.tcl flow/common/corner_session.tcl flow/common/port_delays.tcl
 
 $(TOP)/4_2_setup_slow.odb: $(TOP)/stamps/setup_slow
 	BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) LEVEL=tns_top PART_LIB=$(TOP_PART_LIB_SLOW) SETUP_CORNER=slow \
-	  DB_IN=$(TOP)/4_2_repair.odb DB_OUT=$@ $(RUN) 4_2_setup_slow $(TOP)/logs/4_2_setup_slow.log \
+	  DB_IN=$(TOP)/4_2_clock_slew.odb DB_OUT=$@ $(RUN) 4_2_setup_slow $(TOP)/logs/4_2_setup_slow.log \
 	  $(OPENROAD) flow/common/setup_corner.tcl
 
-# Hold with one corner loaded, the fast one first, input ports included (top_place_6 read -78.1 ps
-# at FF on 702 endpoints after global route, in_data into the ingress skid registers, which the
-# two-corner repairs leave out)
+# Hold at the input ports with one corner loaded, the fast one first (top_place_6 read -78.1 ps at
+# FF on 702 endpoints after global route, in_data into the ingress skid registers, which the
+# two-corner repairs leave out); the paths between registers stay with the two-corner repair,
+# since with every path in scope these sessions took setup at SS from -0.2 to -299.6 ps
 $(TOP)/stamps/port_hold: $(TOP)/4_2_setup_slow.odb FORCE
 	@$(STAMP) $@ $(TOP)/4_2_setup_slow.odb $(TOP_STAGE_INPUTS) flow/common/libraries_corner.tcl \
-	  flow/common/port_hold.tcl flow/common/corner_session.tcl flow/common/port_delays.tcl
+	  flow/common/port_hold.tcl flow/common/corner_session.tcl flow/common/port_delays.tcl HOLD_SCOPE=ports
 
-$(TOP)/4_3_hold_slow.odb: $(TOP)/stamps/port_hold
+$(TOP)/4_cts.odb: $(TOP)/stamps/port_hold
 	BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) LEVEL=tns_top PART_LIB=$(TOP_PART_LIB_FAST) HOLD_CORNER=fast \
-	  DB_IN=$(TOP)/4_2_setup_slow.odb DB_OUT=$(TOP)/4_3_hold_fast.odb $(RUN) 4_3_hold_fast \
+	  HOLD_SCOPE=ports DB_IN=$(TOP)/4_2_setup_slow.odb DB_OUT=$(TOP)/4_3_hold_fast.odb $(RUN) 4_3_hold_fast \
 	  $(TOP)/logs/4_3_hold_fast.log $(OPENROAD) flow/common/port_hold.tcl
 	BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) LEVEL=tns_top PART_LIB=$(TOP_PART_LIB_SLOW) HOLD_CORNER=slow \
-	  DB_IN=$(TOP)/4_3_hold_fast.odb DB_OUT=$@ $(RUN) 4_3_hold_slow \
+	  HOLD_SCOPE=ports DB_IN=$(TOP)/4_3_hold_fast.odb DB_OUT=$@ $(RUN) 4_3_hold_slow \
 	  $(TOP)/logs/4_3_hold_slow.log $(OPENROAD) flow/common/port_hold.tcl
-
-# Clock-pin slew at the typical corner, with the partition's typical model
-TOP_PART_LIB_TYPICAL = $(wildcard $(PART)/tns_part_typical.lib)
-$(TOP)/stamps/clock_slew: $(TOP)/4_3_hold_slow.odb FORCE
-	@$(STAMP) $@ $(TOP)/4_3_hold_slow.odb $(TOP_STAGE_INPUTS) $(TOP_PART_LIB_TYPICAL) \
-	  flow/common/libraries_corner.tcl flow/common/clock_slew.tcl flow/common/clock_slew_stage.tcl
-
-$(TOP)/4_cts.odb: $(TOP)/stamps/clock_slew
-	BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) LEVEL=tns_top PART_LIB=$(TOP_PART_LIB_TYPICAL) \
-	  DB_IN=$(TOP)/4_3_hold_slow.odb DB_OUT=$@ $(RUN) 4_4_clock_slew $(TOP)/logs/4_4_clock_slew.log \
-	  $(OPENROAD) flow/common/clock_slew_stage.tcl
 
 # Routing: global route with electrical repair, then detailed route
 route-top: $(TOP)/5_2_route.odb
@@ -84,8 +87,8 @@ $(TOP)/stamps/grt: $(TOP)/4_cts.odb FORCE
 $(TOP)/5_1_grt.odb: $(TOP)/stamps/grt
 	$(TOP_ENV) ROUTE_STEP=global $(RUN) 5_1_grt $(TOP)/logs/5_1_grt.log $(OPENROAD) flow/tns_top/route.tcl
 
-# Setup at global route with the slow corner alone, then hold at the fast and the slow corner
-# alone, input ports included (flow/common/grt_corner.tcl)
+# Setup at global route with the slow corner alone, then hold at the input ports at the fast and
+# the slow corner alone (flow/common/grt_corner.tcl)
 TOP_GRT_CORNER_INPUTS = $(TOP_STAGE_INPUTS) flow/common/grt_corner.tcl flow/common/corner_session.tcl \
   flow/common/libraries_corner.tcl flow/common/port_delays.tcl
 $(TOP)/stamps/grt_setup: $(TOP)/5_1_grt.odb FORCE
@@ -97,14 +100,14 @@ $(TOP)/5_1_grt_setup.odb: $(TOP)/stamps/grt_setup
 	  $(OPENROAD) flow/common/grt_corner.tcl
 
 $(TOP)/stamps/grt_hold: $(TOP)/5_1_grt_setup.odb FORCE
-	@$(STAMP) $@ $(TOP)/5_1_grt_setup.odb $(TOP_GRT_CORNER_INPUTS)
+	@$(STAMP) $@ $(TOP)/5_1_grt_setup.odb $(TOP_GRT_CORNER_INPUTS) HOLD_SCOPE=ports
 
 $(TOP)/5_1_grt_hold.odb: $(TOP)/stamps/grt_hold
 	BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) LEVEL=tns_top PART_LIB=$(TOP_PART_LIB_FAST) GRT_REPAIR=hold \
-	  CORNER=fast DB_IN=$(TOP)/5_1_grt_setup.odb DB_OUT=$(TOP)/5_1_grt_hold_fast.odb $(RUN) 5_1_grt_hold_fast \
+	  HOLD_SCOPE=ports CORNER=fast DB_IN=$(TOP)/5_1_grt_setup.odb DB_OUT=$(TOP)/5_1_grt_hold_fast.odb $(RUN) 5_1_grt_hold_fast \
 	  $(TOP)/logs/5_1_grt_hold_fast.log $(OPENROAD) flow/common/grt_corner.tcl
 	BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) LEVEL=tns_top PART_LIB=$(TOP_PART_LIB_SLOW) GRT_REPAIR=hold \
-	  CORNER=slow DB_IN=$(TOP)/5_1_grt_hold_fast.odb DB_OUT=$@ $(RUN) 5_1_grt_hold_slow \
+	  HOLD_SCOPE=ports CORNER=slow DB_IN=$(TOP)/5_1_grt_hold_fast.odb DB_OUT=$@ $(RUN) 5_1_grt_hold_slow \
 	  $(TOP)/logs/5_1_grt_hold_slow.log $(OPENROAD) flow/common/grt_corner.tcl
 
 $(TOP)/stamps/route: $(TOP)/5_1_grt_hold.odb FORCE
