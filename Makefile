@@ -37,7 +37,7 @@ TOP_RTL = $(sort $(wildcard rtl/top/*.v rtl/common/*.v))
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-part floorplan-part place-part synth-top floorplan-top place-top \
         check-floorplan check-place chains-part scan-sim-part xprop-rtl vt-share-part \
-        ci-flow ci clean-part clean-top cts-part route-part eco-part reroute-part final-part
+        ci-flow ci clean-part clean-top cts-part route-part eco-part reroute-part eco3-part final-part
 
 synth-part: $(PART)/1_synth.v
 floorplan-part: $(PART)/2_floorplan.odb
@@ -302,10 +302,43 @@ $(PART)/5_4_route.odb: $(PART)/stamps/reroute_route
 	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ROUTE_STEP=detailed DB_IN=$(PART)/5_4_grt_hold.odb DB_OUT=$@ \
 	  ROUTE_TAG=_reroute $(RUN) 5_4_route $(PART)/logs/5_4_route.log $(OPENROAD) flow/tns_part/route.tcl
 
+# Third ECO round, on the second round's routed database with its wires kept: useful skew by
+# clock gate (skew_clock_gates in flow/common/eco_fixes.tcl), then electrical, hold and bounded
+# setup repair on extracted parasitics, and a detailed route of the changed nets alone
+# (flow/tns_part/eco.tcl with ECO_DB_IN and ECO_DB_OUT). Finish with PART_ECO=3.
+ECO3_SKEW_GATES ?= u_merge.* u_request_buffer.*
+ECO3_SKEW_MIN_GAIN_PS ?= 5
+eco3-part: $(PART)/5_5_eco.odb
+
+$(PART)/stamps/eco3_edits: $(PART)/5_4_route.odb FORCE
+	@$(STAMP) $@ $(PART)/5_4_route.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl \
+	  flow/tns_part/eco.tcl flow/common/port_delays.tcl flow/common/eco_fixes.tcl $(SETUP_TCL) \
+	  GATES="$(ECO3_SKEW_GATES)" GAIN=$(ECO3_SKEW_MIN_GAIN_PS)
+
+$(PART)/5_5_edits.odb: $(PART)/stamps/eco3_edits
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ECO_STEP=edits ECO_EDITS=skew ECO_SKEW_GATES="$(ECO3_SKEW_GATES)" \
+	  ECO_SKEW_MIN_GAIN_PS=$(ECO3_SKEW_MIN_GAIN_PS) ECO_DB_IN=$(PART)/5_4_route.odb ECO_DB_OUT=$@ \
+	  $(RUN) 5_5_edits $(PART)/logs/5_5_edits.log $(OPENROAD) flow/tns_part/eco.tcl
+
+$(PART)/stamps/eco3_repair: $(PART)/5_5_edits.odb FORCE
+	@$(STAMP) $@ $(PART)/5_5_edits.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl \
+	  flow/tns_part/eco.tcl flow/common/eco_fixes.tcl flow/common/port_delays.tcl $(SETUP_TCL) $(PART_ECO_ENV)
+
+$(PART)/5_5_grt.odb: $(PART)/stamps/eco3_repair
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ECO_STEP=repair $(PART_ECO_ENV) ECO_DB_IN=$(PART)/5_5_edits.odb \
+	  ECO_DB_OUT=$@ $(RUN) 5_5_repair $(PART)/logs/5_5_repair.log $(OPENROAD) flow/tns_part/eco.tcl
+
+$(PART)/stamps/eco3_route: $(PART)/5_5_grt.odb FORCE
+	@$(STAMP) $@ $(PART)/5_5_grt.odb flow/tns_part/eco.tcl flow/common/eco_fixes.tcl $(SETUP_TCL)
+
+$(PART)/5_5_eco.odb: $(PART)/stamps/eco3_route
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ECO_STEP=route ECO_ROUTE_ALL=0 ECO_DB_IN=$(PART)/5_5_grt.odb \
+	  ECO_DB_OUT=$@ $(RUN) 5_5_route $(PART)/logs/5_5_route.log $(OPENROAD) flow/tns_part/eco.tcl
+
 # Partition finish: fill, final database and DEF, extracted timing, then the GDS. It reads the
-# routed database, with PART_ECO=1 the ECO's, with PART_ECO=2 the second ECO round's.
+# routed database, with PART_ECO=1, 2 or 3 the first, second or third ECO round's.
 PART_ECO ?= 0
-PART_ROUTED = $(if $(filter 2,$(PART_ECO)),$(PART)/5_4_route.odb,$(if $(filter 1,$(PART_ECO)),$(PART)/5_3_eco.odb,$(PART)/5_2_route.odb))
+PART_ROUTED = $(if $(filter 3,$(PART_ECO)),$(PART)/5_5_eco.odb,$(if $(filter 2,$(PART_ECO)),$(PART)/5_4_route.odb,$(if $(filter 1,$(PART_ECO)),$(PART)/5_3_eco.odb,$(PART)/5_2_route.odb)))
 final-part: $(PART)/6_final.gds runs/tns_part_routed.png
 
 $(PART)/stamps/final: $(PART_ROUTED) FORCE

@@ -378,3 +378,125 @@ proc advance_register_clocks { patterns levels name } {
     [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
   return [list $name]
 }
+
+# The registers below a clock gate, through buffers, inverters and further gates
+proc clock_gate_sinks { net } {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]] } {
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend sinks {*}[clock_gate_sinks [$output getNet]]
+        }
+      }
+    } else {
+      lappend sinks $inst
+    }
+  }
+  return $sinks
+}
+
+# Worst setup slack (ps, the loaded corner's) of a pin list, or a large number without paths
+proc eco_worst_setup { pins } {
+  set worst 1e6
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if { [string is double -strict $slack] && $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Useful skew by clock gate: for each clock gate whose name matches one of patterns, the worst
+# setup slack into its registers (their D and SI pins, and the gate's own enable) against the
+# worst out of them (their Q and QN pins). Where the paths out are the worse by more than the
+# gain that one move buys, the gate's clock input is fed from its driver's input net (one buffer
+# earlier); where the paths in are, a buffer goes in front of the gate's clock input. A move is
+# kept only where it raises the worse of the two by at least min_gain_ps as estimated from the
+# arrivals (the driver's delay from its input to the gate's clock pin; 15 ps for a new BUFx4). Both
+# sides move on the same estimate, so hold on the moved paths needs a repair afterwards. The
+# slacks are read once, ahead of every move. Returns the new buffers' names.
+# part_eco_3 at SS: the merge gates' paths out read -16.6 ps against +51.1 in
+# (u_merge.u_gate_stage3.u_icg_split15), the paths in -16.6 against +43.6 out
+# (u_merge.u_gate_stage4.u_icg_split6).
+proc skew_clock_gates { patterns min_gain_ps name } {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if { [regexp {^ICG} [[$inst getMaster] getName]] } {
+      foreach pattern $patterns {
+        if { [string match $pattern [$inst getName]] } {
+          lappend gates $inst
+          break
+        }
+      }
+    }
+  }
+  if { [llength $gates] == 0 } {
+    error "eco skew: no clock gate matches $patterns"
+  }
+  # Slacks and arrivals, all read before any move
+  set plans {}
+  foreach gate $gates {
+    set gate_name [$gate getName]
+    set sinks [clock_gate_sinks [[$gate findITerm GCLK] getNet]]
+    set in_pins [get_pins -quiet $gate_name/ENA]
+    set out_pins {}
+    foreach sink $sinks {
+      set sink_name [$sink getName]
+      lappend in_pins {*}[get_pins -quiet [list $sink_name/D $sink_name/SI]]
+      lappend out_pins {*}[get_pins -quiet [list $sink_name/Q $sink_name/QN]]
+    }
+    set in_slack [eco_worst_setup $in_pins]
+    set out_slack [eco_worst_setup $out_pins]
+    set clock_iterm [$gate findITerm CLK]
+    set driver [[[$clock_iterm getNet] getFirstOutput] getInst]
+    set gain 0.0
+    if { [regexp {^BUF} [[$driver getMaster] getName]] } {
+      set gain [expr { [get_property [get_pins $gate_name/CLK] arrival_max_rise]
+                       - [get_property [get_pins [$driver getName]/A] arrival_max_rise] }]
+    }
+    lappend plans [list $gate $in_slack $out_slack $driver $gain [llength $sinks]]
+  }
+  set added {}
+  set buffer_delay 15.0
+  set moved 0
+  foreach plan $plans {
+    lassign $plan gate in_slack out_slack driver gain count
+    set worse [expr { min($in_slack, $out_slack) }]
+    set gate_name [$gate getName]
+    set clock_iterm [$gate findITerm CLK]
+    if { $out_slack < $in_slack && $gain > 0
+         && min($in_slack - $gain, $out_slack + $gain) >= $worse + $min_gain_ps } {
+      set net [$clock_iterm getNet]
+      set target [[$driver findITerm A] getNet]
+      $clock_iterm disconnect
+      $clock_iterm connect $target
+      puts [format "eco skew: %s (%d registers) fed before %s, %.1f ps earlier: in %.1f, out %.1f ps" \
+        $gate_name $count [$driver getName] $gain $in_slack $out_slack]
+      incr moved
+    } elseif { $in_slack < $out_slack
+               && min($in_slack + $buffer_delay, $out_slack - $buffer_delay) >= $worse + $min_gain_ps } {
+      set buffer [odb::dbInst_create $block [eco_buffer_master x4] ${name}_[llength $added]]
+      set net [odb::dbNet_create $block ${name}_[llength $added]_net]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [$clock_iterm getNet]
+      $clock_iterm disconnect
+      $clock_iterm connect $net
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation {*}[$gate getLocation]
+      $buffer setPlacementStatus PLACED
+      lappend added [$buffer getName]
+      puts [format "eco skew: %s (%d registers) behind %s, about %.0f ps later: in %.1f, out %.1f ps" \
+        $gate_name $count [$buffer getName] $buffer_delay $in_slack $out_slack]
+      incr moved
+    }
+  }
+  puts "eco skew: $moved of [llength $gates] clock gates moved"
+  return $added
+}

@@ -28,7 +28,11 @@ if { $step eq "clock" } {
 }
 source $flow_dir/tns_part/settings.tcl
 file mkdir $build/reports
-read_db $build/[dict get {edits 5_2_route.odb repair 5_3_eco_edits.odb clock 5_3_eco_grt.odb route 5_3_eco_clk.odb} $step]
+# ECO_DB_IN and ECO_DB_OUT name other databases for a later round (ECO_ROUND 3: the second
+# round's routed database, flow/tns_part/reroute.tcl)
+set db_in [env_or ECO_DB_IN $build/[dict get {edits 5_2_route.odb repair 5_3_eco_edits.odb clock 5_3_eco_grt.odb route 5_3_eco_clk.odb} $step]]
+set db_out [env_or ECO_DB_OUT $build/[dict get {edits 5_3_eco_edits.odb repair 5_3_eco_grt.odb clock 5_3_eco_clk.odb route 5_3_eco.odb} $step]]
+read_db $db_in
 if { $step ne "clock" } {
   source $flow_dir/common/design_setup.tcl
 } else {
@@ -103,8 +107,13 @@ if { $step in {edits repair} } {
     # Bare ports and port-register skew (flow/common/eco_fixes.tcl), edited in the database.
     # They have a session of their own: any resizer command after such edits stops with
     # EST-0104 (inconsistent parasitics), which estimate_parasitics does not mend.
-    set port_edits [buffer_bare_ports [env_or ECO_SCAN_IN_STAGES 4]]
-    lappend port_edits {*}[fix_port_skew clk slow [env_or ECO_PORT_SKEW_PS 40] 3]
+    # ECO_EDITS ports (the first round) or skew (useful skew by clock gate, a later round)
+    if { [env_or ECO_EDITS ports] eq "skew" } {
+      set port_edits [skew_clock_gates [env_or ECO_SKEW_GATES "u_merge.*"] [env_or ECO_SKEW_MIN_GAIN_PS 5] eco_skew_gate]
+    } else {
+      set port_edits [buffer_bare_ports [env_or ECO_SCAN_IN_STAGES 4]]
+      lappend port_edits {*}[fix_port_skew clk slow [env_or ECO_PORT_SKEW_PS 40] 3]
+    }
     puts "eco: [llength $port_edits] port and clock edits"
   } else {
     # Electrical repair: slew misses on long nets that no repair saw after routing. Changed
@@ -188,7 +197,7 @@ if { $step in {edits repair} } {
   # Every net on global route estimates now, which read somewhat worse than extraction
   estimate_parasitics -global_routing
   report_slack "eco at global route"
-  write_db $build/[expr { $step eq "edits" ? "5_3_eco_edits.odb" : "5_3_eco_grt.odb" }]
+  write_db $db_out
 } elseif { $step eq "clock" } {
   # Long clock wires to a few far sinks (the lockup latches on the root's wire buffer, the
   # result registers at the ends of their gate's branches): each driver whose sinks are over
@@ -227,7 +236,7 @@ if { $step in {edits repair} } {
   }
   puts [format "eco clock: %d buffers added or resized, worst clock-pin slew now %.1f ps (typical, extracted and global route)" \
     [llength $new_buffers] $worst]
-  write_db $build/5_3_eco_clk.odb
+  write_db $db_out
 } else {
   # The nets without wires follow the incremental global route's guides; every other net
   # keeps its wires. DRT-1231 (a pin without access point) on an untouched net is mended by
@@ -239,11 +248,14 @@ if { $step in {edits repair} } {
     }
   }
   puts "eco route: $unwired nets to route"
-  # Kept wires did not serve: a third of the way through its first pass the router counted
-  # 775,188 violations with every net's guides and 775,250 with only the unwired nets' guides,
-  # and 1,739,398 at four fifths, over wires that had routed clean. So every signal net loses its
-  # wires and is routed again along the guides of the incremental global route, as the
-  # routed stage was; ECO_ROUTE_ALL=0 keeps them and takes the kept nets' guides off.
+  # Kept wires did not serve the first round: a third of the way through its first pass the
+  # router counted 775,188 violations with every net's guides and 775,250 with only the unwired
+  # nets' guides, and 1,739,398 at four fifths, over wires that had routed clean. So there every
+  # signal net lost its wires and was routed again along the guides of the incremental global
+  # route (ECO_ROUTE_ALL=1). A trial on part_eco_3's routed database with nothing changed and
+  # every net's guides kept read 0 violations at a tenth of the first pass (7.4 minutes on 4
+  # threads, after 12 minutes of pin access), and reported DRT-1231 on one untouched scan-enable
+  # pin. ECO_ROUTE_ALL=0 keeps the wires and takes the kept nets' guides off.
   if { [env_or ECO_ROUTE_ALL 1] } {
     set destroyed 0
     foreach net [$block getNets] {
@@ -264,5 +276,5 @@ if { $step in {edits repair} } {
     puts "eco route: guides taken off $cleared wired nets"
   }
   detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-  write_db $build/5_3_eco.odb
+  write_db $db_out
 }
