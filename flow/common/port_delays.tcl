@@ -1,7 +1,12 @@
 # Port delays as plain numbers against the mean clock arrival, for repair after the tree.
 # With the SDC's -reference_pin delays every repair move timed the whole design again, and
 # repair made no progress in minutes. The reference register's early or late arrival is
-# taken as the mean scaled by the derate. One number serves all loaded corners, so -max
+# taken as the mean scaled by the derate. Sign-off credits the clock path that the reference
+# register shares with each port register (clock reconvergence pessimism), which a plain number
+# cannot: plain_common_share (a level's setting, default 0) is the share of the mean taken as
+# shared, whose 5% derate each way is then left out. At the top, with 605 ps of mean arrival at
+# FF, the plain delays without it read the ingress registers' input hold 86.4 ps short, and
+# their hold buffers cost 311 ps of setup at SS. One number serves all loaded corners, so -max
 # delays take plain_setup_corner's mean and -min delays plain_hold_corner's. Sourced ahead
 # of read_sdc; sign-off keeps the -reference_pin delays.
 set ::arrival_means {}
@@ -13,6 +18,7 @@ if { ![info exists ::plain_hold_corner] } {
 }
 
 proc plain_delay { command sign args } {
+  set share [expr { [info exists ::plain_common_share] ? $::plain_common_share : 0.0 }]
   set index [lsearch -exact $args -reference_pin]
   if { $index < 0 } {
     return [uplevel 1 [list $command {*}$args]]
@@ -45,7 +51,7 @@ proc plain_delay { command sign args } {
       dict set ::arrival_means $clock $corner [mean_clock_arrival $clock $corner]
     }
     set late [expr { ($side eq "-max") == ($sign > 0) }]
-    set arrival [expr { ($late ? 1.05 : 0.95) * [dict get $::arrival_means $clock $corner] }]
+    set arrival [expr { ($late ? 1.05 - 0.10 * $share : 0.95 + 0.10 * $share) * [dict get $::arrival_means $clock $corner] }]
     set value [expr { [lindex $words $value_index] + $sign * $arrival }]
     uplevel 1 [list $command $side {*}[lreplace $words $value_index $value_index $value]]
   }

@@ -37,6 +37,9 @@ set setup_repair_tns 100
 set setup_repair_moves 0
 set setup_corner_moves 600
 set hold_margin 10
+# share of the mean clock arrival that the port registers share with sign-off's reference
+# register (the trunk, 360 of 605 ps at FF), for the plain port delays (flow/common/port_delays.tcl)
+set plain_common_share 0.6
 # port registers' clocks moved toward the mean where they arrive over this far from it (ps, SS)
 set port_skew_bar 35
 
