@@ -249,15 +249,14 @@ $(PART)/5_3_eco.odb: $(PART)/stamps/eco_route
 
 # Second ECO round (flow/tns_part/reroute.tcl): the first round's database without wires, the
 # registers named by ECO_ADVANCE clocked from ECO_ADVANCE_LEVELS buffers higher, then global
-# route with its repairs, one-corner setup (with a margin, twice: the first pass's +25 ps read -3.1 ps
-# once legalized and routed globally again) and input-port hold repairs at global route,
-# and a detailed route. Finish with PART_ECO=2.
+# route with its repairs (flow/tns_part/route.tcl) and a detailed route along its guides. Finish
+# with PART_ECO=2. One-corner repair sessions at global route (flow/common/grt_corner.tcl) are
+# left out here: each routes the whole design globally again in a fresh session, and on this
+# database that read 45 to 273 ps worse at SS than the session before had left it (a net that
+# the global-route stage had routed in 114 um
+# came back at 384 um), so two setup passes took setup from -3.1 to -103.8 ps there.
 ECO_ADVANCE ?= u_request_buffer.read_pointer*
 ECO_ADVANCE_LEVELS ?= 2
-REROUTE_SETUP_MARGIN_PS ?= 25
-REROUTE_HOLD_MARGIN_PS ?= 15
-PART_GRT_CORNER_INPUTS = $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl flow/common/grt_corner.tcl \
-  flow/common/corner_session.tcl flow/common/libraries_corner.tcl flow/common/port_delays.tcl $(SETUP_TCL)
 reroute-part: $(PART)/5_4_route.odb
 
 $(PART)/stamps/reroute_edits: $(PART)/5_3_eco.odb FORCE
@@ -277,29 +276,11 @@ $(PART)/5_4_grt.odb: $(PART)/stamps/reroute_grt
 	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ROUTE_STEP=global DB_IN=$(PART)/5_4_edits.odb DB_OUT=$@ \
 	  ROUTE_TAG=_reroute $(RUN) 5_4_grt $(PART)/logs/5_4_grt.log $(OPENROAD) flow/tns_part/route.tcl
 
-$(PART)/stamps/reroute_corners: $(PART)/5_4_grt.odb FORCE
-	@$(STAMP) $@ $(PART)/5_4_grt.odb $(PART_GRT_CORNER_INPUTS) \
-	  SETUP_MARGIN=$(REROUTE_SETUP_MARGIN_PS) HOLD_MARGIN=$(REROUTE_HOLD_MARGIN_PS) HOLD_SCOPE=ports
-
-$(PART)/5_4_grt_hold.odb: $(PART)/stamps/reroute_corners
-	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) LEVEL=tns_part GRT_REPAIR=setup CORNER=slow \
-	  GRT_SETUP_MARGIN_PS=$(REROUTE_SETUP_MARGIN_PS) DB_IN=$(PART)/5_4_grt.odb DB_OUT=$(PART)/5_4_grt_setup.odb \
-	  $(RUN) 5_4_grt_setup $(PART)/logs/5_4_grt_setup.log $(OPENROAD) flow/common/grt_corner.tcl
-	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) LEVEL=tns_part GRT_REPAIR=setup CORNER=slow \
-	  GRT_SETUP_MARGIN_PS=$(REROUTE_SETUP_MARGIN_PS) DB_IN=$(PART)/5_4_grt_setup.odb DB_OUT=$(PART)/5_4_grt_setup2.odb \
-	  $(RUN) 5_4_grt_setup2 $(PART)/logs/5_4_grt_setup2.log $(OPENROAD) flow/common/grt_corner.tcl
-	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) LEVEL=tns_part GRT_REPAIR=hold CORNER=fast HOLD_SCOPE=ports \
-	  GRT_HOLD_MARGIN_PS=$(REROUTE_HOLD_MARGIN_PS) DB_IN=$(PART)/5_4_grt_setup2.odb DB_OUT=$(PART)/5_4_grt_hold_fast.odb \
-	  $(RUN) 5_4_grt_hold_fast $(PART)/logs/5_4_grt_hold_fast.log $(OPENROAD) flow/common/grt_corner.tcl
-	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) LEVEL=tns_part GRT_REPAIR=hold CORNER=slow HOLD_SCOPE=ports \
-	  GRT_HOLD_MARGIN_PS=$(REROUTE_HOLD_MARGIN_PS) DB_IN=$(PART)/5_4_grt_hold_fast.odb DB_OUT=$@ \
-	  $(RUN) 5_4_grt_hold_slow $(PART)/logs/5_4_grt_hold_slow.log $(OPENROAD) flow/common/grt_corner.tcl
-
-$(PART)/stamps/reroute_route: $(PART)/5_4_grt_hold.odb FORCE
-	@$(STAMP) $@ $(PART)/5_4_grt_hold.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/route.tcl $(SETUP_TCL)
+$(PART)/stamps/reroute_route: $(PART)/5_4_grt.odb FORCE
+	@$(STAMP) $@ $(PART)/5_4_grt.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/route.tcl $(SETUP_TCL)
 
 $(PART)/5_4_route.odb: $(PART)/stamps/reroute_route
-	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ROUTE_STEP=detailed DB_IN=$(PART)/5_4_grt_hold.odb DB_OUT=$@ \
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ROUTE_STEP=detailed DB_IN=$(PART)/5_4_grt.odb DB_OUT=$@ \
 	  ROUTE_TAG=_reroute $(RUN) 5_4_route $(PART)/logs/5_4_route.log $(OPENROAD) flow/tns_part/route.tcl
 
 # Third ECO round, on the second round's routed database with its wires kept: useful skew by
