@@ -166,7 +166,7 @@ $(PART)/4_2_repair.odb: $(PART)/stamps/cts_repair
 	  $(OPENROAD) flow/tns_part/cts.tcl
 
 $(PART)/stamps/cts: $(PART)/4_2_repair.odb FORCE
-	@$(STAMP) $@ $(PART)/4_2_repair.odb $(PART_CTS_INPUTS) flow/common/port_hold.tcl flow/common/corner_session.tcl \
+	@$(STAMP) $@ $(PART)/4_2_repair.odb $(PART_CTS_INPUTS) flow/common/port_hold.tcl flow/common/corner_session.tcl flow/common/hold_scope.tcl \
 	  flow/common/clock_slew.tcl flow/common/clock_slew_stage.tcl
 
 $(PART)/4_cts.odb: $(PART)/stamps/cts
@@ -285,7 +285,8 @@ $(PART)/5_4_route.odb: $(PART)/stamps/reroute_route
 
 # Third ECO round, on the second round's routed database with its wires kept: useful skew by
 # clock gate (skew_clock_gates in flow/common/eco_fixes.tcl), then electrical, hold and bounded
-# setup repair on extracted parasitics, and a detailed route of the changed nets alone
+# setup repair on extracted parasitics, input hold at the fast corner alone, and a detailed
+# route of the changed nets alone
 # (flow/tns_part/eco.tcl with ECO_DB_IN and ECO_DB_OUT). Finish with PART_ECO=3.
 ECO3_SKEW_GATES ?= u_merge.* u_request_buffer.*
 ECO3_SKEW_MIN_GAIN_PS ?= 5
@@ -309,11 +310,22 @@ $(PART)/5_5_grt.odb: $(PART)/stamps/eco3_repair
 	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ECO_STEP=repair $(PART_ECO_ENV) ECO_DB_IN=$(PART)/5_5_edits.odb \
 	  ECO_DB_OUT=$@ $(RUN) 5_5_repair $(PART)/logs/5_5_repair.log $(OPENROAD) flow/tns_part/eco.tcl
 
-$(PART)/stamps/eco3_route: $(PART)/5_5_grt.odb FORCE
-	@$(STAMP) $@ $(PART)/5_5_grt.odb flow/tns_part/eco.tcl flow/common/eco_fixes.tcl $(SETUP_TCL)
+# Input hold at the fast corner alone, on extracted parasitics
+$(PART)/stamps/eco3_hold: $(PART)/5_5_grt.odb FORCE
+	@$(STAMP) $@ $(PART)/5_5_grt.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl flow/tns_part/eco.tcl \
+	  flow/common/eco_fixes.tcl flow/common/hold_scope.tcl flow/common/libraries_corner.tcl \
+	  flow/common/port_delays.tcl $(SETUP_TCL) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS)
+
+$(PART)/5_5_hold.odb: $(PART)/stamps/eco3_hold
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ECO_STEP=port_hold ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
+	  ECO_DB_IN=$(PART)/5_5_grt.odb ECO_DB_OUT=$@ $(RUN) 5_5_hold $(PART)/logs/5_5_hold.log \
+	  $(OPENROAD) flow/tns_part/eco.tcl
+
+$(PART)/stamps/eco3_route: $(PART)/5_5_hold.odb FORCE
+	@$(STAMP) $@ $(PART)/5_5_hold.odb flow/tns_part/eco.tcl flow/common/eco_fixes.tcl $(SETUP_TCL)
 
 $(PART)/5_5_eco.odb: $(PART)/stamps/eco3_route
-	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ECO_STEP=route ECO_ROUTE_ALL=0 ECO_DB_IN=$(PART)/5_5_grt.odb \
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ECO_STEP=route ECO_ROUTE_ALL=0 ECO_DB_IN=$(PART)/5_5_hold.odb \
 	  ECO_DB_OUT=$@ $(RUN) 5_5_route $(PART)/logs/5_5_route.log $(OPENROAD) flow/tns_part/eco.tcl
 
 # Partition finish: fill, final database and DEF, extracted timing, then the GDS. It reads the

@@ -34,16 +34,6 @@ estimate_parasitics -$parasitics
 # scan_en and test_mode are held in every sign-off mode, and shift runs at 10 ns
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 
-# HOLD_SCOPE=ports: hold repair in this session takes on the paths from the input ports alone.
-# With one corner loaded, repair cannot see setup at the other: at the fast corner with every
-# path in scope, it put 503 hold buffers into the partition at global route (429 endpoints under
-# a 15 ps margin) and took setup at SS from -3.1 to -227.2 ps (part_eco_4, first attempt); the
-# two-corner repairs see both corners for the paths between registers.
-proc hold_scope { } {
-  if { [info exists ::env(HOLD_SCOPE)] && $::env(HOLD_SCOPE) eq "ports" } {
-    set_false_path -hold -from [all_registers]
-    puts "hold repair: paths from the input ports alone"
-  } elseif { [info exists ::env(HOLD_SCOPE)] && $::env(HOLD_SCOPE) ne "" && $::env(HOLD_SCOPE) ne "all" } {
-    error "HOLD_SCOPE is $::env(HOLD_SCOPE), not ports or all"
-  }
-}
+
+# hold_scope, for the callers' hold repairs
+source $flow_dir/common/hold_scope.tcl

@@ -7,7 +7,11 @@
 # legalizes, routes the changed nets again, writes DB_OUT. LEVEL names the settings; at the top
 # PART_LIB is the partition's model of the corner. GRT_SETUP_MARGIN_PS (default 0) is the setup
 # repair's margin, GRT_HOLD_MARGIN_PS (default the level's hold_margin) the hold repair's, and
-# HOLD_SCOPE (flow/common/corner_session.tcl) the paths that hold repair takes on.
+# HOLD_SCOPE (flow/common/hold_scope.tcl) the paths that hold repair takes on.
+# Each session routes the whole design globally again from scratch, and its figures move with
+# that route: on the partition's second ECO round a session read 273 ps worse at SS than the
+# one before had left the same database, and a net routed in 114 um came back at 384 um; the
+# partition's flow therefore uses none of these sessions (Makefile, second ECO round).
 set build $::env(BUILD_DIR)
 file mkdir $build/reports
 set level $::env(LEVEL)

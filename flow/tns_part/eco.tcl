@@ -23,6 +23,11 @@ if { $step eq "clock" } {
   # The clock-slew limit is the typical corner's, so that corner alone is loaded
   set corner typical
   source $flow_dir/common/libraries_corner.tcl
+} elseif { $step eq "port_hold" } {
+  # Hold at the input ports, with the fast corner alone: its plain port delays count from that
+  # corner's mean arrival, which one number for both corners cannot
+  set corner fast
+  source $flow_dir/common/libraries_corner.tcl
 } else {
   source $flow_dir/common/libraries.tcl
 }
@@ -30,8 +35,8 @@ source $flow_dir/tns_part/settings.tcl
 file mkdir $build/reports
 # ECO_DB_IN and ECO_DB_OUT name other databases for a later round (ECO_ROUND 3: the second
 # round's routed database, flow/tns_part/reroute.tcl)
-set db_in [env_or ECO_DB_IN $build/[dict get {edits 5_2_route.odb repair 5_3_eco_edits.odb clock 5_3_eco_grt.odb route 5_3_eco_clk.odb} $step]]
-set db_out [env_or ECO_DB_OUT $build/[dict get {edits 5_3_eco_edits.odb repair 5_3_eco_grt.odb clock 5_3_eco_clk.odb route 5_3_eco.odb} $step]]
+set db_in [env_or ECO_DB_IN $build/[dict get {edits 5_2_route.odb repair 5_3_eco_edits.odb clock 5_3_eco_grt.odb route 5_3_eco_clk.odb port_hold 5_3_eco_grt.odb} $step]]
+set db_out [env_or ECO_DB_OUT $build/[dict get {edits 5_3_eco_edits.odb repair 5_3_eco_grt.odb clock 5_3_eco_clk.odb route 5_3_eco.odb port_hold 5_3_eco_hold.odb} $step]]
 read_db $db_in
 if { $step ne "clock" } {
   source $flow_dir/common/design_setup.tcl
@@ -40,7 +45,7 @@ if { $step ne "clock" } {
   set_wire_rc -clock -layer M5
 }
 set block [ord::get_db_block]
-if { $step ne "repair" } {
+if { $step ni {repair port_hold} } {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
 }
@@ -53,8 +58,9 @@ set_global_routing_layer_adjustment M4-$max_layer 0.25
 # legalize_only and the edits
 source $flow_dir/common/eco_fixes.tcl
 
+set loaded_corners [expr { $step eq "port_hold" ? {fast} : {slow fast} }]
 proc report_slack { label } {
-  foreach corner {slow fast} {
+  foreach corner $::loaded_corners {
     puts [format "%s %s setup %.1f ps (%d endpoints) hold %.1f ps" $label $corner \
       [worst_slack -corner $corner -max] \
       [llength [find_timing_paths -path_delay max -corner $corner -group_path_count 100000 -slack_max 0]] \
@@ -62,28 +68,41 @@ proc report_slack { label } {
   }
 }
 
-if { $step in {edits repair} } {
+if { $step in {edits repair port_hold} } {
   # Extraction of the database that the step reads; unchanged nets keep these parasitics,
   # changed nets (and those that an earlier step left without wires) get global route
   # estimates
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  set spef $build/[expr { $step eq "edits" ? "5_3_eco_edits.spef" : "5_3_eco_before.spef" }]
+  set spef $build/[dict get {edits 5_3_eco_edits.spef repair 5_3_eco_before.spef port_hold 5_3_eco_hold.spef} $step]
   write_spef $spef
   global_route -start_incremental
   create_clock -name clk -period 1000 [get_ports clk]
   set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+  if { $step eq "port_hold" } {
+    read_spef $spef
+    set ::plain_setup_corner fast
+    set ::plain_hold_corner fast
+  } else {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $spef
+    }
   }
   set ::clock_tree_built 1
   source $flow_dir/common/port_delays.tcl
   read_sdc $::env(SDC_FILE)
   puts "port delays counted from mean arrivals $::arrival_means"
   set_false_path -setup -from [get_ports {scan_en test_mode}]
-  set_false_path -hold -from [all_inputs -no_clocks]
-  set_false_path -hold -to [all_outputs]
+  if { $step eq "port_hold" } {
+    # The paths from the input ports alone
+    source $flow_dir/common/hold_scope.tcl
+    set ::env(HOLD_SCOPE) ports
+    hold_scope
+  } else {
+    set_false_path -hold -from [all_inputs -no_clocks]
+    set_false_path -hold -to [all_outputs]
+  }
   report_slack "before"
 
   # Each instance's master and origin, and each net's pins, to find what the step touched
@@ -103,7 +122,10 @@ if { $step in {edits repair} } {
     }
   }
 
-  if { $step eq "edits" } {
+  if { $step eq "port_hold" } {
+    repair_timing -hold -hold_margin [env_or ECO_HOLD_MARGIN_PS 10] -skip_last_gasp -verbose
+    report_slack "after port hold repair"
+  } elseif { $step eq "edits" } {
     # Bare ports and port-register skew (flow/common/eco_fixes.tcl), edited in the database.
     # They have a session of their own: any resizer command after such edits stops with
     # EST-0104 (inconsistent parasitics), which estimate_parasitics does not mend.

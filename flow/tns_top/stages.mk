@@ -54,7 +54,7 @@ $(TOP)/4_2_clock_slew.odb: $(TOP)/stamps/clock_slew
 # Setup with the slow corner alone, its port delays from that corner's mean arrival
 $(TOP)/stamps/setup_slow: $(TOP)/4_2_clock_slew.odb FORCE
 	@$(STAMP) $@ $(TOP)/4_2_clock_slew.odb $(TOP_STAGE_INPUTS) flow/common/libraries_corner.tcl \
-	  flow/common/setup_corner.tcl flow/common/corner_session.tcl flow/common/port_delays.tcl
+	  flow/common/setup_corner.tcl flow/common/corner_session.tcl flow/common/hold_scope.tcl flow/common/port_delays.tcl
 
 $(TOP)/4_2_setup_slow.odb: $(TOP)/stamps/setup_slow
 	BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) LEVEL=tns_top PART_LIB=$(TOP_PART_LIB_SLOW) SETUP_CORNER=slow \
@@ -67,7 +67,7 @@ $(TOP)/4_2_setup_slow.odb: $(TOP)/stamps/setup_slow
 # since with every path in scope these sessions took setup at SS from -0.2 to -299.6 ps
 $(TOP)/stamps/port_hold: $(TOP)/4_2_setup_slow.odb FORCE
 	@$(STAMP) $@ $(TOP)/4_2_setup_slow.odb $(TOP_STAGE_INPUTS) flow/common/libraries_corner.tcl \
-	  flow/common/port_hold.tcl flow/common/corner_session.tcl flow/common/port_delays.tcl HOLD_SCOPE=ports
+	  flow/common/port_hold.tcl flow/common/corner_session.tcl flow/common/hold_scope.tcl flow/common/port_delays.tcl HOLD_SCOPE=ports
 
 $(TOP)/4_cts.odb: $(TOP)/stamps/port_hold
 	BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) LEVEL=tns_top PART_LIB=$(TOP_PART_LIB_FAST) HOLD_CORNER=fast \
@@ -89,7 +89,7 @@ $(TOP)/5_1_grt.odb: $(TOP)/stamps/grt
 
 # Setup at global route with the slow corner alone, then hold at the input ports at the fast and
 # the slow corner alone (flow/common/grt_corner.tcl)
-TOP_GRT_CORNER_INPUTS = $(TOP_STAGE_INPUTS) flow/common/grt_corner.tcl flow/common/corner_session.tcl \
+TOP_GRT_CORNER_INPUTS = $(TOP_STAGE_INPUTS) flow/common/grt_corner.tcl flow/common/corner_session.tcl flow/common/hold_scope.tcl \
   flow/common/libraries_corner.tcl flow/common/port_delays.tcl
 $(TOP)/stamps/grt_setup: $(TOP)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $(TOP)/5_1_grt.odb $(TOP_GRT_CORNER_INPUTS)
