@@ -289,17 +289,19 @@ $(PART)/5_4_route.odb: $(PART)/stamps/reroute_route
 # route of the changed nets alone
 # (flow/tns_part/eco.tcl with ECO_DB_IN and ECO_DB_OUT). Finish with PART_ECO=3.
 ECO3_SKEW_GATES ?= u_merge.* u_request_buffer.*
-ECO3_SKEW_MIN_GAIN_PS ?= 5
+ECO3_SKEW_BELOW_PS ?= 30
+ECO3_SKEW_MIN_GAIN_PS ?= 3
 eco3-part: $(PART)/5_5_eco.odb
 
 $(PART)/stamps/eco3_edits: $(PART)/5_4_route.odb FORCE
 	@$(STAMP) $@ $(PART)/5_4_route.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl \
 	  flow/tns_part/eco.tcl flow/common/port_delays.tcl flow/common/eco_fixes.tcl $(SETUP_TCL) \
-	  GATES="$(ECO3_SKEW_GATES)" GAIN=$(ECO3_SKEW_MIN_GAIN_PS)
+	  GATES="$(ECO3_SKEW_GATES)" BELOW=$(ECO3_SKEW_BELOW_PS) GAIN=$(ECO3_SKEW_MIN_GAIN_PS)
 
 $(PART)/5_5_edits.odb: $(PART)/stamps/eco3_edits
 	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ECO_STEP=edits ECO_EDITS=skew ECO_SKEW_GATES="$(ECO3_SKEW_GATES)" \
-	  ECO_SKEW_MIN_GAIN_PS=$(ECO3_SKEW_MIN_GAIN_PS) ECO_DB_IN=$(PART)/5_4_route.odb ECO_DB_OUT=$@ \
+	  ECO_SKEW_BELOW_PS=$(ECO3_SKEW_BELOW_PS) ECO_SKEW_MIN_GAIN_PS=$(ECO3_SKEW_MIN_GAIN_PS) \
+	  ECO_DB_IN=$(PART)/5_4_route.odb ECO_DB_OUT=$@ \
 	  $(RUN) 5_5_edits $(PART)/logs/5_5_edits.log $(OPENROAD) flow/tns_part/eco.tcl
 
 $(PART)/stamps/eco3_repair: $(PART)/5_5_edits.odb FORCE

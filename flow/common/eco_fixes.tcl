@@ -412,91 +412,107 @@ proc eco_worst_setup { pins } {
   return $worst
 }
 
-# Useful skew by clock gate: for each clock gate whose name matches one of patterns, the worst
-# setup slack into its registers (their D and SI pins, and the gate's own enable) against the
-# worst out of them (their Q and QN pins). Where the paths out are the worse by more than the
-# gain that one move buys, the gate's clock input is fed from its driver's input net (one buffer
-# earlier); where the paths in are, a buffer goes in front of the gate's clock input. A move is
-# kept only where it raises the worse of the two by at least min_gain_ps as estimated from the
-# arrivals (the driver's delay from its input to the gate's clock pin; 15 ps for a new BUFx4). Both
-# sides move on the same estimate, so hold on the moved paths needs a repair afterwards. The
-# slacks are read once, ahead of every move. Returns the new buffers' names.
+# A clock gate's setup pins: in (its enable, its registers' D and SI) and out (their Q and QN)
+proc clock_gate_pins { gate } {
+  set in_pins [get_pins -quiet [$gate getName]/ENA]
+  set out_pins {}
+  # One name a query: a Tcl list of the escaped names (u_x.r\[1\]) matched nothing
+  foreach sink [clock_gate_sinks [[$gate findITerm GCLK] getNet]] {
+    set sink_name [$sink getName]
+    foreach pin {D SI} {
+      lappend in_pins {*}[get_pins -quiet "$sink_name/$pin"]
+    }
+    foreach pin {Q QN} {
+      lappend out_pins {*}[get_pins -quiet "$sink_name/$pin"]
+    }
+  }
+  if { [llength $out_pins] == 0 } {
+    error "eco skew: no register output found below [$gate getName]"
+  }
+  return [list $in_pins $out_pins]
+}
+
+# Useful skew by clock gate. Gates whose name matches one of patterns and whose registers' worse
+# side is under act_below_ps are taken worst first; for each, the worst setup slack into its
+# registers (their D and SI pins, and the gate's own enable) is set against the worst out of
+# them (Q, QN). Where the paths out are the worse, the gate's clock input is fed from its
+# driver's input net (one buffer earlier); where the paths in are, a BUFx4 goes in front of
+# it. The slacks are read again after each move, whose parasitics are those of the old nets,
+# and a move that does not raise the worse side by min_gain_ps is undone. Hold on the moved
+# paths needs a repair afterwards. Returns the new buffers' names.
 # part_eco_3 at SS: the merge gates' paths out read -16.6 ps against +51.1 in
 # (u_merge.u_gate_stage3.u_icg_split15), the paths in -16.6 against +43.6 out
 # (u_merge.u_gate_stage4.u_icg_split6).
-proc skew_clock_gates { patterns min_gain_ps name } {
+proc skew_clock_gates { patterns act_below_ps min_gain_ps name } {
   set block [ord::get_db_block]
-  set gates {}
+  set plans {}
   foreach inst [$block getInsts] {
-    if { [regexp {^ICG} [[$inst getMaster] getName]] } {
-      foreach pattern $patterns {
-        if { [string match $pattern [$inst getName]] } {
-          lappend gates $inst
-          break
+    if { ![regexp {^ICG} [[$inst getMaster] getName]] } {
+      continue
+    }
+    foreach pattern $patterns {
+      if { [string match $pattern [$inst getName]] } {
+        lassign [clock_gate_pins $inst] in_pins out_pins
+        set worse [expr { min([eco_worst_setup $in_pins], [eco_worst_setup $out_pins]) }]
+        if { $worse < $act_below_ps } {
+          lappend plans [list $inst $worse]
         }
+        break
       }
     }
   }
-  if { [llength $gates] == 0 } {
-    error "eco skew: no clock gate matches $patterns"
-  }
-  # Slacks and arrivals, all read before any move
-  set plans {}
-  foreach gate $gates {
+  puts "eco skew: [llength $plans] clock gates with a side under $act_below_ps ps"
+  set added {}
+  set moved 0
+  foreach plan [lsort -real -index 1 $plans] {
+    set gate [lindex $plan 0]
     set gate_name [$gate getName]
-    set sinks [clock_gate_sinks [[$gate findITerm GCLK] getNet]]
-    set in_pins [get_pins -quiet $gate_name/ENA]
-    set out_pins {}
-    foreach sink $sinks {
-      set sink_name [$sink getName]
-      lappend in_pins {*}[get_pins -quiet [list $sink_name/D $sink_name/SI]]
-      lappend out_pins {*}[get_pins -quiet [list $sink_name/Q $sink_name/QN]]
-    }
+    lassign [clock_gate_pins $gate] in_pins out_pins
     set in_slack [eco_worst_setup $in_pins]
     set out_slack [eco_worst_setup $out_pins]
-    set clock_iterm [$gate findITerm CLK]
-    set driver [[[$clock_iterm getNet] getFirstOutput] getInst]
-    set gain 0.0
-    if { [regexp {^BUF} [[$driver getMaster] getName]] } {
-      set gain [expr { [get_property [get_pins $gate_name/CLK] arrival_max_rise]
-                       - [get_property [get_pins [$driver getName]/A] arrival_max_rise] }]
-    }
-    lappend plans [list $gate $in_slack $out_slack $driver $gain [llength $sinks]]
-  }
-  set added {}
-  set buffer_delay 15.0
-  set moved 0
-  foreach plan $plans {
-    lassign $plan gate in_slack out_slack driver gain count
     set worse [expr { min($in_slack, $out_slack) }]
-    set gate_name [$gate getName]
     set clock_iterm [$gate findITerm CLK]
-    if { $out_slack < $in_slack && $gain > 0
-         && min($in_slack - $gain, $out_slack + $gain) >= $worse + $min_gain_ps } {
-      set net [$clock_iterm getNet]
-      set target [[$driver findITerm A] getNet]
+    set old_net [$clock_iterm getNet]
+    set driver [[$old_net getFirstOutput] getInst]
+    if { $out_slack < $in_slack } {
+      if { ![regexp {^BUF} [[$driver getMaster] getName]] } {
+        continue
+      }
       $clock_iterm disconnect
-      $clock_iterm connect $target
-      puts [format "eco skew: %s (%d registers) fed before %s, %.1f ps earlier: in %.1f, out %.1f ps" \
-        $gate_name $count [$driver getName] $gain $in_slack $out_slack]
-      incr moved
-    } elseif { $in_slack < $out_slack
-               && min($in_slack + $buffer_delay, $out_slack - $buffer_delay) >= $worse + $min_gain_ps } {
+      $clock_iterm connect [[$driver findITerm A] getNet]
+      set undo [list hoist]
+    } else {
       set buffer [odb::dbInst_create $block [eco_buffer_master x4] ${name}_[llength $added]]
       set net [odb::dbNet_create $block ${name}_[llength $added]_net]
       $net setSigType CLOCK
-      [$buffer findITerm A] connect [$clock_iterm getNet]
+      [$buffer findITerm A] connect $old_net
       $clock_iterm disconnect
       $clock_iterm connect $net
       [$buffer findITerm Y] connect $net
       $buffer setLocation {*}[$gate getLocation]
       $buffer setPlacementStatus PLACED
-      lappend added [$buffer getName]
-      puts [format "eco skew: %s (%d registers) behind %s, about %.0f ps later: in %.1f, out %.1f ps" \
-        $gate_name $count [$buffer getName] $buffer_delay $in_slack $out_slack]
+      set undo [list insert $buffer $net]
+    }
+    set new_in [eco_worst_setup $in_pins]
+    set new_out [eco_worst_setup $out_pins]
+    set new_worse [expr { min($new_in, $new_out) }]
+    if { $new_worse >= $worse + $min_gain_ps } {
+      puts [format "eco skew: %s %s: in %.1f -> %.1f, out %.1f -> %.1f ps" $gate_name \
+        [expr { [lindex $undo 0] eq "hoist" ? "fed before [$driver getName]" : "behind [[lindex $undo 1] getName]" }] \
+        $in_slack $new_in $out_slack $new_out]
+      if { [lindex $undo 0] eq "insert" } {
+        lappend added [[lindex $undo 1] getName]
+      }
       incr moved
+    } else {
+      $clock_iterm disconnect
+      $clock_iterm connect $old_net
+      if { [lindex $undo 0] eq "insert" } {
+        odb::dbInst_destroy [lindex $undo 1]
+        odb::dbNet_destroy [lindex $undo 2]
+      }
     }
   }
-  puts "eco skew: $moved of [llength $gates] clock gates moved"
+  puts "eco skew: $moved of [llength $plans] clock gates moved"
   return $added
 }
