@@ -35,6 +35,7 @@ Run                      Stage reached     WNS (ps)  TNS (ns)   Hold     Overflo
 ``top_place_5``          global route      -183.1    -3.5       0.0      0        n/a   50,590   n/a
 ``top_place_6``          global route      -52.6     -0.5       0.0      0        n/a   49,046   n/a
 ``top_place_6`` (setup)  global route      -11.2     -0.0       not run  0        n/a   n/a      n/a
+``top_place_7``          global route      -11.5     -0.0       9.2      0        n/a   50,185   7,279
 ======================== ================= ========= ========== ======== ======== ===== ======== ===========
 
 Records: :doc:`part_synth_1`, :doc:`part_place_2`, :doc:`top_synth_1`, :doc:`queue_depth`,
@@ -42,7 +43,7 @@ Records: :doc:`part_synth_1`, :doc:`part_place_2`, :doc:`top_synth_1`, :doc:`que
 :doc:`part_eco_1`, :doc:`top_route_2`, :doc:`top_pdn_trial`,
 :doc:`part_eco_2`, :doc:`top_route_3`, :doc:`part_pdn_trial`, :doc:`part_synth_2`,
 :doc:`part_cts_trial`, :doc:`part_route_4`, :doc:`top_place_4`, :doc:`top_place_5`,
-:doc:`top_place_6`, :doc:`part_eco_3`.
+:doc:`top_place_6`, :doc:`part_eco_3`, :doc:`top_place_7`.
 ``part_route_2`` figures are sign-off's, extracted (setup func slow, hold func fast); DRC
 counts the rules that sign-off judges. ``part_route_3`` is the count-gate RTL change with
 repair after the tree, stopped in hold repair (its hold figure is the flow's, with the port
@@ -66,3 +67,6 @@ flow's figures with plain port delays after repair, its last row sign-off's with
 the partition of record. ``top_place_4`` is the top with the new pin
 plan and repair stages through global route, on the new partition's placed abstract and the old
 partition's timing views. :doc:`part_pdn_trial` tried denser M5 straps on ``part_route_2``.
+``top_place_7`` is the top with port skew, clock slew and port-hold stages through global route,
+on ``part_eco_3``'s views; its figures are the flow's (setup from the slow-corner session at
+global route, hold at FF the lower of the two-corner session's and the input-port session's).

@@ -83,8 +83,8 @@ not follow with port hold) and 24 slew pins at FF stay open (`runs/part_eco_3.rs
 
 The top of record is still `top_route_2`, which HEAD's top flow no longer rebuilds as
 recorded; `top_route_3` is the latest routed top (sign-off without drc). Neither was built with
-the new partition. This round took the top, with HEAD's flow and `part_route_4`'s views,
-through global route twice:
+the new partition. The last rounds took the top with HEAD's flow through global route three times
+(`top_place_5` and `top_place_6` on `part_route_4`'s views):
 
 - `top_place_5` repaired setup with the slow corner alone after the tree (one plain port delay
   had made every input look 320 ps late at the fast corner in `top_place_4`) and read -183.1 ps
@@ -96,14 +96,23 @@ through global route twice:
   foot in lane and bit order, `out_*` at its head. Setup after the slow-corner stage went from
   -171.0 to -0.1 ps, -52.6 ps at global route (the queues' slot-gate enables), and -11.2 ps on
   one endpoint after a new setup repair at global route with the slow corner alone
-  (`flow/tns_top/grt_setup.tcl`). Hold was met at global route before that last repair, with
+  (now `flow/common/grt_corner.tcl`). Hold was met at global route before that last repair, with
   the ports left out; a one-corner timing session afterwards read -78.1 ps at FF on 702
   endpoints, the worst from `in_data` into the ingress skid registers, and 164 ps of clock-pin
   slew at typical on the `tck` tree.
 
-Next for the top: a one-corner port-hold stage at both corners (the partition's flow has one,
-the top's not yet), the `tck` tree's slew, then detailed routing, sign-off, flat timing and its
-views on `part_eco_3`'s views.
+- `top_place_7` (`part_eco_3`'s views) adds the top's missing stages: the port registers'
+  clocks moved toward the mean after the tree, the clock-slew stage ahead of the one-corner
+  sessions with a slow driver's sinks buffered in groups of at most 40 um (the `tck` tree's
+  worst clock pin 160.7 to 50.4 ps at typical), and hold at the input ports alone at FF and
+  SS after the tree and after global route. The plain port delays of the flow's repairs now
+  leave out the derate on the trunk that sign-off's reference register shares with the port
+  registers (`plain_common_share`); without that, input hold read 86.4 ps short at FF and
+  its hold buffers cost 300 ps of setup at SS. At global route: setup -11.5 ps at SS after
+  its slow-corner repair, input hold +11.3 ps at FF and +35.6 ps at SS, no overflow.
+
+Next for the top: detailed routing, sign-off, flat timing and its views on the views of the
+partition of record.
 
 Open items, each with its figure, are in `signoff/pending`.
 
