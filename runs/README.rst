@@ -36,6 +36,7 @@ Run                      Stage reached     WNS (ps)  TNS (ns)   Hold     Overflo
 ``top_place_6``          global route      -52.6     -0.5       0.0      0        n/a   49,046   n/a
 ``top_place_6`` (setup)  global route      -11.2     -0.0       not run  0        n/a   n/a      n/a
 ``top_place_7``          global route      -11.5     -0.0       9.2      0        n/a   50,185   7,279
+``part_eco_4``           GDS, sign-off     -35.1     -1.3       -27.5    0        0     59,762   8,053
 ======================== ================= ========= ========== ======== ======== ===== ======== ===========
 
 Records: :doc:`part_synth_1`, :doc:`part_place_2`, :doc:`top_synth_1`, :doc:`queue_depth`,
@@ -43,7 +44,7 @@ Records: :doc:`part_synth_1`, :doc:`part_place_2`, :doc:`top_synth_1`, :doc:`que
 :doc:`part_eco_1`, :doc:`top_route_2`, :doc:`top_pdn_trial`,
 :doc:`part_eco_2`, :doc:`top_route_3`, :doc:`part_pdn_trial`, :doc:`part_synth_2`,
 :doc:`part_cts_trial`, :doc:`part_route_4`, :doc:`top_place_4`, :doc:`top_place_5`,
-:doc:`top_place_6`, :doc:`part_eco_3`, :doc:`top_place_7`.
+:doc:`top_place_6`, :doc:`part_eco_3`, :doc:`top_place_7`, :doc:`part_eco_4`.
 ``part_route_2`` figures are sign-off's, extracted (setup func slow, hold func fast); DRC
 counts the rules that sign-off judges. ``part_route_3`` is the count-gate RTL change with
 repair after the tree, stopped in hold repair (its hold figure is the flow's, with the port
@@ -63,10 +64,11 @@ results; sign-off without drc (figures sign-off's, extracted), so it is not the 
 ``part_synth_2`` is the partition's RTL after the merge and count-gate changes. ``part_cts_trial``
 tried the new tree and repair stages on the old netlist without setup repair (its record).
 ``part_route_4`` is the new RTL through the new stages; its tree and global-route rows are the
-flow's figures with plain port delays after repair, its last row sign-off's without drc; it is
-the partition of record. ``top_place_4`` is the top with the new pin
+flow's figures with plain port delays after repair, its last row sign-off's without drc. ``top_place_4`` is the top with the new pin
 plan and repair stages through global route, on the new partition's placed abstract and the old
 partition's timing views. :doc:`part_pdn_trial` tried denser M5 straps on ``part_route_2``.
 ``top_place_7`` is the top with port skew, clock slew and port-hold stages through global route,
 on ``part_eco_3``'s views; its figures are the flow's (setup from the slow-corner session at
 global route, hold at FF the lower of the two-corner session's and the input-port session's).
+``part_eco_4`` is ``part_eco_3`` routed again from global route with the read pointer's clock
+moved up the tree; figures sign-off's, extracted, with drc; it is the partition of record.

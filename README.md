@@ -24,23 +24,23 @@ run that gave them; runs are described in `runs/` and their table is `runs/READM
 | Partition throughput | at least 888 rows/kcycle | 889 | partition bench `workload`, `5df2f93` |
 | Merge latency | at most 15 cycles | 8 | partition bench `latency`, `5df2f93` |
 | BIST, all 96 macros | at most 20,000 cycles | 5,128 at the partition pins (final netlists of `top_route_3`, `part_route_2`) | `check-bist`, `658fff5` |
-| Partition cells | 75,000 bar | 59,605 at synthesis, 59,662 at the finish | `part_synth_2`, `part_eco_3` |
+| Partition cells | 75,000 bar | 59,605 at synthesis, 59,762 at the finish | `part_synth_2`, `part_eco_4` |
 | Partition die | at most 39,000 um2 | 38,955 (161.568 x 241.110 um) | `part_route_4` floorplan |
-| Partition scan chains | 4, within 5%, at most 2,000 | 4 x 1,795, lockups DLLx1; shift simulation on the final netlist passes | `part_eco_3`, own checks |
-| Partition setup, slow corner | at least 0 | -50.1 ps (120 endpoints; `part_route_4`: -39.0 ps, `part_route_2`: -313.6 ps) | `part_eco_3`, sign-off, `3ff9c08` |
-| Partition hold | at least 0 | -3.9 ps SS, -14.8 ps FF on the `req_key` ports (42 endpoints at FF; `part_route_4`: -31.6 / -11.7 ps on two `scan_in` ports) | `part_eco_3`, sign-off |
-| Partition clock-pin slew at typical | at most 60 ps | 42.2 ps (`part_route_2`: 132 ps) | `part_eco_3`, sign-off |
-| Partition port registers from the mean | at most 50 ps | 33.9 ps SS, 24.7 TT, 20.1 FF (`part_route_4`: 58.3 ps SS) | `part_eco_3`, sign-off |
-| Partition slew | at most 0.32 ns | 24 pins over at FF (worst 0.3296 ns), none at SS and TT (`part_route_4`: 92 at SS) | `part_eco_3`, sign-off |
-| Partition drc, LVS, routing, equivalence, crossings | clean | clean (drc on its draw of 85 of 425 windows) | `part_eco_3`, sign-off |
-| Partition IR drop | at most 0.6% | 0.25% VDD / 0.21% VSS (`part_route_2`: 0.83% / 0.78%) | `part_eco_3`, sign-off |
-| Partition register skew (own check) | at most 115 ps | 132.6 ps SS, 100.4 ps typical | `part_eco_3`, `scripts/layout_figures.tcl` |
+| Partition scan chains | 4, within 5%, at most 2,000 | 4 x 1,795, lockups DLLx1; shift simulation on the final netlist passes | `part_eco_4`, own checks |
+| Partition setup, slow corner | at least 0 | -35.1 ps (102 endpoints; `part_eco_3`: -50.1 ps, `part_route_2`: -313.6 ps) | `part_eco_4`, sign-off, `998e00e` |
+| Partition hold | at least 0 | -18.7 ps SS, -25.8 ps TT, -27.5 ps FF, every miss at the request ports (63 endpoints at FF; `part_eco_3`: -14.8 ps FF) | `part_eco_4`, sign-off |
+| Partition clock-pin slew at typical | at most 60 ps | 42.9 ps (`part_route_2`: 132 ps) | `part_eco_4`, sign-off |
+| Partition port registers from the mean | at most 50 ps | 37.3 ps SS, 30.7 TT, 29.0 FF (`part_route_4`: 58.3 ps SS) | `part_eco_4`, sign-off |
+| Partition slew | at most 0.32 ns | 16 pins over at SS (worst 0.3904 ns), 1 at TT and at FF (`part_eco_3`: 24 at FF) | `part_eco_4`, sign-off |
+| Partition drc, LVS, routing, equivalence, crossings | clean | clean | `part_eco_4`, sign-off |
+| Partition IR drop | at most 0.6% | 0.24% VDD / 0.21% VSS (`part_route_2`: 0.83% / 0.78%) | `part_eco_4`, sign-off |
+| Partition register skew (own check) | at most 115 ps | 124.3 ps SS, 93.1 ps typical (`part_eco_3`: 132.6 ps SS) | `part_eco_4`, `scripts/layout_figures.tcl` |
 | Top setup, slow corner | at least 0 | -120.2 ps (`top_route_2`), -64.5 ps (`top_route_3`) | sign-off |
 | Top hold | at least 0 | -47.3 ps fast (`top_route_2`), -48.1 ps (`top_route_3`) | sign-off |
 | Top IR drop, bumps as sources | at most 1.8% | 1.74% / 1.64% | `top_route_3`, sign-off |
 | Top DRC, LVS | clean | clean | `top_route_2`, sign-off |
 | Top die | at most 369,000 um2 | 364,418 (`top_route_2`); 368,526 (374.976 x 982.800 um) with the new partition and a 47.5 um spine | `top_place_6` floorplan |
-| SLVT share | at most 35% of cells | 23.9% (partition, final), 4.8% (top) | `part_eco_3`, `top_route_3` |
+| SLVT share | at most 35% of cells | 23.9% (partition, final), 4.8% (top) | `part_eco_4`, `top_route_3` |
 | Flat timing, all 10 mode and corner sessions | setup and hold at least 0 | setup -313.6 ps slow, hold -73.1 ps slow and -61.7 ps fast on `part_route_2` with `top_route_2` | `scripts/flat_timing.sh` |
 
 Coverage of the RTL by the benches is 100% of lines at both levels and 99.3% (partition) and
@@ -58,10 +58,10 @@ pipeline had a design review (`doc/design_review.rst`, rows 17 to 29), whose fin
 in commits `d515799` to `5b54fb0` except row 21 (about 20 kept cells with no load in M5).
 
 The RTL is **frozen** at commit `5b54fb0`. The partition of record (`part_route_4` and its
-ECO `part_eco_3`) was synthesized from commit `beef037` (RTL unchanged up to `7f56eb5`), whose RTL differs from the frozen one in two places that keep the
+ECO rounds `part_eco_3` and `part_eco_4`) was synthesized from commit `beef037` (RTL unchanged up to `7f56eb5`), whose RTL differs from the frozen one in two places that keep the
 same logic at every register boundary: the fill read's forwarding sits beside the 256-way read
 instead of in front of it, and the fill-write register takes a one-hot group only when a write
-is made (row 17). `part_eco_3`'s sign-off ran its RTL match against the frozen RTL and passed
+is made (row 17). `part_eco_4`'s sign-off ran its RTL match against the frozen RTL and passed
 (every output and register next state proved equal, with `scan_en` at 0). A rebuild from HEAD
 makes its netlist from the frozen RTL.
 
@@ -73,11 +73,26 @@ bars DLLx2 and DLLx3, and has M5 straps every 2.7 um. `part_route_4` routed to 0
 with setup at -39.0 ps. Its ECO (`part_eco_3`, `make eco-part`) buffers bare ports, moves the
 port registers' leaf clocks toward the mean arrival, repairs slew, hold and setup on extracted
 parasitics, and routes the design again along the ECO's guides (kept wires gave the router
-hundreds of thousands of false violations on this kit). `part_eco_3` is the partition of
-record. Its sign-off passes 25 checks, drc, clocks, LVS, IR drop, bench, coverage, mutants and
-gatesim among them; setup (-50.1 ps, the request buffer's read to the banks' `ce_in`), input
-hold at the request ports (-14.8 ps at FF, from the ECO's clock moves, which its repair did
-not follow with port hold) and 24 slew pins at FF stay open (`runs/part_eco_3.rst`).
+hundreds of thousands of false violations on this kit). `part_eco_3` signed off with setup at
+-50.1 ps, 95 of its 120 misses launched by the request buffer's read pointer.
+
+The second round (`part_eco_4`, `make reroute-part`, `flow/tns_part/reroute.tcl`) clocks the
+read pointer two buffers higher, takes every wire off and goes through global route with its
+repairs and a detailed route again. `part_eco_4` is the partition of record. Its sign-off
+(with drc) passes 26 checks, clocks, drc, LVS, IR, bench, coverage, mutants and gatesim among
+them; open are setup (-35.1 ps at SS, 102 endpoints, the worst from the flush walk's
+`walk_valid` to a bank's `ce_in`), input hold at the request ports (-27.5 ps at FF; no
+input-hold repair followed the re-route) and 16 slew pins at SS (`runs/part_eco_4.rst`).
+One-corner repair sessions at global route were tried and left out of the partition's flow:
+each routes the design globally again, and there they read up to 273 ps worse than the session
+before had left the same database.
+
+A third round (`make eco3-part`) on `part_eco_4`'s routed database moves clock gates by useful
+skew (`skew_clock_gates` in `flow/common/eco_fixes.tcl`), repairs on extracted parasitics and
+mends input hold at FF alone; its estimates came to setup +7.2 ps at SS and input hold
++10.1 ps at FF. Its route of the changed nets with the other wires kept failed (2,005,414
+violations in the first pass on nets it had not touched, then a crash), so it has no routed
+database; keeping the routed stage's own guides on the kept nets is the next thing to try.
 
 ### Top
 
@@ -101,7 +116,7 @@ the new partition. The last rounds took the top with HEAD's flow through global 
   endpoints, the worst from `in_data` into the ingress skid registers, and 164 ps of clock-pin
   slew at typical on the `tck` tree.
 
-- `top_place_7` (`part_eco_3`'s views) adds the top's missing stages: the port registers'
+- `top_place_7` (`part_eco_3`'s views, before `part_eco_4`) adds the top's missing stages: the port registers'
   clocks moved toward the mean after the tree, the clock-slew stage ahead of the one-corner
   sessions with a slow driver's sinks buffered in groups of at most 40 um (the `tck` tree's
   worst clock pin 160.7 to 50.4 ps at typical), and hold at the input ports alone at FF and
@@ -146,7 +161,9 @@ make ci              # every check of a landing (the test command)
 make place-part      # partition: synthesis, floorplan, placement, timing report, picture
 make route-part      # partition clock tree and routing
 make eco-part        # partition ECO on the routed database (port edits, repair, clock slew, route)
-make final-part      # fill, final database, GDS, routed picture (PART_ECO=1: from the ECO)
+make reroute-part    # second ECO round: clock moves, every wire off, global and detailed route again
+make eco3-part       # third ECO round: useful skew by clock gate, repair, input hold, kept wires
+make final-part      # fill, final database, GDS, routed picture (PART_ECO=1, 2 or 3: from a round)
 make views-part      # partition LEF and Liberty per corner, one corner a session
 make place-top       # top: synthesis, floorplan, placement of the eight partitions
 make runs/tns_top_pins.png runs/tns_part_pins.png   # pin plan pictures of both floorplans
