@@ -120,9 +120,13 @@ The third round (``make eco3-part``, ``flow/tns_part/eco.tcl`` with ``ECO_DB_IN`
   with their wires and without guides: 0 violations at a fifth of the first pass, 767,212 at
   three tenths, 2,005,414 at its end, with 8,868 "pin not visited" messages on nets that the
   round had not touched, then ``checkConnectivity break, net res_rank[2]`` and a segmentation
-  fault. A trial on ``part_eco_3``'s routed database in which every net kept the guides that
-  it had been routed along read 0 violations at a tenth of the first pass. The router thus
-  seems to need, for a kept net, the guides it was routed with; this round gave the kept nets
-  none. Not tried yet: keeping the routed stage's own guides on the kept nets.
+  fault. A trial (a script outside the flow) then gave every kept net back the guides it had
+  been routed along in ``part_eco_4`` (601,554 guides, with their via layers and pin flags) and
+  routed the same database again on 8 threads: 0 violations at a tenth and a fifth of the
+  first pass, 767,158 at three tenths, the same as without them; it was stopped there. So the
+  guides are not the cause. An earlier trial on ``part_eco_3``'s routed database, nothing
+  changed and every net's guides kept, had read 0 violations at a tenth and was stopped before
+  three tenths, so it does not show that an unchanged database routes clean. Not yet known:
+  which shapes the violations are on (the router writes its report at the end of a pass).
 
 The third round's figures before its route are the flow's estimates; it has no routed database.

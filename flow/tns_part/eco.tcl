@@ -278,7 +278,10 @@ if { $step in {edits repair port_hold} } {
   # route (ECO_ROUTE_ALL=1). A trial on part_eco_3's routed database with nothing changed and
   # every net's guides kept read 0 violations at a tenth of the first pass (7.4 minutes on 4
   # threads, after 12 minutes of pin access), and reported DRT-1231 on one untouched scan-enable
-  # pin. ECO_ROUTE_ALL=0 keeps the wires and takes the kept nets' guides off.
+  # pin; it was stopped there. The third round's route of part_eco_4 with ECO_ROUTE_ALL=0 read 0
+  # at a fifth, 767,212 at three tenths and 2,005,414 at the end of its first pass, then crashed
+  # (checkConnectivity break); with the kept nets' own routed guides given back, 767,158 at three
+  # tenths. ECO_ROUTE_ALL=0 keeps the wires and takes the kept nets' guides off.
   if { [env_or ECO_ROUTE_ALL 1] } {
     set destroyed 0
     foreach net [$block getNets] {

@@ -92,7 +92,8 @@ skew (`skew_clock_gates` in `flow/common/eco_fixes.tcl`), repairs on extracted p
 mends input hold at FF alone; its estimates came to setup +7.2 ps at SS and input hold
 +10.1 ps at FF. Its route of the changed nets with the other wires kept failed (2,005,414
 violations in the first pass on nets it had not touched, then a crash), so it has no routed
-database; keeping the routed stage's own guides on the kept nets is the next thing to try.
+database; giving the kept nets back the guides they were routed along changed nothing (767,158
+violations at the same point), and which shapes the violations are on is not yet known.
 
 ### Top
 
