@@ -379,8 +379,9 @@ proc advance_register_clocks { patterns levels name } {
   return [list $name]
 }
 
-# The registers below a clock gate, through buffers, inverters and further gates
-proc clock_gate_sinks { net } {
+# The clock pins below a clock net, through buffers, inverters and clock gates (also the top's
+# tree balance, flow/tns_top/cts.tcl)
+proc clock_sink_iterms { net } {
   set sinks {}
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } {
@@ -390,14 +391,19 @@ proc clock_gate_sinks { net } {
     if { [regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]] } {
       foreach output [$inst getITerms] {
         if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-          lappend sinks {*}[clock_gate_sinks [$output getNet]]
+          lappend sinks {*}[clock_sink_iterms [$output getNet]]
         }
       }
     } else {
-      lappend sinks $inst
+      lappend sinks $iterm
     }
   }
   return $sinks
+}
+
+# The registers below a clock gate
+proc clock_gate_sinks { net } {
+  return [lmap iterm [clock_sink_iterms $net] { $iterm getInst }]
 }
 
 # Worst setup slack (ps, the loaded corner's) of a pin list, or a large number without paths

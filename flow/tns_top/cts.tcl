@@ -199,26 +199,10 @@ proc part_pin_ps { index } {
   return [arrival_ps "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
 }
 
-# Sinks below each node tap, through buffers, inverters and clock gates
+# Sinks below each node tap, through buffers, inverters and clock gates, as pin names
+source $flow_dir/common/eco_fixes.tcl
 proc tree_sinks { net } {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master_name [[$inst getMaster] getName]
-    if { [regexp {^(BUF|INV|ICG|HB)} $master_name] } {
-      foreach output [$inst getITerms] {
-        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-          lappend sinks {*}[tree_sinks [$output getNet]]
-        }
-      }
-    } else {
-      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  return $sinks
+  return [lmap iterm [clock_sink_iterms $net] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
 }
 
 # Delay chain of count buffers in front of a tap buffer, rebuilt from scratch each time
@@ -323,7 +307,6 @@ estimate_parasitics -placement
 # one-corner port hold at FF then put 90.8 ps of hold buffers on in_data, which cost 300 ps of
 # setup at SS, where that session does not look.
 if { $port_skew_bar > 0 } {
-  source $flow_dir/common/eco_fixes.tcl
   set skew_cells [fix_port_skew clk slow $port_skew_bar 3]
   puts "port skew: [llength $skew_cells] clock cells moved or added"
   estimate_parasitics -placement
