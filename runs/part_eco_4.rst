@@ -99,8 +99,10 @@ from the generated chain description passes (4 chains of 1,795, 7,198 shift cycl
 insertion 297.2 to 421.5 ps at SS (limit 500), register skew 124.3 ps at SS against 115 (fails;
 ``part_eco_3``: 132.6 ps) and 93.1 ps at typical.
 
-``part_eco_4`` is the partition of record: setup is 15 ps nearer, clocks and drc pass, and HEAD's
-flow makes it; its input hold is the worse by 12.7 ps at FF and is the third round's first aim.
+``part_eco_4`` is the partition of record: setup, the largest miss, is 15 ps nearer, and HEAD's
+flow makes it. Input hold is 12.7 ps worse at FF, and the slew misses moved from 24 pins at FF
+to 16 at SS and one each at TT and FF; both are classes that the third round's repair and
+input-hold steps take on.
 
 Third round, not routed
 -----------------------
