@@ -286,7 +286,7 @@ $(PART)/5_4_route.odb: $(PART)/stamps/reroute_route
 # Third ECO round, on the second round's routed database with its wires kept: useful skew by
 # clock gate (skew_clock_gates in flow/common/eco_fixes.tcl), then electrical, hold and bounded
 # setup repair on extracted parasitics, input hold at the fast corner alone, and a detailed
-# route of the changed nets alone
+# route along the guides, of every signal net (ECO3_ROUTE_ALL=1) or of the changed nets alone (0)
 # (flow/tns_part/eco.tcl with ECO_DB_IN and ECO_DB_OUT). Finish with PART_ECO=3.
 ECO3_SKEW_GATES ?= u_merge.* u_request_buffer.*
 ECO3_SKEW_BELOW_PS ?= 30
@@ -323,11 +323,15 @@ $(PART)/5_5_hold.odb: $(PART)/stamps/eco3_hold
 	  ECO_DB_IN=$(PART)/5_5_grt.odb ECO_DB_OUT=$@ $(RUN) 5_5_hold $(PART)/logs/5_5_hold.log \
 	  $(OPENROAD) flow/tns_part/eco.tcl
 
+# ECO3_ROUTE_ALL=1 takes every signal wire off and routes along the guides (the kept-wire
+# route, 0, failed on part_eco_4: see flow/tns_part/eco.tcl)
+ECO3_ROUTE_ALL ?= 1
 $(PART)/stamps/eco3_route: $(PART)/5_5_hold.odb FORCE
-	@$(STAMP) $@ $(PART)/5_5_hold.odb flow/tns_part/eco.tcl flow/common/eco_fixes.tcl $(SETUP_TCL)
+	@$(STAMP) $@ $(PART)/5_5_hold.odb flow/tns_part/eco.tcl flow/common/eco_fixes.tcl $(SETUP_TCL) \
+	  ECO_ROUTE_ALL=$(ECO3_ROUTE_ALL)
 
 $(PART)/5_5_eco.odb: $(PART)/stamps/eco3_route
-	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ECO_STEP=route ECO_ROUTE_ALL=0 ECO_DB_IN=$(PART)/5_5_hold.odb \
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ECO_STEP=route ECO_ROUTE_ALL=$(ECO3_ROUTE_ALL) ECO_DB_IN=$(PART)/5_5_hold.odb \
 	  ECO_DB_OUT=$@ $(RUN) 5_5_route $(PART)/logs/5_5_route.log $(OPENROAD) flow/tns_part/eco.tcl
 
 # Partition finish: fill, final database and DEF, extracted timing, then the GDS. It reads the
