@@ -53,7 +53,9 @@ if { $step eq "global" } {
 } else {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
+  # A report after every pass (route_drc.rpt-N.rpt), so that the first passes' violations,
+  # which set the router's time, can be placed
   detailed_route -output_drc $build/reports/route_drc.rpt \
-    -drc_report_iter_step 5 -verbose 1
+    -drc_report_iter_step 1 -verbose 1
   write_db $build/5_2_route.odb
 }
