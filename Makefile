@@ -37,7 +37,7 @@ TOP_RTL = $(sort $(wildcard rtl/top/*.v rtl/common/*.v))
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-part floorplan-part place-part synth-top floorplan-top place-top \
         check-floorplan check-place chains-part scan-sim-part xprop-rtl vt-share-part \
-        ci-flow ci clean-part clean-top cts-part route-part eco-part reroute-part eco3-part final-part
+        ci-flow ci clean-part clean-top cts-part route-part eco-part reroute-part eco3-part eco4-part final-part
 
 synth-part: $(PART)/1_synth.v
 floorplan-part: $(PART)/2_floorplan.odb
@@ -283,61 +283,78 @@ $(PART)/5_4_route.odb: $(PART)/stamps/reroute_route
 	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ROUTE_STEP=detailed DB_IN=$(PART)/5_4_grt.odb DB_OUT=$@ \
 	  ROUTE_TAG=_reroute $(RUN) 5_4_route $(PART)/logs/5_4_route.log $(OPENROAD) flow/tns_part/route.tcl
 
-# Third ECO round, on the second round's routed database with its wires kept: useful skew by
-# clock gate (skew_clock_gates in flow/common/eco_fixes.tcl), then electrical, hold and bounded
-# setup repair on extracted parasitics, input hold at the fast corner alone, and a detailed
-# route along the guides, of every signal net (ECO3_ROUTE_ALL=1) or of the changed nets alone (0)
-# (flow/tns_part/eco.tcl with ECO_DB_IN and ECO_DB_OUT). Finish with PART_ECO=3.
-ECO3_SKEW_GATES ?= u_merge.* u_request_buffer.*
-ECO3_SKEW_BELOW_PS ?= 30
-ECO3_SKEW_MIN_GAIN_PS ?= 3
-eco3-part: $(PART)/5_5_eco.odb
+# Later ECO rounds, each on the routed database of the round before (ECO_ROUND: its number, the
+# database it reads, the prefix of its stages): useful skew by clock gate (skew_clock_gates in
+# flow/common/eco_fixes.tcl), then electrical, hold and bounded setup repair on extracted
+# parasitics, input hold at the fast corner alone, and a detailed route along the guides, of
+# every signal net (ECOn_ROUTE_ALL=1) or of the changed nets alone (0; it failed on part_eco_4,
+# see flow/tns_part/eco.tcl) (flow/tns_part/eco.tcl with ECO_DB_IN and ECO_DB_OUT). The third
+# round reads the second's 5_4_route.odb, the fourth the third's 5_5_eco.odb; finish with
+# PART_ECO=3 or 4. ECOn_SETUP_MARGIN_PS and ECOn_PORT_HOLD_MARGIN_PS are the round's repair
+# margins: after the third round's full re-route, the finish stage read setup at -24.4 ps and
+# input hold at -14.9 ps FF where the round had estimated +7.2 and +10.1 (runs/part_eco_5.rst).
+ECO_SKEW_GATES_LATE ?= u_merge.* u_request_buffer.*
+ECO_SKEW_BELOW_PS_LATE ?= 30
+ECO_SKEW_MIN_GAIN_PS_LATE ?= 3
+ECO3_SETUP_MARGIN_PS ?= $(ECO_SETUP_MARGIN_PS)
+ECO3_PORT_HOLD_MARGIN_PS ?= $(ECO_HOLD_MARGIN_PS)
+ECO3_ROUTE_ALL ?= 1
+ECO4_SETUP_MARGIN_PS ?= 30
+ECO4_PORT_HOLD_MARGIN_PS ?= 40
+ECO4_ROUTE_ALL ?= 1
 
-$(PART)/stamps/eco3_edits: $(PART)/5_4_route.odb FORCE
-	@$(STAMP) $@ $(PART)/5_4_route.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl \
-	  flow/tns_part/eco.tcl flow/common/port_delays.tcl flow/common/eco_fixes.tcl $(SETUP_TCL) \
-	  GATES="$(ECO3_SKEW_GATES)" BELOW=$(ECO3_SKEW_BELOW_PS) GAIN=$(ECO3_SKEW_MIN_GAIN_PS)
+define ECO_ROUND
+eco$(1)-part: $(PART)/$(3)_eco.odb
 
-$(PART)/5_5_edits.odb: $(PART)/stamps/eco3_edits
-	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ECO_STEP=edits ECO_EDITS=skew ECO_SKEW_GATES="$(ECO3_SKEW_GATES)" \
-	  ECO_SKEW_BELOW_PS=$(ECO3_SKEW_BELOW_PS) ECO_SKEW_MIN_GAIN_PS=$(ECO3_SKEW_MIN_GAIN_PS) \
-	  ECO_DB_IN=$(PART)/5_4_route.odb ECO_DB_OUT=$@ \
-	  $(RUN) 5_5_edits $(PART)/logs/5_5_edits.log $(OPENROAD) flow/tns_part/eco.tcl
+$(PART)/stamps/eco$(1)_edits: $(2) FORCE
+	@$$(STAMP) $$@ $(2) $$(PART_SDC) $$(SDC_SHARED) flow/tns_part/settings.tcl \
+	  flow/tns_part/eco.tcl flow/common/port_delays.tcl flow/common/eco_fixes.tcl $$(SETUP_TCL) \
+	  GATES="$$(ECO_SKEW_GATES_LATE)" BELOW=$$(ECO_SKEW_BELOW_PS_LATE) GAIN=$$(ECO_SKEW_MIN_GAIN_PS_LATE)
 
-$(PART)/stamps/eco3_repair: $(PART)/5_5_edits.odb FORCE
-	@$(STAMP) $@ $(PART)/5_5_edits.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl \
-	  flow/tns_part/eco.tcl flow/common/eco_fixes.tcl flow/common/port_delays.tcl $(SETUP_TCL) $(PART_ECO_ENV)
+$(PART)/$(3)_edits.odb: $(PART)/stamps/eco$(1)_edits
+	BUILD_DIR=$$(PART) SDC_FILE=$$(PART_SDC) ECO_STEP=edits ECO_EDITS=skew ECO_SKEW_GATES="$$(ECO_SKEW_GATES_LATE)" \
+	  ECO_SKEW_BELOW_PS=$$(ECO_SKEW_BELOW_PS_LATE) ECO_SKEW_MIN_GAIN_PS=$$(ECO_SKEW_MIN_GAIN_PS_LATE) \
+	  ECO_DB_IN=$(2) ECO_DB_OUT=$$@ \
+	  $$(RUN) $(3)_edits $$(PART)/logs/$(3)_edits.log $$(OPENROAD) flow/tns_part/eco.tcl
 
-$(PART)/5_5_grt.odb: $(PART)/stamps/eco3_repair
-	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ECO_STEP=repair $(PART_ECO_ENV) ECO_DB_IN=$(PART)/5_5_edits.odb \
-	  ECO_DB_OUT=$@ $(RUN) 5_5_repair $(PART)/logs/5_5_repair.log $(OPENROAD) flow/tns_part/eco.tcl
+$(PART)/stamps/eco$(1)_repair: $(PART)/$(3)_edits.odb FORCE
+	@$$(STAMP) $$@ $(PART)/$(3)_edits.odb $$(PART_SDC) $$(SDC_SHARED) flow/tns_part/settings.tcl \
+	  flow/tns_part/eco.tcl flow/common/eco_fixes.tcl flow/common/port_delays.tcl $$(SETUP_TCL) $$(PART_ECO_ENV) \
+	  MARGIN=$$(ECO$(1)_SETUP_MARGIN_PS)
+
+$(PART)/$(3)_grt.odb: $(PART)/stamps/eco$(1)_repair
+	BUILD_DIR=$$(PART) SDC_FILE=$$(PART_SDC) ECO_STEP=repair $$(PART_ECO_ENV) ECO_SETUP_MARGIN_PS=$$(ECO$(1)_SETUP_MARGIN_PS) \
+	  ECO_DB_IN=$(PART)/$(3)_edits.odb \
+	  ECO_DB_OUT=$$@ $$(RUN) $(3)_repair $$(PART)/logs/$(3)_repair.log $$(OPENROAD) flow/tns_part/eco.tcl
 
 # Input hold at the fast corner alone, on extracted parasitics
-$(PART)/stamps/eco3_hold: $(PART)/5_5_grt.odb FORCE
-	@$(STAMP) $@ $(PART)/5_5_grt.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl flow/tns_part/eco.tcl \
+$(PART)/stamps/eco$(1)_hold: $(PART)/$(3)_grt.odb FORCE
+	@$$(STAMP) $$@ $(PART)/$(3)_grt.odb $$(PART_SDC) $$(SDC_SHARED) flow/tns_part/settings.tcl flow/tns_part/eco.tcl \
 	  flow/common/eco_fixes.tcl flow/common/hold_scope.tcl flow/common/libraries_corner.tcl \
-	  flow/common/port_delays.tcl $(SETUP_TCL) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS)
+	  flow/common/port_delays.tcl $$(SETUP_TCL) ECO_HOLD_MARGIN_PS=$$(ECO$(1)_PORT_HOLD_MARGIN_PS)
 
-$(PART)/5_5_hold.odb: $(PART)/stamps/eco3_hold
-	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ECO_STEP=port_hold ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
-	  ECO_DB_IN=$(PART)/5_5_grt.odb ECO_DB_OUT=$@ $(RUN) 5_5_hold $(PART)/logs/5_5_hold.log \
-	  $(OPENROAD) flow/tns_part/eco.tcl
+$(PART)/$(3)_hold.odb: $(PART)/stamps/eco$(1)_hold
+	BUILD_DIR=$$(PART) SDC_FILE=$$(PART_SDC) ECO_STEP=port_hold ECO_HOLD_MARGIN_PS=$$(ECO$(1)_PORT_HOLD_MARGIN_PS) \
+	  ECO_DB_IN=$(PART)/$(3)_grt.odb ECO_DB_OUT=$$@ $$(RUN) $(3)_hold $$(PART)/logs/$(3)_hold.log \
+	  $$(OPENROAD) flow/tns_part/eco.tcl
 
-# ECO3_ROUTE_ALL=1 takes every signal wire off and routes along the guides (the kept-wire
-# route, 0, failed on part_eco_4: see flow/tns_part/eco.tcl)
-ECO3_ROUTE_ALL ?= 1
-$(PART)/stamps/eco3_route: $(PART)/5_5_hold.odb FORCE
-	@$(STAMP) $@ $(PART)/5_5_hold.odb flow/tns_part/eco.tcl flow/common/eco_fixes.tcl $(SETUP_TCL) \
-	  ECO_ROUTE_ALL=$(ECO3_ROUTE_ALL)
+$(PART)/stamps/eco$(1)_route: $(PART)/$(3)_hold.odb FORCE
+	@$$(STAMP) $$@ $(PART)/$(3)_hold.odb flow/tns_part/eco.tcl flow/common/eco_fixes.tcl $$(SETUP_TCL) \
+	  ECO_ROUTE_ALL=$$(ECO$(1)_ROUTE_ALL)
 
-$(PART)/5_5_eco.odb: $(PART)/stamps/eco3_route
-	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ECO_STEP=route ECO_ROUTE_ALL=$(ECO3_ROUTE_ALL) ECO_DB_IN=$(PART)/5_5_hold.odb \
-	  ECO_DB_OUT=$@ $(RUN) 5_5_route $(PART)/logs/5_5_route.log $(OPENROAD) flow/tns_part/eco.tcl
+$(PART)/$(3)_eco.odb: $(PART)/stamps/eco$(1)_route
+	BUILD_DIR=$$(PART) SDC_FILE=$$(PART_SDC) ECO_STEP=route ECO_ROUTE_ALL=$$(ECO$(1)_ROUTE_ALL) \
+	  ECO_DB_IN=$(PART)/$(3)_hold.odb \
+	  ECO_DB_OUT=$$@ $$(RUN) $(3)_route $$(PART)/logs/$(3)_route.log $$(OPENROAD) flow/tns_part/eco.tcl
+endef
+
+$(eval $(call ECO_ROUND,3,$(PART)/5_4_route.odb,5_5))
+$(eval $(call ECO_ROUND,4,$(PART)/5_5_eco.odb,5_6))
 
 # Partition finish: fill, final database and DEF, extracted timing, then the GDS. It reads the
-# routed database, with PART_ECO=1, 2 or 3 the first, second or third ECO round's.
+# routed database, with PART_ECO=1 to 4 the first to fourth ECO round's.
 PART_ECO ?= 0
-PART_ROUTED = $(if $(filter 3,$(PART_ECO)),$(PART)/5_5_eco.odb,$(if $(filter 2,$(PART_ECO)),$(PART)/5_4_route.odb,$(if $(filter 1,$(PART_ECO)),$(PART)/5_3_eco.odb,$(PART)/5_2_route.odb)))
+PART_ROUTED = $(if $(filter 4,$(PART_ECO)),$(PART)/5_6_eco.odb,$(if $(filter 3,$(PART_ECO)),$(PART)/5_5_eco.odb,$(if $(filter 2,$(PART_ECO)),$(PART)/5_4_route.odb,$(if $(filter 1,$(PART_ECO)),$(PART)/5_3_eco.odb,$(PART)/5_2_route.odb))))
 final-part: $(PART)/6_final.gds runs/tns_part_routed.png
 
 $(PART)/stamps/final: $(PART_ROUTED) FORCE
