@@ -479,9 +479,11 @@ proc skew_clock_gates { patterns act_below_ps min_gain_ps name } {
     set worse [expr { min($in_slack, $out_slack) }]
     set clock_iterm [$gate findITerm CLK]
     set old_net [$clock_iterm getNet]
-    set driver [[$old_net getFirstOutput] getInst]
+    # A gate that an earlier round fed from the root's own net has no driving cell to pass
+    set driver_iterm [$old_net getFirstOutput]
+    set driver [expr { $driver_iterm eq "NULL" ? "NULL" : [$driver_iterm getInst] }]
     if { $out_slack < $in_slack } {
-      if { ![regexp {^BUF} [[$driver getMaster] getName]] } {
+      if { $driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]] } {
         continue
       }
       $clock_iterm disconnect
