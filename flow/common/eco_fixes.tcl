@@ -470,6 +470,7 @@ proc skew_clock_gates { patterns act_below_ps min_gain_ps name } {
   puts "eco skew: [llength $plans] clock gates with a side under $act_below_ps ps"
   set added {}
   set moved 0
+  set index 0
   foreach plan [lsort -real -index 1 $plans] {
     set gate [lindex $plan 0]
     set gate_name [$gate getName]
@@ -490,8 +491,12 @@ proc skew_clock_gates { patterns act_below_ps min_gain_ps name } {
       $clock_iterm connect [[$driver findITerm A] getNet]
       set undo [list hoist]
     } else {
-      set buffer [odb::dbInst_create $block [eco_buffer_master x4] ${name}_[llength $added]]
-      set net [odb::dbNet_create $block ${name}_[llength $added]_net]
+      # Names that an earlier round left are taken: dbNet_create returns NULL on them
+      while { [$block findInst ${name}_$index] ne "NULL" || [$block findNet ${name}_${index}_net] ne "NULL" } {
+        incr index
+      }
+      set buffer [odb::dbInst_create $block [eco_buffer_master x4] ${name}_$index]
+      set net [odb::dbNet_create $block ${name}_${index}_net]
       $net setSigType CLOCK
       [$buffer findITerm A] connect $old_net
       $clock_iterm disconnect
