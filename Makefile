@@ -217,18 +217,26 @@ eco-part: $(PART)/5_3_eco.odb
 # Bare ports and port-register skew, edited in the database (flow/common/eco_fixes.tcl)
 $(PART)/stamps/eco_edits: $(PART)/5_2_route.odb FORCE
 	@$(STAMP) $@ $(PART)/5_2_route.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl \
-	  flow/tns_part/eco.tcl flow/common/port_delays.tcl flow/common/eco_fixes.tcl $(SETUP_TCL) $(PART_ECO_EDITS_ENV)
+	  flow/tns_part/eco.tcl flow/common/port_delays.tcl flow/common/eco_fixes.tcl flow/common/extract.tcl \
+	  $(SETUP_TCL) $(PART_ECO_EDITS_ENV)
 
 $(PART)/5_3_eco_edits.odb: $(PART)/stamps/eco_edits
-	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ECO_STEP=edits $(PART_ECO_EDITS_ENV) $(RUN) 5_3_eco_edits \
+	DB=$(PART)/5_2_route.odb SPEF=$(PART)/5_3_eco_edits.spef $(RUN) 5_3_eco_edits_rcx \
+	  $(PART)/logs/5_3_eco_edits_rcx.log $(OPENROAD) flow/common/extract.tcl
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ECO_STEP=edits ECO_SPEF=$(PART)/5_3_eco_edits.spef \
+	  $(PART_ECO_EDITS_ENV) $(RUN) 5_3_eco_edits \
 	  $(PART)/logs/5_3_eco_edits.log $(OPENROAD) flow/tns_part/eco.tcl
 
 $(PART)/stamps/eco_repair: $(PART)/5_3_eco_edits.odb FORCE
 	@$(STAMP) $@ $(PART)/5_3_eco_edits.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl \
-	  flow/tns_part/eco.tcl flow/common/eco_fixes.tcl flow/common/port_delays.tcl $(SETUP_TCL) $(PART_ECO_ENV)
+	  flow/tns_part/eco.tcl flow/common/eco_fixes.tcl flow/common/port_delays.tcl flow/common/extract.tcl \
+	  $(SETUP_TCL) $(PART_ECO_ENV)
 
 $(PART)/5_3_eco_grt.odb: $(PART)/stamps/eco_repair
-	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ECO_STEP=repair $(PART_ECO_ENV) $(RUN) 5_3_eco_repair \
+	DB=$(PART)/5_3_eco_edits.odb SPEF=$(PART)/5_3_eco_before.spef $(RUN) 5_3_eco_repair_rcx \
+	  $(PART)/logs/5_3_eco_repair_rcx.log $(OPENROAD) flow/common/extract.tcl
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ECO_STEP=repair ECO_SPEF=$(PART)/5_3_eco_before.spef \
+	  $(PART_ECO_ENV) $(RUN) 5_3_eco_repair \
 	  $(PART)/logs/5_3_eco_repair.log $(OPENROAD) flow/tns_part/eco.tcl
 
 ECO_CLOCK_SLEW_PS ?= 50
@@ -238,6 +246,7 @@ $(PART)/stamps/eco_clock: $(PART)/5_3_eco_grt.odb FORCE
 
 $(PART)/5_3_eco_clk.odb: $(PART)/stamps/eco_clock
 	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ECO_STEP=clock ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) \
+	  ECO_SPEF=$(PART)/5_3_eco_before.spef \
 	  $(RUN) 5_3_eco_clock $(PART)/logs/5_3_eco_clock.log $(OPENROAD) flow/tns_part/eco.tcl
 
 $(PART)/stamps/eco_route: $(PART)/5_3_eco_clk.odb FORCE
@@ -287,8 +296,9 @@ $(PART)/5_4_route.odb: $(PART)/stamps/reroute_route
 # database it reads, the prefix of its stages): useful skew by clock gate (skew_clock_gates in
 # flow/common/eco_fixes.tcl), then electrical, hold and bounded setup repair on extracted
 # parasitics, input hold at the fast corner alone, and a detailed route along the guides, of
-# every signal net (ECOn_ROUTE_ALL=1) or of the changed nets alone (0; it failed on part_eco_4,
-# see flow/tns_part/eco.tcl) (flow/tns_part/eco.tcl with ECO_DB_IN and ECO_DB_OUT). The third
+# every signal net (ECOn_ROUTE_ALL=1) or of the changed nets alone, the others keeping their
+# wires (0; part_eco_4's failed on wires that in-session extraction had encoded anew, see
+# flow/tns_part/eco.tcl) (flow/tns_part/eco.tcl with ECO_DB_IN and ECO_DB_OUT). The third
 # round reads the second's 5_4_route.odb, the fourth the third's 5_5_eco.odb; finish with
 # PART_ECO=3 or 4. ECOn_SETUP_MARGIN_PS and ECOn_PORT_HOLD_MARGIN_PS are the round's repair
 # margins: after the third round's full re-route, the finish stage read setup at -24.4 ps and
@@ -301,40 +311,47 @@ ECO3_PORT_HOLD_MARGIN_PS ?= $(ECO_HOLD_MARGIN_PS)
 ECO3_ROUTE_ALL ?= 1
 ECO4_SETUP_MARGIN_PS ?= 30
 ECO4_PORT_HOLD_MARGIN_PS ?= 40
-ECO4_ROUTE_ALL ?= 1
+ECO4_ROUTE_ALL ?= 0
 
 define ECO_ROUND
 eco$(1)-part: $(PART)/$(3)_eco.odb
 
 $(PART)/stamps/eco$(1)_edits: $(2) FORCE
 	@$$(STAMP) $$@ $(2) $$(PART_SDC) $$(SDC_SHARED) flow/tns_part/settings.tcl \
-	  flow/tns_part/eco.tcl flow/common/port_delays.tcl flow/common/eco_fixes.tcl $$(SETUP_TCL) \
+	  flow/tns_part/eco.tcl flow/common/port_delays.tcl flow/common/eco_fixes.tcl flow/common/extract.tcl $$(SETUP_TCL) \
 	  GATES="$$(ECO_SKEW_GATES_LATE)" BELOW=$$(ECO_SKEW_BELOW_PS_LATE) GAIN=$$(ECO_SKEW_MIN_GAIN_PS_LATE)
 
 $(PART)/$(3)_edits.odb: $(PART)/stamps/eco$(1)_edits
-	BUILD_DIR=$$(PART) SDC_FILE=$$(PART_SDC) ECO_STEP=edits ECO_EDITS=skew ECO_SKEW_GATES="$$(ECO_SKEW_GATES_LATE)" \
+	DB=$(2) SPEF=$(PART)/$(3)_edits.spef $$(RUN) $(3)_edits_rcx $$(PART)/logs/$(3)_edits_rcx.log \
+	  $$(OPENROAD) flow/common/extract.tcl
+	BUILD_DIR=$$(PART) ECO_SPEF=$(PART)/$(3)_edits.spef SDC_FILE=$$(PART_SDC) ECO_STEP=edits ECO_EDITS=skew ECO_SKEW_GATES="$$(ECO_SKEW_GATES_LATE)" \
 	  ECO_SKEW_BELOW_PS=$$(ECO_SKEW_BELOW_PS_LATE) ECO_SKEW_MIN_GAIN_PS=$$(ECO_SKEW_MIN_GAIN_PS_LATE) \
 	  ECO_DB_IN=$(2) ECO_DB_OUT=$$@ \
 	  $$(RUN) $(3)_edits $$(PART)/logs/$(3)_edits.log $$(OPENROAD) flow/tns_part/eco.tcl
 
 $(PART)/stamps/eco$(1)_repair: $(PART)/$(3)_edits.odb FORCE
 	@$$(STAMP) $$@ $(PART)/$(3)_edits.odb $$(PART_SDC) $$(SDC_SHARED) flow/tns_part/settings.tcl \
-	  flow/tns_part/eco.tcl flow/common/eco_fixes.tcl flow/common/port_delays.tcl $$(SETUP_TCL) $$(PART_ECO_ENV) \
+	  flow/tns_part/eco.tcl flow/common/eco_fixes.tcl flow/common/port_delays.tcl flow/common/extract.tcl \
+	  $$(SETUP_TCL) $$(PART_ECO_ENV) \
 	  MARGIN=$$(ECO$(1)_SETUP_MARGIN_PS)
 
 $(PART)/$(3)_grt.odb: $(PART)/stamps/eco$(1)_repair
-	BUILD_DIR=$$(PART) SDC_FILE=$$(PART_SDC) ECO_STEP=repair $$(PART_ECO_ENV) ECO_SETUP_MARGIN_PS=$$(ECO$(1)_SETUP_MARGIN_PS) \
+	DB=$(PART)/$(3)_edits.odb SPEF=$(PART)/$(3)_repair.spef $$(RUN) $(3)_repair_rcx \
+	  $$(PART)/logs/$(3)_repair_rcx.log $$(OPENROAD) flow/common/extract.tcl
+	BUILD_DIR=$$(PART) ECO_SPEF=$(PART)/$(3)_repair.spef SDC_FILE=$$(PART_SDC) ECO_STEP=repair $$(PART_ECO_ENV) ECO_SETUP_MARGIN_PS=$$(ECO$(1)_SETUP_MARGIN_PS) \
 	  ECO_DB_IN=$(PART)/$(3)_edits.odb \
 	  ECO_DB_OUT=$$@ $$(RUN) $(3)_repair $$(PART)/logs/$(3)_repair.log $$(OPENROAD) flow/tns_part/eco.tcl
 
 # Input hold at the fast corner alone, on extracted parasitics
 $(PART)/stamps/eco$(1)_hold: $(PART)/$(3)_grt.odb FORCE
 	@$$(STAMP) $$@ $(PART)/$(3)_grt.odb $$(PART_SDC) $$(SDC_SHARED) flow/tns_part/settings.tcl flow/tns_part/eco.tcl \
-	  flow/common/eco_fixes.tcl flow/common/hold_scope.tcl flow/common/libraries_corner.tcl \
+	  flow/common/eco_fixes.tcl flow/common/hold_scope.tcl flow/common/libraries_corner.tcl flow/common/extract.tcl \
 	  flow/common/port_delays.tcl $$(SETUP_TCL) ECO_HOLD_MARGIN_PS=$$(ECO$(1)_PORT_HOLD_MARGIN_PS)
 
 $(PART)/$(3)_hold.odb: $(PART)/stamps/eco$(1)_hold
-	BUILD_DIR=$$(PART) SDC_FILE=$$(PART_SDC) ECO_STEP=port_hold ECO_HOLD_MARGIN_PS=$$(ECO$(1)_PORT_HOLD_MARGIN_PS) \
+	DB=$(PART)/$(3)_grt.odb SPEF=$(PART)/$(3)_hold.spef $$(RUN) $(3)_hold_rcx $$(PART)/logs/$(3)_hold_rcx.log \
+	  $$(OPENROAD) flow/common/extract.tcl
+	BUILD_DIR=$$(PART) ECO_SPEF=$(PART)/$(3)_hold.spef SDC_FILE=$$(PART_SDC) ECO_STEP=port_hold ECO_HOLD_MARGIN_PS=$$(ECO$(1)_PORT_HOLD_MARGIN_PS) \
 	  ECO_DB_IN=$(PART)/$(3)_grt.odb ECO_DB_OUT=$$@ $$(RUN) $(3)_hold $$(PART)/logs/$(3)_hold.log \
 	  $$(OPENROAD) flow/tns_part/eco.tcl
 

@@ -35,6 +35,13 @@ source $flow_dir/tns_part/settings.tcl
 file mkdir $build/reports
 # ECO_DB_IN and ECO_DB_OUT name other databases for a later round (ECO_ROUND 3: the second
 # round's routed database, flow/tns_part/reroute.tcl)
+# The extracted parasitics that a step reads, written by flow/common/extract.tcl
+proc eco_spef {} {
+  if { ![info exists ::env(ECO_SPEF)] || ![file exists $::env(ECO_SPEF)] } {
+    error "eco: no extracted parasitics (ECO_SPEF) for step $::step"
+  }
+  return $::env(ECO_SPEF)
+}
 set db_in [env_or ECO_DB_IN $build/[dict get {edits 5_2_route.odb repair 5_3_eco_edits.odb clock 5_3_eco_grt.odb route 5_3_eco_clk.odb port_hold 5_3_eco_grt.odb} $step]]
 set db_out [env_or ECO_DB_OUT $build/[dict get {edits 5_3_eco_edits.odb repair 5_3_eco_grt.odb clock 5_3_eco_clk.odb route 5_3_eco.odb port_hold 5_3_eco_hold.odb} $step]]
 read_db $db_in
@@ -69,13 +76,13 @@ proc report_slack { label } {
 }
 
 if { $step in {edits repair port_hold} } {
-  # Extraction of the database that the step reads; unchanged nets keep these parasitics,
-  # changed nets (and those that an earlier step left without wires) get global route
-  # estimates
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  set spef $build/[dict get {edits 5_3_eco_edits.spef repair 5_3_eco_before.spef port_hold 5_3_eco_hold.spef} $step]
-  write_spef $spef
+  # Extracted parasitics of the database that the step reads (ECO_SPEF); unchanged nets keep
+  # them, changed nets (and those that an earlier step left without wires) get global route
+  # estimates. The extraction runs in a session of its own (flow/common/extract.tcl), since
+  # extract_parasitics encodes every net's wire anew: on part_eco_5 it changed all 60,783 of
+  # them, and a database written after it gave the kept-wire route 767,212 violations at three
+  # tenths of its first pass, where the routed database read 214 (runs/part_eco_5.rst).
+  set spef [eco_spef]
   global_route -start_incremental
   create_clock -name clk -period 1000 [get_ports clk]
   set_propagated_clock [all_clocks]
@@ -229,7 +236,7 @@ if { $step in {edits repair port_hold} } {
   # touched no clock net
   global_route -start_incremental
   estimate_parasitics -global_routing
-  read_spef $build/5_3_eco_before.spef
+  read_spef [eco_spef]
   set limit [env_or ECO_CLOCK_SLEW_PS 55]
   source $flow_dir/common/clock_slew.tcl
   set new_buffers [fix_clock_slew $limit clkbuf_eco]
@@ -271,17 +278,14 @@ if { $step in {edits repair port_hold} } {
     }
   }
   puts "eco route: $unwired nets to route"
-  # Kept wires did not serve the first round: a third of the way through its first pass the
-  # router counted 775,188 violations with every net's guides and 775,250 with only the unwired
-  # nets' guides, and 1,739,398 at four fifths, over wires that had routed clean. So there every
-  # signal net lost its wires and was routed again along the guides of the incremental global
-  # route (ECO_ROUTE_ALL=1). A trial on part_eco_3's routed database with nothing changed and
-  # every net's guides kept read 0 violations at a tenth of the first pass (7.4 minutes on 4
-  # threads, after 12 minutes of pin access), and reported DRT-1231 on one untouched scan-enable
-  # pin; it was stopped there. The third round's route of part_eco_4 with ECO_ROUTE_ALL=0 read 0
-  # at a fifth, 767,212 at three tenths and 2,005,414 at the end of its first pass, then crashed
-  # (checkConnectivity break); with the kept nets' own routed guides given back, 767,158 at three
-  # tenths. ECO_ROUTE_ALL=0 keeps the wires and takes the kept nets' guides off.
+  # Kept wires failed while the ECO steps extracted parasitics in their own sessions: on
+  # part_eco_4 the route read 767,212 violations at three tenths of its first pass and
+  # 2,005,414 at its end, then crashed (checkConnectivity break), guides given back or not.
+  # extract_parasitics encodes every wire anew, and the steps wrote their databases after it.
+  # On part_eco_5's routed database as routed, with 19 nets' wires taken off and every other
+  # net's wires and guides kept, the first pass ended at 565 (runs/part_eco_5.rst). So the
+  # steps now read parasitics extracted in a session of their own (ECO_SPEF).
+  # ECO_ROUTE_ALL=1 takes every signal net's wires off and routes along the guides.
   if { [env_or ECO_ROUTE_ALL 1] } {
     set destroyed 0
     foreach net [$block getNets] {
@@ -292,14 +296,8 @@ if { $step in {edits repair port_hold} } {
     }
     puts "eco route: wires taken off $destroyed more nets; every signal net is routed again"
   } else {
-    set cleared 0
-    foreach net [$block getNets] {
-      if { ![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]] > 0 } {
-        $net clearGuides
-        incr cleared
-      }
-    }
-    puts "eco route: guides taken off $cleared wired nets"
+    # Every net keeps its guides, so that a kept net that the router takes up has a way to go
+    puts "eco route: every other net keeps its wires and guides"
   }
   detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
   write_db $db_out
