@@ -312,6 +312,9 @@ ECO3_ROUTE_ALL ?= 1
 ECO4_SETUP_MARGIN_PS ?= 30
 ECO4_PORT_HOLD_MARGIN_PS ?= 40
 ECO4_ROUTE_ALL ?= 0
+# Nets that lose their wires ahead of the repair step (flow/tns_part/eco.tcl)
+ECO3_UNWIRE_NETS ?=
+ECO4_UNWIRE_NETS ?= net6593 net10500
 
 define ECO_ROUND
 eco$(1)-part: $(PART)/$(3)_eco.odb
@@ -333,12 +336,13 @@ $(PART)/stamps/eco$(1)_repair: $(PART)/$(3)_edits.odb FORCE
 	@$$(STAMP) $$@ $(PART)/$(3)_edits.odb $$(PART_SDC) $$(SDC_SHARED) flow/tns_part/settings.tcl \
 	  flow/tns_part/eco.tcl flow/common/eco_fixes.tcl flow/common/port_delays.tcl flow/common/extract.tcl \
 	  $$(SETUP_TCL) $$(PART_ECO_ENV) \
-	  MARGIN=$$(ECO$(1)_SETUP_MARGIN_PS)
+	  MARGIN=$$(ECO$(1)_SETUP_MARGIN_PS) UNWIRE="$$(ECO$(1)_UNWIRE_NETS)"
 
 $(PART)/$(3)_grt.odb: $(PART)/stamps/eco$(1)_repair
 	DB=$(PART)/$(3)_edits.odb SPEF=$(PART)/$(3)_repair.spef $$(RUN) $(3)_repair_rcx \
 	  $$(PART)/logs/$(3)_repair_rcx.log $$(OPENROAD) flow/common/extract.tcl
-	BUILD_DIR=$$(PART) ECO_SPEF=$(PART)/$(3)_repair.spef SDC_FILE=$$(PART_SDC) ECO_STEP=repair $$(PART_ECO_ENV) ECO_SETUP_MARGIN_PS=$$(ECO$(1)_SETUP_MARGIN_PS) \
+	BUILD_DIR=$$(PART) ECO_SPEF=$(PART)/$(3)_repair.spef ECO_UNWIRE_NETS="$$(ECO$(1)_UNWIRE_NETS)" \
+	  SDC_FILE=$$(PART_SDC) ECO_STEP=repair $$(PART_ECO_ENV) ECO_SETUP_MARGIN_PS=$$(ECO$(1)_SETUP_MARGIN_PS) \
 	  ECO_DB_IN=$(PART)/$(3)_edits.odb \
 	  ECO_DB_OUT=$$@ $$(RUN) $(3)_repair $$(PART)/logs/$(3)_repair.log $$(OPENROAD) flow/tns_part/eco.tcl
 
