@@ -312,9 +312,9 @@ ECO3_ROUTE_ALL ?= 1
 ECO4_SETUP_MARGIN_PS ?= 30
 ECO4_PORT_HOLD_MARGIN_PS ?= 40
 ECO4_ROUTE_ALL ?= 0
-# Nets that lose their wires ahead of the repair step (flow/tns_part/eco.tcl)
-ECO3_UNWIRE_NETS ?=
-ECO4_UNWIRE_NETS ?= net6593 net10500
+# Nets that the repair step leaves alone (flow/tns_part/eco.tcl)
+ECO3_KEEP_NETS ?=
+ECO4_KEEP_NETS ?= net6593 net10500
 
 define ECO_ROUND
 eco$(1)-part: $(PART)/$(3)_eco.odb
@@ -336,12 +336,12 @@ $(PART)/stamps/eco$(1)_repair: $(PART)/$(3)_edits.odb FORCE
 	@$$(STAMP) $$@ $(PART)/$(3)_edits.odb $$(PART_SDC) $$(SDC_SHARED) flow/tns_part/settings.tcl \
 	  flow/tns_part/eco.tcl flow/common/eco_fixes.tcl flow/common/port_delays.tcl flow/common/extract.tcl \
 	  $$(SETUP_TCL) $$(PART_ECO_ENV) \
-	  MARGIN=$$(ECO$(1)_SETUP_MARGIN_PS) UNWIRE="$$(ECO$(1)_UNWIRE_NETS)"
+	  MARGIN=$$(ECO$(1)_SETUP_MARGIN_PS) KEEP="$$(ECO$(1)_KEEP_NETS)"
 
 $(PART)/$(3)_grt.odb: $(PART)/stamps/eco$(1)_repair
 	DB=$(PART)/$(3)_edits.odb SPEF=$(PART)/$(3)_repair.spef $$(RUN) $(3)_repair_rcx \
 	  $$(PART)/logs/$(3)_repair_rcx.log $$(OPENROAD) flow/common/extract.tcl
-	BUILD_DIR=$$(PART) ECO_SPEF=$(PART)/$(3)_repair.spef ECO_UNWIRE_NETS="$$(ECO$(1)_UNWIRE_NETS)" \
+	BUILD_DIR=$$(PART) ECO_SPEF=$(PART)/$(3)_repair.spef ECO_KEEP_NETS="$$(ECO$(1)_KEEP_NETS)" \
 	  SDC_FILE=$$(PART_SDC) ECO_STEP=repair $$(PART_ECO_ENV) ECO_SETUP_MARGIN_PS=$$(ECO$(1)_SETUP_MARGIN_PS) \
 	  ECO_DB_IN=$(PART)/$(3)_edits.odb \
 	  ECO_DB_OUT=$$@ $$(RUN) $(3)_repair $$(PART)/logs/$(3)_repair.log $$(OPENROAD) flow/tns_part/eco.tcl
@@ -350,12 +350,13 @@ $(PART)/$(3)_grt.odb: $(PART)/stamps/eco$(1)_repair
 $(PART)/stamps/eco$(1)_hold: $(PART)/$(3)_grt.odb FORCE
 	@$$(STAMP) $$@ $(PART)/$(3)_grt.odb $$(PART_SDC) $$(SDC_SHARED) flow/tns_part/settings.tcl flow/tns_part/eco.tcl \
 	  flow/common/eco_fixes.tcl flow/common/hold_scope.tcl flow/common/libraries_corner.tcl flow/common/extract.tcl \
-	  flow/common/port_delays.tcl $$(SETUP_TCL) ECO_HOLD_MARGIN_PS=$$(ECO$(1)_PORT_HOLD_MARGIN_PS)
+	  flow/common/port_delays.tcl $$(SETUP_TCL) ECO_HOLD_MARGIN_PS=$$(ECO$(1)_PORT_HOLD_MARGIN_PS) \
+	  KEEP="$$(ECO$(1)_KEEP_NETS)"
 
 $(PART)/$(3)_hold.odb: $(PART)/stamps/eco$(1)_hold
 	DB=$(PART)/$(3)_grt.odb SPEF=$(PART)/$(3)_hold.spef $$(RUN) $(3)_hold_rcx $$(PART)/logs/$(3)_hold_rcx.log \
 	  $$(OPENROAD) flow/common/extract.tcl
-	BUILD_DIR=$$(PART) ECO_SPEF=$(PART)/$(3)_hold.spef SDC_FILE=$$(PART_SDC) ECO_STEP=port_hold ECO_HOLD_MARGIN_PS=$$(ECO$(1)_PORT_HOLD_MARGIN_PS) \
+	BUILD_DIR=$$(PART) ECO_SPEF=$(PART)/$(3)_hold.spef ECO_KEEP_NETS="$$(ECO$(1)_KEEP_NETS)" SDC_FILE=$$(PART_SDC) ECO_STEP=port_hold ECO_HOLD_MARGIN_PS=$$(ECO$(1)_PORT_HOLD_MARGIN_PS) \
 	  ECO_DB_IN=$(PART)/$(3)_grt.odb ECO_DB_OUT=$$@ $$(RUN) $(3)_hold $$(PART)/logs/$(3)_hold.log \
 	  $$(OPENROAD) flow/tns_part/eco.tcl
 

@@ -52,20 +52,6 @@ if { $step ne "clock" } {
   set_wire_rc -clock -layer M5
 }
 set block [ord::get_db_block]
-# Nets named in ECO_UNWIRE_NETS lose their wires ahead of the step, to be routed again: on
-# part_eco_5's routed database, global route over the kept wires reached 5 of the 6 pins of
-# net6593 and 1 of the 2 of net10500 (both into _80640_, resized in the third round; EST-0026),
-# and repair_design then stopped (RSZ-0074)
-foreach name [env_or ECO_UNWIRE_NETS ""] {
-  set net [$block findNet $name]
-  if { $net eq "NULL" } {
-    error "eco: no net $name (ECO_UNWIRE_NETS)"
-  }
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    puts "eco: wires taken off $name"
-  }
-}
 if { $step ni {repair port_hold} } {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
@@ -125,6 +111,18 @@ if { $step in {edits repair port_hold} } {
     set_false_path -hold -to [all_outputs]
   }
   report_slack "before"
+  # Nets named in ECO_KEEP_NETS are left alone by the repairs: on part_eco_5's routed database,
+  # global route reached 5 of the 6 pins of net6593 and 1 of the 2 of net10500 (both into
+  # _80640_, resized in the third round; EST-0026), and repair_design stopped on them
+  # (RSZ-0074); taking their wires off first did not change that
+  foreach name [env_or ECO_KEEP_NETS ""] {
+    set nets [get_nets -quiet $name]
+    if { [llength $nets] != 1 } {
+      error "eco: no net $name (ECO_KEEP_NETS)"
+    }
+    set_dont_touch $nets
+    puts "eco: repairs leave $name alone"
+  }
 
   # Each instance's master and origin, and each net's pins, to find what the step touched
   set before_master {}
