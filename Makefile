@@ -315,6 +315,9 @@ ECO4_ROUTE_ALL ?= 0
 # Nets that the repair step leaves alone (flow/tns_part/eco.tcl)
 ECO3_KEEP_NETS ?=
 ECO4_KEEP_NETS ?= net6593 net10500
+# Pins whose nets lose their wires ahead of a kept-wire route (DRT-1231, flow/tns_part/eco.tcl)
+ECO3_UNWIRE_PINS ?=
+ECO4_UNWIRE_PINS ?= u_merge.stage2_records\[3\]$$_DFF_P_/SE
 
 define ECO_ROUND
 eco$(1)-part: $(PART)/$(3)_eco.odb
@@ -362,10 +365,11 @@ $(PART)/$(3)_hold.odb: $(PART)/stamps/eco$(1)_hold
 
 $(PART)/stamps/eco$(1)_route: $(PART)/$(3)_hold.odb FORCE
 	@$$(STAMP) $$@ $(PART)/$(3)_hold.odb flow/tns_part/eco.tcl flow/common/eco_fixes.tcl $$(SETUP_TCL) \
-	  ECO_ROUTE_ALL=$$(ECO$(1)_ROUTE_ALL)
+	  ECO_ROUTE_ALL=$$(ECO$(1)_ROUTE_ALL) UNWIRE='$$(ECO$(1)_UNWIRE_PINS)'
 
 $(PART)/$(3)_eco.odb: $(PART)/stamps/eco$(1)_route
 	BUILD_DIR=$$(PART) SDC_FILE=$$(PART_SDC) ECO_STEP=route ECO_ROUTE_ALL=$$(ECO$(1)_ROUTE_ALL) \
+	  ECO_UNWIRE_PINS='$$(ECO$(1)_UNWIRE_PINS)' \
 	  ECO_DB_IN=$(PART)/$(3)_hold.odb \
 	  ECO_DB_OUT=$$@ $$(RUN) $(3)_route $$(PART)/logs/$(3)_route.log $$(OPENROAD) flow/tns_part/eco.tcl
 endef

@@ -283,6 +283,21 @@ if { $step in {edits repair port_hold} } {
   # The nets without wires follow the incremental global route's guides; every other net
   # keeps its wires. DRT-1231 (a pin without access point) on an untouched net is mended by
   # taking that net's wires off too and running the step again.
+  # The nets of the pins named in ECO_UNWIRE_PINS (instance/pin) lose their wires too: the
+  # fourth round's route stopped in its third pass with DRT-1231 on
+  # u_merge.stage2_records[3]$_DFF_P_/SE, a pin of a net that it had kept
+  # Split at white space, not read as a Tcl list, which would drop the names' backslashes
+  foreach name [regexp -all -inline {\S+} [env_or ECO_UNWIRE_PINS ""]] {
+    set iterm [$block findITerm $name]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      error "eco route: no connected pin $name (ECO_UNWIRE_PINS)"
+    }
+    set net [$iterm getNet]
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      puts "eco route: wires taken off [$net getName] ($name)"
+    }
+  }
   set unwired 0
   foreach net [$block getNets] {
     if { ![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
