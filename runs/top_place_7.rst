@@ -61,3 +61,16 @@ Findings, each from this run's logs:
 
 Not run: detailed route, sign-off, flat timing. The partition views used are ``part_eco_3``'s,
 which the partition's next round replaces. The top of record stays ``top_route_2``.
+
+Again on ``part_eco_4``'s views
+-------------------------------
+
+The stages from the tree through global route ran again with ``part_eco_4``'s views
+(``part_eco_4``'s pins are ``part_route_4``'s, so placement was kept), on 4 threads beside the
+partition's route, from commit ``1e47833``: setup -29.0 ps at SS after the slow-corner
+repair at global route (TNS -0.30 ns; -132.6 ps before the repairs there), input hold
++16.6 ps at FF and +44.1 ps at SS after the port-hold sessions, no overflow. The figures
+differ from the first run's (-11.5 ps) in both the partition's views and the thread count, so
+which of them moved setup is not known. Its detailed route (12 threads) was stopped after
+ten minutes, to leave the machine to the partition's routes: a route of each level needs 25 to
+31 GB, and they cannot run side by side in 47 GB.
