@@ -317,7 +317,8 @@ ECO3_KEEP_NETS ?=
 ECO4_KEEP_NETS ?= net6593 net10500
 # Pins whose nets lose their wires ahead of a kept-wire route (DRT-1231, flow/tns_part/eco.tcl)
 ECO3_UNWIRE_PINS ?=
-ECO4_UNWIRE_PINS ?= u_merge.stage2_records\[3\]$$_DFF_P_/SE
+# Each stopped the route with DRT-1231 in its third pass, one per run (runs/part_eco_5.rst)
+ECO4_UNWIRE_PINS ?= u_merge.stage2_records\[3\]$$_DFF_P_/SE u_merge.stage5_records\[46\]$$_DFF_P_/SI
 
 define ECO_ROUND
 eco$(1)-part: $(PART)/$(3)_eco.odb

@@ -177,8 +177,9 @@ functional runs hold off, and the idle ``else`` of the BIST engine's start test 
 ``tns_part_bist.v``, which its clock gate makes unreachable.
 
 ``signoff``'s mutants check passes at both levels on its default draw (top 30 of 30 and 20 of
-20, partition 29 of 30 and 19 of 20; the partition's sign-off runs of ``part_eco_3`` and
-``part_eco_4`` drew 26 of 30 and 19 of 20). Other draws passed with less margin (partition 27 of 30 and
+20, partition 29 of 30 and 19 of 20; the partition's sign-off runs of ``part_eco_3``,
+``part_eco_4`` and ``part_eco_5`` drew 26 of 30 and 19 of 20, the last two with the same five
+survivors). Other draws passed with less margin (partition 27 of 30 and
 15 of 20 with ``--seed 1``, top 29 of 30 and 15 of 20 with ``--seed 2``). The survivors seen are
 listed here, because no test catches them yet.
 

@@ -37,6 +37,7 @@ Run                      Stage reached     WNS (ps)  TNS (ns)   Hold     Overflo
 ``top_place_6`` (setup)  global route      -11.2     -0.0       not run  0        n/a   n/a      n/a
 ``top_place_7``          global route      -11.5     -0.0       9.2      0        n/a   50,185   7,279
 ``part_eco_4``           GDS, sign-off     -35.1     -1.3       -27.5    0        0     59,762   8,053
+``part_eco_5``           GDS, sign-off     -24.4     -0.1       -10.5    0        0     60,108   8,082
 ======================== ================= ========= ========== ======== ======== ===== ======== ===========
 
 Records: :doc:`part_synth_1`, :doc:`part_place_2`, :doc:`top_synth_1`, :doc:`queue_depth`,
@@ -44,7 +45,7 @@ Records: :doc:`part_synth_1`, :doc:`part_place_2`, :doc:`top_synth_1`, :doc:`que
 :doc:`part_eco_1`, :doc:`top_route_2`, :doc:`top_pdn_trial`,
 :doc:`part_eco_2`, :doc:`top_route_3`, :doc:`part_pdn_trial`, :doc:`part_synth_2`,
 :doc:`part_cts_trial`, :doc:`part_route_4`, :doc:`top_place_4`, :doc:`top_place_5`,
-:doc:`top_place_6`, :doc:`part_eco_3`, :doc:`top_place_7`, :doc:`part_eco_4`.
+:doc:`top_place_6`, :doc:`part_eco_3`, :doc:`top_place_7`, :doc:`part_eco_4`, :doc:`part_eco_5`.
 ``part_route_2`` figures are sign-off's, extracted (setup func slow, hold func fast); DRC
 counts the rules that sign-off judges. ``part_route_3`` is the count-gate RTL change with
 repair after the tree, stopped in hold repair (its hold figure is the flow's, with the port
@@ -71,4 +72,7 @@ partition's timing views. :doc:`part_pdn_trial` tried denser M5 straps on ``part
 on ``part_eco_3``'s views; its figures are the flow's (setup from the slow-corner session at
 global route, hold at FF the lower of the two-corner session's and the input-port session's).
 ``part_eco_4`` is ``part_eco_3`` routed again from global route with the read pointer's clock
-moved up the tree; figures sign-off's, extracted, with drc; it is the partition of record.
+moved up the tree; figures sign-off's, extracted, with drc. ``part_eco_5`` is its third ECO
+round (useful skew by clock gate, repair, input hold at FF) routed again along the round's guides
+(5,071 s on 12 threads); figures sign-off's, extracted, with drc; it is the partition of record.
+The fourth round on it has no routed database (its record).

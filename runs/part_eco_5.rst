@@ -6,7 +6,10 @@ extracted parasitics, input hold at FF alone, described in ``runs/part_eco_4.rst
 in its kept-wire route. This run routes the same database (``5_5_hold.odb``) with every signal
 wire taken off, along the guides of the round's incremental global route
 (``ECO3_ROUTE_ALL=1``, commit ``1e47833``), then finishes it with
-``make PART_ECO=3 final-part views-part``.
+``make PART_ECO=3 final-part views-part``. The round's steps before the route ran in the last
+session with the extraction inside each step; HEAD's steps extract in a session of their own
+(see below), which the fourth round showed to read the same figures, but the third round's
+steps were not run again that way.
 
 Route, finish and views
 -----------------------
@@ -74,3 +77,43 @@ at its end (21.5 minutes), against 767,212 and 2,005,414 on the third round's da
 steps had extracted in-session. It was stopped in the second pass. Since commit ``038a70d``
 the ECO steps read parasitics that ``flow/common/extract.tcl`` extracts in a session of its
 own, which writes no database, and a kept-wire route keeps every net's guides.
+
+Fourth round, not routed
+------------------------
+
+The fourth round (``make eco4-part``, the rounds after the second now written once as
+``ECO_ROUND`` in the Makefile) ran on ``part_eco_5``'s routed database with the separate
+extraction, repair margins of 30 ps (setup) and 40 ps (input hold at FF), and a kept-wire route
+(``ECO4_ROUTE_ALL=0``), on 4 to 14 threads, from ``3d686b0`` to ``14c9bea``:
+
+- ``5_6_edits`` (468 s): its first figures equal sign-off's (setup -24.4 ps at SS on 16
+  endpoints), which shows that the separately extracted parasitics are read as before. Useful
+  skew moved 11 of 34 clock gates; -14.4 ps at SS afterwards (global route for the 16 changed
+  nets). Two earlier tries stopped in ``skew_clock_gates``: a new buffer took a name that the
+  third round had left, and ``dbNet_create`` returned NULL (fixed in ``aa2da6c``).
+- ``5_6_repair`` (398 s): -55.6 ps at SS before it, not -14.4: the mean clock arrival that the
+  plain port delays count from fell from 373.7 to 356.2 ps, since the clock nets that the edits
+  changed, the trunk among them, are estimated from global route, which reads them faster than
+  their routed wires. The third round had the same fall (373.9 to 342.9 ps), which may be part of
+  why its estimates missed sign-off by 30 ps. Setup +30.2 ps after the repair, -4.0 ps once
+  legalized on global-route estimates; hold +17.5 ps SS. Two earlier tries stopped in
+  ``repair_design`` with RSZ-0074: global route reached 5 of the 6 pins of ``net6593`` and 1 of
+  the 2 of ``net10500``, both into ``_80640_``, which the third round had resized; the repairs now
+  leave those nets alone (``ECO_KEEP_NETS``).
+- ``5_6_hold`` (121 s): input hold at FF -14.1 to +40.4 ps (+6.8 ps on global-route estimates
+  for every net). 530 cells new, 167 resized, 9 moved against ``part_eco_5``; 1,444 nets to
+  route.
+- ``5_6_route``, 1,444 nets to route, every other net keeping its wires and guides: 0 violations at a fifth of the first
+  pass, 1,092 at three tenths, 3,044 at its end (22 minutes on 14 threads), 641 after the second
+  pass; then, at the start of the third, DRT-1231 (a pin without access point) on
+  ``u_merge.stage2_records[3]$_DFF_P_/SE``, a kept net's pin, and the run stopped (3,057 s).
+  With that net's wires taken off (``ECO_UNWIRE_PINS``) the second try reached the same point
+  (3,046 violations after the first pass, 641 after the second) and stopped with DRT-1231 on
+  ``u_merge.stage5_records[46]$_DFF_P_/SI`` (3,121 s). No new, moved or resized cell lies within
+  3 um of either flip-flop, and the router's pin access had scanned every cell (212,023 pins), so
+  why these pins had no access point is not known. Both pins are now listed; a third try was not
+  started, since it could not have finished inside this session.
+
+So the kept-wire route works up to its third pass, with violations in the thousands rather than
+the millions, and the fourth round has no routed database. ``part_eco_5`` stays the partition
+of record.

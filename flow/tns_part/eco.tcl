@@ -284,8 +284,11 @@ if { $step in {edits repair port_hold} } {
   # keeps its wires. DRT-1231 (a pin without access point) on an untouched net is mended by
   # taking that net's wires off too and running the step again.
   # The nets of the pins named in ECO_UNWIRE_PINS (instance/pin) lose their wires too: the
-  # fourth round's route stopped in its third pass with DRT-1231 on
-  # u_merge.stage2_records[3]$_DFF_P_/SE, a pin of a net that it had kept
+  # fourth round's route stopped in its third pass with DRT-1231 (a pin without access point)
+  # on u_merge.stage2_records[3]$_DFF_P_/SE, then with that net unwired on
+  # u_merge.stage5_records[46]$_DFF_P_/SI, both on nets that it had kept, on flip-flops with no
+  # new, moved or resized cell within 3 um. Its pin access had scanned every cell (212,023
+  # pins, as in a full route), so why these two pins had no access point is not known.
   # Split at white space, not read as a Tcl list, which would drop the names' backslashes
   foreach name [regexp -all -inline {\S+} [env_or ECO_UNWIRE_PINS ""]] {
     set iterm [$block findITerm $name]

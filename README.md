@@ -24,23 +24,23 @@ run that gave them; runs are described in `runs/` and their table is `runs/READM
 | Partition throughput | at least 888 rows/kcycle | 889 | partition bench `workload`, `5df2f93` |
 | Merge latency | at most 15 cycles | 8 | partition bench `latency`, `5df2f93` |
 | BIST, all 96 macros | at most 20,000 cycles | 5,128 at the partition pins (final netlists of `top_route_3`, `part_route_2`) | `check-bist`, `658fff5` |
-| Partition cells | 75,000 bar | 59,605 at synthesis, 59,762 at the finish | `part_synth_2`, `part_eco_4` |
+| Partition cells | 75,000 bar | 59,605 at synthesis, 60,108 at the finish | `part_synth_2`, `part_eco_5` |
 | Partition die | at most 39,000 um2 | 38,955 (161.568 x 241.110 um) | `part_route_4` floorplan |
-| Partition scan chains | 4, within 5%, at most 2,000 | 4 x 1,795, lockups DLLx1; shift simulation on the final netlist passes | `part_eco_4`, own checks |
-| Partition setup, slow corner | at least 0 | -35.1 ps (102 endpoints; `part_eco_3`: -50.1 ps, `part_route_2`: -313.6 ps) | `part_eco_4`, sign-off, `998e00e` |
-| Partition hold | at least 0 | -18.7 ps SS, -25.8 ps TT, -27.5 ps FF, every miss at the request ports (63 endpoints at FF; `part_eco_3`: -14.8 ps FF) | `part_eco_4`, sign-off |
-| Partition clock-pin slew at typical | at most 60 ps | 42.9 ps (`part_route_2`: 132 ps) | `part_eco_4`, sign-off |
-| Partition port registers from the mean | at most 50 ps | 37.3 ps SS, 30.7 TT, 29.0 FF (`part_route_4`: 58.3 ps SS) | `part_eco_4`, sign-off |
-| Partition slew | at most 0.32 ns | 16 pins over at SS (worst 0.3904 ns), 1 at TT and at FF (`part_eco_3`: 24 at FF) | `part_eco_4`, sign-off |
-| Partition drc, LVS, routing, equivalence, crossings | clean | clean | `part_eco_4`, sign-off |
-| Partition IR drop | at most 0.6% | 0.24% VDD / 0.21% VSS (`part_route_2`: 0.83% / 0.78%) | `part_eco_4`, sign-off |
-| Partition register skew (own check) | at most 115 ps | 124.3 ps SS, 93.1 ps typical (`part_eco_3`: 132.6 ps SS) | `part_eco_4`, `scripts/layout_figures.tcl` |
+| Partition scan chains | 4, within 5%, at most 2,000 | 4 x 1,795, lockups DLLx1; shift simulation on the final netlist passes | `part_eco_5`, own checks |
+| Partition setup, slow corner | at least 0 | -24.4 ps (16 endpoints; `part_eco_4`: -35.1 ps, `part_route_2`: -313.6 ps) | `part_eco_5`, sign-off, `1e47833` |
+| Partition hold | at least 0 | met at SS, -1.9 ps TT, -10.5 ps FF, every miss at the request ports (55 endpoints at FF; `part_eco_4`: -27.5 ps FF) | `part_eco_5`, sign-off |
+| Partition clock-pin slew at typical | at most 60 ps | 41.5 ps (`part_route_2`: 132 ps) | `part_eco_5`, sign-off |
+| Partition port registers from the mean | at most 50 ps | 45.4 ps (`part_eco_4`: 37.3 ps SS, `part_route_4`: 58.3 ps SS) | `part_eco_5`, sign-off |
+| Partition slew | at most 0.32 ns | no pin over (`part_eco_4`: 16 pins at SS) | `part_eco_5`, sign-off |
+| Partition drc, LVS, routing, equivalence, crossings | clean | clean | `part_eco_5`, sign-off |
+| Partition IR drop | at most 0.6% | 0.26% (`part_route_2`: 0.83% / 0.78%) | `part_eco_5`, sign-off |
+| Partition register skew (own check) | at most 115 ps | 115.3 ps SS, 86.3 ps typical (`part_eco_4`: 124.3 ps SS) | `part_eco_5`, `scripts/layout_figures.tcl` |
 | Top setup, slow corner | at least 0 | -120.2 ps (`top_route_2`), -64.5 ps (`top_route_3`) | sign-off |
 | Top hold | at least 0 | -47.3 ps fast (`top_route_2`), -48.1 ps (`top_route_3`) | sign-off |
 | Top IR drop, bumps as sources | at most 1.8% | 1.74% / 1.64% | `top_route_3`, sign-off |
 | Top DRC, LVS | clean | clean | `top_route_2`, sign-off |
 | Top die | at most 369,000 um2 | 364,418 (`top_route_2`); 368,526 (374.976 x 982.800 um) with the new partition and a 47.5 um spine | `top_place_6` floorplan |
-| SLVT share | at most 35% of cells | 23.9% (partition, final), 4.8% (top) | `part_eco_4`, `top_route_3` |
+| SLVT share | at most 35% of cells | 23.8% (partition, final), 4.8% (top) | `part_eco_5`, `top_route_3` |
 | Flat timing, all 10 mode and corner sessions | setup and hold at least 0 | setup -313.6 ps slow, hold -73.1 ps slow and -61.7 ps fast on `part_route_2` with `top_route_2` | `scripts/flat_timing.sh` |
 
 Coverage of the RTL by the benches is 100% of lines at both levels and 99.3% (partition) and
@@ -58,10 +58,10 @@ pipeline had a design review (`doc/design_review.rst`, rows 17 to 29), whose fin
 in commits `d515799` to `5b54fb0` except row 21 (about 20 kept cells with no load in M5).
 
 The RTL is **frozen** at commit `5b54fb0`. The partition of record (`part_route_4` and its
-ECO rounds `part_eco_3` and `part_eco_4`) was synthesized from commit `beef037` (RTL unchanged up to `7f56eb5`), whose RTL differs from the frozen one in two places that keep the
+ECO rounds `part_eco_3`, `part_eco_4` and `part_eco_5`) was synthesized from commit `beef037` (RTL unchanged up to `7f56eb5`), whose RTL differs from the frozen one in two places that keep the
 same logic at every register boundary: the fill read's forwarding sits beside the 256-way read
 instead of in front of it, and the fill-write register takes a one-hot group only when a write
-is made (row 17). `part_eco_4`'s sign-off ran its RTL match against the frozen RTL and passed
+is made (row 17). `part_eco_5`'s sign-off ran its RTL match against the frozen RTL and passed
 (every output and register next state proved equal, with `scan_en` at 0). A rebuild from HEAD
 makes its netlist from the frozen RTL.
 
@@ -73,27 +73,36 @@ bars DLLx2 and DLLx3, and has M5 straps every 2.7 um. `part_route_4` routed to 0
 with setup at -39.0 ps. Its ECO (`part_eco_3`, `make eco-part`) buffers bare ports, moves the
 port registers' leaf clocks toward the mean arrival, repairs slew, hold and setup on extracted
 parasitics, and routes the design again along the ECO's guides (kept wires gave the router
-hundreds of thousands of false violations on this kit). `part_eco_3` signed off with setup at
+hundreds of thousands of violations, which came from the ECO steps' own extraction; see below). `part_eco_3` signed off with setup at
 -50.1 ps, 95 of its 120 misses launched by the request buffer's read pointer.
 
 The second round (`part_eco_4`, `make reroute-part`, `flow/tns_part/reroute.tcl`) clocks the
 read pointer two buffers higher, takes every wire off and goes through global route with its
-repairs and a detailed route again. `part_eco_4` is the partition of record. Its sign-off
-(with drc) passes 26 checks, clocks, drc, LVS, IR, bench, coverage, mutants and gatesim among
-them; open are setup (-35.1 ps at SS, 102 endpoints, the worst from the flush walk's
-`walk_valid` to a bank's `ce_in`), input hold at the request ports (-27.5 ps at FF; no
-input-hold repair followed the re-route) and 16 slew pins at SS (`runs/part_eco_4.rst`).
-One-corner repair sessions at global route were tried and left out of the partition's flow:
-each routes the design globally again, and there they read up to 273 ps worse than the session
-before had left the same database.
+repairs and a detailed route again: setup -35.1 ps, input hold -27.5 ps at FF (no input-hold
+repair followed the re-route), 16 slew pins at SS (`runs/part_eco_4.rst`). One-corner repair
+sessions at global route were tried and left out of the partition's flow: each routes the
+design globally again, and there they read up to 273 ps worse than the session before had left
+the same database.
 
-A third round (`make eco3-part`) on `part_eco_4`'s routed database moves clock gates by useful
-skew (`skew_clock_gates` in `flow/common/eco_fixes.tcl`), repairs on extracted parasitics and
-mends input hold at FF alone; its estimates came to setup +7.2 ps at SS and input hold
-+10.1 ps at FF. Its route of the changed nets with the other wires kept failed (2,005,414
-violations in the first pass on nets it had not touched, then a crash), so it has no routed
-database; giving the kept nets back the guides they were routed along changed nothing (767,158
-violations at the same point), and which shapes the violations are on is not yet known.
+The third round (`part_eco_5`, `make eco3-part`, then `make PART_ECO=3 final-part views-part`)
+moves clock gates by useful skew (`skew_clock_gates` in `flow/common/eco_fixes.tcl`), repairs on
+extracted parasitics, mends input hold at FF alone, and routes every signal net again along the
+round's guides. `part_eco_5` is the partition of record. Its sign-off (with drc) passes 26
+checks, clocks, drc, LVS, IR, bench, coverage, mutants and gatesim among them, and no pin is over
+the slew limit any more (the electrical check fails only because its pending row has nothing
+left to cover). Open: setup -24.4 ps at SS on 16 endpoints (the flush walk's `walk_valid` to a
+bank's `ce_in`) and input hold at the request ports, -1.9 ps at TT and -10.5 ps at FF; the round
+had estimated +7.2 ps and +10.1 ps before its re-route (`runs/part_eco_5.rst`). Own checks:
+scan shift passes, register skew 115.3 ps at SS against 115.
+
+Kept-wire ECO routes had failed (millions of violations on untouched nets) because each ECO step
+extracted parasitics in its own session and then wrote its database: extraction encodes every
+wire anew. The steps now read parasitics extracted in a session of their own
+(`flow/common/extract.tcl`). A fourth round (`make eco4-part`: useful skew, repair with 30 ps of
+setup margin and 40 ps of input-hold margin, a route of its 1,444 changed nets with every other
+net's wires kept) then came to 641 violations after two passes, and stopped twice at the start of
+the third with DRT-1231 (a pin without access point) on a kept net's scan pin; both pins are
+now listed in `ECO4_UNWIRE_PINS`, and the round has no routed database yet.
 
 ### Top
 
@@ -127,8 +136,11 @@ the new partition. The last rounds took the top with HEAD's flow through global 
   its hold buffers cost 300 ps of setup at SS. At global route: setup -11.5 ps at SS after
   its slow-corner repair, input hold +11.3 ps at FF and +35.6 ps at SS, no overflow.
 
-Next for the top: detailed routing, sign-off, flat timing and its views on the views of the
-partition of record.
+Next for the top: the stages from the tree again, detailed routing, sign-off, flat timing and
+its views, on `part_eco_5`'s views or its successor's. The stages from the tree through global
+route ran again on `part_eco_4`'s views (4 threads): setup -29.0 ps at SS, input hold +16.6 ps at
+FF, no overflow; their route was stopped to leave the machine to the partition
+(`runs/top_place_7.rst`).
 
 Open items, each with its figure, are in `signoff/pending`.
 
