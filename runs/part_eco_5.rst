@@ -111,7 +111,9 @@ extraction, repair margins of 30 ps (setup) and 40 ps (input hold at FF), and a 
   (3,046 violations after the first pass, 641 after the second) and stopped with DRT-1231 on
   ``u_merge.stage5_records[46]$_DFF_P_/SI`` (3,121 s). No new, moved or resized cell lies within
   3 um of either flip-flop, and the router's pin access had scanned every cell (212,023 pins), so
-  why these pins had no access point is not known. Both pins are now listed; a third try was not
+  why these pins had no access point is not known: a probe (a script outside the flow) read one
+  preferred access point on each of them in ``5_6_hold.odb``, before and after ``pin_access``
+  over the whole database. Both pins are now listed; a third try was not
   started, since it could not have finished inside this session.
 
 So the kept-wire route works up to its third pass, with violations in the thousands rather than
