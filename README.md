@@ -175,8 +175,9 @@ make place-part      # partition: synthesis, floorplan, placement, timing report
 make route-part      # partition clock tree and routing
 make eco-part        # partition ECO on the routed database (port edits, repair, clock slew, route)
 make reroute-part    # second ECO round: clock moves, every wire off, global and detailed route again
-make eco3-part       # third ECO round: useful skew by clock gate, repair, input hold, kept wires
-make final-part      # fill, final database, GDS, routed picture (PART_ECO=1, 2 or 3: from a round)
+make eco3-part       # third ECO round: useful skew by clock gate, repair, input hold, every wire routed again
+make eco4-part       # fourth ECO round on the third's routed database: the same steps, wider margins, kept wires
+make final-part      # fill, final database, GDS, routed picture (PART_ECO=1 to 4: from a round)
 make views-part      # partition LEF and Liberty per corner, one corner a session
 make place-top       # top: synthesis, floorplan, placement of the eight partitions
 make runs/tns_top_pins.png runs/tns_part_pins.png   # pin plan pictures of both floorplans
