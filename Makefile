@@ -37,7 +37,7 @@ TOP_RTL = $(sort $(wildcard rtl/top/*.v rtl/common/*.v))
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-part floorplan-part place-part synth-top floorplan-top place-top \
         check-floorplan check-place chains-part scan-sim-part xprop-rtl vt-share-part \
-        ci-flow ci clean-part clean-top cts-part route-part eco-part reroute-part eco3-part eco4-part final-part
+        ci-flow ci clean-part clean-top cts-part route-part eco-part reroute-part eco3-part eco4-part ecoF-part fold-part final-part
 
 synth-part: $(PART)/1_synth.v
 floorplan-part: $(PART)/2_floorplan.odb
@@ -182,13 +182,37 @@ $(PART)/4_cts.odb: $(PART)/stamps/cts
 # Partition routing: global route with electrical, setup and hold repair, then detailed route
 route-part: $(PART)/5_2_route.odb
 
-$(PART)/stamps/grt: $(PART)/4_cts.odb FORCE
+# Folded flow (PART_FOLD=1): the ECO rounds' clock and port edits made once after the tree
+# (flow/tns_part/edits.tcl, 4_5_edits.odb), global route's setup repair with a margin of
+# PART_GRT_SETUP_MARGIN_PS, the route, and one ECO round on the routed database (round F below,
+# make fold-part), so that a build from an empty build/ routes the partition twice, not four
+# times. PART_FOLD=0 keeps the flow of part_eco_5 (route, then ECO rounds 1 to 3).
+PART_FOLD ?= 0
+PART_GRT_SETUP_MARGIN_PS ?= 30
+PART_GRT_IN = $(if $(filter 1,$(PART_FOLD)),$(PART)/4_5_edits.odb,$(PART)/4_cts.odb)
+PART_GRT_MARGIN = $(if $(filter 1,$(PART_FOLD)),$(PART_GRT_SETUP_MARGIN_PS),0)
+
+$(PART)/stamps/edits: $(PART)/4_cts.odb FORCE
 	@$(STAMP) $@ $(PART)/4_cts.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl \
+	  flow/tns_part/edits.tcl flow/common/eco_fixes.tcl flow/common/port_delays.tcl $(SETUP_TCL) \
+	  $(PART_ECO_EDITS_ENV) ADVANCE="$(ECO_ADVANCE)" LEVELS=$(ECO_ADVANCE_LEVELS) \
+	  GATES="$(ECO_SKEW_GATES_LATE)" BELOW=$(ECO_SKEW_BELOW_PS_LATE) GAIN=$(ECO_SKEW_MIN_GAIN_PS_LATE)
+
+$(PART)/4_5_edits.odb: $(PART)/stamps/edits
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) DB_IN=$(PART)/4_cts.odb DB_OUT=$@ $(PART_ECO_EDITS_ENV) \
+	  ECO_ADVANCE="$(ECO_ADVANCE)" ECO_ADVANCE_LEVELS=$(ECO_ADVANCE_LEVELS) \
+	  ECO_SKEW_GATES="$(ECO_SKEW_GATES_LATE)" ECO_SKEW_BELOW_PS=$(ECO_SKEW_BELOW_PS_LATE) \
+	  ECO_SKEW_MIN_GAIN_PS=$(ECO_SKEW_MIN_GAIN_PS_LATE) \
+	  $(RUN) 4_5_edits $(PART)/logs/4_5_edits.log $(OPENROAD) flow/tns_part/edits.tcl
+
+$(PART)/stamps/grt: $(PART_GRT_IN) FORCE
+	@$(STAMP) $@ $(PART_GRT_IN) $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl \
 	  flow/tns_part/route.tcl flow/common/repair.tcl flow/common/port_delays.tcl $(SETUP_TCL) \
-	  flow/common/stage_report.tcl flow/common/cell_summary.tcl
+	  flow/common/stage_report.tcl flow/common/cell_summary.tcl MARGIN=$(PART_GRT_MARGIN)
 
 $(PART)/5_1_grt.odb: $(PART)/stamps/grt
-	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ROUTE_STEP=global $(RUN) 5_1_grt $(PART)/logs/5_1_grt.log \
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ROUTE_STEP=global DB_IN=$(PART_GRT_IN) \
+	  REPAIR_SETUP_MARGIN_PS=$(PART_GRT_MARGIN) $(RUN) 5_1_grt $(PART)/logs/5_1_grt.log \
 	  $(OPENROAD) flow/tns_part/route.tcl
 
 $(PART)/stamps/route: $(PART)/5_1_grt.odb FORCE
@@ -378,10 +402,21 @@ endef
 $(eval $(call ECO_ROUND,3,$(PART)/5_4_route.odb,5_5))
 $(eval $(call ECO_ROUND,4,$(PART)/5_5_eco.odb,5_6))
 
+# The folded flow's one ECO round (PART_FOLD=1), on the first route's database: the same steps
+# as rounds 3 and 4, with the fourth round's margins and kept wires
+ECOF_SETUP_MARGIN_PS ?= 30
+ECOF_PORT_HOLD_MARGIN_PS ?= 40
+ECOF_ROUTE_ALL ?= 0
+ECOF_KEEP_NETS ?=
+ECOF_UNWIRE_PINS ?=
+$(eval $(call ECO_ROUND,F,$(PART)/5_2_route.odb,5_3f))
+fold-part: ecoF-part
+
 # Partition finish: fill, final database and DEF, extracted timing, then the GDS. It reads the
-# routed database, with PART_ECO=1 to 4 the first to fourth ECO round's.
-PART_ECO ?= 0
-PART_ROUTED = $(if $(filter 4,$(PART_ECO)),$(PART)/5_6_eco.odb,$(if $(filter 3,$(PART_ECO)),$(PART)/5_5_eco.odb,$(if $(filter 2,$(PART_ECO)),$(PART)/5_4_route.odb,$(if $(filter 1,$(PART_ECO)),$(PART)/5_3_eco.odb,$(PART)/5_2_route.odb))))
+# routed database, with PART_ECO=1 to 4 the first to fourth ECO round's, with PART_ECO=F (the
+# default with PART_FOLD=1) the folded flow's round.
+PART_ECO ?= $(if $(filter 1,$(PART_FOLD)),F,0)
+PART_ROUTED = $(if $(filter F,$(PART_ECO)),$(PART)/5_3f_eco.odb,$(if $(filter 4,$(PART_ECO)),$(PART)/5_6_eco.odb,$(if $(filter 3,$(PART_ECO)),$(PART)/5_5_eco.odb,$(if $(filter 2,$(PART_ECO)),$(PART)/5_4_route.odb,$(if $(filter 1,$(PART_ECO)),$(PART)/5_3_eco.odb,$(PART)/5_2_route.odb)))))
 final-part: $(PART)/6_final.gds runs/tns_part_routed.png
 
 $(PART)/stamps/final: $(PART_ROUTED) FORCE

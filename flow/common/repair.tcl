@@ -16,8 +16,12 @@ estimate_parasitics -$repair_parasitics
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 report_worst_slack -max -digits 1
 repair_design
+# REPAIR_SETUP_MARGIN_PS (default 0): the margin that global route's repair of the folded flow
+# keeps for what the route and extraction take (PART_FOLD=1, Makefile)
+set setup_margin [expr { [info exists ::env(REPAIR_SETUP_MARGIN_PS)] && $::env(REPAIR_SETUP_MARGIN_PS) ne "" ? $::env(REPAIR_SETUP_MARGIN_PS) : 0 }]
 if { $setup_repair_moves > 0 } {
-  repair_timing -setup -skip_last_gasp -repair_tns $setup_repair_tns -max_iterations $setup_repair_moves
+  repair_timing -setup -skip_last_gasp -repair_tns $setup_repair_tns -max_iterations $setup_repair_moves \
+    -setup_margin $setup_margin
 }
 set_false_path -hold -from [all_inputs -no_clocks]
 set_false_path -hold -to [all_outputs]
