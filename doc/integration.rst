@@ -6,14 +6,13 @@ the hardened partition ``tns_part``. The chip carries four of these blocks, one 
 pipeline. This page gives what chip integration needs to place, connect, power, time and test
 the block. Port behaviour is in :doc:`interface`.
 
-The top of record is run ``top_route_2``. Run ``top_route_3`` is the same top built again
-with a denser M7 grid and the fixes of ``top_route_2``'s results. It has not had its DRC run
-or its views written, so it is not yet the top of record. The partition of record is now
-``part_eco_5`` (``part_route_4`` after three ECO rounds; its pins are those of ``part_route_4``'s
-abstract: the PIN sections of ``part_eco_5``'s and ``part_eco_4``'s LEFs are the same text, and
-``part_eco_4``'s were compared pin by pin with ``part_route_4``'s); the tops above were built on
-``part_route_2``, and the top built on the new partition has reached global route
-(``top_place_7``, on ``part_eco_3``'s and then ``part_eco_4``'s views). The generated tables on this page were made before ``part_eco_3`` and ``top_place_6`` and are
+The top of record is run ``top_route_4``: HEAD's top flow from the tree on ``part_eco_5``'s
+views, routed and finished with ``part_eco_6``'s views and GDS, not yet signed off in full, its
+views not yet written (``runs/top_route_4.rst``). Runs ``top_route_2`` and ``top_route_3`` are
+older tops from flows that HEAD no longer has. The partition of record is now ``part_eco_6``
+(``part_route_4`` after four ECO rounds; its pins are those of ``part_route_4``'s abstract:
+``part_eco_6``'s LEF is the same file as ``part_eco_5``'s, whose PIN sections are the same text
+as ``part_eco_4``'s, and ``part_eco_4``'s were compared pin by pin with ``part_route_4``'s). The generated tables on this page were made before ``part_eco_3`` and ``top_place_6`` and are
 rebuilt with ``make docs-tables`` once the new top is routed. Neither level is signed
 off (see `Open items`_).
 

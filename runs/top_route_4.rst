@@ -1,0 +1,51 @@
+top_route_4: the top on HEAD's flow, routed, on the new partition's views
+=========================================================================
+
+``top_place_6``'s floorplan and placement (kept, not run again), with ``part_eco_5``'s timing
+views, then the tree and every later stage with the flow of commit ``cafc4e3`` (the stages of
+``top_place_7``), detailed route, finish and GDS. The tree and global-route stages ran on 6
+threads beside the partition's fourth ECO route; the detailed route ran on 13 threads with
+only light jobs beside it. Before the finish, ``part_eco_6``'s views and GDS took the place of
+``part_eco_5``'s in the build (the abstract is the same file, so the layout is unchanged), so
+the finish, its timing report and the merged GDS are on the partition of record.
+
+Stage times: tree 78 s, two-corner repair 578 s, clock slew 82 s, slow-corner setup 232 s,
+port hold 146 s and 125 s, global route with repair 2,292 s, its slow-corner setup 314 s, port
+hold 183 s and 205 s, detailed route 8,182 s (13 threads, 31.5 GB peak; violations after each
+pass 18,418, 2,613, 2,205, 47, 4, 4, 2, 2, 2, 2, 0; 714,135 um of wire, 579,086 vias), finish
+212 s, GDS 40 s.
+
+================================= ================= =================
+Figure (flow estimates)           top_place_7       top_route_4
+================================= ================= =================
+Partition views                   ``part_eco_3``    ``part_eco_5``
+Setup after the slow-corner       -0.1 ps           -0.1 ps
+stage after the tree
+Setup at global route, SS         -146.4 ps         -139.5 ps
+(two-corner session)
+Setup after its slow-corner       -11.5 ps          -11.5 ps
+repair
+Setup after input hold, SS        not run           -12.4 ps
+Input hold at FF after port hold  +11.3 ps          +11.7 ps
+Overflow at global route          0                 0 (after 4 extra
+                                                    iterations)
+Cells after global route          50,185            50,084
+================================= ================= =================
+
+Finish
+------
+
+The finish stage's report (flow constraints, ``scan_en`` free, both corners in one session,
+``part_eco_6``'s views): setup -347.8 ps at SS on 2,596 endpoints, which are the ``scan_en``
+fan-out that sign-off holds by case analysis in every mode, and hold -49.3 ps at FF on 842
+endpoints (-38.7 ps at SS). The worst hold path runs from ``u_part1/bist_fail[6]`` (clock to
+output 286.2 ps in the partition's fast view) into ``u_node1.bist_fail[6]``, whose clock comes
+through the node's tap delay chain: the route left the register-to-register hold of the top
+unrepaired, since after global route the flow mends hold only at the input ports
+(``HOLD_SCOPE=ports``) and the top has no ECO stage after its route. 50,084 cells, 8,010
+flip-flops, 16,536 buffers, SLVT 3.4%, cell area 7,272.4 um2.
+
+Sign-off
+--------
+
+Not run in full. What ran is below (``signoff run --only``, figures not recorded).

@@ -7,10 +7,11 @@ the result DMA. It is built in ASAP7 at 1.0 GHz as eight hardened partitions (`t
 with eight 256x64 buffer banks and four 256x128 retained-list macros) around a top level
 (`tns_top`) with the ingress, four spine nodes, the egress, a 1149.1 TAP and March C- BIST.
 
-![Routed top](runs/tns_top_r3_routed.png)
+![Routed top](runs/tns_top_r4_routed.png)
 
-The routed top (`top_route_3`), 373.2 x 976.3 um from its GDS without the M8 and M9 supply
-mesh: eight partitions around the spine, the top's wiring in the spine up to M7.
+The routed top (`top_route_4`) with the partitions (`part_eco_6`) merged, from its GDS without
+the M8 and M9 supply mesh: eight partitions around the spine, the top's wiring in the spine up
+to M7.
 
 ## Status
 
@@ -24,23 +25,23 @@ run that gave them; runs are described in `runs/` and their table is `runs/READM
 | Partition throughput | at least 888 rows/kcycle | 889 | partition bench `workload`, `5df2f93` |
 | Merge latency | at most 15 cycles | 8 | partition bench `latency`, `5df2f93` |
 | BIST, all 96 macros | at most 20,000 cycles | 5,128 at the partition pins (final netlists of `top_route_3`, `part_route_2`) | `check-bist`, `658fff5` |
-| Partition cells | 75,000 bar | 59,605 at synthesis, 60,108 at the finish | `part_synth_2`, `part_eco_5` |
+| Partition cells | 75,000 bar | 59,605 at synthesis, 60,638 at the finish | `part_synth_2`, `part_eco_6` |
 | Partition die | at most 39,000 um2 | 38,955 (161.568 x 241.110 um) | `part_route_4` floorplan |
-| Partition scan chains | 4, within 5%, at most 2,000 | 4 x 1,795, lockups DLLx1; shift simulation on the final netlist passes | `part_eco_5`, own checks |
-| Partition setup, slow corner | at least 0 | -24.4 ps (16 endpoints; `part_eco_4`: -35.1 ps, `part_route_2`: -313.6 ps) | `part_eco_5`, sign-off, `1e47833` |
-| Partition hold | at least 0 | met at SS, -1.9 ps TT, -10.5 ps FF, every miss at the request ports (55 endpoints at FF; `part_eco_4`: -27.5 ps FF) | `part_eco_5`, sign-off |
+| Partition scan chains | 4, within 5%, at most 2,000 | 4 x 1,795, lockups DLLx1; shift simulation on the final netlist passes | `part_eco_6`, own checks |
+| Partition setup, slow corner | at least 0 | +3.2 ps, met in every mode and corner (`part_eco_5`: -24.4 ps, `part_route_2`: -313.6 ps) | `part_eco_6`, sign-off (stopped after slack), `cafc4e3` |
+| Partition hold | at least 0 | met at SS and TT, -3.4 ps FF on 4 endpoints (two scan shift paths, two into a retained memory's data inputs; `part_eco_5`: -10.5 ps FF on 55 at the request ports) | `part_eco_6`, sign-off |
 | Partition clock-pin slew at typical | at most 60 ps | 41.5 ps (`part_route_2`: 132 ps) | `part_eco_5`, sign-off |
 | Partition port registers from the mean | at most 50 ps | 45.4 ps (`part_eco_4`: 37.3 ps SS, `part_route_4`: 58.3 ps SS) | `part_eco_5`, sign-off |
-| Partition slew | at most 0.32 ns | no pin over (`part_eco_4`: 16 pins at SS) | `part_eco_5`, sign-off |
+| Partition slew | at most 0.32 ns | no pin over (`part_eco_4`: 16 pins at SS) | `part_eco_6`, sign-off |
 | Partition drc, LVS, routing, equivalence, crossings | clean | clean | `part_eco_5`, sign-off |
 | Partition IR drop | at most 0.6% | 0.26% (`part_route_2`: 0.83% / 0.78%) | `part_eco_5`, sign-off |
-| Partition register skew (own check) | at most 115 ps | 115.3 ps SS, 86.3 ps typical (`part_eco_4`: 124.3 ps SS) | `part_eco_5`, `scripts/layout_figures.tcl` |
+| Partition register skew (own check) | at most 115 ps | 108.5 ps SS, 85.2 ps typical (`part_eco_5`: 115.3 ps SS) | `part_eco_6`, `scripts/layout_figures.tcl` |
 | Top setup, slow corner | at least 0 | -120.2 ps (`top_route_2`), -64.5 ps (`top_route_3`) | sign-off |
 | Top hold | at least 0 | -47.3 ps fast (`top_route_2`), -48.1 ps (`top_route_3`) | sign-off |
 | Top IR drop, bumps as sources | at most 1.8% | 1.74% / 1.64% | `top_route_3`, sign-off |
 | Top DRC, LVS | clean | clean | `top_route_2`, sign-off |
 | Top die | at most 369,000 um2 | 364,418 (`top_route_2`); 368,526 (374.976 x 982.800 um) with the new partition and a 47.5 um spine | `top_place_6` floorplan |
-| SLVT share | at most 35% of cells | 23.8% (partition, final), 4.8% (top) | `part_eco_5`, `top_route_3` |
+| SLVT share | at most 35% of cells | 23.8% (partition, final), 4.8% (top) | `part_eco_6`, `top_route_3` |
 | Flat timing, all 10 mode and corner sessions | setup and hold at least 0 | setup -313.6 ps slow, hold -73.1 ps slow and -61.7 ps fast on `part_route_2` with `top_route_2` | `scripts/flat_timing.sh` |
 
 Coverage of the RTL by the benches is 100% of lines at both levels and 99.3% (partition) and
@@ -58,10 +59,10 @@ pipeline had a design review (`doc/design_review.rst`, rows 17 to 29), whose fin
 in commits `d515799` to `5b54fb0` except row 21 (about 20 kept cells with no load in M5).
 
 The RTL is **frozen** at commit `5b54fb0`. The partition of record (`part_route_4` and its
-ECO rounds `part_eco_3`, `part_eco_4` and `part_eco_5`) was synthesized from commit `beef037` (RTL unchanged up to `7f56eb5`), whose RTL differs from the frozen one in two places that keep the
+ECO rounds `part_eco_3` to `part_eco_6`) was synthesized from commit `beef037` (RTL unchanged up to `7f56eb5`), whose RTL differs from the frozen one in two places that keep the
 same logic at every register boundary: the fill read's forwarding sits beside the 256-way read
 instead of in front of it, and the fill-write register takes a one-hot group only when a write
-is made (row 17). `part_eco_5`'s sign-off ran its RTL match against the frozen RTL and passed
+is made (row 17). `part_eco_6`'s sign-off ran its RTL match against the frozen RTL and passed
 (every output and register next state proved equal, with `scan_en` at 0). A rebuild from HEAD
 makes its netlist from the frozen RTL.
 
@@ -87,28 +88,41 @@ the same database.
 The third round (`part_eco_5`, `make eco3-part`, then `make PART_ECO=3 final-part views-part`)
 moves clock gates by useful skew (`skew_clock_gates` in `flow/common/eco_fixes.tcl`), repairs on
 extracted parasitics, mends input hold at FF alone, and routes every signal net again along the
-round's guides. `part_eco_5` is the partition of record. Its sign-off (with drc) passes 26
-checks, clocks, drc, LVS, IR, bench, coverage, mutants and gatesim among them, and no pin is over
-the slew limit any more (the electrical check fails only because its pending row has nothing
-left to cover). Open: setup -24.4 ps at SS on 16 endpoints (the flush walk's `walk_valid` to a
-bank's `ce_in`) and input hold at the request ports, -1.9 ps at TT and -10.5 ps at FF; the round
-had estimated +7.2 ps and +10.1 ps before its re-route (`runs/part_eco_5.rst`). Own checks:
-scan shift passes, register skew 115.3 ps at SS against 115.
+round's guides. `part_eco_5` signed off with drc and passed 26 checks; open were setup
+-24.4 ps at SS on 16 endpoints and input hold at the request ports, -10.5 ps at FF; the round
+had estimated +7.2 ps and +10.1 ps before its re-route (`runs/part_eco_5.rst`).
 
 Kept-wire ECO routes had failed (millions of violations on untouched nets) because each ECO step
 extracted parasitics in its own session and then wrote its database: extraction encodes every
 wire anew. The steps now read parasitics extracted in a session of their own
-(`flow/common/extract.tcl`). A fourth round (`make eco4-part`: useful skew, repair with 30 ps of
-setup margin and 40 ps of input-hold margin, a route of its 1,444 changed nets with every other
-net's wires kept) then came to 641 violations after two passes, and stopped twice at the start of
-the third with DRT-1231 (a pin without access point) on a kept net's scan pin; both pins are
-now listed in `ECO4_UNWIRE_PINS`, and the round has no routed database yet.
+(`flow/common/extract.tcl`). The fourth round (`part_eco_6`, `make eco4-part`, then
+`make PART_ECO=4 final-part views-part`) moves clock gates by useful skew again, repairs with
+30 ps of setup margin and 40 ps of input-hold margin, and routes its 1,444 changed nets with
+every other net's wires and guides kept; the two nets on whose pins earlier tries had stopped
+(DRT-1231) lose their wires too (`ECO4_UNWIRE_PINS`). It routed to 0 violations in 6,793 s on
+8 threads. `part_eco_6` is the partition of record. Its sign-off run was stopped for memory
+beside the top's route after 17 checks had passed and slack was open: setup is met in every
+mode and corner (+3.2 ps at SS), hold at SS and TT, and hold at FF misses on 4 endpoints by up
+to 3.4 ps (two scan shift paths in `u_merge.stage4_retained`, two paths into a retained
+memory's data inputs); the request ports' hold misses are gone. The rest of its checks ran on
+their own (`runs/part_eco_6.rst`). Own checks: scan shift passes, register skew 108.5 ps at SS
+(limit 115), SLVT 23.8%. A kept-wire route takes as long as a full one here (its first pass
+prepares and searches the whole die), so it buys stable timing, not time.
+
+A build from an empty `build/` reaches `part_eco_6` through five detailed routes of the
+partition, which does not fit a session. The folded flow (`PART_FOLD=1`, off by default) makes
+the ECO rounds' port and clock edits once after the tree (`flow/tns_part/edits.tcl`) and
+repairs at global route with a 30 ps setup margin, leaving one route and one ECO round
+(`make fold-part`). At global route it read -8.2 ps (2 endpoints) against `part_route_4`'s
+-7.2 ps (18); the repair did not reach its margin, and a repair on extracted parasitics after
+the route is still needed (`runs/part_fold_1.rst`). It has not been routed.
 
 ### Top
 
-The top of record is still `top_route_2`, which HEAD's top flow no longer rebuilds as
-recorded; `top_route_3` is the latest routed top (sign-off without drc). Neither was built with
-the new partition. The last rounds took the top with HEAD's flow through global route three times
+The top of record is `top_route_4`: HEAD's top flow from the tree on `part_eco_5`'s views,
+routed to 0 violations (8,182 s on 13 threads), finished with `part_eco_6`'s views and GDS
+(the same abstract), not yet signed off in full (`runs/top_route_4.rst`). `top_route_2` and
+`top_route_3` are older routed tops from flows that HEAD no longer has. The earlier rounds took the top with HEAD's flow through global route three times
 (`top_place_5` and `top_place_6` on `part_route_4`'s views):
 
 - `top_place_5` repaired setup with the slow corner alone after the tree (one plain port delay
@@ -136,11 +150,13 @@ the new partition. The last rounds took the top with HEAD's flow through global 
   its hold buffers cost 300 ps of setup at SS. At global route: setup -11.5 ps at SS after
   its slow-corner repair, input hold +11.3 ps at FF and +35.6 ps at SS, no overflow.
 
-Next for the top: the stages from the tree again, detailed routing, sign-off, flat timing and
-its views, on `part_eco_5`'s views or its successor's. The stages from the tree through global
-route ran again on `part_eco_4`'s views (4 threads): setup -29.0 ps at SS, input hold +16.6 ps at
-FF, no overflow; their route was stopped to leave the machine to the partition
-(`runs/top_place_7.rst`).
+`top_route_4` ran those stages again on `part_eco_5`'s views (6 threads): setup -11.5 ps at SS
+after the slow-corner repair at global route, input hold +11.7 ps at FF, no overflow; then
+the detailed route. Its finish report reads hold -49.3 ps at FF on 842 endpoints (from the
+partitions' outputs into the spine nodes' registers among them): after global route the top's
+flow mends hold only at its input ports, and it has no ECO stage after the route. Next for the
+top: hold repair of every path at FF after global route or in a scripted ECO after the route,
+then sign-off with drc and levels, flat timing, its views and the hand-off.
 
 Open items, each with its figure, are in `signoff/pending`.
 
@@ -177,7 +193,8 @@ make eco-part        # partition ECO on the routed database (port edits, repair,
 make reroute-part    # second ECO round: clock moves, every wire off, global and detailed route again
 make eco3-part       # third ECO round: useful skew by clock gate, repair, input hold, every wire routed again
 make eco4-part       # fourth ECO round on the third's routed database: the same steps, wider margins, kept wires
-make final-part      # fill, final database, GDS, routed picture (PART_ECO=1 to 4: from a round)
+make fold-part       # folded flow (PART_FOLD=1): edits after the tree, route, one kept-wire ECO round
+make final-part      # fill, final database, GDS, routed picture (PART_ECO=1 to 4 or F: from a round)
 make views-part      # partition LEF and Liberty per corner, one corner a session
 make place-top       # top: synthesis, floorplan, placement of the eight partitions
 make runs/tns_top_pins.png runs/tns_part_pins.png   # pin plan pictures of both floorplans
