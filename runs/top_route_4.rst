@@ -48,4 +48,25 @@ flip-flops, 16,536 buffers, SLVT 3.4%, cell area 7,272.4 um2.
 Sign-off
 --------
 
-Not run in full. What ran is below (``signoff run --only``, figures not recorded).
+Not run in full. ``signoff run signoff/tns_top.toml --only slack,clocks,electrical -j 4``
+(build/signoff/tns_top_r4_sta, 3,987 s beside the partition's runs, figures not recorded), with ``part_eco_6``'s views as the
+partition's:
+
+- slack open, 66 of 90 items pass. Setup at SS -84.8 ps on 38 of 16,481 endpoints (-1.715 ns
+  in all; ``in_data[68]`` to ``u_ingress.beat[68]``; ``top_route_2``: -120.2 ps). Hold -38.7 ps
+  at SS (165 endpoints, ``in_data[279]`` to ``u_ingress.skid[177]``), -41.4 ps at TT (491) and
+  -49.3 ps at FF (716, 15.1 ns in all; worst ``u_part1/bist_fail[6]`` to
+  ``u_node1.bist_fail[6]``), the same in every mode; output hold -5.3 ps at FF on 65 of the 118
+  ``out_data`` endpoints.
+- electrical open, 16 of 31 items pass: slew over 0.32 ns on 201 pins at SS (worst 0.433 ns,
+  ``_36576_/Y``), 113 at TT and 129 at FF (``top_route_2``: 94, 48 and 64, worst 1.107 ns on the
+  TIELO of the constant outputs, which is gone). No repair of slew follows the top's route.
+- clocks open, 19 of 31 items pass, 3,987 s: every clock-pin slew item passes (``top_route_2``:
+  153.4 ps at typical); the 12 misses are port registers from the mean, in every mode: 60.2 ps
+  at SS (2 of 701, ``u_egress.flush_finished``), 55.6 ps at TT (11) and 54.3 ps at FF (44,
+  ``u_ingress.in_ready``), against 50 ps.
+
+The input hold misses at SS and the register hold misses at FF both come from the flow: after
+global route it repairs hold only at the input ports and at FF with the fast corner's mean
+arrival, and nothing repairs hold after the route. The setup misses are the ingress's input
+paths, which global route's slow-corner session read at -11.5 ps.

@@ -30,14 +30,14 @@ run that gave them; runs are described in `runs/` and their table is `runs/READM
 | Partition scan chains | 4, within 5%, at most 2,000 | 4 x 1,795, lockups DLLx1; shift simulation on the final netlist passes | `part_eco_6`, own checks |
 | Partition setup, slow corner | at least 0 | +3.2 ps, met in every mode and corner (`part_eco_5`: -24.4 ps, `part_route_2`: -313.6 ps) | `part_eco_6`, sign-off (stopped after slack), `cafc4e3` |
 | Partition hold | at least 0 | met at SS and TT, -3.4 ps FF on 4 endpoints (two scan shift paths, two into a retained memory's data inputs; `part_eco_5`: -10.5 ps FF on 55 at the request ports) | `part_eco_6`, sign-off |
-| Partition clock-pin slew at typical | at most 60 ps | 41.5 ps (`part_route_2`: 132 ps) | `part_eco_5`, sign-off |
-| Partition port registers from the mean | at most 50 ps | 45.4 ps (`part_eco_4`: 37.3 ps SS, `part_route_4`: 58.3 ps SS) | `part_eco_5`, sign-off |
+| Partition clock-pin slew at typical | at most 60 ps | 41.1 ps (`part_route_2`: 132 ps) | `part_eco_6`, sign-off (`--only`) |
+| Partition port registers from the mean | at most 50 ps | 45.1 ps (`part_eco_5`: 45.4 ps, `part_route_4`: 58.3 ps SS) | `part_eco_6`, sign-off (`--only`) |
 | Partition slew | at most 0.32 ns | no pin over (`part_eco_4`: 16 pins at SS) | `part_eco_6`, sign-off |
-| Partition drc, LVS, routing, equivalence, crossings | clean | clean | `part_eco_5`, sign-off |
-| Partition IR drop | at most 0.6% | 0.26% (`part_route_2`: 0.83% / 0.78%) | `part_eco_5`, sign-off |
+| Partition drc, LVS, routing, equivalence, crossings | clean | clean | `part_eco_6`, sign-off (drc and routing `--only`) |
+| Partition IR drop | at most 0.6% | 0.26% (`part_route_2`: 0.83% / 0.78%) | `part_eco_6`, sign-off (`--only`) |
 | Partition register skew (own check) | at most 115 ps | 108.5 ps SS, 85.2 ps typical (`part_eco_5`: 115.3 ps SS) | `part_eco_6`, `scripts/layout_figures.tcl` |
-| Top setup, slow corner | at least 0 | -120.2 ps (`top_route_2`), -64.5 ps (`top_route_3`) | sign-off |
-| Top hold | at least 0 | -47.3 ps fast (`top_route_2`), -48.1 ps (`top_route_3`) | sign-off |
+| Top setup, slow corner | at least 0 | -84.8 ps on 38 endpoints, `in_data` into the ingress (`top_route_4`; `top_route_2`: -120.2 ps) | sign-off (`--only`), `cafc4e3` |
+| Top hold | at least 0 | -38.7 ps SS, -41.4 ps TT, -49.3 ps FF on 716 endpoints, output hold -5.3 ps FF (`top_route_4`; `top_route_2`: -47.3 ps FF) | sign-off (`--only`) |
 | Top IR drop, bumps as sources | at most 1.8% | 1.74% / 1.64% | `top_route_3`, sign-off |
 | Top DRC, LVS | clean | clean | `top_route_2`, sign-off |
 | Top die | at most 369,000 um2 | 364,418 (`top_route_2`); 368,526 (374.976 x 982.800 um) with the new partition and a 47.5 um spine | `top_place_6` floorplan |
@@ -104,8 +104,9 @@ every other net's wires and guides kept; the two nets on whose pins earlier trie
 beside the top's route after 17 checks had passed and slack was open: setup is met in every
 mode and corner (+3.2 ps at SS), hold at SS and TT, and hold at FF misses on 4 endpoints by up
 to 3.4 ps (two scan shift paths in `u_merge.stage4_retained`, two paths into a retained
-memory's data inputs); the request ports' hold misses are gone. The rest of its checks ran on
-their own (`runs/part_eco_6.rst`). Own checks: scan shift passes, register skew 108.5 ps at SS
+memory's data inputs); the request ports' hold misses are gone. The rest of its checks ran in
+runs of their own and passed, drc among them (`runs/part_eco_6.rst`); no single full run has
+passed them all yet. Own checks: scan shift passes, register skew 108.5 ps at SS
 (limit 115), SLVT 23.8%. A kept-wire route takes as long as a full one here (its first pass
 prepares and searches the whole die), so it buys stable timing, not time.
 
@@ -154,7 +155,10 @@ routed to 0 violations (8,182 s on 13 threads), finished with `part_eco_6`'s vie
 after the slow-corner repair at global route, input hold +11.7 ps at FF, no overflow; then
 the detailed route. Its finish report reads hold -49.3 ps at FF on 842 endpoints (from the
 partitions' outputs into the spine nodes' registers among them): after global route the top's
-flow mends hold only at its input ports, and it has no ECO stage after the route. Next for the
+flow mends hold only at its input ports, and it has no ECO stage after the route. Sign-off's
+slack, clocks and electrical checks (`--only`, with `part_eco_6`'s views): setup -84.8 ps at SS
+on 38 ingress inputs, hold -49.3 ps at FF on 716 endpoints, every clock pin's slew within its
+limit, port registers up to 60.2 ps from the mean, 201 slew pins over at SS. Next for the
 top: hold repair of every path at FF after global route or in a scripted ECO after the route,
 then sign-off with drc and levels, flat timing, its views and the hand-off.
 
