@@ -37,7 +37,7 @@ TOP_RTL = $(sort $(wildcard rtl/top/*.v rtl/common/*.v))
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-part floorplan-part place-part synth-top floorplan-top place-top \
         check-floorplan check-place chains-part scan-sim-part xprop-rtl vt-share-part \
-        ci-flow ci clean-part clean-top cts-part route-part eco-part reroute-part eco3-part eco4-part ecoF-part fold-part final-part
+        ci-flow ci clean-part clean-top cts-part route-part eco-part reroute-part eco3-part eco4-part ecoF-part fold-part vt-part eco-top final-part
 
 synth-part: $(PART)/1_synth.v
 floorplan-part: $(PART)/2_floorplan.odb
@@ -412,11 +412,33 @@ ECOF_UNWIRE_PINS ?=
 $(eval $(call ECO_ROUND,F,$(PART)/5_2_route.odb,5_3f))
 fold-part: ecoF-part
 
+# Hold by threshold voltage alone on the fourth round's routed database (flow/common/vt_hold.tcl):
+# cells on the paths under VT_HOLD_MARGIN_PS at any corner take the next slower flavour where
+# setup keeps VT_SETUP_MARGIN_PS; the flavours share their outline and pins, so no wire changes
+# and no route follows. part_eco_6 missed hold at FF by up to 3.4 ps on 4 endpoints, two of them
+# scan paths with no cell between the registers (runs/part_eco_6.rst). Finish with PART_ECO=5.
+VT_HOLD_MARGIN_PS ?= 5
+VT_SETUP_MARGIN_PS ?= 10
+.PHONY: vt-part
+vt-part: $(PART)/5_7_vt.odb
+
+$(PART)/stamps/vt_hold: $(PART)/5_6_eco.odb FORCE
+	@$(STAMP) $@ $(PART)/5_6_eco.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl flow/common/vt_hold.tcl \
+	  flow/common/port_delays.tcl flow/common/extract.tcl $(SETUP_TCL) HOLD=$(VT_HOLD_MARGIN_PS) SETUP=$(VT_SETUP_MARGIN_PS)
+
+$(PART)/5_7_vt.odb: $(PART)/stamps/vt_hold
+	DB=$(PART)/5_6_eco.odb SPEF=$(PART)/5_7_vt.spef $(RUN) 5_7_vt_rcx $(PART)/logs/5_7_vt_rcx.log \
+	  $(OPENROAD) flow/common/extract.tcl
+	LEVEL=tns_part BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) DB_IN=$(PART)/5_6_eco.odb DB_OUT=$@ \
+	  SPEF=$(PART)/5_7_vt.spef VT_HOLD_MARGIN_PS=$(VT_HOLD_MARGIN_PS) VT_SETUP_MARGIN_PS=$(VT_SETUP_MARGIN_PS) \
+	  $(RUN) 5_7_vt $(PART)/logs/5_7_vt.log $(OPENROAD) flow/common/vt_hold.tcl
+
 # Partition finish: fill, final database and DEF, extracted timing, then the GDS. It reads the
-# routed database, with PART_ECO=1 to 4 the first to fourth ECO round's, with PART_ECO=F (the
-# default with PART_FOLD=1) the folded flow's round.
+# routed database, with PART_ECO=1 to 4 the first to fourth ECO round's, with PART_ECO=5 the
+# fourth round's after the threshold-voltage hold step, with PART_ECO=F (the default with
+# PART_FOLD=1) the folded flow's round.
 PART_ECO ?= $(if $(filter 1,$(PART_FOLD)),F,0)
-PART_ROUTED = $(if $(filter F,$(PART_ECO)),$(PART)/5_3f_eco.odb,$(if $(filter 4,$(PART_ECO)),$(PART)/5_6_eco.odb,$(if $(filter 3,$(PART_ECO)),$(PART)/5_5_eco.odb,$(if $(filter 2,$(PART_ECO)),$(PART)/5_4_route.odb,$(if $(filter 1,$(PART_ECO)),$(PART)/5_3_eco.odb,$(PART)/5_2_route.odb)))))
+PART_ROUTED = $(if $(filter 5,$(PART_ECO)),$(PART)/5_7_vt.odb,$(if $(filter F,$(PART_ECO)),$(PART)/5_3f_eco.odb,$(if $(filter 4,$(PART_ECO)),$(PART)/5_6_eco.odb,$(if $(filter 3,$(PART_ECO)),$(PART)/5_5_eco.odb,$(if $(filter 2,$(PART_ECO)),$(PART)/5_4_route.odb,$(if $(filter 1,$(PART_ECO)),$(PART)/5_3_eco.odb,$(PART)/5_2_route.odb))))))
 final-part: $(PART)/6_final.gds runs/tns_part_routed.png
 
 $(PART)/stamps/final: $(PART_ROUTED) FORCE

@@ -12,26 +12,48 @@
 #   route   a detailed route of the nets without wires on the wires that the others kept
 #           (5_3_eco.odb), which the finish stage reads with PART_ECO=1. part_eco_2 routed
 #           every net again and lost 164 ps of setup with 108 new slew misses.
+#
+# The top runs the same steps on its routed database (LEVEL=tns_top, flow/tns_top/stages.mk),
+# with the partition's timing model of each loaded corner (PART_LIB_SLOW, PART_LIB_TYPICAL,
+# PART_LIB_FAST); its port_hold step runs once a corner (ECO_HOLD_CORNER fast, then slow) and
+# takes on the output ports' hold too (ECO_HOLD_OUTPUTS=1).
 set build $::env(BUILD_DIR)
 set flow_dir $::env(PROJECT)/flow
 set step $::env(ECO_STEP)
 proc env_or { name default } {
   return [expr { [info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default }]
 }
+set level [env_or LEVEL tns_part]
+set hold_corner [env_or ECO_HOLD_CORNER fast]
 
 if { $step eq "clock" } {
   # The clock-slew limit is the typical corner's, so that corner alone is loaded
   set corner typical
   source $flow_dir/common/libraries_corner.tcl
 } elseif { $step eq "port_hold" } {
-  # Hold at the input ports, with the fast corner alone: its plain port delays count from that
-  # corner's mean arrival, which one number for both corners cannot
-  set corner fast
+  # Hold at the input ports, with one corner alone (the fast one unless ECO_HOLD_CORNER says
+  # otherwise): its plain port delays count from that corner's mean arrival, which one number
+  # for both corners cannot
+  set corner $hold_corner
   source $flow_dir/common/libraries_corner.tcl
 } else {
   source $flow_dir/common/libraries.tcl
 }
-source $flow_dir/tns_part/settings.tcl
+# The partition's models at the top, each with its corner
+if { $step in {clock port_hold} } {
+  set part_lib [env_or PART_LIB_[string toupper $corner] ""]
+  if { $part_lib ne "" } {
+    read_liberty $part_lib
+  }
+} else {
+  foreach corner {slow fast} {
+    set part_lib [env_or PART_LIB_[string toupper $corner] ""]
+    if { $part_lib ne "" } {
+      read_liberty -corner $corner $part_lib
+    }
+  }
+}
+source $flow_dir/$level/settings.tcl
 file mkdir $build/reports
 # ECO_DB_IN and ECO_DB_OUT name other databases for a later round (ECO_ROUND 3: the second
 # round's routed database, flow/tns_part/reroute.tcl)
@@ -65,7 +87,7 @@ set_global_routing_layer_adjustment M4-$max_layer 0.25
 # legalize_only and the edits
 source $flow_dir/common/eco_fixes.tcl
 
-set loaded_corners [expr { $step eq "port_hold" ? {fast} : {slow fast} }]
+set loaded_corners [expr { $step eq "port_hold" ? [list $hold_corner] : {slow fast} }]
 proc report_slack { label } {
   foreach corner $::loaded_corners {
     puts [format "%s %s setup %.1f ps (%d endpoints) hold %.1f ps" $label $corner \
@@ -89,8 +111,8 @@ if { $step in {edits repair port_hold} } {
   estimate_parasitics -global_routing
   if { $step eq "port_hold" } {
     read_spef $spef
-    set ::plain_setup_corner fast
-    set ::plain_hold_corner fast
+    set ::plain_setup_corner $hold_corner
+    set ::plain_hold_corner $hold_corner
   } else {
     foreach corner {slow fast} {
       read_spef -corner $corner $spef
@@ -101,7 +123,11 @@ if { $step in {edits repair port_hold} } {
   read_sdc $::env(SDC_FILE)
   puts "port delays counted from mean arrivals $::arrival_means"
   set_false_path -setup -from [get_ports {scan_en test_mode}]
-  if { $step eq "port_hold" } {
+  if { $step eq "port_hold" && [env_or ECO_HOLD_OUTPUTS 0] } {
+    # The paths from the input ports and to the output ports
+    set_false_path -hold -from [all_registers] -to [all_registers]
+    puts "hold repair: paths from the input ports and to the output ports"
+  } elseif { $step eq "port_hold" } {
     # The paths from the input ports alone
     source $flow_dir/common/hold_scope.tcl
     set ::env(HOLD_SCOPE) ports
@@ -149,7 +175,10 @@ if { $step in {edits repair port_hold} } {
     # They have a session of their own: any resizer command after such edits stops with
     # EST-0104 (inconsistent parasitics), which estimate_parasitics does not mend.
     # ECO_EDITS ports (the first round) or skew (useful skew by clock gate, a later round)
-    if { [env_or ECO_EDITS ports] eq "skew" } {
+    # port_skew (the top): the port registers' clocks alone
+    if { [env_or ECO_EDITS ports] eq "port_skew" } {
+      set port_edits [fix_port_skew clk slow [env_or ECO_PORT_SKEW_PS 40] 3]
+    } elseif { [env_or ECO_EDITS ports] eq "skew" } {
       set port_edits [skew_clock_gates [env_or ECO_SKEW_GATES "u_merge.*"] [env_or ECO_SKEW_BELOW_PS 30] \
         [env_or ECO_SKEW_MIN_GAIN_PS 3] eco_skew_gate]
     } else {

@@ -10,7 +10,8 @@ foreach corner {slow fast} {
   }
 }
 
-read_db $build/5_2_route.odb
+# The detailed route's database, or the ECO's (ROUTED_DB, flow/tns_top/stages.mk)
+read_db [expr { [info exists ::env(ROUTED_DB)] && $::env(ROUTED_DB) ne "" ? $::env(ROUTED_DB) : "$build/5_2_route.odb" }]
 source $flow_dir/common/design_setup.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -117,14 +117,83 @@ $(TOP)/5_2_route.odb: $(TOP)/stamps/route
 	$(TOP_ENV) ROUTE_STEP=detailed $(RUN) 5_2_route $(TOP)/logs/5_2_route.log \
 	  $(OPENROAD) flow/tns_top/route.tcl
 
-# Finish: fill, final database and DEF, bump feed points for sign-off, extracted timing
+# ECO on the routed top (TOP_ECO=1), the partition's ECO steps with LEVEL=tns_top
+# (flow/tns_part/eco.tcl), each on parasitics extracted in a session of its own: the port
+# registers' clocks moved toward the mean (5_3_edits), electrical, hold and bounded setup repair
+# with both corners loaded (5_3_grt), hold at the input and output ports with the fast corner
+# alone and then the slow one (5_3_hold_fast, 5_3_hold), and a detailed route of the changed
+# nets with every other net keeping its wires (5_3_eco). top_route_4 had no repair after its
+# route: hold -49.3 ps at FF on 716 endpoints, 201 slew pins at SS, port registers 60.2 ps from
+# the mean (runs/top_route_4.rst).
+TOP_ECO ?= 0
+TOP_ECO_SETUP_MARGIN_PS ?= 20
+TOP_ECO_HOLD_MARGIN_PS ?= 10
+TOP_ECO_PORT_HOLD_MARGIN_PS ?= 15
+TOP_ECO_PORT_SKEW_PS ?= 35
+TOP_ECO_ENV = LEVEL=tns_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) PART_LIB_SLOW=$(TOP_PART_LIB_SLOW) \
+  PART_LIB_FAST=$(TOP_PART_LIB_FAST) ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT) ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) \
+  ECO_SETUP_TNS_PCT=$(ECO_SETUP_TNS_PCT)
+TOP_ECO_INPUTS = $(TOP_STAGE_INPUTS) flow/tns_part/eco.tcl flow/common/eco_fixes.tcl flow/common/port_delays.tcl \
+  flow/common/extract.tcl flow/common/libraries_corner.tcl flow/common/hold_scope.tcl
+.PHONY: eco-top
+eco-top: $(TOP)/5_3_eco.odb
+
+$(TOP)/stamps/eco_edits: $(TOP)/5_2_route.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_2_route.odb $(TOP_ECO_INPUTS) SKEW=$(TOP_ECO_PORT_SKEW_PS)
+
+$(TOP)/5_3_edits.odb: $(TOP)/stamps/eco_edits
+	DB=$(TOP)/5_2_route.odb SPEF=$(TOP)/5_3_edits.spef $(RUN) 5_3_edits_rcx $(TOP)/logs/5_3_edits_rcx.log \
+	  $(OPENROAD) flow/common/extract.tcl
+	$(TOP_ECO_ENV) ECO_STEP=edits ECO_EDITS=port_skew ECO_PORT_SKEW_PS=$(TOP_ECO_PORT_SKEW_PS) \
+	  ECO_SPEF=$(TOP)/5_3_edits.spef ECO_DB_IN=$(TOP)/5_2_route.odb ECO_DB_OUT=$@ \
+	  $(RUN) 5_3_edits $(TOP)/logs/5_3_edits.log $(OPENROAD) flow/tns_part/eco.tcl
+
+$(TOP)/stamps/eco_repair: $(TOP)/5_3_edits.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_3_edits.odb $(TOP_ECO_INPUTS) SETUP=$(TOP_ECO_SETUP_MARGIN_PS) \
+	  HOLD=$(TOP_ECO_HOLD_MARGIN_PS) SLEW=$(ECO_SLEW_MARGIN_PCT) PASSES=$(ECO_SETUP_PASSES) TNS=$(ECO_SETUP_TNS_PCT)
+
+$(TOP)/5_3_grt.odb: $(TOP)/stamps/eco_repair
+	DB=$(TOP)/5_3_edits.odb SPEF=$(TOP)/5_3_repair.spef $(RUN) 5_3_repair_rcx $(TOP)/logs/5_3_repair_rcx.log \
+	  $(OPENROAD) flow/common/extract.tcl
+	$(TOP_ECO_ENV) ECO_STEP=repair ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) \
+	  ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) ECO_SPEF=$(TOP)/5_3_repair.spef \
+	  ECO_DB_IN=$(TOP)/5_3_edits.odb ECO_DB_OUT=$@ \
+	  $(RUN) 5_3_repair $(TOP)/logs/5_3_repair.log $(OPENROAD) flow/tns_part/eco.tcl
+
+$(TOP)/stamps/eco_hold: $(TOP)/5_3_grt.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_3_grt.odb $(TOP_ECO_INPUTS) HOLD=$(TOP_ECO_PORT_HOLD_MARGIN_PS)
+
+$(TOP)/5_3_hold.odb: $(TOP)/stamps/eco_hold
+	DB=$(TOP)/5_3_grt.odb SPEF=$(TOP)/5_3_hold_fast.spef $(RUN) 5_3_hold_fast_rcx $(TOP)/logs/5_3_hold_fast_rcx.log \
+	  $(OPENROAD) flow/common/extract.tcl
+	$(TOP_ECO_ENV) ECO_STEP=port_hold ECO_HOLD_CORNER=fast ECO_HOLD_OUTPUTS=1 \
+	  ECO_HOLD_MARGIN_PS=$(TOP_ECO_PORT_HOLD_MARGIN_PS) ECO_SPEF=$(TOP)/5_3_hold_fast.spef \
+	  ECO_DB_IN=$(TOP)/5_3_grt.odb ECO_DB_OUT=$(TOP)/5_3_hold_fast.odb \
+	  $(RUN) 5_3_hold_fast $(TOP)/logs/5_3_hold_fast.log $(OPENROAD) flow/tns_part/eco.tcl
+	DB=$(TOP)/5_3_hold_fast.odb SPEF=$(TOP)/5_3_hold_slow.spef $(RUN) 5_3_hold_slow_rcx $(TOP)/logs/5_3_hold_slow_rcx.log \
+	  $(OPENROAD) flow/common/extract.tcl
+	$(TOP_ECO_ENV) ECO_STEP=port_hold ECO_HOLD_CORNER=slow ECO_HOLD_OUTPUTS=1 \
+	  ECO_HOLD_MARGIN_PS=$(TOP_ECO_PORT_HOLD_MARGIN_PS) ECO_SPEF=$(TOP)/5_3_hold_slow.spef \
+	  ECO_DB_IN=$(TOP)/5_3_hold_fast.odb ECO_DB_OUT=$@ \
+	  $(RUN) 5_3_hold_slow $(TOP)/logs/5_3_hold_slow.log $(OPENROAD) flow/tns_part/eco.tcl
+
+$(TOP)/stamps/eco_route: $(TOP)/5_3_hold.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_3_hold.odb flow/tns_part/eco.tcl flow/common/eco_fixes.tcl $(SETUP_TCL)
+
+$(TOP)/5_3_eco.odb: $(TOP)/stamps/eco_route
+	$(TOP_ECO_ENV) ECO_STEP=route ECO_ROUTE_ALL=0 ECO_DB_IN=$(TOP)/5_3_hold.odb ECO_DB_OUT=$@ \
+	  $(RUN) 5_3_route $(TOP)/logs/5_3_route.log $(OPENROAD) flow/tns_part/eco.tcl
+
+# Finish: fill, final database and DEF, bump feed points for sign-off, extracted timing. It
+# reads the routed database, with TOP_ECO=1 the ECO's.
+TOP_ROUTED = $(if $(filter 1,$(TOP_ECO)),$(TOP)/5_3_eco.odb,$(TOP)/5_2_route.odb)
 final-top: $(TOP)/6_final.odb
 
-$(TOP)/stamps/final: $(TOP)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(TOP)/5_2_route.odb $(TOP_STAGE_INPUTS) flow/tns_top/final.tcl
+$(TOP)/stamps/final: $(TOP_ROUTED) FORCE
+	@$(STAMP) $@ $(TOP_ROUTED) $(TOP_STAGE_INPUTS) flow/tns_top/final.tcl
 
 $(TOP)/6_final.odb: $(TOP)/stamps/final
-	$(TOP_ENV) $(RUN) 6_final $(TOP)/logs/6_final.log $(OPENROAD) flow/tns_top/final.tcl
+	$(TOP_ENV) ROUTED_DB=$(TOP_ROUTED) $(RUN) 6_final $(TOP)/logs/6_final.log $(OPENROAD) flow/tns_top/final.tcl
 
 $(TOP)/6_final.def $(TOP)/power_sources.toml: $(TOP)/6_final.odb
 

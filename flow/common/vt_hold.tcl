@@ -1,0 +1,165 @@
+# Hold ECO by threshold voltage alone, on a routed database: cells on the data path of each
+# endpoint whose hold slack is under VT_HOLD_MARGIN_PS take the next slower flavour of the same
+# cell (SLVT to LVT, LVT to RVT). The flavours share their layout outline and pins, so no wire
+# changes and no route follows; only the GDS changes. A swap stands only if every setup path
+# through the cell keeps VT_SETUP_MARGIN_PS at the slow corner; the launching flip-flop is a
+# candidate, clock-network cells and lockup latches are not.
+# Reads from the environment: LEVEL (settings), DB_IN, DB_OUT, SPEF (extracted parasitics of
+# DB_IN, flow/common/extract.tcl), SDC_FILE, VT_HOLD_MARGIN_PS, VT_SETUP_MARGIN_PS, and at the
+# top PART_LIB_SLOW and PART_LIB_FAST. Writes DB_OUT and $BUILD_DIR/reports/vt_hold.txt (one
+# line a swap). It stops with an error if an endpoint stays under the margin.
+set flow_dir $::env(PROJECT)/flow
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+source $flow_dir/common/libraries.tcl
+foreach {corner name} {slow PART_LIB_SLOW fast PART_LIB_FAST} {
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    read_liberty -corner $corner $::env($name)
+  }
+}
+source $flow_dir/$level/settings.tcl
+read_db $::env(DB_IN)
+source $flow_dir/common/design_setup.tcl
+
+create_clock -name clk -period 1000 [get_ports clk]
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SPEF)
+}
+set ::clock_tree_built 1
+source $flow_dir/common/port_delays.tcl
+read_sdc $::env(SDC_FILE)
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+report_parasitic_annotation
+
+set hold_margin $::env(VT_HOLD_MARGIN_PS)
+set setup_margin $::env(VT_SETUP_MARGIN_PS)
+# Flavour suffixes from the fastest to the slowest, among those the flow uses
+set ladder {}
+foreach tag {SL L R} vt {SLVT LVT RVT} {
+  if { $vt in $::env(ASAP7_USE_VT) } {
+    lappend ladder $tag
+  }
+}
+
+proc corner_slack { corner side } {
+  return [worst_slack -corner $corner -$side]
+}
+proc report_state { label } {
+  puts [format "vt_hold %s: setup slow %.1f ps, hold fast %.1f ps, hold slow %.1f ps" $label \
+    [corner_slack slow max] [corner_slack fast min] [corner_slack slow min]]
+}
+
+# A driver on the clock network (its output carries a clock), a clock gate or a lockup latch,
+# which no swap may touch
+proc is_clock_cell { pin } {
+  if { [llength [get_property $pin clocks]] > 0 } {
+    return 1
+  }
+  return [regexp {^(ICG|DLL)} [get_property [get_cells -of_objects $pin] ref_name]]
+}
+
+# The next slower flavour of a master, or empty
+proc slower_master { name } {
+  if { ![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> stem tag] } {
+    return ""
+  }
+  set index [lsearch -exact $::ladder $tag]
+  if { $index < 0 || $index + 1 >= [llength $::ladder] } {
+    return ""
+  }
+  set next $stem[lindex $::ladder [expr { $index + 1 }]]
+  if { [[ord::get_db] findMaster $next] eq "NULL" } {
+    return ""
+  }
+  return $next
+}
+
+# Worst setup slack at the slow corner of the paths through the instance's outputs
+proc setup_through { inst_name } {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction == output"] {
+    foreach pe [find_timing_paths -through $pin -path_delay max -corner slow -group_path_count 1] {
+      set worst [expr { min($worst, [get_property $pe slack]) }]
+    }
+  }
+  return $worst
+}
+
+set block [ord::get_db_block]
+set report [open $build/reports/vt_hold.txt w]
+puts $report "# flow/common/vt_hold.tcl on $::env(DB_IN): instance, old master, new master, endpoint, hold slack before and after (ps, fast corner)"
+report_state "before"
+set start_setup [corner_slack slow max]
+set swaps 0
+set tried {}
+for { set round 1 } { $round <= 6 } { incr round } {
+  set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 10000 -endpoint_path_count 1]
+  puts "vt_hold round $round: [llength $ends] endpoints under $hold_margin ps"
+  if { [llength $ends] == 0 } {
+    break
+  }
+  set progress 0
+  foreach pe $ends {
+    set endpoint [get_full_name [get_property $pe endpoint]]
+    set slack [get_property $pe slack]
+    if { $slack >= $hold_margin } {
+      continue
+    }
+    # Data-path driver instances, from the endpoint back to the launching register
+    set insts {}
+    foreach point [lreverse [get_property $pe points]] {
+      set pin [get_property $point pin]
+      if { [get_property $pin direction] ne "output" } {
+        continue
+      }
+      set inst_name [get_full_name [get_cells -of_objects $pin]]
+      set inst [$block findInst $inst_name]
+      if { $inst eq "NULL" || [is_clock_cell $pin] } {
+        break
+      }
+      if { $inst_name ni $insts } {
+        lappend insts $inst_name
+      }
+    }
+    foreach inst_name $insts {
+      set inst [$block findInst $inst_name]
+      set old [[$inst getMaster] getName]
+      set new [slower_master $old]
+      if { $new eq "" || [dict exists $tried $inst_name,$new] } {
+        continue
+      }
+      dict set tried $inst_name,$new 1
+      replace_cell $inst_name $new
+      if { [setup_through $inst_name] < $setup_margin } {
+        replace_cell $inst_name $old
+        continue
+      }
+      set after [get_property [lindex [find_timing_paths -to [get_property $pe endpoint] -path_delay min -group_path_count 1] 0] slack]
+      puts $report [format "%s %s %s %s %.1f %.1f" $inst_name $old $new $endpoint $slack $after]
+      incr swaps
+      set progress 1
+      set slack $after
+      if { $slack >= $hold_margin } {
+        break
+      }
+    }
+  }
+  if { !$progress } {
+    break
+  }
+}
+report_state "after $swaps swaps"
+set left [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10000 -endpoint_path_count 1]
+foreach pe $left {
+  puts [format "vt_hold: hold still missed by %.1f ps at %s" [get_property $pe slack] \
+    [get_full_name [get_property $pe endpoint]]]
+}
+close $report
+if { [corner_slack slow max] < min(0.0, $start_setup) } {
+  error "vt_hold: setup at the slow corner got worse"
+}
+write_db $::env(DB_OUT)
+if { [llength $left] > 0 } {
+  error "vt_hold: [llength $left] endpoints still miss hold"
+}
