@@ -264,7 +264,12 @@ proc fix_port_skew { clock corner bar_ps rounds } {
       set input_net [$input getNet]
       if { $late } {
         # One level up: the input of the buffer that drives this one's input
-        set upstream [[$input_net getFirstOutput] getInst]
+        set upstream_pin [$input_net getFirstOutput]
+        if { $upstream_pin eq "NULL" } {
+          puts "eco port skew: $name is fed from a port, left as it is"
+          continue
+        }
+        set upstream [$upstream_pin getInst]
         if { ![eco_is_buffer $upstream] } {
           puts "eco port skew: $name is fed by [$upstream getName], not a buffer, left as it is"
           continue
