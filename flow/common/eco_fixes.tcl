@@ -197,8 +197,17 @@ proc eco_clock_arrival { pin clock corner } {
 
 # The deviations from the mean of the port registers that a leaf driver clocks
 proc eco_driver_deviations { driver_inst pins clock corner mean } {
-  set out [[$driver_inst findITerm Y] getNet]
+  # The driver's output net, whatever its pin's name (Y of a buffer, GCLK of a clock gate)
+  set out "NULL"
+  foreach iterm [$driver_inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      set out [$iterm getNet]
+    }
+  }
   set deviations {}
+  if { $out eq "NULL" } {
+    return $deviations
+  }
   foreach pin $pins {
     if { [[[sta::sta_to_db_pin $pin] getNet] getName] eq [$out getName] } {
       lappend deviations [expr { [eco_clock_arrival $pin $clock $corner] - $mean }]

@@ -124,25 +124,27 @@ for { set round 1 } { $round <= 6 } { incr round } {
       if { [is_clock_cell $pin] } {
         break
       }
+      # The database's instance (its name carries escapes that get_full_name adds again)
+      # and STA's full name
+      set inst [[sta::sta_to_db_pin $pin] getInst]
       set inst_name [get_full_name [get_cells -of_objects $pin]]
-      if { [$block findInst $inst_name] eq "NULL" } {
-        break
-      }
-      if { $inst_name ni $insts } {
-        lappend insts $inst_name
+      if { [lsearch -exact [lmap item $insts { lindex $item 1 }] $inst_name] < 0 } {
+        lappend insts [list $inst $inst_name]
       }
     }
-    foreach inst_name $insts {
-      set inst [$block findInst $inst_name]
+    foreach item $insts {
+      lassign $item inst inst_name
       set old [[$inst getMaster] getName]
       set new [slower_master $old]
       if { $new eq "" || [dict exists $tried $inst_name,$new] } {
         continue
       }
       dict set tried $inst_name,$new 1
-      replace_cell $inst_name $new
-      if { [setup_through $inst_name] < $setup_margin } {
-        replace_cell $inst_name $old
+      $inst swapMaster [[ord::get_db] findMaster $new]
+      set setup [setup_through $inst_name]
+      if { $setup < $setup_margin } {
+        $inst swapMaster [[ord::get_db] findMaster $old]
+        puts [format "vt_hold: %s to %s left out, setup through it %.1f ps" $inst_name $new $setup]
         continue
       }
       set after [get_property [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay min -group_path_count 1] 0] slack]
