@@ -417,8 +417,10 @@ fold-part: ecoF-part
 # setup keeps VT_SETUP_MARGIN_PS; the flavours share their outline and pins, so no wire changes
 # and no route follows. part_eco_6 missed hold at FF by up to 3.4 ps on 4 endpoints, two of them
 # scan paths with no cell between the registers (runs/part_eco_6.rst). Finish with PART_ECO=5.
+# The step's setup read on part_eco_6 (+3.2 ps at SS) equals sign-off's; at a margin of 10 ps the
+# two scan paths' launching registers could not be swapped
 VT_HOLD_MARGIN_PS ?= 5
-VT_SETUP_MARGIN_PS ?= 10
+VT_SETUP_MARGIN_PS ?= 5
 .PHONY: vt-part
 vt-part: $(PART)/5_7_vt.odb
 
