@@ -288,6 +288,10 @@ proc fix_port_skew { clock corner bar_ps rounds } {
         $input connect $target
         set undo [list hoist $target]
       } else {
+        # Names that an earlier pass (the top's tree stage) left free
+        while { [$block findInst eco_skew_$index] ne "NULL" || [$block findNet eco_skew_${index}_net] ne "NULL" } {
+          incr index
+        }
         set buffer [odb::dbInst_create $block [$driver getMaster] eco_skew_$index]
         set net [odb::dbNet_create $block eco_skew_${index}_net]
         $net setSigType CLOCK
