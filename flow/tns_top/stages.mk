@@ -130,9 +130,12 @@ TOP_ECO_SETUP_MARGIN_PS ?= 20
 TOP_ECO_HOLD_MARGIN_PS ?= 10
 TOP_ECO_PORT_HOLD_MARGIN_PS ?= 15
 TOP_ECO_PORT_SKEW_PS ?= 35
+# Nets that the repairs leave alone: on top_route_4's routed database global route reaches
+# only some of their pins (EST-0026), and repair_design stopped on the first (RSZ-0074)
+TOP_ECO_KEEP_NETS ?= _32292_ net8976 net20017
 TOP_ECO_ENV = LEVEL=tns_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) PART_LIB_SLOW=$(TOP_PART_LIB_SLOW) \
   PART_LIB_FAST=$(TOP_PART_LIB_FAST) ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT) ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) \
-  ECO_SETUP_TNS_PCT=$(ECO_SETUP_TNS_PCT)
+  ECO_SETUP_TNS_PCT=$(ECO_SETUP_TNS_PCT) ECO_KEEP_NETS="$(TOP_ECO_KEEP_NETS)"
 TOP_ECO_INPUTS = $(TOP_STAGE_INPUTS) flow/tns_part/eco.tcl flow/common/eco_fixes.tcl flow/common/port_delays.tcl \
   flow/common/extract.tcl flow/common/libraries_corner.tcl flow/common/hold_scope.tcl
 .PHONY: eco-top
@@ -149,7 +152,7 @@ $(TOP)/5_3_edits.odb: $(TOP)/stamps/eco_edits
 	  $(RUN) 5_3_edits $(TOP)/logs/5_3_edits.log $(OPENROAD) flow/tns_part/eco.tcl
 
 $(TOP)/stamps/eco_repair: $(TOP)/5_3_edits.odb FORCE
-	@$(STAMP) $@ $(TOP)/5_3_edits.odb $(TOP_ECO_INPUTS) SETUP=$(TOP_ECO_SETUP_MARGIN_PS) \
+	@$(STAMP) $@ $(TOP)/5_3_edits.odb $(TOP_ECO_INPUTS) KEEP="$(TOP_ECO_KEEP_NETS)" SETUP=$(TOP_ECO_SETUP_MARGIN_PS) \
 	  HOLD=$(TOP_ECO_HOLD_MARGIN_PS) SLEW=$(ECO_SLEW_MARGIN_PCT) PASSES=$(ECO_SETUP_PASSES) TNS=$(ECO_SETUP_TNS_PCT)
 
 $(TOP)/5_3_grt.odb: $(TOP)/stamps/eco_repair
@@ -161,7 +164,7 @@ $(TOP)/5_3_grt.odb: $(TOP)/stamps/eco_repair
 	  $(RUN) 5_3_repair $(TOP)/logs/5_3_repair.log $(OPENROAD) flow/tns_part/eco.tcl
 
 $(TOP)/stamps/eco_hold: $(TOP)/5_3_grt.odb FORCE
-	@$(STAMP) $@ $(TOP)/5_3_grt.odb $(TOP_ECO_INPUTS) HOLD=$(TOP_ECO_PORT_HOLD_MARGIN_PS)
+	@$(STAMP) $@ $(TOP)/5_3_grt.odb $(TOP_ECO_INPUTS) KEEP="$(TOP_ECO_KEEP_NETS)" HOLD=$(TOP_ECO_PORT_HOLD_MARGIN_PS)
 
 $(TOP)/5_3_hold.odb: $(TOP)/stamps/eco_hold
 	DB=$(TOP)/5_3_grt.odb SPEF=$(TOP)/5_3_hold_fast.spef $(RUN) 5_3_hold_fast_rcx $(TOP)/logs/5_3_hold_fast_rcx.log \
