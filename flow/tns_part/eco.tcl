@@ -15,8 +15,11 @@
 #
 # The top runs the same steps on its routed database (LEVEL=tns_top, flow/tns_top/stages.mk),
 # with the partition's timing model of each loaded corner (PART_LIB_SLOW, PART_LIB_TYPICAL,
-# PART_LIB_FAST); its port_hold step runs once a corner (ECO_HOLD_CORNER fast, then slow) and
-# takes on the output ports' hold too (ECO_HOLD_OUTPUTS=1).
+# PART_LIB_FAST); its repair step leaves setup out (ECO_SETUP_PASSES=0) for a setup_corner step
+# with the slow corner alone, since with both corners loaded the plain input delays, counted
+# from the slow corner's mean arrival (928 ps at the top), read setup at FF 94.6 ps short on
+# paths that sign-off passes; its port_hold step runs once a corner (ECO_HOLD_CORNER fast, then
+# slow) and takes on the output ports' hold too (ECO_HOLD_OUTPUTS=1).
 set build $::env(BUILD_DIR)
 set flow_dir $::env(PROJECT)/flow
 set step $::env(ECO_STEP)
@@ -25,22 +28,24 @@ proc env_or { name default } {
 }
 set level [env_or LEVEL tns_part]
 set hold_corner [env_or ECO_HOLD_CORNER fast]
+# The one corner of the one-corner steps
+set one_corner [expr { $step eq "setup_corner" ? [env_or ECO_SETUP_CORNER slow] : $hold_corner }]
 
 if { $step eq "clock" } {
   # The clock-slew limit is the typical corner's, so that corner alone is loaded
   set corner typical
   source $flow_dir/common/libraries_corner.tcl
-} elseif { $step eq "port_hold" } {
+} elseif { $step in {port_hold setup_corner} } {
   # Hold at the input ports, with one corner alone (the fast one unless ECO_HOLD_CORNER says
-  # otherwise): its plain port delays count from that corner's mean arrival, which one number
-  # for both corners cannot
-  set corner $hold_corner
+  # otherwise), or setup at one corner: its plain port delays count from that corner's mean
+  # arrival, which one number for both corners cannot
+  set corner $one_corner
   source $flow_dir/common/libraries_corner.tcl
 } else {
   source $flow_dir/common/libraries.tcl
 }
 # The partition's models at the top, each with its corner
-if { $step in {clock port_hold} } {
+if { $step in {clock port_hold setup_corner} } {
   set part_lib [env_or PART_LIB_[string toupper $corner] ""]
   if { $part_lib ne "" } {
     read_liberty $part_lib
@@ -64,8 +69,8 @@ proc eco_spef {} {
   }
   return $::env(ECO_SPEF)
 }
-set db_in [env_or ECO_DB_IN $build/[dict get {edits 5_2_route.odb repair 5_3_eco_edits.odb clock 5_3_eco_grt.odb route 5_3_eco_clk.odb port_hold 5_3_eco_grt.odb} $step]]
-set db_out [env_or ECO_DB_OUT $build/[dict get {edits 5_3_eco_edits.odb repair 5_3_eco_grt.odb clock 5_3_eco_clk.odb route 5_3_eco.odb port_hold 5_3_eco_hold.odb} $step]]
+set db_in [env_or ECO_DB_IN $build/[dict get {edits 5_2_route.odb repair 5_3_eco_edits.odb clock 5_3_eco_grt.odb route 5_3_eco_clk.odb port_hold 5_3_eco_grt.odb setup_corner 5_3_eco_grt.odb} $step]]
+set db_out [env_or ECO_DB_OUT $build/[dict get {edits 5_3_eco_edits.odb repair 5_3_eco_grt.odb clock 5_3_eco_clk.odb route 5_3_eco.odb port_hold 5_3_eco_hold.odb setup_corner 5_3_eco_setup.odb} $step]]
 read_db $db_in
 if { $step ne "clock" } {
   source $flow_dir/common/design_setup.tcl
@@ -74,7 +79,7 @@ if { $step ne "clock" } {
   set_wire_rc -clock -layer M5
 }
 set block [ord::get_db_block]
-if { $step ni {repair port_hold} } {
+if { $step ni {repair port_hold setup_corner} } {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
 }
@@ -87,7 +92,7 @@ set_global_routing_layer_adjustment M4-$max_layer 0.25
 # legalize_only and the edits
 source $flow_dir/common/eco_fixes.tcl
 
-set loaded_corners [expr { $step eq "port_hold" ? [list $hold_corner] : {slow fast} }]
+set loaded_corners [expr { $step in {port_hold setup_corner} ? [list $one_corner] : {slow fast} }]
 proc report_slack { label } {
   foreach corner $::loaded_corners {
     puts [format "%s %s setup %.1f ps (%d endpoints) hold %.1f ps" $label $corner \
@@ -97,7 +102,7 @@ proc report_slack { label } {
   }
 }
 
-if { $step in {edits repair port_hold} } {
+if { $step in {edits repair port_hold setup_corner} } {
   # Extracted parasitics of the database that the step reads (ECO_SPEF); unchanged nets keep
   # them, changed nets (and those that an earlier step left without wires) get global route
   # estimates. The extraction runs in a session of its own (flow/common/extract.tcl), since
@@ -109,10 +114,10 @@ if { $step in {edits repair port_hold} } {
   create_clock -name clk -period 1000 [get_ports clk]
   set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing
-  if { $step eq "port_hold" } {
+  if { $step in {port_hold setup_corner} } {
     read_spef $spef
-    set ::plain_setup_corner $hold_corner
-    set ::plain_hold_corner $hold_corner
+    set ::plain_setup_corner $one_corner
+    set ::plain_hold_corner $one_corner
   } else {
     foreach corner {slow fast} {
       read_spef -corner $corner $spef
@@ -167,7 +172,11 @@ if { $step in {edits repair port_hold} } {
     }
   }
 
-  if { $step eq "port_hold" } {
+  if { $step eq "setup_corner" } {
+    repair_timing -setup -skip_last_gasp -skip_gate_cloning -setup_margin [env_or ECO_SETUP_MARGIN_PS 5] \
+      -max_passes [env_or ECO_SETUP_PASSES 50] -repair_tns [env_or ECO_SETUP_TNS_PCT 100] -verbose
+    report_slack "after setup repair"
+  } elseif { $step eq "port_hold" } {
     repair_timing -hold -hold_margin [env_or ECO_HOLD_MARGIN_PS 10] -skip_last_gasp -verbose
     report_slack "after port hold repair"
   } elseif { $step eq "edits" } {
@@ -199,10 +208,12 @@ if { $step in {edits repair port_hold} } {
       -max_buffer_percent 10 -verbose
     report_slack "after hold repair"
 
-    # Setup, bounded
-    repair_timing -setup -skip_last_gasp -skip_gate_cloning -setup_margin [env_or ECO_SETUP_MARGIN_PS 5] \
-      -max_passes [env_or ECO_SETUP_PASSES 50] -repair_tns [env_or ECO_SETUP_TNS_PCT 100] -verbose
-    report_slack "after setup repair"
+    # Setup, bounded (none with ECO_SETUP_PASSES=0)
+    if { [env_or ECO_SETUP_PASSES 50] > 0 } {
+      repair_timing -setup -skip_last_gasp -skip_gate_cloning -setup_margin [env_or ECO_SETUP_MARGIN_PS 5] \
+        -max_passes [env_or ECO_SETUP_PASSES 50] -repair_tns [env_or ECO_SETUP_TNS_PCT 100] -verbose
+      report_slack "after setup repair"
+    }
   }
 
   # Only new and resized cells move

@@ -119,9 +119,10 @@ $(TOP)/5_2_route.odb: $(TOP)/stamps/route
 
 # ECO on the routed top (TOP_ECO=1), the partition's ECO steps with LEVEL=tns_top
 # (flow/tns_part/eco.tcl), each on parasitics extracted in a session of its own: the port
-# registers' clocks moved toward the mean (5_3_edits), electrical, hold and bounded setup repair
-# with both corners loaded (5_3_grt), hold at the input and output ports with the fast corner
-# alone and then the slow one (5_3_hold_fast, 5_3_hold), and a detailed route of the changed
+# registers' clocks moved toward the mean (5_3_edits), electrical and hold repair with both
+# corners loaded (5_3_grt), bounded setup repair with the slow corner alone (5_3_setup; with both
+# loaded, the plain input delays read setup at FF 94.6 ps short), hold at the input and output
+# ports with the fast corner alone and then the slow one (5_3_hold_fast, 5_3_hold), and a detailed route of the changed
 # nets with every other net keeping its wires (5_3_eco). top_route_4 had no repair after its
 # route: hold -49.3 ps at FF on 716 endpoints, 201 slew pins at SS, port registers 60.2 ps from
 # the mean (runs/top_route_4.rst).
@@ -134,7 +135,7 @@ TOP_ECO_PORT_SKEW_PS ?= 35
 # only some of their pins (EST-0026), and repair_design stopped on the first (RSZ-0074)
 TOP_ECO_KEEP_NETS ?= _32292_ net8976 net20017
 TOP_ECO_ENV = LEVEL=tns_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) PART_LIB_SLOW=$(TOP_PART_LIB_SLOW) \
-  PART_LIB_FAST=$(TOP_PART_LIB_FAST) ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT) ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) \
+  PART_LIB_FAST=$(TOP_PART_LIB_FAST) ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT) \
   ECO_SETUP_TNS_PCT=$(ECO_SETUP_TNS_PCT) ECO_KEEP_NETS="$(TOP_ECO_KEEP_NETS)"
 TOP_ECO_INPUTS = $(TOP_STAGE_INPUTS) flow/tns_part/eco.tcl flow/common/eco_fixes.tcl flow/common/port_delays.tcl \
   flow/common/extract.tcl flow/common/libraries_corner.tcl flow/common/hold_scope.tcl
@@ -158,20 +159,32 @@ $(TOP)/stamps/eco_repair: $(TOP)/5_3_edits.odb FORCE
 $(TOP)/5_3_grt.odb: $(TOP)/stamps/eco_repair
 	DB=$(TOP)/5_3_edits.odb SPEF=$(TOP)/5_3_repair.spef $(RUN) 5_3_repair_rcx $(TOP)/logs/5_3_repair_rcx.log \
 	  $(OPENROAD) flow/common/extract.tcl
-	$(TOP_ECO_ENV) ECO_STEP=repair ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) \
+	$(TOP_ECO_ENV) ECO_STEP=repair ECO_SETUP_PASSES=0 \
 	  ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) ECO_SPEF=$(TOP)/5_3_repair.spef \
 	  ECO_DB_IN=$(TOP)/5_3_edits.odb ECO_DB_OUT=$@ \
 	  $(RUN) 5_3_repair $(TOP)/logs/5_3_repair.log $(OPENROAD) flow/tns_part/eco.tcl
 
-$(TOP)/stamps/eco_hold: $(TOP)/5_3_grt.odb FORCE
-	@$(STAMP) $@ $(TOP)/5_3_grt.odb $(TOP_ECO_INPUTS) KEEP="$(TOP_ECO_KEEP_NETS)" HOLD=$(TOP_ECO_PORT_HOLD_MARGIN_PS)
+$(TOP)/stamps/eco_setup: $(TOP)/5_3_grt.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_3_grt.odb $(TOP_ECO_INPUTS) KEEP="$(TOP_ECO_KEEP_NETS)" SETUP=$(TOP_ECO_SETUP_MARGIN_PS) \
+	  PASSES=$(ECO_SETUP_PASSES) TNS=$(ECO_SETUP_TNS_PCT)
+
+$(TOP)/5_3_setup.odb: $(TOP)/stamps/eco_setup
+	DB=$(TOP)/5_3_grt.odb SPEF=$(TOP)/5_3_setup.spef $(RUN) 5_3_setup_rcx $(TOP)/logs/5_3_setup_rcx.log \
+	  $(OPENROAD) flow/common/extract.tcl
+	$(TOP_ECO_ENV) ECO_STEP=setup_corner ECO_SETUP_CORNER=slow ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) \
+	  ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_SPEF=$(TOP)/5_3_setup.spef \
+	  ECO_DB_IN=$(TOP)/5_3_grt.odb ECO_DB_OUT=$@ \
+	  $(RUN) 5_3_setup $(TOP)/logs/5_3_setup.log $(OPENROAD) flow/tns_part/eco.tcl
+
+$(TOP)/stamps/eco_hold: $(TOP)/5_3_setup.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_3_setup.odb $(TOP_ECO_INPUTS) KEEP="$(TOP_ECO_KEEP_NETS)" HOLD=$(TOP_ECO_PORT_HOLD_MARGIN_PS)
 
 $(TOP)/5_3_hold.odb: $(TOP)/stamps/eco_hold
-	DB=$(TOP)/5_3_grt.odb SPEF=$(TOP)/5_3_hold_fast.spef $(RUN) 5_3_hold_fast_rcx $(TOP)/logs/5_3_hold_fast_rcx.log \
+	DB=$(TOP)/5_3_setup.odb SPEF=$(TOP)/5_3_hold_fast.spef $(RUN) 5_3_hold_fast_rcx $(TOP)/logs/5_3_hold_fast_rcx.log \
 	  $(OPENROAD) flow/common/extract.tcl
 	$(TOP_ECO_ENV) ECO_STEP=port_hold ECO_HOLD_CORNER=fast ECO_HOLD_OUTPUTS=1 \
 	  ECO_HOLD_MARGIN_PS=$(TOP_ECO_PORT_HOLD_MARGIN_PS) ECO_SPEF=$(TOP)/5_3_hold_fast.spef \
-	  ECO_DB_IN=$(TOP)/5_3_grt.odb ECO_DB_OUT=$(TOP)/5_3_hold_fast.odb \
+	  ECO_DB_IN=$(TOP)/5_3_setup.odb ECO_DB_OUT=$(TOP)/5_3_hold_fast.odb \
 	  $(RUN) 5_3_hold_fast $(TOP)/logs/5_3_hold_fast.log $(OPENROAD) flow/tns_part/eco.tcl
 	DB=$(TOP)/5_3_hold_fast.odb SPEF=$(TOP)/5_3_hold_slow.spef $(RUN) 5_3_hold_slow_rcx $(TOP)/logs/5_3_hold_slow_rcx.log \
 	  $(OPENROAD) flow/common/extract.tcl
