@@ -152,7 +152,10 @@ if { $step in {edits repair port_hold setup_corner} } {
       error "eco: no net $name (ECO_KEEP_NETS)"
     }
     set_dont_touch $nets
-    puts "eco: repairs leave $name alone"
+    # and the cells on them: the top's setup repair resized a load of one such net and then
+    # stopped when it undid the move (ODB-0372, a pin of a dont_touch net disconnected)
+    set_dont_touch [get_cells -of_objects [get_pins -of_objects $nets]]
+    puts "eco: repairs leave $name and its cells alone"
   }
 
   # Each instance's master and origin, and each net's pins, to find what the step touched
