@@ -176,7 +176,10 @@ if { $step in {edits repair port_hold setup_corner} } {
   }
 
   if { $step eq "setup_corner" } {
-    repair_timing -setup -skip_last_gasp -skip_gate_cloning -setup_margin [env_or ECO_SETUP_MARGIN_PS 5] \
+    # Without buffer removal: on the top's routed database its move crashed the resizer
+    # (segmentation fault in UnbufferMove)
+    repair_timing -setup -skip_last_gasp -skip_gate_cloning -skip_buffer_removal \
+      -setup_margin [env_or ECO_SETUP_MARGIN_PS 5] \
       -max_passes [env_or ECO_SETUP_PASSES 50] -repair_tns [env_or ECO_SETUP_TNS_PCT 100] -verbose
     report_slack "after setup repair"
   } elseif { $step eq "port_hold" } {
