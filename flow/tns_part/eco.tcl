@@ -269,7 +269,15 @@ if { $step in {edits repair port_hold setup_corner} } {
     }
   }
   puts "eco: [dict size $moved] instances new, resized or moved; $touched more nets lose their wires; $unwired nets to route"
-  global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+  # ECO_ALLOW_CONGESTION=1 (the top's port hold steps): the input ports' hold buffers left the
+  # incremental global route congested at the spine's foot (GRT-0116); the report names the
+  # places, and the detailed route settles them or fails
+  set congestion_report $build/reports/congestion_eco_${step}_$one_corner.rpt
+  if { [env_or ECO_ALLOW_CONGESTION 0] } {
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+  } else {
+    global_route -end_incremental -congestion_report_file $congestion_report
+  }
   # Every net without wires needs guides for the route step
   set unguided 0
   foreach net [$block getNets] {

@@ -182,13 +182,13 @@ $(TOP)/stamps/eco_hold: $(TOP)/5_3_setup.odb FORCE
 $(TOP)/5_3_hold.odb: $(TOP)/stamps/eco_hold
 	DB=$(TOP)/5_3_setup.odb SPEF=$(TOP)/5_3_hold_fast.spef $(RUN) 5_3_hold_fast_rcx $(TOP)/logs/5_3_hold_fast_rcx.log \
 	  $(OPENROAD) flow/common/extract.tcl
-	$(TOP_ECO_ENV) ECO_STEP=port_hold ECO_HOLD_CORNER=fast ECO_HOLD_OUTPUTS=1 \
+	$(TOP_ECO_ENV) ECO_STEP=port_hold ECO_HOLD_CORNER=fast ECO_HOLD_OUTPUTS=1 ECO_ALLOW_CONGESTION=1 \
 	  ECO_HOLD_MARGIN_PS=$(TOP_ECO_PORT_HOLD_MARGIN_PS) ECO_SPEF=$(TOP)/5_3_hold_fast.spef \
 	  ECO_DB_IN=$(TOP)/5_3_setup.odb ECO_DB_OUT=$(TOP)/5_3_hold_fast.odb \
 	  $(RUN) 5_3_hold_fast $(TOP)/logs/5_3_hold_fast.log $(OPENROAD) flow/tns_part/eco.tcl
 	DB=$(TOP)/5_3_hold_fast.odb SPEF=$(TOP)/5_3_hold_slow.spef $(RUN) 5_3_hold_slow_rcx $(TOP)/logs/5_3_hold_slow_rcx.log \
 	  $(OPENROAD) flow/common/extract.tcl
-	$(TOP_ECO_ENV) ECO_STEP=port_hold ECO_HOLD_CORNER=slow ECO_HOLD_OUTPUTS=1 \
+	$(TOP_ECO_ENV) ECO_STEP=port_hold ECO_HOLD_CORNER=slow ECO_HOLD_OUTPUTS=1 ECO_ALLOW_CONGESTION=1 \
 	  ECO_HOLD_MARGIN_PS=$(TOP_ECO_PORT_HOLD_MARGIN_PS) ECO_SPEF=$(TOP)/5_3_hold_slow.spef \
 	  ECO_DB_IN=$(TOP)/5_3_hold_fast.odb ECO_DB_OUT=$@ \
 	  $(RUN) 5_3_hold_slow $(TOP)/logs/5_3_hold_slow.log $(OPENROAD) flow/tns_part/eco.tcl
