@@ -42,6 +42,7 @@ Run                      Stage reached     WNS (ps)  TNS (ns)   Hold     Overflo
 ``part_eco_6``           GDS, sign-off     +3.2      0.0        -3.4     0        open  60,638   8,124
 ``top_route_4`` (route)  global route      -11.5     -0.0       11.7     0        n/a   50,084   n/a
 ``top_route_4``          GDS, finish       n/a       n/a        -49.3    0        n/a   50,084   7,272
+``part_eco_7``           GDS, sign-off     +3.2      0.0        +5.2     0        0     60,638   8,124
 ======================== ================= ========= ========== ======== ======== ===== ======== ===========
 
 Records: :doc:`part_synth_1`, :doc:`part_place_2`, :doc:`top_synth_1`, :doc:`queue_depth`,
@@ -50,7 +51,7 @@ Records: :doc:`part_synth_1`, :doc:`part_place_2`, :doc:`top_synth_1`, :doc:`que
 :doc:`part_eco_2`, :doc:`top_route_3`, :doc:`part_pdn_trial`, :doc:`part_synth_2`,
 :doc:`part_cts_trial`, :doc:`part_route_4`, :doc:`top_place_4`, :doc:`top_place_5`,
 :doc:`top_place_6`, :doc:`part_eco_3`, :doc:`top_place_7`, :doc:`part_eco_4`, :doc:`part_eco_5`,
-:doc:`part_fold_1`, :doc:`part_eco_6`, :doc:`top_route_4`.
+:doc:`part_fold_1`, :doc:`part_eco_6`, :doc:`top_route_4`, :doc:`part_eco_7`, :doc:`top_eco_1`.
 ``part_route_2`` figures are sign-off's, extracted (setup func slow, hold func fast); DRC
 counts the rules that sign-off judges. ``part_route_3`` is the count-gate RTL change with
 repair after the tree, stopped in hold repair (its hold figure is the flow's, with the port
@@ -84,8 +85,10 @@ round (useful skew by clock gate, repair, input hold at FF) routed again along t
 at global route) from ``part_route_4``'s tree, judged at global route (flow's figures, plain
 port delays). ``part_eco_6`` is the fourth ECO round on ``part_eco_5``, routed with its wires
 kept (6,793 s on 8 threads); figures sign-off's, extracted, from a run stopped for memory
-after its slack check, the rest of its checks in runs of their own (drc in the DRC column);
-it is the partition of record.
+after its slack check, the rest of its checks in runs of their own (drc in the DRC column).
+``part_eco_7`` is ``part_eco_6`` with 22 cells given a slower threshold voltage on the paths
+under 5 ps of hold (no route); figures sign-off's from its full run, SIGNOFF PASS; it is the
+partition of record.
 ``top_route_4`` is the top from the tree on ``part_eco_5``'s views with HEAD's flow, routed
 (8,182 s on 13 threads) and finished with ``part_eco_6``'s views; its global-route row is the
 flow's (slow-corner session, input hold at FF), its finish row the finish report's hold at FF

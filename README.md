@@ -15,8 +15,10 @@ to M7.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made. Figures below name the
-run that gave them; runs are described in `runs/` and their table is `runs/README.rst`.
+The partition (`tns_part`, run `part_eco_7`) is signed off: its full sign-off run gives
+SIGNOFF PASS. The top (`tns_top`) is **not signed off**, so the design is not, and release 1.0
+has not been made. Figures below name the run that gave them; runs are described in `runs/`
+and their table is `runs/README.rst`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -25,23 +27,24 @@ run that gave them; runs are described in `runs/` and their table is `runs/READM
 | Partition throughput | at least 888 rows/kcycle | 889 | partition bench `workload`, `5df2f93` |
 | Merge latency | at most 15 cycles | 8 | partition bench `latency`, `5df2f93` |
 | BIST, all 96 macros | at most 20,000 cycles | 5,128 at the partition pins (final netlists of `top_route_3`, `part_route_2`) | `check-bist`, `658fff5` |
-| Partition cells | 75,000 bar | 59,605 at synthesis, 60,638 at the finish | `part_synth_2`, `part_eco_6` |
+| Partition cells | 75,000 bar | 59,605 at synthesis, 60,638 at the finish | `part_synth_2`, `part_eco_7` |
 | Partition die | at most 39,000 um2 | 38,955 (161.568 x 241.110 um) | `part_route_4` floorplan |
-| Partition scan chains | 4, within 5%, at most 2,000 | 4 x 1,795, lockups DLLx1; shift simulation on the final netlist passes | `part_eco_6`, own checks |
-| Partition setup, slow corner | at least 0 | +3.2 ps, met in every mode and corner (`part_eco_5`: -24.4 ps, `part_route_2`: -313.6 ps) | `part_eco_6`, sign-off (stopped after slack), `cafc4e3` |
-| Partition hold | at least 0 | met at SS and TT, -3.4 ps FF on 4 endpoints (two scan shift paths, two into a retained memory's data inputs; `part_eco_5`: -10.5 ps FF on 55 at the request ports) | `part_eco_6`, sign-off |
-| Partition clock-pin slew at typical | at most 60 ps | 41.1 ps (`part_route_2`: 132 ps) | `part_eco_6`, sign-off (`--only`) |
-| Partition port registers from the mean | at most 50 ps | 45.1 ps (`part_eco_5`: 45.4 ps, `part_route_4`: 58.3 ps SS) | `part_eco_6`, sign-off (`--only`) |
-| Partition slew | at most 0.32 ns | no pin over (`part_eco_4`: 16 pins at SS) | `part_eco_6`, sign-off |
-| Partition drc, LVS, routing, equivalence, crossings | clean | clean | `part_eco_6`, sign-off (drc and routing `--only`) |
-| Partition IR drop | at most 0.6% | 0.26% (`part_route_2`: 0.83% / 0.78%) | `part_eco_6`, sign-off (`--only`) |
-| Partition register skew (own check) | at most 115 ps | 108.5 ps SS, 85.2 ps typical (`part_eco_5`: 115.3 ps SS) | `part_eco_6`, `scripts/layout_figures.tcl` |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, drc included (`part_eco_6`: slack open) | `part_eco_7`, full sign-off run, `acb9606` |
+| Partition scan chains | 4, within 5%, at most 2,000 | 4 x 1,795, lockups DLLx1; shift simulation on the final netlist passes | `part_eco_7`, own checks |
+| Partition setup, slow corner | at least 0 | +3.2 ps, met in every mode and corner (`part_eco_5`: -24.4 ps, `part_route_2`: -313.6 ps) | `part_eco_7`, sign-off |
+| Partition hold | at least 0 | +5.2 ps FF, +13.2 ps TT, +21.0 ps SS in every mode (`part_eco_6`: -3.4 ps FF on 4 endpoints) | `part_eco_7`, sign-off |
+| Partition clock-pin slew at typical | at most 60 ps | 41.1 ps (`part_route_2`: 132 ps) | `part_eco_7`, sign-off |
+| Partition port registers from the mean | at most 50 ps | 45.1 ps (`part_eco_5`: 45.4 ps, `part_route_4`: 58.3 ps SS) | `part_eco_7`, sign-off |
+| Partition slew | at most 0.32 ns | no pin over (`part_eco_4`: 16 pins at SS) | `part_eco_7`, sign-off |
+| Partition drc, LVS, routing, equivalence, crossings | clean | clean | `part_eco_7`, sign-off |
+| Partition IR drop | at most 0.6% | 0.26% (`part_route_2`: 0.83% / 0.78%) | `part_eco_7`, sign-off |
+| Partition register skew (own check) | at most 115 ps | 108.5 ps SS, 85.2 ps typical (`part_eco_5`: 115.3 ps SS) | `part_eco_7`, `scripts/layout_figures.tcl` |
 | Top setup, slow corner | at least 0 | -84.8 ps on 38 endpoints, `in_data` into the ingress (`top_route_4`; `top_route_2`: -120.2 ps) | sign-off (`--only`), `cafc4e3` |
 | Top hold | at least 0 | -38.7 ps SS, -41.4 ps TT, -49.3 ps FF on 716 endpoints, output hold -5.3 ps FF (`top_route_4`; `top_route_2`: -47.3 ps FF) | sign-off (`--only`) |
 | Top IR drop, bumps as sources | at most 1.8% | 1.74% / 1.64% | `top_route_3`, sign-off |
 | Top DRC, LVS | clean | clean | `top_route_2`, sign-off |
 | Top die | at most 369,000 um2 | 364,418 (`top_route_2`); 368,526 (374.976 x 982.800 um) with the new partition and a 47.5 um spine | `top_place_6` floorplan |
-| SLVT share | at most 35% of cells | 23.8% (partition, final), 4.8% (top) | `part_eco_6`, `top_route_3` |
+| SLVT share | at most 35% of cells | 23.8% (partition, final), 4.8% (top) | `part_eco_7`, `top_route_3` |
 | Flat timing, all 10 mode and corner sessions | setup and hold at least 0 | setup -313.6 ps slow, hold -73.1 ps slow and -61.7 ps fast on `part_route_2` with `top_route_2` | `scripts/flat_timing.sh` |
 
 Coverage of the RTL by the benches is 100% of lines at both levels and 99.3% (partition) and
@@ -100,18 +103,24 @@ wire anew. The steps now read parasitics extracted in a session of their own
 30 ps of setup margin and 40 ps of input-hold margin, and routes its 1,444 changed nets with
 every other net's wires and guides kept; the two nets on whose pins earlier tries had stopped
 (DRT-1231) lose their wires too (`ECO4_UNWIRE_PINS`). It routed to 0 violations in 6,793 s on
-8 threads. `part_eco_6` is the partition of record. Its sign-off run was stopped for memory
-beside the top's route after 17 checks had passed and slack was open: setup is met in every
-mode and corner (+3.2 ps at SS), hold at SS and TT, and hold at FF misses on 4 endpoints by up
-to 3.4 ps (two scan shift paths in `u_merge.stage4_retained`, two paths into a retained
-memory's data inputs); the request ports' hold misses are gone. The rest of its checks ran in
-runs of their own and passed, drc among them (`runs/part_eco_6.rst`); no single full run has
-passed them all yet. Own checks: scan shift passes, register skew 108.5 ps at SS
-(limit 115), SLVT 23.8%. A kept-wire route takes as long as a full one here (its first pass
-prepares and searches the whole die), so it buys stable timing, not time.
+8 threads. Its sign-off had setup met in every mode and corner (+3.2 ps at SS), hold met at SS
+and TT, and hold at FF missed on 4 endpoints by up to 3.4 ps (two scan shift paths in
+`u_merge.stage4_retained`, two paths into a retained memory's data inputs); the request ports'
+hold misses were gone (`runs/part_eco_6.rst`). A kept-wire route takes as long as a full one
+here (its first pass prepares and searches the whole die), so it buys stable timing, not time.
 
-A build from an empty `build/` reaches `part_eco_6` through five detailed routes of the
-partition, which does not fit a session. The folded flow (`PART_FOLD=1`, off by default) makes
+`part_eco_7` is the partition of record. A step on `part_eco_6`'s routed database
+(`make vt-part`, `flow/common/vt_hold.tcl`, then `make PART_ECO=5 final-part views-part`)
+mends the last hold misses by threshold voltage alone: cells on each path under 5 ps of hold
+slack take the next slower flavour of the same cell where every setup path through them keeps
+5 ps, so no wire moves and no route follows. 22 cells changed (12 launching flip-flops LVT to
+RVT, eight buffers, a NAND2 and an OR3); hold went to +5.2 ps at FF, setup stayed +3.2 ps at SS,
+and the abstract and timing views are byte for byte `part_eco_6`'s. Its full sign-off run gives **SIGNOFF PASS** at `tns_part`, drc included (28 checks). Own checks on
+its final database: scan shift passes, register skew 108.5 ps at SS (limit 115), SLVT 23.8%
+(`runs/part_eco_7.rst`).
+
+A build from an empty `build/` reaches `part_eco_7` through five detailed routes of the
+partition and the threshold-voltage step, which does not fit a session. The folded flow (`PART_FOLD=1`, off by default) makes
 the ECO rounds' port and clock edits once after the tree (`flow/tns_part/edits.tcl`) and
 repairs at global route with a 30 ps setup margin, leaving one route and one ECO round
 (`make fold-part`). At global route it read -8.2 ps (2 endpoints) against `part_route_4`'s
@@ -198,7 +207,9 @@ make reroute-part    # second ECO round: clock moves, every wire off, global and
 make eco3-part       # third ECO round: useful skew by clock gate, repair, input hold, every wire routed again
 make eco4-part       # fourth ECO round on the third's routed database: the same steps, wider margins, kept wires
 make fold-part       # folded flow (PART_FOLD=1): edits after the tree, route, one kept-wire ECO round
-make final-part      # fill, final database, GDS, routed picture (PART_ECO=1 to 4 or F: from a round)
+make vt-part         # hold by threshold voltage alone on the fourth round's routed database (finish with PART_ECO=5)
+make TOP_ECO=1 eco-top  # top ECO on its routed database: port-register clocks, slew, hold, setup, input and output hold, kept-wire route
+make final-part      # fill, final database, GDS, routed picture (PART_ECO=1 to 5 or F: from a round or the Vt step)
 make views-part      # partition LEF and Liberty per corner, one corner a session
 make place-top       # top: synthesis, floorplan, placement of the eight partitions
 make runs/tns_top_pins.png runs/tns_part_pins.png   # pin plan pictures of both floorplans
