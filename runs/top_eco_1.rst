@@ -43,4 +43,4 @@ congested (GRT-0116) and is allowed to (``ECO_ALLOW_CONGESTION=1``) for the deta
 settle. The repair step's database was not made again after the last of these changes, which
 touch only the kept cells and the steps after it.
 
-ROUTE_SECTION
+Route, finish and sign-off: not run at this commit.
