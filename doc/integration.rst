@@ -9,12 +9,14 @@ the block. Port behaviour is in :doc:`interface`.
 The top of record is run ``top_route_4``: HEAD's top flow from the tree on ``part_eco_5``'s
 views, routed and finished with ``part_eco_6``'s views and GDS, not yet signed off in full, its
 views not yet written (``runs/top_route_4.rst``). Runs ``top_route_2`` and ``top_route_3`` are
-older tops from flows that HEAD no longer has. The partition of record is now ``part_eco_6``
-(``part_route_4`` after four ECO rounds; its pins are those of ``part_route_4``'s abstract:
-``part_eco_6``'s LEF is the same file as ``part_eco_5``'s, whose PIN sections are the same text
+older tops from flows that HEAD no longer has. The partition of record is now ``part_eco_7``
+(``part_route_4`` after four ECO rounds and a threshold-voltage hold step; signed off, SIGNOFF
+PASS, ``runs/part_eco_7.rst``; its pins are those of ``part_route_4``'s abstract:
+``part_eco_7``'s LEF and timing views are the same files as ``part_eco_6``'s, whose LEF is the
+same file as ``part_eco_5``'s, whose PIN sections are the same text
 as ``part_eco_4``'s, and ``part_eco_4``'s were compared pin by pin with ``part_route_4``'s). The generated tables on this page were made before ``part_eco_3`` and ``top_place_6`` and are
-rebuilt with ``make docs-tables`` once the new top is routed. Neither level is signed
-off (see `Open items`_).
+rebuilt with ``make docs-tables`` once the new top is routed. The top is not signed off (see
+`Open items`_).
 
 Placement and pins
 ------------------
@@ -238,40 +240,28 @@ Note the following about this set.
 Open items
 ----------
 
-The design is not signed off. The open items of ``signoff/pending`` and their best figures are
-as follows.
+The partition is signed off (``part_eco_7``, SIGNOFF PASS in a full run, drc included); the top
+is not, so the design is not. The open items of ``signoff/pending`` and their latest figures are
+as follows; ``signoff/pending`` holds the full text of each.
 
 ======================================== ============================================================ ======================
 Item                                     Figure                                                       Run
 ======================================== ============================================================ ======================
-Partition setup                          -313.6 ps at SS (func) on the count gates' enable and merge  ``part_route_2``
-                                         stages 5 to 6
-Partition hold                           -94.2 ps SS, -69.9 ps FF on the request ports                ``part_route_2``
-Partition clocks                         clock-pin slew up to 132 ps at TT on 41 of 7,132 pins,       ``part_route_2``
-                                         ``u_result.res_rank[1]`` 54 ps from the mean against 50 ps
-Partition slew                           16 pins over 0.32 ns at SS, worst 0.52 ns                    ``part_route_2``
-Partition IR drop                        0.83% VDD, 0.78% VSS against 0.6%                            ``part_route_2``
-Partition lockup latches                 resized to DLLx2 by the flow's repair, where the plan names  ``part_route_2``
-                                         DLLx1
-Top setup                                -120.2 ps at SS (func, capture, bist, tap), -64.5 ps on      ``top_route_2``,
-                                         the next top                                                 ``top_route_3``
-Top hold                                 -47.3 ps FF in every mode, -7.8 ps output hold on            ``top_route_2``,
-                                         ``out_data``, -48.1 ps and -9.4 ps on the next top           ``top_route_3``
-Top clocks                               clock-pin slew 153.4 ps at TT (bist, tap), port registers    ``top_route_2``,
-                                         71.2 ps from the mean against 50 ps, 168.5 ps and 64.5 ps    ``top_route_3``
-                                         on the next top
-Top slew                                 94 pins over 0.32 ns at SS, worst 1.107 ns, 63 pins and      ``top_route_2``,
-                                         0.393 ns on the next top                                     ``top_route_3``
-Top IR drop                              3.12% VDD, 2.95% VSS against 1.8%, 1.74% and 1.64% on the    ``top_route_2``,
-                                         next top, which passes                                       ``top_route_3``
-Partition run for the top's sign-off     no passing sign-off run of the partition to go with the top  ``part_route_2``
-Own layout check, top                    skew 141.0 ps against 115 ps, ``u_part3`` 53.4 ps ahead of   ``top_route_2``,
-                                         the mean against 50 ps, 129.1 ps, 69.7 ps and an insertion   ``top_route_3``
-                                         of 1,052.3 ps against 1,000 ps on the next top
-Own flat timing                          setup -313.6 ps at SS inside the partitions, hold -73.1 ps   ``top_route_2``
-                                         SS and -61.7 ps FF, shift hold -37.6 ps FF
+Top setup and hold                       TOP_SLACK_FIGURE
+Top clocks                               port registers 60.2 ps from the mean at SS against 50 ps;   ``top_route_4``
+                                         every clock pin's slew within its limit
+Top slew                                 TOP_SLEW_FIGURE
+Top levels                               TOP_LEVELS_FIGURE
+Top IR drop                              3.12% VDD, 2.95% VSS against 1.8%; 1.74% and 1.64% with the ``top_route_2``,
+                                         present straps, which passes                                 ``top_pdn_trial``
+Own layout check, top                    skew 141.0 ps against 115 ps, ``u_part3`` 53.4 ps ahead of   ``top_route_2``
+                                         the mean against 50 ps
+Own flat timing                          setup -313.6 ps at SS inside the partitions, hold -73.1 ps   ``top_route_2`` with
+                                         SS and -61.7 ps FF, shift hold -37.6 ps FF; not run on the   ``part_route_2``
+                                         levels of record
 ======================================== ============================================================ ======================
 
-Besides these, the pin placement is to change (see `Placement and pins`_), ``top_route_3``
-still lacks its DRC, its flat timing outside ``func`` and its views, and the IDCODE's
-manufacturer field is to be set.
+Besides these, the top of record still lacks a full sign-off run with drc, its own layout and
+chain checks, flat timing with the partition of record, and its views; the generated tables on
+this page come from older runs (see the top of this page); and the IDCODE's manufacturer field
+is to be set.

@@ -178,8 +178,8 @@ functional runs hold off, and the idle ``else`` of the BIST engine's start test 
 
 ``signoff``'s mutants check passes at both levels on its default draw (top 30 of 30 and 20 of
 20, partition 29 of 30 and 19 of 20; the partition's sign-off runs of ``part_eco_3``,
-``part_eco_4``, ``part_eco_5`` and ``part_eco_6`` (the last in a run of its own, ``--only``)
-drew 26 of 30 and 19 of 20, the last three with the same five survivors). Other draws passed with less margin (partition 27 of 30 and
+``part_eco_4``, ``part_eco_5``, ``part_eco_6`` (in a run of its own, ``--only``) and
+``part_eco_7`` drew 26 of 30 and 19 of 20, the last four with the same five survivors). Other draws passed with less margin (partition 27 of 30 and
 15 of 20 with ``--seed 1``, top 29 of 30 and 15 of 20 with ``--seed 2``). The survivors seen are
 listed here, because no test catches them yet.
 

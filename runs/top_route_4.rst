@@ -70,3 +70,19 @@ The input hold misses at SS and the register hold misses at FF both come from th
 global route it repairs hold only at the input ports and at FF with the fast corner's mean
 arrival, and nothing repairs hold after the route. The setup misses are the ingress's input
 paths, which global route's slow-corner session read at -11.5 ps.
+
+Own checks
+----------
+
+Run by hand on the finished database (``build/tns_top/6_final.odb``) with ``part_eco_7``'s
+final database as the partition (the commands of ``flow/checks.mk``'s ``check-layout-top``,
+``check-vt-top``, ``check-chains`` and ``check-scan-top``; build/checks_r4):
+
+- layout figures fail: register insertion 878.1 to 1,042.6 ps at SS (limit 1,000), skew
+  164.5 ps at SS and 147.2 ps at typical (limit 115), ``u_part7``'s registers 68.0 ps ahead of
+  the top's mean at SS (limit 50); utilization 0.143 passes.
+- SLVT share 3.4% (limit 35%) passes.
+- chain description: 36 chains, 65,301 scan flip-flops, lengths 1,795 to 1,966, every chain's
+  lockup latch DLLx1 (the top's four and the partitions' 32); scan shift simulation from that
+  description passes (36 chains, 7,882 shift cycles, 7,861 flip-flops in the snapshot, 0
+  wrong).

@@ -41,6 +41,8 @@ and their table is `runs/README.rst`.
 | Partition register skew (own check) | at most 115 ps | 108.5 ps SS, 85.2 ps typical (`part_eco_5`: 115.3 ps SS) | `part_eco_7`, `scripts/layout_figures.tcl` |
 | Top setup, slow corner | at least 0 | -84.8 ps on 38 endpoints, `in_data` into the ingress (`top_route_4`; `top_route_2`: -120.2 ps) | sign-off (`--only`), `cafc4e3` |
 | Top hold | at least 0 | -38.7 ps SS, -41.4 ps TT, -49.3 ps FF on 716 endpoints, output hold -5.3 ps FF (`top_route_4`; `top_route_2`: -47.3 ps FF) | sign-off (`--only`) |
+| Top register skew and insertion (own check) | at most 115 ps and 1,000 ps | 164.5 ps and 1,042.6 ps at SS, `u_part7` 68.0 ps from the mean (limit 50) | `top_route_4` with `part_eco_7`, `scripts/layout_figures.tcl` |
+| Top scan chains (own check) | shift through all 36 chains | passes, every lockup DLLx1 | `top_route_4` with `part_eco_7`, `scripts/scan_shift_sim.sh` |
 | Top IR drop, bumps as sources | at most 1.8% | 1.74% / 1.64% | `top_route_3`, sign-off |
 | Top DRC, LVS | clean | clean | `top_route_2`, sign-off |
 | Top die | at most 369,000 um2 | 364,418 (`top_route_2`); 368,526 (374.976 x 982.800 um) with the new partition and a 47.5 um spine | `top_place_6` floorplan |
