@@ -247,21 +247,24 @@ as follows; ``signoff/pending`` holds the full text of each.
 ======================================== ============================================================ ======================
 Item                                     Figure                                                       Run
 ======================================== ============================================================ ======================
-Top setup and hold                       TOP_SLACK_FIGURE
-Top clocks                               port registers 60.2 ps from the mean at SS against 50 ps;   ``top_route_4``
+Top setup and hold                       setup -84.8 ps at SS on 38 in_data endpoints; hold -38.7 ps  ``top_route_4``
+                                         SS, -49.3 ps FF on 716 endpoints; output hold -5.3 ps FF
+Top clocks                               port registers 60.2 ps from the mean at SS against 50 ps;    ``top_route_4``
                                          every clock pin's slew within its limit
-Top slew                                 TOP_SLEW_FIGURE
-Top levels                               TOP_LEVELS_FIGURE
-Top IR drop                              3.12% VDD, 2.95% VSS against 1.8%; 1.74% and 1.64% with the ``top_route_2``,
+Top slew                                 201 pins over 0.32 ns at SS, worst 0.433 ns                  ``top_route_4``
+Top levels                               the top not yet signed off beside the partition's passing    ``top_route_4``,
+                                         run in one build folder                                      ``part_eco_7``
+Top IR drop                              3.12% VDD, 2.95% VSS against 1.8%; 1.74% and 1.64% with the  ``top_route_2``,
                                          present straps, which passes                                 ``top_pdn_trial``
-Own layout check, top                    skew 141.0 ps against 115 ps, ``u_part3`` 53.4 ps ahead of   ``top_route_2``
+Own layout check, top                    register skew 164.5 ps at SS against 115 ps, insertion up to ``top_route_4`` with
+                                         1,042.6 ps against 1,000 ps, ``u_part7`` 68.0 ps ahead of    ``part_eco_7``
                                          the mean against 50 ps
 Own flat timing                          setup -313.6 ps at SS inside the partitions, hold -73.1 ps   ``top_route_2`` with
                                          SS and -61.7 ps FF, shift hold -37.6 ps FF; not run on the   ``part_route_2``
                                          levels of record
 ======================================== ============================================================ ======================
 
-Besides these, the top of record still lacks a full sign-off run with drc, its own layout and
-chain checks, flat timing with the partition of record, and its views; the generated tables on
+Besides these, the top of record still lacks a full sign-off run with drc, flat timing with
+the partition of record, and its views; the generated tables on
 this page come from older runs (see the top of this page); and the IDCODE's manufacturer field
 is to be set.
