@@ -252,8 +252,6 @@ Top setup and hold                       setup -84.8 ps at SS on 38 in_data endp
 Top clocks                               port registers 60.2 ps from the mean at SS against 50 ps;    ``top_route_4``
                                          every clock pin's slew within its limit
 Top slew                                 201 pins over 0.32 ns at SS, worst 0.433 ns                  ``top_route_4``
-Top levels                               the top not yet signed off beside the partition's passing    ``top_route_4``,
-                                         run in one build folder                                      ``part_eco_7``
 Top IR drop                              3.12% VDD, 2.95% VSS against 1.8%; 1.74% and 1.64% with the  ``top_route_2``,
                                          present straps, which passes                                 ``top_pdn_trial``
 Own layout check, top                    register skew 164.5 ps at SS against 115 ps, insertion up to ``top_route_4`` with

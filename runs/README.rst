@@ -43,6 +43,7 @@ Run                      Stage reached     WNS (ps)  TNS (ns)   Hold     Overflo
 ``top_route_4`` (route)  global route      -11.5     -0.0       11.7     0        n/a   50,084   n/a
 ``top_route_4``          GDS, finish       n/a       n/a        -49.3    0        n/a   50,084   7,272
 ``part_eco_7``           GDS, sign-off     +3.2      0.0        +5.2     0        0     60,638   8,124
+``top_eco_1``            ECO, global route -43.6     n/a        +7.2     yes      n/a   n/a      n/a
 ======================== ================= ========= ========== ======== ======== ===== ======== ===========
 
 Records: :doc:`part_synth_1`, :doc:`part_place_2`, :doc:`top_synth_1`, :doc:`queue_depth`,
@@ -89,6 +90,11 @@ after its slack check, the rest of its checks in runs of their own (drc in the D
 ``part_eco_7`` is ``part_eco_6`` with 22 cells given a slower threshold voltage on the paths
 under 5 ps of hold (no route); figures sign-off's from its full run, SIGNOFF PASS; it is the
 partition of record.
+``top_eco_1`` is the top's ECO on ``top_route_4``'s routed database (port-register clocks, slew,
+hold and setup repair on extracted parasitics, input and output hold at FF and SS); figures the
+flow's at the end of its last steps, with every changed net on global-route estimates (setup at
+SS from the slow-corner port-hold session, hold at FF from the fast-corner one; the global route
+ended congested); its kept-wire route stopped with DRT-1231 in its third pass.
 ``top_route_4`` is the top from the tree on ``part_eco_5``'s views with HEAD's flow, routed
 (8,182 s on 13 threads) and finished with ``part_eco_6``'s views; its global-route row is the
 flow's (slow-corner session, input hold at FF), its finish row the finish report's hold at FF

@@ -43,4 +43,32 @@ congested (GRT-0116) and is allowed to (``ECO_ALLOW_CONGESTION=1``) for the deta
 settle. The repair step's database was not made again after the last of these changes, which
 touch only the kept cells and the steps after it.
 
-Route, finish and sign-off: not run at this commit.
+Each step ends by reading timing with every changed net on global-route estimates: setup at SS
+-14.2 ps after the edits, -43.6 ps on 16 endpoints after the repair step, -43.6 ps on 11 after
+the setup step and on 15 after the last hold step; hold +7.2 ps at FF and +10.1 ps at SS after
+the port hold steps (ports included). The setup step itself had read +8.9 ps at its end, before
+that last reading. The gap is a weakness of the steps after the first, found here and not yet
+mended: each reads parasitics extracted from its input database, in which the nets changed by
+the steps before have no wires, and the likely cause is that those nets are timed in the step
+without the global-route load that the end-of-step reading gives them; this was not traced
+further. Until it is, a step's own figures on such a database read too well, and only the
+end-of-step figures count.
+
+Route
+-----
+
+``5_3_route`` (12 threads, from 05:56, beside the partition's sign-off run and a CI run in its
+first hour): 3,390 nets to route, every other net keeping its wires and guides. Violations after
+the first pass 4,196 (43 minutes, 29.8 GB peak), after the second 665 (44 minutes, 30.9 GB
+peak); in the third pass, at 80% with 649, it stopped after 6,671 s in all with DRT-1231:
+``u_node0.g_side[0].u_queue.g_slot[1].data[4]$_DFF_P_/D`` has no access point. That register
+is on a net that the ECO kept, as on the partition's fourth round, where two such pins stopped
+two routes one after the other and their nets' wires were then taken off. The pin is now listed
+in ``TOP_ECO_UNWIRE_PINS`` (``flow/tns_top/stages.mk``), whose nets lose their wires before the
+route. The route was not run again in this session (it takes about two hours), so the ECO has
+no routed database, finish, GDS or sign-off, and ``top_route_4`` stays the top of record.
+
+The chained script that was to run the finish and a sign-off after the route read the route's
+status wrongly and ran ``signoff run signoff/tns_top.toml --only slack,electrical,levels``
+(build/signoff/tns_top_eco1) on ``top_route_4``'s finished database instead; that run is
+described in ``runs/top_route_4.rst``.

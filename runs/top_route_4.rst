@@ -86,3 +86,15 @@ final database as the partition (the commands of ``flow/checks.mk``'s ``check-la
   lockup latch DLLx1 (the top's four and the partitions' 32); scan shift simulation from that
   description passes (36 chains, 7,882 shift cycles, 7,861 flip-flops in the snapshot, 0
   wrong).
+
+Sign-off with the signed-off partition
+--------------------------------------
+
+With ``part_eco_7``'s GDS in the top's build (its abstract and timing views are the same files
+as ``part_eco_6``'s) and ``part_eco_7``'s passing sign-off run copied to
+``build/signoff/tns_part``, ``signoff run signoff/tns_top.toml --only slack,electrical,levels
+-j 8`` (build/signoff/tns_top_eco1, 11 minutes, no verdict, nothing recorded): slack and
+electrical read the same figures as above; ``levels`` passes its item on the partition (the
+partition's own run says PASS on the same GDS and RTL) and fails only on the pending row
+``tns_top:levels``, which nothing fails under any more; the row was removed. The top's GDS in
+that build still merges ``part_eco_6``'s layout, since the finish was not run again.

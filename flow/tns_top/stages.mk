@@ -134,6 +134,10 @@ TOP_ECO_PORT_SKEW_PS ?= 35
 # Nets that the repairs leave alone: on top_route_4's routed database global route reaches
 # only some of their pins (EST-0026), and repair_design stopped on the first (RSZ-0074)
 TOP_ECO_KEEP_NETS ?= _32292_ net8976 net20017
+# Pins whose nets lose their wires ahead of the kept-wire route: top_eco_1's route stopped in its
+# third pass, after 6,671 s, with DRT-1231 (a pin without access point) on this register of a
+# kept net (runs/top_eco_1.rst), as the partition's fourth round had twice
+TOP_ECO_UNWIRE_PINS ?= u_node0.g_side\[0\].u_queue.g_slot\[1\].data\[4\]$$_DFF_P_/D
 TOP_ECO_ENV = LEVEL=tns_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) PART_LIB_SLOW=$(TOP_PART_LIB_SLOW) \
   PART_LIB_FAST=$(TOP_PART_LIB_FAST) ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT) \
   ECO_SETUP_TNS_PCT=$(ECO_SETUP_TNS_PCT) ECO_KEEP_NETS="$(TOP_ECO_KEEP_NETS)"
@@ -194,10 +198,12 @@ $(TOP)/5_3_hold.odb: $(TOP)/stamps/eco_hold
 	  $(RUN) 5_3_hold_slow $(TOP)/logs/5_3_hold_slow.log $(OPENROAD) flow/tns_part/eco.tcl
 
 $(TOP)/stamps/eco_route: $(TOP)/5_3_hold.odb FORCE
-	@$(STAMP) $@ $(TOP)/5_3_hold.odb flow/tns_part/eco.tcl flow/common/eco_fixes.tcl $(SETUP_TCL)
+	@$(STAMP) $@ $(TOP)/5_3_hold.odb flow/tns_part/eco.tcl flow/common/eco_fixes.tcl $(SETUP_TCL) \
+	  UNWIRE='$(TOP_ECO_UNWIRE_PINS)'
 
 $(TOP)/5_3_eco.odb: $(TOP)/stamps/eco_route
-	$(TOP_ECO_ENV) ECO_STEP=route ECO_ROUTE_ALL=0 ECO_DB_IN=$(TOP)/5_3_hold.odb ECO_DB_OUT=$@ \
+	$(TOP_ECO_ENV) ECO_STEP=route ECO_ROUTE_ALL=0 ECO_UNWIRE_PINS='$(TOP_ECO_UNWIRE_PINS)' \
+	  ECO_DB_IN=$(TOP)/5_3_hold.odb ECO_DB_OUT=$@ \
 	  $(RUN) 5_3_route $(TOP)/logs/5_3_route.log $(OPENROAD) flow/tns_part/eco.tcl
 
 # Finish: fill, final database and DEF, bump feed points for sign-off, extracted timing. It

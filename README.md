@@ -169,9 +169,22 @@ partitions' outputs into the spine nodes' registers among them): after global ro
 flow mends hold only at its input ports, and it has no ECO stage after the route. Sign-off's
 slack, clocks and electrical checks (`--only`, with `part_eco_6`'s views): setup -84.8 ps at SS
 on 38 ingress inputs, hold -49.3 ps at FF on 716 endpoints, every clock pin's slew within its
-limit, port registers up to 60.2 ps from the mean, 201 slew pins over at SS. Next for the
-top: hold repair of every path at FF after global route or in a scripted ECO after the route,
-then sign-off with drc and levels, flat timing, its views and the hand-off.
+limit, port registers up to 60.2 ps from the mean, 201 slew pins over at SS. With
+`part_eco_7`'s GDS and passing sign-off run in the same build, sign-off's `levels` check
+passes on the partition (`--only`, `runs/top_route_4.rst`). The top's own checks on it: scan
+shift through all 36 chains passes with every lockup DLLx1; the layout figures fail (register
+skew 164.5 ps and insertion up to 1,042.6 ps at SS).
+
+The top's ECO on its routed database (`make TOP_ECO=1 eco-top`, `flow/tns_top/stages.mk`,
+the partition's ECO script with `LEVEL=tns_top`) moves the port registers' clocks toward the
+mean, repairs slew and hold with both corners loaded, setup with the slow corner alone, and
+input and output hold at FF and SS, then routes the changed nets with every other net's wires
+kept. Its first run (`top_eco_1`) brought the port registers from 95.7 to 30.2 ps from the mean
+and hold to +7.2 ps at FF at global route, but setup read -43.6 ps at SS there, and its route
+stopped after 6,671 s in its third pass with DRT-1231 on a kept register's pin, now listed for
+unwiring (`TOP_ECO_UNWIRE_PINS`). It has no routed database yet (`runs/top_eco_1.rst`). Next
+for the top: mend the ECO steps' reading of nets changed by earlier steps, route the ECO, then
+sign-off with drc, flat timing, its views and the hand-off.
 
 Open items, each with its figure, are in `signoff/pending`.
 
