@@ -257,12 +257,12 @@ Top IR drop                              3.12% VDD, 2.95% VSS against 1.8%; 1.74
 Own layout check, top                    register skew 164.5 ps at SS against 115 ps, insertion up to ``top_route_4`` with
                                          1,042.6 ps against 1,000 ps, ``u_part7`` 68.0 ps ahead of    ``part_eco_7``
                                          the mean against 50 ps
-Own flat timing                          setup -313.6 ps at SS inside the partitions, hold -73.1 ps   ``top_route_2`` with
-                                         SS and -61.7 ps FF, shift hold -37.6 ps FF; not run on the   ``part_route_2``
-                                         levels of record
+Own flat timing                          setup -321.6 ps at SS (top into a partition behind a 206.6   ``top_route_4`` with
+                                         ps slew), hold -68.0 ps SS and -69.0 ps FF (partition to     ``part_eco_7``
+                                         top); 7 of 10 sessions run (shift at FF -0.2 ps hold)
 ======================================== ============================================================ ======================
 
-Besides these, the top of record still lacks a full sign-off run with drc, flat timing with
-the partition of record, and its views; the generated tables on
+Besides these, the top of record still lacks a full sign-off run with drc, three of the ten
+flat timing sessions, and its views; the generated tables on
 this page come from older runs (see the top of this page); and the IDCODE's manufacturer field
 is to be set.

@@ -98,3 +98,34 @@ electrical read the same figures as above; ``levels`` passes its item on the par
 partition's own run says PASS on the same GDS and RTL) and fails only on the pending row
 ``tns_top:levels``, which nothing fails under any more; the row was removed. The top's GDS in
 that build still merges ``part_eco_6``'s layout, since the finish was not run again.
+
+Flat timing with the signed-off partition
+-----------------------------------------
+
+``scripts/flat_timing.sh`` (the recipe of ``make flat-timing``, run by hand) on the top's final
+netlist and parasitics, extracted from its finished database for this run, and
+``part_eco_7``'s, eight partition copies, every driver annotated. Sessions that ran: func,
+shift, capture, bist and tap at SS; func and shift at FF. The other FF sessions (capture,
+bist, tap) were not run: they were stopped to end the session in time.
+
+=========== ================= ===================== ==============================================
+Session     Setup WNS (ps)    Hold WNS (ps)         Worst paths
+=========== ================= ===================== ==============================================
+func SS     -321.6 (63)       -68.0 (288)           setup top to partition, hold partition to top
+capture SS  -321.6 (63)       -68.0 (288)           the same
+bist SS     -321.6 (63)       -68.0 (291)           the same
+tap SS      -321.6 (63)       -68.0 (291)           the same
+shift SS    +207.3            +19.7                 met
+func FF     +63.8             -69.0 (869)           hold partition to top; top to top -48.9
+shift FF    +443.9            -0.2 (1)              hold top to top
+=========== ================= ===================== ==============================================
+
+The worst setup path runs from ``u_node3.g_side[0].u_queue.head[42]`` through ``_36604_``
+(INVx3, 68.1 fF, 206.6 ps slew at its output) into ``u_part3``'s ``req_id`` pin, where the
+partition's chain of eight input hold buffers starts: the first takes 739.3 ps with that slew.
+Sign-off at the top, timing the partition by its Liberty view, reads that pin at -71.1 ps; the
+top's slew misses (201 pins) are the cause, and the view does not carry the slew's effect
+inside the partition. The worst hold path is ``u_part1``'s ``u_bist.fail_bits[6]`` into
+``u_node1.bist_fail[6]``: -68.0 ps flat at SS against -28.3 ps at SS in sign-off with the
+views, so for this path the partition's views read hold about 40 ps better than flat timing
+does; why was not traced.

@@ -47,7 +47,7 @@ and their table is `runs/README.rst`.
 | Top DRC, LVS | clean | clean | `top_route_2`, sign-off |
 | Top die | at most 369,000 um2 | 364,418 (`top_route_2`); 368,526 (374.976 x 982.800 um) with the new partition and a 47.5 um spine | `top_place_6` floorplan |
 | SLVT share | at most 35% of cells | 23.8% (partition, final), 4.8% (top) | `part_eco_7`, `top_route_3` |
-| Flat timing, all 10 mode and corner sessions | setup and hold at least 0 | setup -313.6 ps slow, hold -73.1 ps slow and -61.7 ps fast on `part_route_2` with `top_route_2` | `scripts/flat_timing.sh` |
+| Flat timing, all 10 mode and corner sessions | setup and hold at least 0 | setup -321.6 ps SS (top into a partition behind a 206.6 ps slew), hold -68.0 ps SS and -69.0 ps FF (partition to top); shift met at SS; 7 of 10 sessions run (shift at FF -0.2 ps hold) | `top_route_4` with `part_eco_7`, `scripts/flat_timing.sh` |
 
 Coverage of the RTL by the benches is 100% of lines at both levels and 99.3% (partition) and
 99.2% (top) of branches, measured by `signoff`'s coverage check, which CI runs.
