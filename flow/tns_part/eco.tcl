@@ -69,6 +69,77 @@ proc eco_spef {} {
   }
   return $::env(ECO_SPEF)
 }
+# Parasitics of a step: the extraction of its input database (ECO_SPEF) for the nets with wires,
+# and global-route estimates for the nets that an earlier step left without wires. read_spef
+# drops the parasitics of every net that its file does not name, so on top_eco_1 those nets were
+# timed with no wire (wire capacitance 0.000) and the setup step read +8.9 ps at SS where their
+# estimates read -43.6 ps. The estimates of those nets are appended to the extraction
+# (flow/common/spef_merge.py), and the merged file is read. CORNERS: the corners to read it
+# for, or "" for a session with one corner. ECO_ESTIMATE_UNWIRED=0 reads the extraction alone,
+# as the partition's rounds of record (part_eco_6, part_eco_7) did; the top sets 1.
+proc eco_parasitics { corners } {
+  set spef [eco_spef]
+  if { ![env_or ECO_ESTIMATE_UNWIRED 0] } {
+    estimate_parasitics -global_routing
+    if { $corners eq "" } {
+      read_spef $spef
+    } else {
+      foreach corner $corners {
+        read_spef -corner $corner $spef
+      }
+    }
+    puts "eco: extracted parasitics alone; nets without wires have none"
+    return
+  }
+  set base $::build/eco_estimate_$::step
+  foreach old [glob -nocomplain ${base}*.spef] {
+    file delete $old
+  }
+  estimate_parasitics -global_routing -spef_file $base.spef
+  set unwired {}
+  foreach net [$::block getNets] {
+    if { ![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      lappend unwired [$net getName]
+    }
+  }
+  set files {}
+  set merged_of {}
+  foreach corner [expr { $corners eq "" ? [list ""] : $corners }] {
+    if { [llength $unwired] == 0 } {
+      lappend files $spef
+      continue
+    }
+    set estimate $base.spef
+    if { ![file exists $estimate] } {
+      set estimate ${base}_$corner.spef
+    }
+    if { ![file exists $estimate] } {
+      error "eco: estimate_parasitics wrote none of [glob -nocomplain ${base}*]"
+    }
+    if { [dict exists $merged_of $estimate] } {
+      lappend files [dict get $merged_of $estimate]
+      continue
+    }
+    set listing $base.nets
+    set out [open $listing w]
+    puts $out [join $unwired "\n"]
+    close $out
+    set merged ${base}_merged$corner.spef
+    set python [expr { [info exists ::env(PYTHON_EXE)] && $::env(PYTHON_EXE) ne "" ? $::env(PYTHON_EXE) : "python3" }]
+    puts [exec $python $::flow_dir/common/spef_merge.py $spef $estimate $listing $merged]
+    lappend files $merged
+    dict set merged_of $estimate $merged
+  }
+  if { $corners eq "" } {
+    read_spef [lindex $files 0]
+  } else {
+    foreach corner $corners file $files {
+      read_spef -corner $corner $file
+    }
+  }
+  puts "eco: [llength $unwired] nets without wires on global-route estimates, the rest extracted"
+}
+
 set db_in [env_or ECO_DB_IN $build/[dict get {edits 5_2_route.odb repair 5_3_eco_edits.odb clock 5_3_eco_grt.odb route 5_3_eco_clk.odb port_hold 5_3_eco_grt.odb setup_corner 5_3_eco_grt.odb} $step]]
 set db_out [env_or ECO_DB_OUT $build/[dict get {edits 5_3_eco_edits.odb repair 5_3_eco_grt.odb clock 5_3_eco_clk.odb route 5_3_eco.odb port_hold 5_3_eco_hold.odb setup_corner 5_3_eco_setup.odb} $step]]
 read_db $db_in
@@ -105,23 +176,19 @@ proc report_slack { label } {
 if { $step in {edits repair port_hold setup_corner} } {
   # Extracted parasitics of the database that the step reads (ECO_SPEF); unchanged nets keep
   # them, changed nets (and those that an earlier step left without wires) get global route
-  # estimates. The extraction runs in a session of its own (flow/common/extract.tcl), since
+  # estimates (eco_parasitics). The extraction runs in a session of its own (flow/common/extract.tcl), since
   # extract_parasitics encodes every net's wire anew: on part_eco_5 it changed all 60,783 of
   # them, and a database written after it gave the kept-wire route 767,212 violations at three
   # tenths of its first pass, where the routed database read 214 (runs/part_eco_5.rst).
-  set spef [eco_spef]
   global_route -start_incremental
   create_clock -name clk -period 1000 [get_ports clk]
   set_propagated_clock [all_clocks]
-  estimate_parasitics -global_routing
   if { $step in {port_hold setup_corner} } {
-    read_spef $spef
+    eco_parasitics ""
     set ::plain_setup_corner $one_corner
     set ::plain_hold_corner $one_corner
   } else {
-    foreach corner {slow fast} {
-      read_spef -corner $corner $spef
-    }
+    eco_parasitics {slow fast}
   }
   set ::clock_tree_built 1
   source $flow_dir/common/port_delays.tcl
@@ -301,8 +368,7 @@ if { $step in {edits repair port_hold setup_corner} } {
   # Extracted parasitics of the routed database, which the repair step wrote; the repair
   # touched no clock net
   global_route -start_incremental
-  estimate_parasitics -global_routing
-  read_spef [eco_spef]
+  eco_parasitics ""
   set limit [env_or ECO_CLOCK_SLEW_PS 55]
   source $flow_dir/common/clock_slew.tcl
   set new_buffers [fix_clock_slew $limit clkbuf_eco]

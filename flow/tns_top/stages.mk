@@ -118,7 +118,9 @@ $(TOP)/5_2_route.odb: $(TOP)/stamps/route
 	  $(OPENROAD) flow/tns_top/route.tcl
 
 # ECO on the routed top (TOP_ECO=1), the partition's ECO steps with LEVEL=tns_top
-# (flow/tns_part/eco.tcl), each on parasitics extracted in a session of its own: the port
+# (flow/tns_part/eco.tcl), each on parasitics extracted in a session of its own, with
+# global-route estimates for the nets that an earlier step left without wires
+# (ECO_ESTIMATE_UNWIRED=1; top_eco_1 timed them with no wire): the port
 # registers' clocks moved toward the mean (5_3_edits), electrical and hold repair with both
 # corners loaded (5_3_grt), bounded setup repair with the slow corner alone (5_3_setup; with both
 # loaded, the plain input delays read setup at FF 94.6 ps short), hold at the input and output
@@ -140,8 +142,8 @@ TOP_ECO_KEEP_NETS ?= _32292_ net8976 net20017
 TOP_ECO_UNWIRE_PINS ?= u_node0.g_side\[0\].u_queue.g_slot\[1\].data\[4\]$$_DFF_P_/D
 TOP_ECO_ENV = LEVEL=tns_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) PART_LIB_SLOW=$(TOP_PART_LIB_SLOW) \
   PART_LIB_FAST=$(TOP_PART_LIB_FAST) ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT) \
-  ECO_SETUP_TNS_PCT=$(ECO_SETUP_TNS_PCT) ECO_KEEP_NETS="$(TOP_ECO_KEEP_NETS)"
-TOP_ECO_INPUTS = $(TOP_STAGE_INPUTS) flow/tns_part/eco.tcl flow/common/eco_fixes.tcl flow/common/port_delays.tcl \
+  ECO_SETUP_TNS_PCT=$(ECO_SETUP_TNS_PCT) ECO_KEEP_NETS="$(TOP_ECO_KEEP_NETS)" ECO_ESTIMATE_UNWIRED=1
+TOP_ECO_INPUTS = $(TOP_STAGE_INPUTS) flow/tns_part/eco.tcl flow/common/spef_merge.py flow/common/eco_fixes.tcl flow/common/port_delays.tcl \
   flow/common/extract.tcl flow/common/libraries_corner.tcl flow/common/hold_scope.tcl
 .PHONY: eco-top
 eco-top: $(TOP)/5_3_eco.odb
@@ -198,7 +200,7 @@ $(TOP)/5_3_hold.odb: $(TOP)/stamps/eco_hold
 	  $(RUN) 5_3_hold_slow $(TOP)/logs/5_3_hold_slow.log $(OPENROAD) flow/tns_part/eco.tcl
 
 $(TOP)/stamps/eco_route: $(TOP)/5_3_hold.odb FORCE
-	@$(STAMP) $@ $(TOP)/5_3_hold.odb flow/tns_part/eco.tcl flow/common/eco_fixes.tcl $(SETUP_TCL) \
+	@$(STAMP) $@ $(TOP)/5_3_hold.odb flow/tns_part/eco.tcl flow/common/spef_merge.py flow/common/eco_fixes.tcl $(SETUP_TCL) \
 	  UNWIRE='$(TOP_ECO_UNWIRE_PINS)'
 
 $(TOP)/5_3_eco.odb: $(TOP)/stamps/eco_route
