@@ -241,7 +241,7 @@ eco-part: $(PART)/5_3_eco.odb
 # Bare ports and port-register skew, edited in the database (flow/common/eco_fixes.tcl)
 $(PART)/stamps/eco_edits: $(PART)/5_2_route.odb FORCE
 	@$(STAMP) $@ $(PART)/5_2_route.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl \
-	  flow/tns_part/eco.tcl flow/common/port_delays.tcl flow/common/eco_fixes.tcl flow/common/extract.tcl \
+	  flow/tns_part/eco.tcl flow/common/spef_merge.py flow/common/port_delays.tcl flow/common/eco_fixes.tcl flow/common/extract.tcl \
 	  $(SETUP_TCL) $(PART_ECO_EDITS_ENV)
 
 $(PART)/5_3_eco_edits.odb: $(PART)/stamps/eco_edits
@@ -253,7 +253,7 @@ $(PART)/5_3_eco_edits.odb: $(PART)/stamps/eco_edits
 
 $(PART)/stamps/eco_repair: $(PART)/5_3_eco_edits.odb FORCE
 	@$(STAMP) $@ $(PART)/5_3_eco_edits.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl \
-	  flow/tns_part/eco.tcl flow/common/eco_fixes.tcl flow/common/port_delays.tcl flow/common/extract.tcl \
+	  flow/tns_part/eco.tcl flow/common/spef_merge.py flow/common/eco_fixes.tcl flow/common/port_delays.tcl flow/common/extract.tcl \
 	  $(SETUP_TCL) $(PART_ECO_ENV)
 
 $(PART)/5_3_eco_grt.odb: $(PART)/stamps/eco_repair
@@ -265,7 +265,7 @@ $(PART)/5_3_eco_grt.odb: $(PART)/stamps/eco_repair
 
 ECO_CLOCK_SLEW_PS ?= 50
 $(PART)/stamps/eco_clock: $(PART)/5_3_eco_grt.odb FORCE
-	@$(STAMP) $@ $(PART)/5_3_eco_grt.odb flow/tns_part/eco.tcl flow/common/eco_fixes.tcl flow/common/clock_slew.tcl flow/common/libraries_corner.tcl \
+	@$(STAMP) $@ $(PART)/5_3_eco_grt.odb flow/tns_part/eco.tcl flow/common/spef_merge.py flow/common/eco_fixes.tcl flow/common/clock_slew.tcl flow/common/libraries_corner.tcl \
 	  ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS)
 
 $(PART)/5_3_eco_clk.odb: $(PART)/stamps/eco_clock
@@ -274,7 +274,7 @@ $(PART)/5_3_eco_clk.odb: $(PART)/stamps/eco_clock
 	  $(RUN) 5_3_eco_clock $(PART)/logs/5_3_eco_clock.log $(OPENROAD) flow/tns_part/eco.tcl
 
 $(PART)/stamps/eco_route: $(PART)/5_3_eco_clk.odb FORCE
-	@$(STAMP) $@ $(PART)/5_3_eco_clk.odb flow/tns_part/eco.tcl flow/common/eco_fixes.tcl $(SETUP_TCL)
+	@$(STAMP) $@ $(PART)/5_3_eco_clk.odb flow/tns_part/eco.tcl flow/common/spef_merge.py flow/common/eco_fixes.tcl $(SETUP_TCL)
 
 $(PART)/5_3_eco.odb: $(PART)/stamps/eco_route
 	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ECO_STEP=route $(RUN) 5_3_eco_route \
@@ -349,7 +349,7 @@ eco$(1)-part: $(PART)/$(3)_eco.odb
 
 $(PART)/stamps/eco$(1)_edits: $(2) FORCE
 	@$$(STAMP) $$@ $(2) $$(PART_SDC) $$(SDC_SHARED) flow/tns_part/settings.tcl \
-	  flow/tns_part/eco.tcl flow/common/port_delays.tcl flow/common/eco_fixes.tcl flow/common/extract.tcl $$(SETUP_TCL) \
+	  flow/tns_part/eco.tcl flow/common/spef_merge.py flow/common/port_delays.tcl flow/common/eco_fixes.tcl flow/common/extract.tcl $$(SETUP_TCL) \
 	  GATES="$$(ECO_SKEW_GATES_LATE)" BELOW=$$(ECO_SKEW_BELOW_PS_LATE) GAIN=$$(ECO_SKEW_MIN_GAIN_PS_LATE)
 
 $(PART)/$(3)_edits.odb: $(PART)/stamps/eco$(1)_edits
@@ -362,7 +362,7 @@ $(PART)/$(3)_edits.odb: $(PART)/stamps/eco$(1)_edits
 
 $(PART)/stamps/eco$(1)_repair: $(PART)/$(3)_edits.odb FORCE
 	@$$(STAMP) $$@ $(PART)/$(3)_edits.odb $$(PART_SDC) $$(SDC_SHARED) flow/tns_part/settings.tcl \
-	  flow/tns_part/eco.tcl flow/common/eco_fixes.tcl flow/common/port_delays.tcl flow/common/extract.tcl \
+	  flow/tns_part/eco.tcl flow/common/spef_merge.py flow/common/eco_fixes.tcl flow/common/port_delays.tcl flow/common/extract.tcl \
 	  $$(SETUP_TCL) $$(PART_ECO_ENV) \
 	  MARGIN=$$(ECO$(1)_SETUP_MARGIN_PS) KEEP="$$(ECO$(1)_KEEP_NETS)"
 
@@ -376,7 +376,7 @@ $(PART)/$(3)_grt.odb: $(PART)/stamps/eco$(1)_repair
 
 # Input hold at the fast corner alone, on extracted parasitics
 $(PART)/stamps/eco$(1)_hold: $(PART)/$(3)_grt.odb FORCE
-	@$$(STAMP) $$@ $(PART)/$(3)_grt.odb $$(PART_SDC) $$(SDC_SHARED) flow/tns_part/settings.tcl flow/tns_part/eco.tcl \
+	@$$(STAMP) $$@ $(PART)/$(3)_grt.odb $$(PART_SDC) $$(SDC_SHARED) flow/tns_part/settings.tcl flow/tns_part/eco.tcl flow/common/spef_merge.py \
 	  flow/common/eco_fixes.tcl flow/common/hold_scope.tcl flow/common/libraries_corner.tcl flow/common/extract.tcl \
 	  flow/common/port_delays.tcl $$(SETUP_TCL) ECO_HOLD_MARGIN_PS=$$(ECO$(1)_PORT_HOLD_MARGIN_PS) \
 	  KEEP="$$(ECO$(1)_KEEP_NETS)"
@@ -389,7 +389,7 @@ $(PART)/$(3)_hold.odb: $(PART)/stamps/eco$(1)_hold
 	  $$(OPENROAD) flow/tns_part/eco.tcl
 
 $(PART)/stamps/eco$(1)_route: $(PART)/$(3)_hold.odb FORCE
-	@$$(STAMP) $$@ $(PART)/$(3)_hold.odb flow/tns_part/eco.tcl flow/common/eco_fixes.tcl $$(SETUP_TCL) \
+	@$$(STAMP) $$@ $(PART)/$(3)_hold.odb flow/tns_part/eco.tcl flow/common/spef_merge.py flow/common/eco_fixes.tcl $$(SETUP_TCL) \
 	  ECO_ROUTE_ALL=$$(ECO$(1)_ROUTE_ALL) UNWIRE='$$(ECO$(1)_UNWIRE_PINS)'
 
 $(PART)/$(3)_eco.odb: $(PART)/stamps/eco$(1)_route

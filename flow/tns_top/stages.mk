@@ -140,6 +140,12 @@ TOP_ECO_KEEP_NETS ?= _32292_ net8976 net20017
 # third pass, after 6,671 s, with DRT-1231 (a pin without access point) on this register of a
 # kept net (runs/top_eco_1.rst), as the partition's fourth round had twice
 TOP_ECO_UNWIRE_PINS ?= u_node0.g_side\[0\].u_queue.g_slot\[1\].data\[4\]$$_DFF_P_/D
+# TOP_ECO_ROUTE_ALL=1: every signal net loses its wires and is routed again along its guides,
+# the changed nets along their new ones. The kept-wire route (0) of top_eco_1 took as long a
+# pass as top_route_4's full route (43 and 44 minutes for its first two, against 31 and 44)
+# and stopped in its third with DRT-1231 on a net that it kept; top_route_4's full route ran
+# to no violation in 132 minutes.
+TOP_ECO_ROUTE_ALL ?= 1
 TOP_ECO_ENV = LEVEL=tns_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) PART_LIB_SLOW=$(TOP_PART_LIB_SLOW) \
   PART_LIB_FAST=$(TOP_PART_LIB_FAST) ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT) \
   ECO_SETUP_TNS_PCT=$(ECO_SETUP_TNS_PCT) ECO_KEEP_NETS="$(TOP_ECO_KEEP_NETS)" ECO_ESTIMATE_UNWIRED=1
@@ -201,10 +207,10 @@ $(TOP)/5_3_hold.odb: $(TOP)/stamps/eco_hold
 
 $(TOP)/stamps/eco_route: $(TOP)/5_3_hold.odb FORCE
 	@$(STAMP) $@ $(TOP)/5_3_hold.odb flow/tns_part/eco.tcl flow/common/spef_merge.py flow/common/eco_fixes.tcl $(SETUP_TCL) \
-	  UNWIRE='$(TOP_ECO_UNWIRE_PINS)'
+	  UNWIRE='$(TOP_ECO_UNWIRE_PINS)' ALL=$(TOP_ECO_ROUTE_ALL)
 
 $(TOP)/5_3_eco.odb: $(TOP)/stamps/eco_route
-	$(TOP_ECO_ENV) ECO_STEP=route ECO_ROUTE_ALL=0 ECO_UNWIRE_PINS='$(TOP_ECO_UNWIRE_PINS)' \
+	$(TOP_ECO_ENV) ECO_STEP=route ECO_ROUTE_ALL=$(TOP_ECO_ROUTE_ALL) ECO_UNWIRE_PINS='$(TOP_ECO_UNWIRE_PINS)' \
 	  ECO_DB_IN=$(TOP)/5_3_hold.odb ECO_DB_OUT=$@ \
 	  $(RUN) 5_3_route $(TOP)/logs/5_3_route.log $(OPENROAD) flow/tns_part/eco.tcl
 
