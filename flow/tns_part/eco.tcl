@@ -195,6 +195,21 @@ if { $step in {edits repair port_hold setup_corner} } {
   read_sdc $::env(SDC_FILE)
   puts "port delays counted from mean arrivals $::arrival_means"
   set_false_path -setup -from [get_ports {scan_en test_mode}]
+  # ECO_PART_EARLY_DERATE (the top): the partition's timing models read its outputs' hold later
+  # than flat timing of both netlists does. On top_route_4 with part_eco_7,
+  # u_part1/bist_fail[6] into u_node1.bist_fail[6] read -28.3 ps at SS and -49.3 ps at FF in
+  # sign-off, -68.0 and -69.0 ps flat (runs/top_route_4.rst): 40 ps at SS, 20 ps at FF on a
+  # clock-to-output arc of about 290 ps at FF. The repairs time the models' early arcs at this
+  # factor, so that hold is mended for the flat reading too; sign-off is not changed.
+  set part_early [env_or ECO_PART_EARLY_DERATE ""]
+  if { $part_early ne "" } {
+    set part_cells [get_cells -quiet -filter "ref_name == tns_part" *]
+    if { [llength $part_cells] == 0 } {
+      error "eco: ECO_PART_EARLY_DERATE set, but no tns_part instance"
+    }
+    set_timing_derate -early -cell_delay $part_early $part_cells
+    puts "eco: early cell delays of [llength $part_cells] partitions derated to $part_early"
+  }
   if { $step eq "port_hold" && [env_or ECO_HOLD_OUTPUTS 0] } {
     # The paths from the input ports and to the output ports
     set_false_path -hold -from [all_registers] -to [all_registers]

@@ -146,9 +146,13 @@ TOP_ECO_UNWIRE_PINS ?= u_node0.g_side\[0\].u_queue.g_slot\[1\].data\[4\]$$_DFF_P
 # and stopped in its third with DRT-1231 on a net that it kept; top_route_4's full route ran
 # to no violation in 132 minutes.
 TOP_ECO_ROUTE_ALL ?= 1
+# Early derate of the partition models' arcs in the repairs (flow/tns_part/eco.tcl): the models
+# read hold from a partition output 20 ps (FF) to 40 ps (SS) better than flat timing
+TOP_ECO_PART_EARLY_DERATE ?= 0.9
 TOP_ECO_ENV = LEVEL=tns_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) PART_LIB_SLOW=$(TOP_PART_LIB_SLOW) \
   PART_LIB_FAST=$(TOP_PART_LIB_FAST) ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT) \
-  ECO_SETUP_TNS_PCT=$(ECO_SETUP_TNS_PCT) ECO_KEEP_NETS="$(TOP_ECO_KEEP_NETS)" ECO_ESTIMATE_UNWIRED=1
+  ECO_SETUP_TNS_PCT=$(ECO_SETUP_TNS_PCT) ECO_KEEP_NETS="$(TOP_ECO_KEEP_NETS)" ECO_ESTIMATE_UNWIRED=1 \
+  ECO_PART_EARLY_DERATE=$(TOP_ECO_PART_EARLY_DERATE)
 TOP_ECO_INPUTS = $(TOP_STAGE_INPUTS) flow/tns_part/eco.tcl flow/common/spef_merge.py flow/common/eco_fixes.tcl flow/common/port_delays.tcl \
   flow/common/extract.tcl flow/common/libraries_corner.tcl flow/common/hold_scope.tcl
 .PHONY: eco-top
@@ -166,7 +170,7 @@ $(TOP)/5_3_edits.odb: $(TOP)/stamps/eco_edits
 
 $(TOP)/stamps/eco_repair: $(TOP)/5_3_edits.odb FORCE
 	@$(STAMP) $@ $(TOP)/5_3_edits.odb $(TOP_ECO_INPUTS) KEEP="$(TOP_ECO_KEEP_NETS)" SETUP=$(TOP_ECO_SETUP_MARGIN_PS) \
-	  HOLD=$(TOP_ECO_HOLD_MARGIN_PS) SLEW=$(ECO_SLEW_MARGIN_PCT) PASSES=$(ECO_SETUP_PASSES) TNS=$(ECO_SETUP_TNS_PCT)
+	  HOLD=$(TOP_ECO_HOLD_MARGIN_PS) DERATE=$(TOP_ECO_PART_EARLY_DERATE) SLEW=$(ECO_SLEW_MARGIN_PCT) PASSES=$(ECO_SETUP_PASSES) TNS=$(ECO_SETUP_TNS_PCT)
 
 $(TOP)/5_3_grt.odb: $(TOP)/stamps/eco_repair
 	DB=$(TOP)/5_3_edits.odb SPEF=$(TOP)/5_3_repair.spef $(RUN) 5_3_repair_rcx $(TOP)/logs/5_3_repair_rcx.log \
@@ -189,7 +193,8 @@ $(TOP)/5_3_setup.odb: $(TOP)/stamps/eco_setup
 	  $(RUN) 5_3_setup $(TOP)/logs/5_3_setup.log $(OPENROAD) flow/tns_part/eco.tcl
 
 $(TOP)/stamps/eco_hold: $(TOP)/5_3_setup.odb FORCE
-	@$(STAMP) $@ $(TOP)/5_3_setup.odb $(TOP_ECO_INPUTS) KEEP="$(TOP_ECO_KEEP_NETS)" HOLD=$(TOP_ECO_PORT_HOLD_MARGIN_PS)
+	@$(STAMP) $@ $(TOP)/5_3_setup.odb $(TOP_ECO_INPUTS) KEEP="$(TOP_ECO_KEEP_NETS)" HOLD=$(TOP_ECO_PORT_HOLD_MARGIN_PS) \
+	  DERATE=$(TOP_ECO_PART_EARLY_DERATE)
 
 $(TOP)/5_3_hold.odb: $(TOP)/stamps/eco_hold
 	DB=$(TOP)/5_3_setup.odb SPEF=$(TOP)/5_3_hold_fast.spef $(RUN) 5_3_hold_fast_rcx $(TOP)/logs/5_3_hold_fast_rcx.log \
