@@ -219,9 +219,31 @@ $(TOP)/5_3_eco.odb: $(TOP)/stamps/eco_route
 	  ECO_DB_IN=$(TOP)/5_3_hold.odb ECO_DB_OUT=$@ \
 	  $(RUN) 5_3_route $(TOP)/logs/5_3_route.log $(OPENROAD) flow/tns_part/eco.tcl
 
+# Setup, then hold, by threshold voltage alone on the ECO's routed database
+# (flow/common/vt_hold.tcl with VT_SETUP_FIX=1): the flavours share outline and pins, so no
+# wire changes and no route follows. Finish with TOP_ECO=2.
+TOP_VT_SETUP_MARGIN_PS ?= 5
+TOP_VT_HOLD_MARGIN_PS ?= 5
+.PHONY: vt-top
+vt-top: $(TOP)/5_4_vt.odb
+
+$(TOP)/stamps/vt: $(TOP)/5_3_eco.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_3_eco.odb $(TOP_STAGE_INPUTS) flow/common/vt_hold.tcl flow/common/port_delays.tcl \
+	  flow/common/extract.tcl SETUP=$(TOP_VT_SETUP_MARGIN_PS) HOLD=$(TOP_VT_HOLD_MARGIN_PS) DERATE=$(TOP_ECO_PART_EARLY_DERATE)
+
+$(TOP)/5_4_vt.odb: $(TOP)/stamps/vt
+	DB=$(TOP)/5_3_eco.odb SPEF=$(TOP)/5_4_vt.spef $(RUN) 5_4_vt_rcx $(TOP)/logs/5_4_vt_rcx.log \
+	  $(OPENROAD) flow/common/extract.tcl
+	LEVEL=tns_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) PART_LIB_SLOW=$(TOP_PART_LIB_SLOW) \
+	  PART_LIB_FAST=$(TOP_PART_LIB_FAST) DB_IN=$(TOP)/5_3_eco.odb DB_OUT=$@ SPEF=$(TOP)/5_4_vt.spef \
+	  VT_SETUP_FIX=1 VT_ALLOW_LEFT=1 ECO_PART_EARLY_DERATE=$(TOP_ECO_PART_EARLY_DERATE) \
+	  VT_HOLD_MARGIN_PS=$(TOP_VT_HOLD_MARGIN_PS) VT_SETUP_MARGIN_PS=$(TOP_VT_SETUP_MARGIN_PS) \
+	  $(RUN) 5_4_vt $(TOP)/logs/5_4_vt.log $(OPENROAD) flow/common/vt_hold.tcl
+
 # Finish: fill, final database and DEF, bump feed points for sign-off, extracted timing. It
-# reads the routed database, with TOP_ECO=1 the ECO's.
-TOP_ROUTED = $(if $(filter 1,$(TOP_ECO)),$(TOP)/5_3_eco.odb,$(TOP)/5_2_route.odb)
+# reads the routed database, with TOP_ECO=1 the ECO's, with TOP_ECO=2 the ECO's after the
+# threshold-voltage step.
+TOP_ROUTED = $(if $(filter 2,$(TOP_ECO)),$(TOP)/5_4_vt.odb,$(if $(filter 1,$(TOP_ECO)),$(TOP)/5_3_eco.odb,$(TOP)/5_2_route.odb))
 final-top: $(TOP)/6_final.odb
 
 $(TOP)/stamps/final: $(TOP_ROUTED) FORCE
