@@ -6,9 +6,10 @@ the hardened partition ``tns_part``. The chip carries four of these blocks, one 
 pipeline. This page gives what chip integration needs to place, connect, power, time and test
 the block. Port behaviour is in :doc:`interface`.
 
-The top of record is run ``top_route_4``: HEAD's top flow from the tree on ``part_eco_5``'s
-views, routed and finished with ``part_eco_6``'s views and GDS, not yet signed off in full, its
-views not yet written (``runs/top_route_4.rst``). Runs ``top_route_2`` and ``top_route_3`` are
+The top of record is run ``top_eco_2``: the top's ECO on ``top_route_4``'s routed database
+(HEAD's top flow from the tree on ``part_eco_5``'s views), routed again and finished with
+``part_eco_7``'s views and GDS, not signed off, its views not yet written
+(``runs/top_eco_2.rst``, ``runs/top_route_4.rst``). Runs ``top_route_2`` and ``top_route_3`` are
 older tops from flows that HEAD no longer has. The partition of record is now ``part_eco_7``
 (``part_route_4`` after four ECO rounds and a threshold-voltage hold step; signed off, SIGNOFF
 PASS, ``runs/part_eco_7.rst``; its pins are those of ``part_route_4``'s abstract:
@@ -247,22 +248,22 @@ as follows; ``signoff/pending`` holds the full text of each.
 ======================================== ============================================================ ======================
 Item                                     Figure                                                       Run
 ======================================== ============================================================ ======================
-Top setup and hold                       setup -84.8 ps at SS on 38 in_data endpoints; hold -38.7 ps  ``top_route_4``
-                                         SS, -49.3 ps FF on 716 endpoints; output hold -5.3 ps FF
+Top setup and hold                       setup -100.7 ps at SS on 52 endpoints, 45 from in_data;      ``top_eco_2``
+                                         hold -23.7 ps SS, -31.6 ps FF on 553 endpoints, all but
+                                         three from in_data; output hold met
 Top clocks                               port registers 60.2 ps from the mean at SS against 50 ps;    ``top_route_4``
                                          every clock pin's slew within its limit
-Top slew                                 201 pins over 0.32 ns at SS, worst 0.433 ns                  ``top_route_4``
-Top IR drop                              3.12% VDD, 2.95% VSS against 1.8%; 1.74% and 1.64% with the  ``top_route_2``,
-                                         present straps, which passes                                 ``top_pdn_trial``
-Own layout check, top                    register skew 164.5 ps at SS against 115 ps, insertion up to ``top_route_4`` with
-                                         1,042.6 ps against 1,000 ps, ``u_part7`` 68.0 ps ahead of    ``part_eco_7``
+Top slew                                 12 pins over 0.32 ns at SS, worst 0.399 ns                   ``top_eco_2``
+Top IR drop                              1.88% VDD at ``u_part7`` against 1.8%; VSS 1.70% passes      ``top_eco_2``
+Own layout check, top                    register skew 143.7 ps at SS against 115 ps, insertion up to ``top_eco_2`` with
+                                         1,016.3 ps against 1,000 ps, ``u_part7`` 68.7 ps ahead of    ``part_eco_7``
                                          the mean against 50 ps
-Own flat timing                          setup -321.6 ps at SS (top into a partition behind a 206.6   ``top_route_4`` with
-                                         ps slew), hold -68.0 ps SS and -69.0 ps FF (partition to     ``part_eco_7``
-                                         top); 7 of 10 sessions run (shift at FF -0.2 ps hold)
+Own flat timing                          func only: setup -285.2 ps at SS (top into ``u_part3`` over  ``top_eco_2`` with
+                                         a 9.7 kohm M3 run), hold -23.7 ps SS and -31.6 ps FF         ``part_eco_7``
+                                         (in_data); 2 of 10 sessions run
 ======================================== ============================================================ ======================
 
-Besides these, the top of record still lacks a full sign-off run with drc, three of the ten
+Besides these, the top of record still lacks a full sign-off run with drc, eight of the ten
 flat timing sessions, and its views; the generated tables on
 this page come from older runs (see the top of this page); and the IDCODE's manufacturer field
 is to be set.

@@ -44,6 +44,7 @@ Run                      Stage reached     WNS (ps)  TNS (ns)   Hold     Overflo
 ``top_route_4``          GDS, finish       n/a       n/a        -49.3    0        n/a   50,084   7,272
 ``part_eco_7``           GDS, sign-off     +3.2      0.0        +5.2     0        0     60,638   8,124
 ``top_eco_1``            ECO, global route -43.6     n/a        +7.2     yes      n/a   n/a      n/a
+``top_eco_2``            GDS, sign-off     -100.7    -2.0       -31.6    0        n/a   51,834   7,414
 ======================== ================= ========= ========== ======== ======== ===== ======== ===========
 
 Records: :doc:`part_synth_1`, :doc:`part_place_2`, :doc:`top_synth_1`, :doc:`queue_depth`,
@@ -52,7 +53,8 @@ Records: :doc:`part_synth_1`, :doc:`part_place_2`, :doc:`top_synth_1`, :doc:`que
 :doc:`part_eco_2`, :doc:`top_route_3`, :doc:`part_pdn_trial`, :doc:`part_synth_2`,
 :doc:`part_cts_trial`, :doc:`part_route_4`, :doc:`top_place_4`, :doc:`top_place_5`,
 :doc:`top_place_6`, :doc:`part_eco_3`, :doc:`top_place_7`, :doc:`part_eco_4`, :doc:`part_eco_5`,
-:doc:`part_fold_1`, :doc:`part_eco_6`, :doc:`top_route_4`, :doc:`part_eco_7`, :doc:`top_eco_1`.
+:doc:`part_fold_1`, :doc:`part_eco_6`, :doc:`top_route_4`, :doc:`part_eco_7`, :doc:`top_eco_1`,
+:doc:`top_eco_2`.
 ``part_route_2`` figures are sign-off's, extracted (setup func slow, hold func fast); DRC
 counts the rules that sign-off judges. ``part_route_3`` is the count-gate RTL change with
 repair after the tree, stopped in hold repair (its hold figure is the flow's, with the port
@@ -95,7 +97,14 @@ hold and setup repair on extracted parasitics, input and output hold at FF and S
 flow's at the end of its last steps, with every changed net on global-route estimates (setup at
 SS from the slow-corner port-hold session, hold at FF from the fast-corner one; the global route
 ended congested); its kept-wire route stopped with DRT-1231 in its third pass.
+``top_eco_2`` is the top's ECO again with global-route estimates on the nets without wires, the
+partition models' early arcs derated to 0.9 in its repairs, and every signal net routed again
+along its guides (10,140 s on 12 threads, no violation); figures sign-off's (``--only
+slack,electrical,levels``, with ``part_eco_7``'s views): setup and hold misses are almost all on
+``in_data`` paths, which the flow's plain input delays read 37 ps (hold, FF) and 56 ps (setup,
+SS) too well; slew 12 pins at SS. It is the top of record.
 ``top_route_4`` is the top from the tree on ``part_eco_5``'s views with HEAD's flow, routed
 (8,182 s on 13 threads) and finished with ``part_eco_6``'s views; its global-route row is the
 flow's (slow-corner session, input hold at FF), its finish row the finish report's hold at FF
-(its setup there is the ``scan_en`` fan-out, which sign-off holds); it is the top of record.
+(its setup there is the ``scan_en`` fan-out, which sign-off holds); it was the top of record
+before ``top_eco_2``.

@@ -7,9 +7,9 @@ the result DMA. It is built in ASAP7 at 1.0 GHz as eight hardened partitions (`t
 with eight 256x64 buffer banks and four 256x128 retained-list macros) around a top level
 (`tns_top`) with the ingress, four spine nodes, the egress, a 1149.1 TAP and March C- BIST.
 
-![Routed top](runs/tns_top_r4_routed.png)
+![Routed top](runs/tns_top_eco2_routed.png)
 
-The routed top (`top_route_4`) with the partitions (`part_eco_6`) merged, from its GDS without
+The routed top (`top_eco_2`) with the partitions (`part_eco_7`) merged, from its GDS without
 the M8 and M9 supply mesh: eight partitions around the spine, the top's wiring in the spine up
 to M7.
 
@@ -39,15 +39,16 @@ and their table is `runs/README.rst`.
 | Partition drc, LVS, routing, equivalence, crossings | clean | clean | `part_eco_7`, sign-off |
 | Partition IR drop | at most 0.6% | 0.26% (`part_route_2`: 0.83% / 0.78%) | `part_eco_7`, sign-off |
 | Partition register skew (own check) | at most 115 ps | 108.5 ps SS, 85.2 ps typical (`part_eco_5`: 115.3 ps SS) | `part_eco_7`, `scripts/layout_figures.tcl` |
-| Top setup, slow corner | at least 0 | -84.8 ps on 38 endpoints, `in_data` into the ingress (`top_route_4`; `top_route_2`: -120.2 ps) | sign-off (`--only`), `cafc4e3` |
-| Top hold | at least 0 | -38.7 ps SS, -41.4 ps TT, -49.3 ps FF on 716 endpoints, output hold -5.3 ps FF (`top_route_4`; `top_route_2`: -47.3 ps FF) | sign-off (`--only`) |
-| Top register skew and insertion (own check) | at most 115 ps and 1,000 ps | 164.5 ps and 1,042.6 ps at SS, `u_part7` 68.0 ps from the mean (limit 50) | `top_route_4` with `part_eco_7`, `scripts/layout_figures.tcl` |
+| Top setup, slow corner | at least 0 | -100.7 ps on 52 endpoints, 45 of them `in_data` into the ingress (`top_route_4`: -84.8 ps) | `top_eco_2`, sign-off (`--only`), `d3a7603` |
+| Top hold | at least 0 | -23.7 ps SS, -25.2 ps TT, -31.6 ps FF on 553 endpoints, all but three `in_data` into the ingress; output hold met (`top_route_4`: -49.3 ps FF on 716) | `top_eco_2`, sign-off (`--only`) |
+| Top slew | at most 0.32 ns | 12 pins over at SS, worst 0.399 ns (`top_route_4`: 201 pins) | `top_eco_2`, sign-off (`--only`) |
+| Top register skew and insertion (own check) | at most 115 ps and 1,000 ps | 143.7 ps and 1,016.3 ps at SS, `u_part7` 68.7 ps from the mean (limit 50) (`top_route_4`: 164.5 ps, 1,042.6 ps) | `top_eco_2` with `part_eco_7`, `scripts/layout_figures.tcl` |
 | Top scan chains (own check) | shift through all 36 chains | passes, every lockup DLLx1 | `top_route_4` with `part_eco_7`, `scripts/scan_shift_sim.sh` |
-| Top IR drop, bumps as sources | at most 1.8% | 1.74% / 1.64% | `top_route_3`, sign-off |
+| Top IR drop, bumps as sources | at most 1.8% | 1.88% VDD (at `u_part7`), 1.70% VSS (`top_route_3`: 1.74% / 1.64%) | `top_eco_2`, sign-off (`--only ir`) |
 | Top DRC, LVS | clean | clean | `top_route_2`, sign-off |
 | Top die | at most 369,000 um2 | 364,418 (`top_route_2`); 368,526 (374.976 x 982.800 um) with the new partition and a 47.5 um spine | `top_place_6` floorplan |
 | SLVT share | at most 35% of cells | 23.8% (partition, final), 4.8% (top) | `part_eco_7`, `top_route_3` |
-| Flat timing, all 10 mode and corner sessions | setup and hold at least 0 | setup -321.6 ps SS (top into a partition behind a 206.6 ps slew), hold -68.0 ps SS and -69.0 ps FF (partition to top); shift met at SS; 7 of 10 sessions run (shift at FF -0.2 ps hold) | `top_route_4` with `part_eco_7`, `scripts/flat_timing.sh` |
+| Flat timing, all 10 mode and corner sessions | setup and hold at least 0 | func: setup -285.2 ps SS (79 endpoints, top into `u_part3` over a 9.7 kohm M3 run where sign-off reads -45.9 ps), hold -23.7 ps SS and -31.6 ps FF (`in_data`, as sign-off); 2 of 10 sessions run (`top_route_4`: 7 of 10, hold -69.0 ps FF partition to top) | `top_eco_2` with `part_eco_7`, `scripts/flat_timing.sh` |
 
 Coverage of the RTL by the benches is 100% of lines at both levels and 99.3% (partition) and
 99.2% (top) of branches, measured by `signoff`'s coverage check, which CI runs.
@@ -131,9 +132,12 @@ the route is still needed (`runs/part_fold_1.rst`). It has not been routed.
 
 ### Top
 
-The top of record is `top_route_4`: HEAD's top flow from the tree on `part_eco_5`'s views,
-routed to 0 violations (8,182 s on 13 threads), finished with `part_eco_6`'s views and GDS
-(the same abstract), not yet signed off in full (`runs/top_route_4.rst`). `top_route_2` and
+The top of record is `top_eco_2`: the top's ECO (`make TOP_ECO=1 eco-top final-top gds`) on
+`top_route_4`'s routed database, routed to 0 violations and finished with `part_eco_7`'s views
+and GDS, not signed off (`runs/top_eco_2.rst`, described at the end of this section).
+`top_route_4` is HEAD's top flow from the tree on `part_eco_5`'s views, routed to 0 violations
+(8,182 s on 13 threads) and finished with `part_eco_6`'s views and GDS (the same abstract)
+(`runs/top_route_4.rst`). `top_route_2` and
 `top_route_3` are older routed tops from flows that HEAD no longer has. The earlier rounds took the top with HEAD's flow through global route three times
 (`top_place_5` and `top_place_6` on `part_route_4`'s views):
 
@@ -178,13 +182,30 @@ skew 164.5 ps and insertion up to 1,042.6 ps at SS).
 The top's ECO on its routed database (`make TOP_ECO=1 eco-top`, `flow/tns_top/stages.mk`,
 the partition's ECO script with `LEVEL=tns_top`) moves the port registers' clocks toward the
 mean, repairs slew and hold with both corners loaded, setup with the slow corner alone, and
-input and output hold at FF and SS, then routes the changed nets with every other net's wires
-kept. Its first run (`top_eco_1`) brought the port registers from 95.7 to 30.2 ps from the mean
-and hold to +7.2 ps at FF at global route, but setup read -43.6 ps at SS there, and its route
-stopped after 6,671 s in its third pass with DRT-1231 on a kept register's pin, now listed for
-unwiring (`TOP_ECO_UNWIRE_PINS`). It has no routed database yet (`runs/top_eco_1.rst`). Next
-for the top: mend the ECO steps' reading of nets changed by earlier steps, route the ECO, then
-sign-off with drc, flat timing, its views and the hand-off.
+input and output hold at FF and SS, then routes every signal net again along its guides. Each
+step reads the extraction of its input database with global-route estimates merged in for the
+nets that an earlier step left without wires (`flow/common/spef_merge.py`): in its first run
+(`top_eco_1`, `runs/top_eco_1.rst`) `read_spef` had left those nets with no wire at all, and
+its setup step read +8.9 ps where the same database reads -20.4 ps with their estimates. The
+repairs time the partition models' early arcs at 0.9 (`TOP_ECO_PART_EARLY_DERATE`), since the
+models read a partition output's hold 20 ps (FF) to 40 ps (SS) better than flat timing.
+
+`top_eco_2` (`runs/top_eco_2.rst`): the route took 10,140 s on 12 threads to no violation.
+Sign-off (`--only slack,electrical,levels`) against `top_route_4`: slew misses 201 to 12 pins,
+hold at FF -49.3 to -31.6 ps, output hold met, the partition-to-node hold paths met (+32.2 ps
+at FF), levels passes; setup -84.8 to -100.7 ps. Almost every miss left is on an `in_data`
+path: the flow's plain input delays count on a clock-reconvergence credit
+(`plain_common_share` 0.6) that sign-off gives no input path, so the flow read input hold 37
+ps (FF) and input setup 56 ps (SS) too well; with no credit the flow's reading comes within 11
+and 20 ps of sign-off's. And the fast-corner input hold step put hold buffers ahead of the
+input bits' fan-out, on the setup paths into the ingress `beat` registers, which it cannot
+see. A threshold-voltage step for the routed top (`make TOP_ECO=2 vt-top`,
+`flow/common/vt_hold.tcl` with a new setup phase) ran but its database was not used: its setup
+phase sped up hold buffers on input paths, whose hold it leaves out. Next for the top: the
+ECO's input delays without the credit and with its hold buffers on the `skid` branches, its
+steps and route again (about four hours), then sign-off with drc, flat timing, its views and
+the hand-off; the own layout figures (skew 143.7 ps, `u_part7` 68.7 ps from the mean) need the
+top's tree itself changed.
 
 Open items, each with its figure, are in `signoff/pending`.
 
