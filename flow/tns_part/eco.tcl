@@ -59,6 +59,14 @@ if { $step in {clock port_hold setup_corner} } {
   }
 }
 source $flow_dir/$level/settings.tcl
+# ECO_PLAIN_COMMON_SHARE: the plain port delays' clock-reconvergence share for these steps in
+# place of the level's setting (flow/common/port_delays.tcl). On top_eco_2 sign-off credited no
+# input path, and the top's 0.6 read input hold 37 ps (FF) and input setup 56 ps (SS) too well
+# (runs/top_eco_2.rst)
+if { [env_or ECO_PLAIN_COMMON_SHARE ""] ne "" } {
+  set ::plain_common_share $::env(ECO_PLAIN_COMMON_SHARE)
+  puts "eco: plain port delays with a common share of $::plain_common_share"
+}
 file mkdir $build/reports
 # ECO_DB_IN and ECO_DB_OUT name other databases for a later round (ECO_ROUND 3: the second
 # round's routed database, flow/tns_part/reroute.tcl)

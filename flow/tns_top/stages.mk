@@ -149,17 +149,20 @@ TOP_ECO_ROUTE_ALL ?= 1
 # Early derate of the partition models' arcs in the repairs (flow/tns_part/eco.tcl): the models
 # read hold from a partition output 20 ps (FF) to 40 ps (SS) better than flat timing
 TOP_ECO_PART_EARLY_DERATE ?= 0.9
+# The plain port delays' reconvergence share in the ECO steps; empty: the top's setting (0.6),
+# with which top_eco_2 ran. Sign-off credited no input path there (runs/top_eco_2.rst).
+TOP_ECO_PLAIN_COMMON_SHARE ?=
 TOP_ECO_ENV = LEVEL=tns_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) PART_LIB_SLOW=$(TOP_PART_LIB_SLOW) \
   PART_LIB_FAST=$(TOP_PART_LIB_FAST) ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT) \
   ECO_SETUP_TNS_PCT=$(ECO_SETUP_TNS_PCT) ECO_KEEP_NETS="$(TOP_ECO_KEEP_NETS)" ECO_ESTIMATE_UNWIRED=1 \
-  ECO_PART_EARLY_DERATE=$(TOP_ECO_PART_EARLY_DERATE)
+  ECO_PART_EARLY_DERATE=$(TOP_ECO_PART_EARLY_DERATE) ECO_PLAIN_COMMON_SHARE=$(TOP_ECO_PLAIN_COMMON_SHARE)
 TOP_ECO_INPUTS = $(TOP_STAGE_INPUTS) flow/tns_part/eco.tcl flow/common/spef_merge.py flow/common/eco_fixes.tcl flow/common/port_delays.tcl \
   flow/common/extract.tcl flow/common/libraries_corner.tcl flow/common/hold_scope.tcl
 .PHONY: eco-top
 eco-top: $(TOP)/5_3_eco.odb
 
 $(TOP)/stamps/eco_edits: $(TOP)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(TOP)/5_2_route.odb $(TOP_ECO_INPUTS) SKEW=$(TOP_ECO_PORT_SKEW_PS)
+	@$(STAMP) $@ $(TOP)/5_2_route.odb $(TOP_ECO_INPUTS) SKEW=$(TOP_ECO_PORT_SKEW_PS) SHARE=$(TOP_ECO_PLAIN_COMMON_SHARE)
 
 $(TOP)/5_3_edits.odb: $(TOP)/stamps/eco_edits
 	DB=$(TOP)/5_2_route.odb SPEF=$(TOP)/5_3_edits.spef $(RUN) 5_3_edits_rcx $(TOP)/logs/5_3_edits_rcx.log \
