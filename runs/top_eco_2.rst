@@ -148,6 +148,24 @@ SS): that step sees no slow corner, so it cannot keep setup at SS. The same bits
 ``skid`` registers directly, which need the hold delay, and the ``beat`` registers through the
 ingress logic, which cannot spare it; the buffers belong on the ``skid`` branch alone.
 
+Trial: the ECO steps with no reconvergence share
+------------------------------------------------
+
+The ECO steps again from ``top_route_4``'s routed database with ``TOP_ECO_PLAIN_COMMON_SHARE=0``
+(commit ``bb5a686``, 8 threads, in a build of their own; no route). The edits and repair steps
+read the inputs as sign-off does and made the same edits and repairs (the repair step's hold
+repair leaves the ports out): setup at global route -41.8 ps at SS on 30 endpoints after the
+repair step, against -14.2 ps with the share. The slow-corner setup step took setup from -68.3
+to -49.4 ps (4 endpoints) and did not reach its margin; -26.9 ps on 8 endpoints at global
+route. The fast-corner input and output hold step began with 768 endpoints under its margin
+(worst -56.5 ps, ``out_data[72]``) and stopped after its 300th iteration with RSZ-3009
+(``insert_buffer failed on drvr_pin hold20350/Y``), its worst endpoint ``out_data[9]`` held at
+-29.6 ps from the 90th on. Sign-off read every
+``out_data`` hold path of ``top_eco_2`` at +43.0 ps or better at FF, with the buffers that the
+shared 0.6 led to, so whether sign-off credits the output paths, unlike the input paths, is
+open; it was not traced. The trial leaves two findings for the next ECO: the share belongs to
+inputs and outputs separately, and the input hold buffers must not sit on the setup paths.
+
 Threshold-voltage step (not used)
 ---------------------------------
 

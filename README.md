@@ -201,9 +201,12 @@ and 20 ps of sign-off's. And the fast-corner input hold step put hold buffers ah
 input bits' fan-out, on the setup paths into the ingress `beat` registers, which it cannot
 see. A threshold-voltage step for the routed top (`make TOP_ECO=2 vt-top`,
 `flow/common/vt_hold.tcl` with a new setup phase) ran but its database was not used: its setup
-phase sped up hold buffers on input paths, whose hold it leaves out. Next for the top: the
-ECO's input delays without the credit and with its hold buffers on the `skid` branches, its
-steps and route again (about four hours), then sign-off with drc, flat timing, its views and
+phase sped up hold buffers on input paths, whose hold it leaves out. A trial of the ECO steps
+with no credit (`TOP_ECO_PLAIN_COMMON_SHARE=0`, no route) stopped in its fast-corner hold step
+with RSZ-3009, its output hold stuck at -29.6 ps, where sign-off passes `top_eco_2`'s outputs
+(+43.0 ps at FF). Next for the top: the ECO's input delays without the credit (outputs to be
+settled), its input hold buffers on the `skid` branches, its steps and route again (about four
+hours), then sign-off with drc, flat timing, its views and
 the hand-off; the own layout figures (skew 143.7 ps, `u_part7` 68.7 ps from the mean) need the
 top's tree itself changed.
 
