@@ -251,8 +251,6 @@ Item                                     Figure                                 
 Top setup and hold                       setup -100.7 ps at SS on 52 endpoints, 45 from in_data;      ``top_eco_2``
                                          hold -23.7 ps SS, -31.6 ps FF on 553 endpoints, all but
                                          three from in_data; output hold met
-Top clocks                               port registers 60.2 ps from the mean at SS against 50 ps;    ``top_route_4``
-                                         every clock pin's slew within its limit
 Top slew                                 12 pins over 0.32 ns at SS, worst 0.399 ns                   ``top_eco_2``
 Top IR drop                              1.88% VDD at ``u_part7`` against 1.8%; VSS 1.70% passes      ``top_eco_2``
 Own layout check, top                    register skew 143.7 ps at SS against 115 ps, insertion up to ``top_eco_2`` with

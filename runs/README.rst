@@ -102,7 +102,8 @@ partition models' early arcs derated to 0.9 in its repairs, and every signal net
 along its guides (10,140 s on 12 threads, no violation); figures sign-off's (``--only
 slack,electrical,levels``, with ``part_eco_7``'s views): setup and hold misses are almost all on
 ``in_data`` paths, which the flow's plain input delays read 37 ps (hold, FF) and 56 ps (setup,
-SS) too well; slew 12 pins at SS. It is the top of record.
+SS) too well; slew 12 pins at SS; the clocks check passes (``--only clocks``); IR 1.88% VDD,
+1.70% VSS. It is the top of record.
 ``top_route_4`` is the top from the tree on ``part_eco_5``'s views with HEAD's flow, routed
 (8,182 s on 13 threads) and finished with ``part_eco_6``'s views; its global-route row is the
 flow's (slow-corner session, input hold at FF), its finish row the finish report's hold at FF

@@ -111,8 +111,12 @@ levels                         passes                         passes
 points of ``power_sources.toml`` and each partition's power (677 mW in all): VDD 1.88%
 (13.2 mV) at ``u_part7`` against 1.8%, VSS 1.70% at ``u_part0``, which passes.
 
-The clocks check (``--only clocks``, build/signoff/top_eco2_clocks) is in
-the section below once it has ended.
+``signoff run ... -j 4 --only clocks`` (build/signoff/top_eco2_clocks, 4,706 s): every item
+passes but one, the ``tns_top:clocks`` row of ``signoff/pending``, under which nothing fails any
+more; the row is removed. Port registers from the mean: 33.2 ps at SS, 34.1 ps at TT, 37.0 ps at
+FF against 50 (``top_route_4``: 60.2, 55.6 and 54.3 ps), 0 of 701 over; clock-pin slew at typical
+55.7 ps at worst against 60, 0 of 7,868 pins over (8,014 in bist and tap); ``tck`` port
+registers within 116.3 ps against 1 ns.
 
 Why the input paths miss
 ------------------------

@@ -41,6 +41,7 @@ and their table is `runs/README.rst`.
 | Partition register skew (own check) | at most 115 ps | 108.5 ps SS, 85.2 ps typical (`part_eco_5`: 115.3 ps SS) | `part_eco_7`, `scripts/layout_figures.tcl` |
 | Top setup, slow corner | at least 0 | -100.7 ps on 52 endpoints, 45 of them `in_data` into the ingress (`top_route_4`: -84.8 ps) | `top_eco_2`, sign-off (`--only`), `d3a7603` |
 | Top hold | at least 0 | -23.7 ps SS, -25.2 ps TT, -31.6 ps FF on 553 endpoints, all but three `in_data` into the ingress; output hold met (`top_route_4`: -49.3 ps FF on 716) | `top_eco_2`, sign-off (`--only`) |
+| Top port registers from the mean, clock-pin slew | at most 50 ps, 60 ps at typical | 37.0 ps (FF), 55.7 ps: met in every mode and corner (`top_route_4`: 60.2 ps SS) | `top_eco_2`, sign-off (`--only clocks`) |
 | Top slew | at most 0.32 ns | 12 pins over at SS, worst 0.399 ns (`top_route_4`: 201 pins) | `top_eco_2`, sign-off (`--only`) |
 | Top register skew and insertion (own check) | at most 115 ps and 1,000 ps | 143.7 ps and 1,016.3 ps at SS, `u_part7` 68.7 ps from the mean (limit 50) (`top_route_4`: 164.5 ps, 1,042.6 ps) | `top_eco_2` with `part_eco_7`, `scripts/layout_figures.tcl` |
 | Top scan chains (own check) | shift through all 36 chains | passes, every lockup DLLx1 | `top_route_4` with `part_eco_7`, `scripts/scan_shift_sim.sh` |
@@ -191,7 +192,8 @@ repairs time the partition models' early arcs at 0.9 (`TOP_ECO_PART_EARLY_DERATE
 models read a partition output's hold 20 ps (FF) to 40 ps (SS) better than flat timing.
 
 `top_eco_2` (`runs/top_eco_2.rst`): the route took 10,140 s on 12 threads to no violation.
-Sign-off (`--only slack,electrical,levels`) against `top_route_4`: slew misses 201 to 12 pins,
+Sign-off (`--only slack,electrical,levels`, then `clocks` and `ir`) against `top_route_4`:
+the clocks check passes (port registers 37.0 ps from the mean at worst), slew misses 201 to 12 pins,
 hold at FF -49.3 to -31.6 ps, output hold met, the partition-to-node hold paths met (+32.2 ps
 at FF), levels passes; setup -84.8 to -100.7 ps. Almost every miss left is on an `in_data`
 path: the flow's plain input delays count on a clock-reconvergence credit
