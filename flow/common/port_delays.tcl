@@ -17,12 +17,41 @@ if { ![info exists ::plain_hold_corner] } {
   set ::plain_hold_corner fast
 }
 
+# With plain_input_reference 1 (a level's or a step's setting), an input delay counts from its
+# reference register's own clock arrival at the side's corner, late for -max and early for
+# -min, with no share: sign-off credits no clock reconvergence on input paths (0.0 in its
+# reports on top_eco_2), and its reference register sits up to 20 ps off the mean. The
+# arrival is read once for both sides, at the first delay that names the pin, since each delay
+# set leaves the arrivals to be found again; the repairs leave the clock tree alone.
+set ::reference_arrivals {}
+proc reference_arrival { pin side corner } {
+  set name [sta::get_full_name $pin]
+  if { ![dict exists $::reference_arrivals $name] } {
+    sta::worst_slack_cmd max
+    foreach way {max min} {
+      dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise $way] {
+        if { [lindex $key 2] eq "rise" } {
+          dict set ::reference_arrivals $name $way [lindex $key 1] [sta::time_sta_ui $time]
+        }
+      }
+    }
+    puts "port delays: reference $name arrives [dict get $::reference_arrivals $name]"
+  }
+  set way [expr { $side eq "-max" ? "max" : "min" }]
+  if { ![dict exists $::reference_arrivals $name $way $corner] } {
+    error "port_delays: no rising clock arrival at $name for corner $corner ($side)"
+  }
+  return [dict get $::reference_arrivals $name $way $corner]
+}
+
 proc plain_delay { command sign args } {
   set share [expr { [info exists ::plain_common_share] ? $::plain_common_share : 0.0 }]
   set index [lsearch -exact $args -reference_pin]
   if { $index < 0 } {
     return [uplevel 1 [list $command {*}$args]]
   }
+  set reference [lindex $args [expr { $index + 1 }]]
+  set exact [expr { $sign > 0 && [info exists ::plain_input_reference] && $::plain_input_reference }]
   set args [lreplace $args $index [expr { $index + 1 }]]
   set clock [lindex $args [expr { [lsearch -exact $args -clock] + 1 }]]
   set sides {}
@@ -47,6 +76,11 @@ proc plain_delay { command sign args } {
   }
   foreach side $sides {
     set corner [expr { $side eq "-max" ? $::plain_setup_corner : $::plain_hold_corner }]
+    if { $exact } {
+      set value [expr { [lindex $words $value_index] + [reference_arrival $reference $side $corner] }]
+      uplevel 1 [list $command $side {*}[lreplace $words $value_index $value_index $value]]
+      continue
+    }
     if { ![dict exists $::arrival_means $clock $corner] } {
       dict set ::arrival_means $clock $corner [mean_clock_arrival $clock $corner]
     }

@@ -9,6 +9,9 @@
 #           keep theirs (5_3_eco_grt.odb)
 #   clock   clock pins whose slew at the typical corner is over ECO_CLOCK_SLEW_PS get a
 #           buffer of their own near them, fed from their old driver (5_3_eco_clk.odb)
+#   input_hold  (the top) hold on the paths from the input ports, mended by a buffer in front of
+#           each short endpoint (flow/common/endpoint_hold.tcl), with both corners loaded
+#           (5_3_input_hold.odb)
 #   route   a detailed route of the nets without wires on the wires that the others kept
 #           (5_3_eco.odb), which the finish stage reads with PART_ECO=1. part_eco_2 routed
 #           every net again and lost 164 ps of setup with 108 new slew misses.
@@ -66,6 +69,12 @@ source $flow_dir/$level/settings.tcl
 if { [env_or ECO_PLAIN_COMMON_SHARE ""] ne "" } {
   set ::plain_common_share $::env(ECO_PLAIN_COMMON_SHARE)
   puts "eco: plain port delays with a common share of $::plain_common_share"
+}
+# ECO_PLAIN_INPUT_REFERENCE=1: input delays count from their reference register's own arrival,
+# with no share (flow/common/port_delays.tcl), as sign-off reads them
+if { [env_or ECO_PLAIN_INPUT_REFERENCE 0] } {
+  set ::plain_input_reference 1
+  puts "eco: plain input delays from the reference register's own arrival"
 }
 file mkdir $build/reports
 # ECO_DB_IN and ECO_DB_OUT name other databases for a later round (ECO_ROUND 3: the second
@@ -148,8 +157,8 @@ proc eco_parasitics { corners } {
   puts "eco: [llength $unwired] nets without wires on global-route estimates, the rest extracted"
 }
 
-set db_in [env_or ECO_DB_IN $build/[dict get {edits 5_2_route.odb repair 5_3_eco_edits.odb clock 5_3_eco_grt.odb route 5_3_eco_clk.odb port_hold 5_3_eco_grt.odb setup_corner 5_3_eco_grt.odb} $step]]
-set db_out [env_or ECO_DB_OUT $build/[dict get {edits 5_3_eco_edits.odb repair 5_3_eco_grt.odb clock 5_3_eco_clk.odb route 5_3_eco.odb port_hold 5_3_eco_hold.odb setup_corner 5_3_eco_setup.odb} $step]]
+set db_in [env_or ECO_DB_IN $build/[dict get {edits 5_2_route.odb repair 5_3_eco_edits.odb clock 5_3_eco_grt.odb route 5_3_eco_clk.odb port_hold 5_3_eco_grt.odb setup_corner 5_3_eco_grt.odb input_hold 5_3_eco_setup.odb} $step]]
+set db_out [env_or ECO_DB_OUT $build/[dict get {edits 5_3_eco_edits.odb repair 5_3_eco_grt.odb clock 5_3_eco_clk.odb route 5_3_eco.odb port_hold 5_3_eco_hold.odb setup_corner 5_3_eco_setup.odb input_hold 5_3_eco_input_hold.odb} $step]]
 read_db $db_in
 if { $step ne "clock" } {
   source $flow_dir/common/design_setup.tcl
@@ -158,7 +167,7 @@ if { $step ne "clock" } {
   set_wire_rc -clock -layer M5
 }
 set block [ord::get_db_block]
-if { $step ni {repair port_hold setup_corner} } {
+if { $step ni {repair port_hold setup_corner input_hold} } {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
 }
@@ -181,7 +190,7 @@ proc report_slack { label } {
   }
 }
 
-if { $step in {edits repair port_hold setup_corner} } {
+if { $step in {edits repair port_hold setup_corner input_hold} } {
   # Extracted parasitics of the database that the step reads (ECO_SPEF); unchanged nets keep
   # them, changed nets (and those that an earlier step left without wires) get global route
   # estimates (eco_parasitics). The extraction runs in a session of its own (flow/common/extract.tcl), since
@@ -218,7 +227,24 @@ if { $step in {edits repair port_hold setup_corner} } {
     set_timing_derate -early -cell_delay $part_early $part_cells
     puts "eco: early cell delays of [llength $part_cells] partitions derated to $part_early"
   }
-  if { $step eq "port_hold" && [env_or ECO_HOLD_OUTPUTS 0] } {
+  if { $step eq "input_hold" } {
+    # The paths from the input ports alone
+    set_false_path -hold -from [all_registers]
+    puts "hold repair: paths from the input ports, at their endpoints"
+  } elseif { $step eq "port_hold" && [env_or ECO_HOLD_OUTPUTS 0] && ![env_or ECO_HOLD_INPUTS 1] } {
+    # The paths to the output ports alone: an input_hold step mended the inputs at their
+    # endpoints, where the resizer would put its buffers on their stems. A session with one
+    # fast corner cannot keep setup at SS, so the paths into the partitions stay with the
+    # repair step too: on top_eco_2 this step's hold buffers on u_node3's request nets into
+    # u_part3 (req_id[106] among them) left setup at -45.9 ps at SS (runs/top_eco_2.rst)
+    set_false_path -hold -to [all_registers -data_pins]
+    set_false_path -hold -from [all_inputs -no_clocks]
+    set part_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == tns_part" *] -filter "direction == input"]
+    if { [llength $part_inputs] } {
+      set_false_path -hold -to $part_inputs
+    }
+    puts "hold repair: paths to the output ports"
+  } elseif { $step eq "port_hold" && [env_or ECO_HOLD_OUTPUTS 0] } {
     # The paths from the input ports and to the output ports
     set_false_path -hold -from [all_registers] -to [all_registers]
     puts "hold repair: paths from the input ports and to the output ports"
@@ -272,6 +298,18 @@ if { $step in {edits repair port_hold setup_corner} } {
       -setup_margin [env_or ECO_SETUP_MARGIN_PS 5] \
       -max_passes [env_or ECO_SETUP_PASSES 50] -repair_tns [env_or ECO_SETUP_TNS_PCT 100] -verbose
     report_slack "after setup repair"
+  } elseif { $step eq "input_hold" } {
+    # Hold read at FF, setup at SS: each plain delay is right at the corner that the step reads it at
+    source $flow_dir/common/endpoint_hold.tcl
+    # The cells with their delays (ps, FF then SS) for the plan: BUFx2 is 12.8 and 24.4 ps in
+    # the Liberty at the smallest load, and 29 to 56 ps at SS in a chain with its wire. HB4xp67
+    # (33.8 and 67.1 ps in the Liberty) took 111 to 130 ps at SS behind its weak output in a
+    # trial and broke setup on the ingress beat paths by 190 ps, so it is left out.
+    set cells [env_or ECO_INPUT_HOLD_CELLS {{BUFx2_ASAP7_75t_R 10 40}}]
+    set new_buffers [endpoint_hold fast slow [env_or ECO_HOLD_MARGIN_PS 15] [env_or ECO_INPUT_HOLD_KEEP_PS 20] \
+      $cells [env_or ECO_INPUT_HOLD_ROUNDS 8] eco_ihold]
+    puts "eco: [llength $new_buffers] endpoint hold buffers"
+    report_slack "after input hold repair"
   } elseif { $step eq "port_hold" } {
     repair_timing -hold -hold_margin [env_or ECO_HOLD_MARGIN_PS 10] -skip_last_gasp -verbose
     report_slack "after port hold repair"

@@ -123,9 +123,10 @@ $(TOP)/5_2_route.odb: $(TOP)/stamps/route
 # (ECO_ESTIMATE_UNWIRED=1; top_eco_1 timed them with no wire): the port
 # registers' clocks moved toward the mean (5_3_edits), electrical and hold repair with both
 # corners loaded (5_3_grt), bounded setup repair with the slow corner alone (5_3_setup; with both
-# loaded, the plain input delays read setup at FF 94.6 ps short), hold at the input and output
-# ports with the fast corner alone and then the slow one (5_3_hold_fast, 5_3_hold), and a detailed route of the changed
-# nets with every other net keeping its wires (5_3_eco). top_route_4 had no repair after its
+# loaded, the plain input delays read setup at FF 94.6 ps short), input hold at FF mended at the
+# short endpoints with setup read at SS in the same session (5_3_input_hold), output hold with
+# the fast corner alone and then input and output hold with the slow one (5_3_hold_fast,
+# 5_3_hold), and a detailed route (5_3_eco, TOP_ECO_ROUTE_ALL). top_route_4 had no repair after its
 # route: hold -49.3 ps at FF on 716 endpoints, 201 slew pins at SS, port registers 60.2 ps from
 # the mean (runs/top_route_4.rst).
 TOP_ECO ?= 0
@@ -152,17 +153,31 @@ TOP_ECO_PART_EARLY_DERATE ?= 0.9
 # The plain port delays' reconvergence share in the ECO steps; empty: the top's setting (0.6),
 # with which top_eco_2 ran. Sign-off credited no input path there (runs/top_eco_2.rst).
 TOP_ECO_PLAIN_COMMON_SHARE ?=
+# Input delays from their reference register's own arrival with no share (1), as sign-off
+# reads them; the outputs keep the top's share, with which sign-off passed top_eco_2's output
+# hold. With the share, top_eco_2's steps read input hold 37 ps (FF) and input setup 56 ps (SS)
+# better than sign-off; with share 0, within 11 and 20 ps (runs/top_eco_2.rst).
+TOP_ECO_PLAIN_INPUT_REFERENCE ?= 1
+# Input hold at FF mended at each short endpoint (5_3_input_hold, flow/common/endpoint_hold.tcl),
+# with this margin; the fast-corner port hold step then takes the outputs alone
+TOP_ECO_INPUT_HOLD_MARGIN_PS ?= 15
+# Slew margin of the top's electrical repair: with 10%, sign-off read 12 pins over 0.32 ns at SS
+# on top_eco_2 (worst 0.399 ns, output and wire buffers' inputs on long nets), 39% over what the
+# repair aimed at
+TOP_ECO_SLEW_MARGIN_PCT ?= 25
 TOP_ECO_ENV = LEVEL=tns_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) PART_LIB_SLOW=$(TOP_PART_LIB_SLOW) \
-  PART_LIB_FAST=$(TOP_PART_LIB_FAST) ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT) \
+  PART_LIB_FAST=$(TOP_PART_LIB_FAST) ECO_SLEW_MARGIN_PCT=$(TOP_ECO_SLEW_MARGIN_PCT) \
   ECO_SETUP_TNS_PCT=$(ECO_SETUP_TNS_PCT) ECO_KEEP_NETS="$(TOP_ECO_KEEP_NETS)" ECO_ESTIMATE_UNWIRED=1 \
-  ECO_PART_EARLY_DERATE=$(TOP_ECO_PART_EARLY_DERATE) ECO_PLAIN_COMMON_SHARE=$(TOP_ECO_PLAIN_COMMON_SHARE)
+  ECO_PART_EARLY_DERATE=$(TOP_ECO_PART_EARLY_DERATE) ECO_PLAIN_COMMON_SHARE=$(TOP_ECO_PLAIN_COMMON_SHARE) \
+  ECO_PLAIN_INPUT_REFERENCE=$(TOP_ECO_PLAIN_INPUT_REFERENCE)
 TOP_ECO_INPUTS = $(TOP_STAGE_INPUTS) flow/tns_part/eco.tcl flow/common/spef_merge.py flow/common/eco_fixes.tcl flow/common/port_delays.tcl \
-  flow/common/extract.tcl flow/common/libraries_corner.tcl flow/common/hold_scope.tcl
+  flow/common/extract.tcl flow/common/libraries_corner.tcl flow/common/hold_scope.tcl flow/common/endpoint_hold.tcl
 .PHONY: eco-top
 eco-top: $(TOP)/5_3_eco.odb
 
 $(TOP)/stamps/eco_edits: $(TOP)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(TOP)/5_2_route.odb $(TOP_ECO_INPUTS) SKEW=$(TOP_ECO_PORT_SKEW_PS) SHARE=$(TOP_ECO_PLAIN_COMMON_SHARE)
+	@$(STAMP) $@ $(TOP)/5_2_route.odb $(TOP_ECO_INPUTS) SKEW=$(TOP_ECO_PORT_SKEW_PS) SHARE=$(TOP_ECO_PLAIN_COMMON_SHARE) \
+	  REFERENCE=$(TOP_ECO_PLAIN_INPUT_REFERENCE)
 
 $(TOP)/5_3_edits.odb: $(TOP)/stamps/eco_edits
 	DB=$(TOP)/5_2_route.odb SPEF=$(TOP)/5_3_edits.spef $(RUN) 5_3_edits_rcx $(TOP)/logs/5_3_edits_rcx.log \
@@ -173,7 +188,7 @@ $(TOP)/5_3_edits.odb: $(TOP)/stamps/eco_edits
 
 $(TOP)/stamps/eco_repair: $(TOP)/5_3_edits.odb FORCE
 	@$(STAMP) $@ $(TOP)/5_3_edits.odb $(TOP_ECO_INPUTS) KEEP="$(TOP_ECO_KEEP_NETS)" SETUP=$(TOP_ECO_SETUP_MARGIN_PS) \
-	  HOLD=$(TOP_ECO_HOLD_MARGIN_PS) DERATE=$(TOP_ECO_PART_EARLY_DERATE) SLEW=$(ECO_SLEW_MARGIN_PCT) PASSES=$(ECO_SETUP_PASSES) TNS=$(ECO_SETUP_TNS_PCT)
+	  HOLD=$(TOP_ECO_HOLD_MARGIN_PS) DERATE=$(TOP_ECO_PART_EARLY_DERATE) SLEW=$(TOP_ECO_SLEW_MARGIN_PCT) PASSES=$(ECO_SETUP_PASSES) TNS=$(ECO_SETUP_TNS_PCT)
 
 $(TOP)/5_3_grt.odb: $(TOP)/stamps/eco_repair
 	DB=$(TOP)/5_3_edits.odb SPEF=$(TOP)/5_3_repair.spef $(RUN) 5_3_repair_rcx $(TOP)/logs/5_3_repair_rcx.log \
@@ -195,16 +210,28 @@ $(TOP)/5_3_setup.odb: $(TOP)/stamps/eco_setup
 	  ECO_DB_IN=$(TOP)/5_3_grt.odb ECO_DB_OUT=$@ \
 	  $(RUN) 5_3_setup $(TOP)/logs/5_3_setup.log $(OPENROAD) flow/tns_part/eco.tcl
 
-$(TOP)/stamps/eco_hold: $(TOP)/5_3_setup.odb FORCE
-	@$(STAMP) $@ $(TOP)/5_3_setup.odb $(TOP_ECO_INPUTS) KEEP="$(TOP_ECO_KEEP_NETS)" HOLD=$(TOP_ECO_PORT_HOLD_MARGIN_PS) \
+$(TOP)/stamps/eco_input_hold: $(TOP)/5_3_setup.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_3_setup.odb $(TOP_ECO_INPUTS) KEEP="$(TOP_ECO_KEEP_NETS)" HOLD=$(TOP_ECO_INPUT_HOLD_MARGIN_PS) \
+	  DERATE=$(TOP_ECO_PART_EARLY_DERATE)
+
+$(TOP)/5_3_input_hold.odb: $(TOP)/stamps/eco_input_hold
+	DB=$(TOP)/5_3_setup.odb SPEF=$(TOP)/5_3_input_hold.spef $(RUN) 5_3_input_hold_rcx $(TOP)/logs/5_3_input_hold_rcx.log \
+	  $(OPENROAD) flow/common/extract.tcl
+	$(TOP_ECO_ENV) ECO_STEP=input_hold ECO_ALLOW_CONGESTION=1 \
+	  ECO_HOLD_MARGIN_PS=$(TOP_ECO_INPUT_HOLD_MARGIN_PS) ECO_SPEF=$(TOP)/5_3_input_hold.spef \
+	  ECO_DB_IN=$(TOP)/5_3_setup.odb ECO_DB_OUT=$@ \
+	  $(RUN) 5_3_input_hold $(TOP)/logs/5_3_input_hold.log $(OPENROAD) flow/tns_part/eco.tcl
+
+$(TOP)/stamps/eco_hold: $(TOP)/5_3_input_hold.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_3_input_hold.odb $(TOP_ECO_INPUTS) KEEP="$(TOP_ECO_KEEP_NETS)" HOLD=$(TOP_ECO_PORT_HOLD_MARGIN_PS) \
 	  DERATE=$(TOP_ECO_PART_EARLY_DERATE)
 
 $(TOP)/5_3_hold.odb: $(TOP)/stamps/eco_hold
-	DB=$(TOP)/5_3_setup.odb SPEF=$(TOP)/5_3_hold_fast.spef $(RUN) 5_3_hold_fast_rcx $(TOP)/logs/5_3_hold_fast_rcx.log \
+	DB=$(TOP)/5_3_input_hold.odb SPEF=$(TOP)/5_3_hold_fast.spef $(RUN) 5_3_hold_fast_rcx $(TOP)/logs/5_3_hold_fast_rcx.log \
 	  $(OPENROAD) flow/common/extract.tcl
-	$(TOP_ECO_ENV) ECO_STEP=port_hold ECO_HOLD_CORNER=fast ECO_HOLD_OUTPUTS=1 ECO_ALLOW_CONGESTION=1 \
+	$(TOP_ECO_ENV) ECO_STEP=port_hold ECO_HOLD_CORNER=fast ECO_HOLD_OUTPUTS=1 ECO_HOLD_INPUTS=0 ECO_ALLOW_CONGESTION=1 \
 	  ECO_HOLD_MARGIN_PS=$(TOP_ECO_PORT_HOLD_MARGIN_PS) ECO_SPEF=$(TOP)/5_3_hold_fast.spef \
-	  ECO_DB_IN=$(TOP)/5_3_setup.odb ECO_DB_OUT=$(TOP)/5_3_hold_fast.odb \
+	  ECO_DB_IN=$(TOP)/5_3_input_hold.odb ECO_DB_OUT=$(TOP)/5_3_hold_fast.odb \
 	  $(RUN) 5_3_hold_fast $(TOP)/logs/5_3_hold_fast.log $(OPENROAD) flow/tns_part/eco.tcl
 	DB=$(TOP)/5_3_hold_fast.odb SPEF=$(TOP)/5_3_hold_slow.spef $(RUN) 5_3_hold_slow_rcx $(TOP)/logs/5_3_hold_slow_rcx.log \
 	  $(OPENROAD) flow/common/extract.tcl
