@@ -438,8 +438,9 @@ $(PART)/5_7_vt.odb: $(PART)/stamps/vt_hold
 # Partition finish: fill, final database and DEF, extracted timing, then the GDS. It reads the
 # routed database, with PART_ECO=1 to 4 the first to fourth ECO round's, with PART_ECO=5 the
 # fourth round's after the threshold-voltage hold step, with PART_ECO=F (the default with
-# PART_FOLD=1) the folded flow's round.
-PART_ECO ?= $(if $(filter 1,$(PART_FOLD)),F,0)
+# PART_FOLD=1) the folded flow's round. The default is the partition of record's (part_eco_7:
+# the fourth round and the threshold-voltage step), so that make signoff rebuilds it.
+PART_ECO ?= $(if $(filter 1,$(PART_FOLD)),F,5)
 PART_ROUTED = $(if $(filter 5,$(PART_ECO)),$(PART)/5_7_vt.odb,$(if $(filter F,$(PART_ECO)),$(PART)/5_3f_eco.odb,$(if $(filter 4,$(PART_ECO)),$(PART)/5_6_eco.odb,$(if $(filter 3,$(PART_ECO)),$(PART)/5_5_eco.odb,$(if $(filter 2,$(PART_ECO)),$(PART)/5_4_route.odb,$(if $(filter 1,$(PART_ECO)),$(PART)/5_3_eco.odb,$(PART)/5_2_route.odb))))))
 final-part: $(PART)/6_final.gds runs/tns_part_routed.png
 

@@ -129,7 +129,8 @@ $(TOP)/5_2_route.odb: $(TOP)/stamps/route
 # 5_3_hold), and a detailed route (5_3_eco, TOP_ECO_ROUTE_ALL). top_route_4 had no repair after its
 # route: hold -49.3 ps at FF on 716 endpoints, 201 slew pins at SS, port registers 60.2 ps from
 # the mean (runs/top_route_4.rst).
-TOP_ECO ?= 0
+# The default is the top of record's (its ECO and route), so that make signoff rebuilds it
+TOP_ECO ?= 1
 TOP_ECO_SETUP_MARGIN_PS ?= 20
 TOP_ECO_HOLD_MARGIN_PS ?= 10
 TOP_ECO_PORT_HOLD_MARGIN_PS ?= 15
