@@ -277,11 +277,15 @@ $(TOP)/5_4_vt.odb: $(TOP)/stamps/vt
 TOP_ROUTED = $(if $(filter 2,$(TOP_ECO)),$(TOP)/5_4_vt.odb,$(if $(filter 1,$(TOP_ECO)),$(TOP)/5_3_eco.odb,$(TOP)/5_2_route.odb))
 final-top: $(TOP)/6_final.odb
 
+# Width added to the M8 and M9 supply straps in the finish, from the grid's 1.6 um to 3.2 um,
+# 1.8 um apart (flow/tns_top/final.tcl): top_eco_2 read 1.88% of drop on VDD with 1.6 um,
+# 1.32% with 3.2 um on the same database
+TOP_M89_STRAP_WIDEN_UM ?= 1.6
 $(TOP)/stamps/final: $(TOP_ROUTED) FORCE
-	@$(STAMP) $@ $(TOP_ROUTED) $(TOP_STAGE_INPUTS) flow/tns_top/final.tcl
+	@$(STAMP) $@ $(TOP_ROUTED) $(TOP_STAGE_INPUTS) flow/tns_top/final.tcl WIDEN=$(TOP_M89_STRAP_WIDEN_UM)
 
 $(TOP)/6_final.odb: $(TOP)/stamps/final
-	$(TOP_ENV) ROUTED_DB=$(TOP_ROUTED) $(RUN) 6_final $(TOP)/logs/6_final.log $(OPENROAD) flow/tns_top/final.tcl
+	$(TOP_ENV) ROUTED_DB=$(TOP_ROUTED) M89_STRAP_WIDEN_UM=$(TOP_M89_STRAP_WIDEN_UM) $(RUN) 6_final $(TOP)/logs/6_final.log $(OPENROAD) flow/tns_top/final.tcl
 
 $(TOP)/6_final.def $(TOP)/power_sources.toml: $(TOP)/6_final.odb
 
