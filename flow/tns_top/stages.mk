@@ -117,7 +117,9 @@ $(TOP)/5_2_route.odb: $(TOP)/stamps/route
 	$(TOP_ENV) ROUTE_STEP=detailed $(RUN) 5_2_route $(TOP)/logs/5_2_route.log \
 	  $(OPENROAD) flow/tns_top/route.tcl
 
-# ECO on the routed top (TOP_ECO=1), the partition's ECO steps with LEVEL=tns_top
+# ECO on the routed top (TOP_ECO=1), the partition's ECO steps with LEVEL=tns_top. The steps
+# from the setup step on accept a congested incremental global route (GRT-0116 with the 25%
+# slew margin's 211 buffers, top_eco_3); the detailed route settles it or fails.
 # (flow/tns_part/eco.tcl), each on parasitics extracted in a session of its own, with
 # global-route estimates for the nets that an earlier step left without wires
 # (ECO_ESTIMATE_UNWIRED=1; top_eco_1 timed them with no wire): the port
@@ -206,7 +208,7 @@ $(TOP)/stamps/eco_setup: $(TOP)/5_3_grt.odb FORCE
 $(TOP)/5_3_setup.odb: $(TOP)/stamps/eco_setup
 	DB=$(TOP)/5_3_grt.odb SPEF=$(TOP)/5_3_setup.spef $(RUN) 5_3_setup_rcx $(TOP)/logs/5_3_setup_rcx.log \
 	  $(OPENROAD) flow/common/extract.tcl
-	$(TOP_ECO_ENV) ECO_STEP=setup_corner ECO_SETUP_CORNER=slow ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) \
+	$(TOP_ECO_ENV) ECO_STEP=setup_corner ECO_SETUP_CORNER=slow ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) ECO_ALLOW_CONGESTION=1 \
 	  ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_SPEF=$(TOP)/5_3_setup.spef \
 	  ECO_DB_IN=$(TOP)/5_3_grt.odb ECO_DB_OUT=$@ \
 	  $(RUN) 5_3_setup $(TOP)/logs/5_3_setup.log $(OPENROAD) flow/tns_part/eco.tcl
