@@ -225,9 +225,14 @@ $(TOP)/5_3_input_hold.odb: $(TOP)/stamps/eco_input_hold
 	  ECO_DB_IN=$(TOP)/5_3_setup.odb ECO_DB_OUT=$@ \
 	  $(RUN) 5_3_input_hold $(TOP)/logs/5_3_input_hold.log $(OPENROAD) flow/tns_part/eco.tcl
 
+# TOP_ECO_HOLD_SLOW=0 leaves out the slow-corner input and output hold step (5_3_hold is the
+# fast-corner step's database): on top_eco_3 its first hold buffer stopped the incremental
+# global route with GRT-0183 (heap underflow in 3D maze routing) on the buffer's new net, with
+# 19 endpoints under the margin at SS (worst -39.9 ps, u_ingress.skid[74], a hash bit)
+TOP_ECO_HOLD_SLOW ?= 0
 $(TOP)/stamps/eco_hold: $(TOP)/5_3_input_hold.odb FORCE
 	@$(STAMP) $@ $(TOP)/5_3_input_hold.odb $(TOP_ECO_INPUTS) KEEP="$(TOP_ECO_KEEP_NETS)" HOLD=$(TOP_ECO_PORT_HOLD_MARGIN_PS) \
-	  DERATE=$(TOP_ECO_PART_EARLY_DERATE)
+	  DERATE=$(TOP_ECO_PART_EARLY_DERATE) SLOW=$(TOP_ECO_HOLD_SLOW)
 
 $(TOP)/5_3_hold.odb: $(TOP)/stamps/eco_hold
 	DB=$(TOP)/5_3_input_hold.odb SPEF=$(TOP)/5_3_hold_fast.spef $(RUN) 5_3_hold_fast_rcx $(TOP)/logs/5_3_hold_fast_rcx.log \
@@ -236,12 +241,16 @@ $(TOP)/5_3_hold.odb: $(TOP)/stamps/eco_hold
 	  ECO_HOLD_MARGIN_PS=$(TOP_ECO_PORT_HOLD_MARGIN_PS) ECO_SPEF=$(TOP)/5_3_hold_fast.spef \
 	  ECO_DB_IN=$(TOP)/5_3_input_hold.odb ECO_DB_OUT=$(TOP)/5_3_hold_fast.odb \
 	  $(RUN) 5_3_hold_fast $(TOP)/logs/5_3_hold_fast.log $(OPENROAD) flow/tns_part/eco.tcl
+ifeq ($(TOP_ECO_HOLD_SLOW),1)
 	DB=$(TOP)/5_3_hold_fast.odb SPEF=$(TOP)/5_3_hold_slow.spef $(RUN) 5_3_hold_slow_rcx $(TOP)/logs/5_3_hold_slow_rcx.log \
 	  $(OPENROAD) flow/common/extract.tcl
 	$(TOP_ECO_ENV) ECO_STEP=port_hold ECO_HOLD_CORNER=slow ECO_HOLD_OUTPUTS=1 ECO_ALLOW_CONGESTION=1 \
 	  ECO_HOLD_MARGIN_PS=$(TOP_ECO_PORT_HOLD_MARGIN_PS) ECO_SPEF=$(TOP)/5_3_hold_slow.spef \
 	  ECO_DB_IN=$(TOP)/5_3_hold_fast.odb ECO_DB_OUT=$@ \
 	  $(RUN) 5_3_hold_slow $(TOP)/logs/5_3_hold_slow.log $(OPENROAD) flow/tns_part/eco.tcl
+else
+	cp $(TOP)/5_3_hold_fast.odb $@
+endif
 
 $(TOP)/stamps/eco_route: $(TOP)/5_3_hold.odb FORCE
 	@$(STAMP) $@ $(TOP)/5_3_hold.odb flow/tns_part/eco.tcl flow/common/spef_merge.py flow/common/eco_fixes.tcl $(SETUP_TCL) \
