@@ -6,10 +6,10 @@ the hardened partition ``tns_part``. The chip carries four of these blocks, one 
 pipeline. This page gives what chip integration needs to place, connect, power, time and test
 the block. Port behaviour is in :doc:`interface`.
 
-The top of record is run ``top_eco_2``: the top's ECO on ``top_route_4``'s routed database
+The top of record is run ``top_eco_3``: the top's ECO on ``top_route_4``'s routed database
 (HEAD's top flow from the tree on ``part_eco_5``'s views), routed again and finished with
 ``part_eco_7``'s views and GDS, not signed off, its views not yet written
-(``runs/top_eco_2.rst``, ``runs/top_route_4.rst``). Runs ``top_route_2`` and ``top_route_3`` are
+(``runs/top_eco_3.rst``, ``runs/top_route_4.rst``; ``top_eco_2`` before it). Runs ``top_route_2`` and ``top_route_3`` are
 older tops from flows that HEAD no longer has. The partition of record is now ``part_eco_7``
 (``part_route_4`` after four ECO rounds and a threshold-voltage hold step; signed off, SIGNOFF
 PASS, ``runs/part_eco_7.rst``; its pins are those of ``part_route_4``'s abstract:
@@ -130,13 +130,14 @@ three feed points under the pad (``flow/tns_top/final.tcl``, sources in
 ``signoff/tns_top.toml``). The chip's bump map must land on the same straps.
 
 The grid (``flow/tns_top/pdn.tcl``, sizes in ``flow/tns_top/settings.tcl``) runs down from the
-bumps as follows.
+bumps as follows. The M8 and M9 straps are laid at 1.6 um and widened to 3.2 um in the finish
+(``flow/tns_top/final.tcl``, ``TOP_M89_STRAP_WIDEN_UM``), 1.8 um apart.
 
 ========= ============ ========== ========== ==============================================
 Layer     Direction    Width (um) Pitch (um) Use
 ========= ============ ========== ========== ==============================================
-M9        north-south  1.6        10         bump landing, VDD and VSS alternating every 5 um
-M8        east-west    1.6        10         mesh under M9
+M9        north-south  3.2        10         bump landing, VDD and VSS alternating every 5 um
+M8        east-west    3.2        10         mesh under M9
 M7        north-south  0.544      2.7        over the whole die, onto the partitions' M6 pins
 M6        east-west    0.288      5.4        outside the partitions, and their supply pins
 M5        north-south  0.12       5.4        outside the partitions
@@ -248,20 +249,21 @@ as follows; ``signoff/pending`` holds the full text of each.
 ======================================== ============================================================ ======================
 Item                                     Figure                                                       Run
 ======================================== ============================================================ ======================
-Top setup and hold                       setup -100.7 ps at SS on 52 endpoints, 45 from in_data;      ``top_eco_2``
-                                         hold -23.7 ps SS, -31.6 ps FF on 553 endpoints, all but
-                                         three from in_data; output hold met
-Top slew                                 12 pins over 0.32 ns at SS, worst 0.399 ns                   ``top_eco_2``
-Top IR drop                              1.88% VDD at ``u_part7`` against 1.8%; VSS 1.70% passes      ``top_eco_2``
-Own layout check, top                    register skew 143.7 ps at SS against 115 ps, insertion up to ``top_eco_2`` with
-                                         1,016.3 ps against 1,000 ps, ``u_part7`` 68.7 ps ahead of    ``part_eco_7``
+Top setup and hold                       setup -78.2 ps at SS on 45 endpoints; hold -41.7 ps SS,      ``top_eco_3``
+                                         -38.0 ps FF on 25 endpoints; all on the ingress hash
+                                         between in_data and the ingress registers; output hold met
+Top slew                                 5 pins over 0.32 ns at SS, worst 0.421 ns                    ``top_eco_3``
+Own layout check, top                    register skew 152.8 ps at SS against 115 ps, insertion up to ``top_eco_3`` with
+                                         1,028.8 ps against 1,000 ps, ``u_part7`` 67.6 ps ahead of    ``part_eco_7``
                                          the mean against 50 ps
-Own flat timing                          func only: setup -285.2 ps at SS (top into ``u_part3`` over  ``top_eco_2`` with
-                                         a 9.7 kohm M3 run), hold -23.7 ps SS and -31.6 ps FF         ``part_eco_7``
-                                         (in_data); 2 of 10 sessions run
+Own flat timing                          func: setup -280.7 ps at SS (top into ``u_part3`` over a     ``top_eco_3`` with
+                                         9.7 kohm segment of ``req_id[106]``), hold -41.7 ps SS and   ``part_eco_7``
+                                         -38.0 ps FF (the hash bits); other sessions in the run
+                                         record
 ======================================== ============================================================ ======================
 
-Besides these, the top of record still lacks a full sign-off run with drc, eight of the ten
-flat timing sessions, and its views; the generated tables on
+Besides these, the top of record still lacks a full sign-off run with drc, the clocks check
+(it passed on ``top_eco_2``, whose tree is the same), part of the flat timing sessions, and its
+views; the generated tables on
 this page come from older runs (see the top of this page); and the IDCODE's manufacturer field
 is to be set.

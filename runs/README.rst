@@ -45,6 +45,7 @@ Run                      Stage reached     WNS (ps)  TNS (ns)   Hold     Overflo
 ``part_eco_7``           GDS, sign-off     +3.2      0.0        +5.2     0        0     60,638   8,124
 ``top_eco_1``            ECO, global route -43.6     n/a        +7.2     yes      n/a   n/a      n/a
 ``top_eco_2``            GDS, sign-off     -100.7    -2.0       -31.6    0        n/a   51,834   7,414
+``top_eco_3``            GDS, sign-off     -78.2     -1.1       -38.0    0        n/a   54,822   7,654
 ======================== ================= ========= ========== ======== ======== ===== ======== ===========
 
 Records: :doc:`part_synth_1`, :doc:`part_place_2`, :doc:`top_synth_1`, :doc:`queue_depth`,
@@ -54,7 +55,7 @@ Records: :doc:`part_synth_1`, :doc:`part_place_2`, :doc:`top_synth_1`, :doc:`que
 :doc:`part_cts_trial`, :doc:`part_route_4`, :doc:`top_place_4`, :doc:`top_place_5`,
 :doc:`top_place_6`, :doc:`part_eco_3`, :doc:`top_place_7`, :doc:`part_eco_4`, :doc:`part_eco_5`,
 :doc:`part_fold_1`, :doc:`part_eco_6`, :doc:`top_route_4`, :doc:`part_eco_7`, :doc:`top_eco_1`,
-:doc:`top_eco_2`.
+:doc:`top_eco_2`, :doc:`top_eco_3`.
 ``part_route_2`` figures are sign-off's, extracted (setup func slow, hold func fast); DRC
 counts the rules that sign-off judges. ``part_route_3`` is the count-gate RTL change with
 repair after the tree, stopped in hold repair (its hold figure is the flow's, with the port
@@ -103,7 +104,13 @@ along its guides (10,140 s on 12 threads, no violation); figures sign-off's (``-
 slack,electrical,levels``, with ``part_eco_7``'s views): setup and hold misses are almost all on
 ``in_data`` paths, which the flow's plain input delays read 37 ps (hold, FF) and 56 ps (setup,
 SS) too well; slew 12 pins at SS; the clocks check passes (``--only clocks``); IR 1.88% VDD,
-1.70% VSS. It is the top of record.
+1.70% VSS. It was the top of record before ``top_eco_3``.
+``top_eco_3`` is the top's ECO with input delays read as sign-off reads them, input hold mended at
+the endpoints, the fast-corner hold step kept to the outputs, a 25% slew margin and wider M8 and
+M9 straps in the finish (8,328 s route on 14 threads, no violation); figures sign-off's
+(``--only slack,electrical,levels``): every setup and hold miss left is on the ingress hash
+(setup 45 endpoints, hold 25 at FF); slew 5 pins at SS. It is the top of record, the one that
+HEAD's flow rebuilds (``make`` with its defaults).
 ``top_route_4`` is the top from the tree on ``part_eco_5``'s views with HEAD's flow, routed
 (8,182 s on 13 threads) and finished with ``part_eco_6``'s views; its global-route row is the
 flow's (slow-corner session, input hold at FF), its finish row the finish report's hold at FF

@@ -7,9 +7,9 @@ the result DMA. It is built in ASAP7 at 1.0 GHz as eight hardened partitions (`t
 with eight 256x64 buffer banks and four 256x128 retained-list macros) around a top level
 (`tns_top`) with the ingress, four spine nodes, the egress, a 1149.1 TAP and March C- BIST.
 
-![Routed top](runs/tns_top_eco2_routed.png)
+![Routed top](runs/tns_top_eco3_routed.png)
 
-The routed top (`top_eco_2`) with the partitions (`part_eco_7`) merged, from its GDS without
+The routed top (`top_eco_3`) with the partitions (`part_eco_7`) merged, from its GDS without
 the M8 and M9 supply mesh: eight partitions around the spine, the top's wiring in the spine up
 to M7.
 
@@ -39,17 +39,17 @@ and their table is `runs/README.rst`.
 | Partition drc, LVS, routing, equivalence, crossings | clean | clean | `part_eco_7`, sign-off |
 | Partition IR drop | at most 0.6% | 0.26% (`part_route_2`: 0.83% / 0.78%) | `part_eco_7`, sign-off |
 | Partition register skew (own check) | at most 115 ps | 108.5 ps SS, 85.2 ps typical (`part_eco_5`: 115.3 ps SS) | `part_eco_7`, `scripts/layout_figures.tcl` |
-| Top setup, slow corner | at least 0 | -100.7 ps on 52 endpoints, 45 of them `in_data` into the ingress (`top_route_4`: -84.8 ps) | `top_eco_2`, sign-off (`--only`), `d3a7603` |
-| Top hold | at least 0 | -23.7 ps SS, -25.2 ps TT, -31.6 ps FF on 553 endpoints, all but three `in_data` into the ingress; output hold met (`top_route_4`: -49.3 ps FF on 716) | `top_eco_2`, sign-off (`--only`) |
-| Top port registers from the mean, clock-pin slew | at most 50 ps, 60 ps at typical | 37.0 ps (FF), 55.7 ps: met in every mode and corner (`top_route_4`: 60.2 ps SS) | `top_eco_2`, sign-off (`--only clocks`) |
-| Top slew | at most 0.32 ns | 12 pins over at SS, worst 0.399 ns (`top_route_4`: 201 pins) | `top_eco_2`, sign-off (`--only`) |
-| Top register skew and insertion (own check) | at most 115 ps and 1,000 ps | 143.7 ps and 1,016.3 ps at SS, `u_part7` 68.7 ps from the mean (limit 50) (`top_route_4`: 164.5 ps, 1,042.6 ps) | `top_eco_2` with `part_eco_7`, `scripts/layout_figures.tcl` |
-| Top scan chains (own check) | shift through all 36 chains | passes, every lockup DLLx1 | `top_route_4` with `part_eco_7`, `scripts/scan_shift_sim.sh` |
-| Top IR drop, bumps as sources | at most 1.8% | 1.88% VDD (at `u_part7`), 1.70% VSS (`top_route_3`: 1.74% / 1.64%) | `top_eco_2`, sign-off (`--only ir`) |
+| Top setup, slow corner | at least 0 | -78.2 ps on 45 endpoints, all `in_data` through the ingress hash (`top_eco_2`: -100.7 ps on 52) | `top_eco_3`, sign-off (`--only`), `081c1f1` |
+| Top hold | at least 0 | -41.7 ps SS (12 endpoints), -37.1 ps TT (20), -38.0 ps FF (25), all `in_data` into the ingress hash bits; output hold met (`top_eco_2`: -31.6 ps FF on 553) | `top_eco_3`, sign-off (`--only`) |
+| Top port registers from the mean, clock-pin slew | at most 50 ps, 60 ps at typical | 37.0 ps (FF), 55.7 ps: met in every mode and corner (`top_route_4`: 60.2 ps SS); not run on `top_eco_3` | `top_eco_2`, sign-off (`--only clocks`) |
+| Top slew | at most 0.32 ns | 5 pins over at SS, worst 0.421 ns (`top_eco_2`: 12 pins, 0.399 ns) | `top_eco_3`, sign-off (`--only`) |
+| Top register skew and insertion (own check) | at most 115 ps and 1,000 ps | 152.8 ps and 1,028.8 ps at SS, `u_part7` 67.6 ps from the mean (limit 50) (`top_eco_2`: 143.7 ps, 1,016.3 ps) | `top_eco_3` with `part_eco_7`, `scripts/layout_figures.tcl` |
+| Top scan chains (own check) | shift through all 36 chains | passes, every lockup DLLx1 | `top_eco_3` with `part_eco_7`, `scripts/scan_shift_sim.sh` |
+| Top IR drop, bumps as sources | at most 1.8% | 1.32% VDD, 1.19% VSS with the M8 and M9 straps widened to 3.2 um (`top_eco_2`: 1.88% / 1.70%) | `top_eco_3`, sign-off (`--only ir`) |
 | Top DRC, LVS | clean | clean | `top_route_2`, sign-off |
 | Top die | at most 369,000 um2 | 364,418 (`top_route_2`); 368,526 (374.976 x 982.800 um) with the new partition and a 47.5 um spine | `top_place_6` floorplan |
-| SLVT share | at most 35% of cells | 23.8% (partition, final), 4.8% (top) | `part_eco_7`, `top_route_3` |
-| Flat timing, all 10 mode and corner sessions | setup and hold at least 0 | func: setup -285.2 ps SS (79 endpoints, top into `u_part3` over a 9.7 kohm M3 run where sign-off reads -45.9 ps), hold -23.7 ps SS and -31.6 ps FF (`in_data`, as sign-off); 2 of 10 sessions run (`top_route_4`: 7 of 10, hold -69.0 ps FF partition to top) | `top_eco_2` with `part_eco_7`, `scripts/flat_timing.sh` |
+| SLVT share | at most 35% of cells | 23.8% (partition, final), 3.4% (top) | `part_eco_7`, `top_eco_3` |
+| Flat timing, all 10 mode and corner sessions | setup and hold at least 0 | func: setup -280.7 ps SS (73 endpoints, top into `u_part3`'s request registers over a 9.7 kohm segment of `req_id[106]`, where sign-off with the partition's models passes), hold -41.7 ps SS and -38.0 ps FF (the ingress hash bits, as sign-off); see `runs/top_eco_3.rst` for the sessions run | `top_eco_3` with `part_eco_7`, `scripts/flat_timing.sh` |
 
 Coverage of the RTL by the benches is 100% of lines at both levels and 99.3% (partition) and
 99.2% (top) of branches, measured by `signoff`'s coverage check, which CI runs.
@@ -133,9 +133,10 @@ the route is still needed (`runs/part_fold_1.rst`). It has not been routed.
 
 ### Top
 
-The top of record is `top_eco_2`: the top's ECO (`make TOP_ECO=1 eco-top final-top gds`) on
-`top_route_4`'s routed database, routed to 0 violations and finished with `part_eco_7`'s views
-and GDS, not signed off (`runs/top_eco_2.rst`, described at the end of this section).
+The top of record is `top_eco_3`: the top's ECO (`make eco-top final-top gds`, `TOP_ECO=1` being
+the default) on `top_route_4`'s routed database, routed to 0 violations and finished with
+`part_eco_7`'s views and GDS, not signed off (`runs/top_eco_3.rst`, described at the end of this
+section). `top_eco_2` came before it from an older ECO flow (`runs/top_eco_2.rst`).
 `top_route_4` is HEAD's top flow from the tree on `part_eco_5`'s views, routed to 0 violations
 (8,182 s on 13 threads) and finished with `part_eco_6`'s views and GDS (the same abstract)
 (`runs/top_route_4.rst`). `top_route_2` and
@@ -206,11 +207,37 @@ see. A threshold-voltage step for the routed top (`make TOP_ECO=2 vt-top`,
 phase sped up hold buffers on input paths, whose hold it leaves out. A trial of the ECO steps
 with no credit (`TOP_ECO_PLAIN_COMMON_SHARE=0`, no route) stopped in its fast-corner hold step
 with RSZ-3009, its output hold stuck at -29.6 ps, where sign-off passes `top_eco_2`'s outputs
-(+43.0 ps at FF). Next for the top: the ECO's input delays without the credit (outputs to be
-settled), its input hold buffers on the `skid` branches, its steps and route again (about four
-hours), then sign-off with drc, flat timing, its views and
-the hand-off; the own layout figures (skew 143.7 ps, `u_part7` 68.7 ps from the mean) need the
-top's tree itself changed.
+(+43.0 ps at FF).
+
+`top_eco_3` (`runs/top_eco_3.rst`) changes the ECO on those findings. Its plain input delays
+count from sign-off's own reference register (its late arrival at SS, its early one at FF) with
+no credit (`TOP_ECO_PLAIN_INPUT_REFERENCE`); a new step after the setup step mends input hold
+at FF at each short endpoint, or at the nearest pin on its short branch that setup at SS allows,
+with BUFx2 chains (`flow/common/endpoint_hold.tcl`, both corners loaded, hold read at FF and
+setup at SS); the fast-corner hold step that follows takes the outputs alone, so that no hold
+buffer lands on an input stem or on a net into a partition without setup at SS in view; the
+slew repair aims 25% under the limit; and the finish widens the M8 and M9 supply straps from
+1.6 to 3.2 um (no signal runs above M7). The slow-corner hold step stopped in its incremental
+global route with GRT-0183 (heap underflow) on its first buffer's net and is left out
+(`TOP_ECO_HOLD_SLOW=0`). The route took 8,328 s on 14 threads to no violation. Sign-off
+(`--only slack,electrical,levels` and `ir`): setup -100.7 to -78.2 ps (52 to 45 endpoints, now
+all on the ingress hash), hold at FF -31.6 ps on 553 endpoints to -38.0 ps on 25 (all on the
+hash bits; -41.7 ps on 12 at SS), no miss into the partitions, output hold met, slew 12 to 5
+pins (worst 0.421 ns), levels passes, IR on VDD 1.88% to 1.32%. The clocks check was not run on
+it. Own checks: scan shift through all 36 chains passes, SLVT 3.4%, the layout figures fail
+as before (skew 152.8 ps, insertion 1,028.8 ps, `u_part7` 67.6 ps from the mean at SS), flat
+timing in `func` misses setup into `u_part3`'s request registers (-280.7 ps at SS, over a
+9,651 ohm segment of the top net `req_id[106]` that both extractions give, where sign-off with
+the partition's models passes) and hold as sign-off.
+
+What is left at the top is, first, the ingress hash: the 11-bit multiply-add of each lane's
+group bits between `in_data` and the ingress registers has a long path that misses setup at SS
+and short paths that miss hold into the same registers, which no repair or hold buffer can
+mend together. Its logic has to become shorter (a carry-save multiply with a parallel-prefix
+final adder, checked for equivalence) or move behind the input registers, an RTL change of the
+top with a design review and the top's layout again. Then the five slew pins, the own layout
+figures (the top's tree), the flat timing difference at the partitions' request pins, and the
+full sign-off run with drc and the clocks check.
 
 Open items, each with its figure, are in `signoff/pending`.
 
@@ -249,12 +276,12 @@ make eco3-part       # third ECO round: useful skew by clock gate, repair, input
 make eco4-part       # fourth ECO round on the third's routed database: the same steps, wider margins, kept wires
 make fold-part       # folded flow (PART_FOLD=1): edits after the tree, route, one kept-wire ECO round
 make vt-part         # hold by threshold voltage alone on the fourth round's routed database (finish with PART_ECO=5)
-make TOP_ECO=1 eco-top  # top ECO on its routed database: port-register clocks, slew, hold, setup, input and output hold, kept-wire route
-make final-part      # fill, final database, GDS, routed picture (PART_ECO=1 to 5 or F: from a round or the Vt step)
+make eco-top         # top ECO on its routed database: port-register clocks, slew, hold, setup, input hold at the endpoints, output hold, route
+make final-part      # fill, final database, GDS, routed picture (PART_ECO=1 to 5 or F: from a round or the Vt step; 5 by default)
 make views-part      # partition LEF and Liberty per corner, one corner a session
 make place-top       # top: synthesis, floorplan, placement of the eight partitions
 make runs/tns_top_pins.png runs/tns_part_pins.png   # pin plan pictures of both floorplans
-make cts-top route-top final-top gds   # top trunk and trees, routing, finish, GDS, picture
+make cts-top route-top final-top gds   # top trunk and trees, routing, ECO (TOP_ECO=1, the default), finish, GDS, picture
 make views-top       # top LEF and Liberty per corner for chip integration
 make -k signoff      # signoff's full run at both levels, then make own-checks
 make -k own-checks   # scan shift, BIST from the TAP, four-state reset, layout figures, SLVT
