@@ -258,8 +258,8 @@ Own layout check, top                    register skew 152.8 ps at SS against 11
                                          the mean against 50 ps
 Own flat timing                          func: setup -280.7 ps at SS (top into ``u_part3`` over a     ``top_eco_3`` with
                                          9.7 kohm segment of ``req_id[106]``), hold -41.7 ps SS and   ``part_eco_7``
-                                         -38.0 ps FF (the hash bits); other sessions in the run
-                                         record
+                                         -38.0 ps FF (the hash bits); 6 of 10 sessions run, bist
+                                         and tap not
 ======================================== ============================================================ ======================
 
 Besides these, the top of record still lacks a full sign-off run with drc, the clocks check

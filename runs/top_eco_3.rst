@@ -210,7 +210,15 @@ On the finished database with ``part_eco_7`` (``scripts/layout_figures.tcl``,
                                                           ``u_part3/req_id_q[10]``; hold the hash
                                                           bits
   func    FF      +74.4 ps   0        -38.0 ps   35       hold ``in_data[69]`` into ``skid[74]``
+  shift   SS      +175.5 ps  0        +33.3 ps   0        passes
+  shift   FF      +451.0 ps  0        -2.6 ps    1        hold ``u_dispatch.lane_slot[31]`` into
+                                                          ``u_node0.g_side[1].u_queue.credit_back``
+  capture SS      -280.7 ps  73       -41.7 ps   57       as func; partition-to-top hold -19.8 ps
+  capture FF      +74.4 ps   0        -38.0 ps   35       as func; partition-to-top hold -6.4 ps
   ======= ======= ========== ======== ========== ======== ========================================
+
+  Six of the ten sessions ran (func, shift and capture, a second batch of four beside the
+  sign-off clocks check and CI); bist and tap were not run for time.
 
   The worst setup path runs from the top's INVx3 onto ``req_id[106]`` into ``u_part3``, whose
   stage to the partition's first hold buffer takes 701.4 ps at SS: the top net carries one
@@ -218,5 +226,7 @@ On the finished database with ``part_eco_7`` (``scripts/layout_figures.tcl``,
   (the same net in ``top_eco_2``), while sign-off, with the partition's timing model, passes
   the endpoint. Why the two readings differ so much was not traced; the segment itself, 9.7 kohm
   on a net whose other segments are 17 to 434 ohm, looks like a wire on a thin layer or a
-  badly extracted shape, and was not looked at in the layout. The other sessions are listed
-  below as far as they ran.
+  badly extracted shape, and was not looked at in the layout. In capture mode flat timing also
+  reads partition-to-top hold misses (-19.8 ps at SS, -6.4 ps at FF) that sign-off, with the
+  partition's timing models, does not show (the models read a partition output's hold later
+  than flat timing, ``runs/top_eco_2.rst``), and in shift mode one top path at -2.6 ps at FF.

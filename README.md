@@ -49,7 +49,7 @@ and their table is `runs/README.rst`.
 | Top DRC, LVS | clean | clean | `top_route_2`, sign-off |
 | Top die | at most 369,000 um2 | 364,418 (`top_route_2`); 368,526 (374.976 x 982.800 um) with the new partition and a 47.5 um spine | `top_place_6` floorplan |
 | SLVT share | at most 35% of cells | 23.8% (partition, final), 3.4% (top) | `part_eco_7`, `top_eco_3` |
-| Flat timing, all 10 mode and corner sessions | setup and hold at least 0 | func: setup -280.7 ps SS (73 endpoints, top into `u_part3`'s request registers over a 9.7 kohm segment of `req_id[106]`, where sign-off with the partition's models passes), hold -41.7 ps SS and -38.0 ps FF (the ingress hash bits, as sign-off); see `runs/top_eco_3.rst` for the sessions run | `top_eco_3` with `part_eco_7`, `scripts/flat_timing.sh` |
+| Flat timing, all 10 mode and corner sessions | setup and hold at least 0 | func: setup -280.7 ps SS (73 endpoints, top into `u_part3`'s request registers over a 9.7 kohm segment of `req_id[106]`, where sign-off with the partition's models passes), hold -41.7 ps SS and -38.0 ps FF (the ingress hash bits, as sign-off); capture the same, shift -2.6 ps hold at FF on one path; 6 of 10 sessions run (bist, tap not run) | `top_eco_3` with `part_eco_7`, `scripts/flat_timing.sh` |
 
 Coverage of the RTL by the benches is 100% of lines at both levels and 99.3% (partition) and
 99.2% (top) of branches, measured by `signoff`'s coverage check, which CI runs.
