@@ -262,8 +262,7 @@ Own flat timing                          func: setup -280.7 ps at SS (top into `
                                          and tap not
 ======================================== ============================================================ ======================
 
-Besides these, the top of record still lacks a full sign-off run with drc, the clocks check
-(it passed on ``top_eco_2``, whose tree is the same), part of the flat timing sessions, and its
-views; the generated tables on
+Besides these, the top of record still lacks a full sign-off run with drc, part of the flat
+timing sessions, and its views; the generated tables on
 this page come from older runs (see the top of this page); and the IDCODE's manufacturer field
 is to be set.

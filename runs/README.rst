@@ -109,7 +109,8 @@ SS) too well; slew 12 pins at SS; the clocks check passes (``--only clocks``); I
 the endpoints, the fast-corner hold step kept to the outputs, a 25% slew margin and wider M8 and
 M9 straps in the finish (8,328 s route on 14 threads, no violation); figures sign-off's
 (``--only slack,electrical,levels``): every setup and hold miss left is on the ingress hash
-(setup 45 endpoints, hold 25 at FF); slew 5 pins at SS. It is the top of record, the one that
+(setup 45 endpoints, hold 25 at FF); slew 5 pins at SS; the clocks check passes; IR 1.32% VDD,
+1.19% VSS. It is the top of record, the one that
 HEAD's flow rebuilds (``make`` with its defaults).
 ``top_route_4`` is the top from the tree on ``part_eco_5``'s views with HEAD's flow, routed
 (8,182 s on 13 threads) and finished with ``part_eco_6``'s views; its global-route row is the

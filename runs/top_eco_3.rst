@@ -186,6 +186,12 @@ against 1.8%, the same figures as the trial on ``top_eco_2``'s database; with th
 0.26% the two levels add to 1.58% against 2.4%. The ``tns_top:ir`` row of ``signoff/pending``
 is removed.
 
+``signoff run ... -j 4 --only clocks`` (build/signoff/top_eco3_clocks, 4,312 s, beside the other
+runs): passes, 31 of 31 items. Port registers from the mean 30.9 ps at SS, 34.1 ps at TT, 36.9
+ps at FF against 50 (worst ``u_egress.out_valid``), clock-pin slew at typical 55.6 ps against
+60 (0 of 7,868 pins over, 8,014 in bist and tap), ``tck`` port registers within 118.0 ps
+against 1 ns.
+
 Own checks
 ----------
 

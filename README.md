@@ -41,7 +41,7 @@ and their table is `runs/README.rst`.
 | Partition register skew (own check) | at most 115 ps | 108.5 ps SS, 85.2 ps typical (`part_eco_5`: 115.3 ps SS) | `part_eco_7`, `scripts/layout_figures.tcl` |
 | Top setup, slow corner | at least 0 | -78.2 ps on 45 endpoints, all `in_data` through the ingress hash (`top_eco_2`: -100.7 ps on 52) | `top_eco_3`, sign-off (`--only`), `081c1f1` |
 | Top hold | at least 0 | -41.7 ps SS (12 endpoints), -37.1 ps TT (20), -38.0 ps FF (25), all `in_data` into the ingress hash bits; output hold met (`top_eco_2`: -31.6 ps FF on 553) | `top_eco_3`, sign-off (`--only`) |
-| Top port registers from the mean, clock-pin slew | at most 50 ps, 60 ps at typical | 37.0 ps (FF), 55.7 ps: met in every mode and corner (`top_route_4`: 60.2 ps SS); not run on `top_eco_3` | `top_eco_2`, sign-off (`--only clocks`) |
+| Top port registers from the mean, clock-pin slew | at most 50 ps, 60 ps at typical | 36.9 ps (FF), 55.6 ps: met in every mode and corner (`top_eco_2`: 37.0 ps, 55.7 ps) | `top_eco_3`, sign-off (`--only clocks`) |
 | Top slew | at most 0.32 ns | 5 pins over at SS, worst 0.421 ns (`top_eco_2`: 12 pins, 0.399 ns) | `top_eco_3`, sign-off (`--only`) |
 | Top register skew and insertion (own check) | at most 115 ps and 1,000 ps | 152.8 ps and 1,028.8 ps at SS, `u_part7` 67.6 ps from the mean (limit 50) (`top_eco_2`: 143.7 ps, 1,016.3 ps) | `top_eco_3` with `part_eco_7`, `scripts/layout_figures.tcl` |
 | Top scan chains (own check) | shift through all 36 chains | passes, every lockup DLLx1 | `top_eco_3` with `part_eco_7`, `scripts/scan_shift_sim.sh` |
@@ -223,8 +223,8 @@ global route with GRT-0183 (heap underflow) on its first buffer's net and is lef
 (`--only slack,electrical,levels` and `ir`): setup -100.7 to -78.2 ps (52 to 45 endpoints, now
 all on the ingress hash), hold at FF -31.6 ps on 553 endpoints to -38.0 ps on 25 (all on the
 hash bits; -41.7 ps on 12 at SS), no miss into the partitions, output hold met, slew 12 to 5
-pins (worst 0.421 ns), levels passes, IR on VDD 1.88% to 1.32%. The clocks check was not run on
-it. Own checks: scan shift through all 36 chains passes, SLVT 3.4%, the layout figures fail
+pins (worst 0.421 ns), levels passes, IR on VDD 1.88% to 1.32%, and the clocks check passes
+(port registers 36.9 ps from the mean at FF, clock-pin slew 55.6 ps at typical). Own checks: scan shift through all 36 chains passes, SLVT 3.4%, the layout figures fail
 as before (skew 152.8 ps, insertion 1,028.8 ps, `u_part7` 67.6 ps from the mean at SS), flat
 timing in `func` misses setup into `u_part3`'s request registers (-280.7 ps at SS, over a
 9,651 ohm segment of the top net `req_id[106]` that both extractions give, where sign-off with
@@ -237,7 +237,7 @@ mend together. Its logic has to become shorter (a carry-save multiply with a par
 final adder, checked for equivalence) or move behind the input registers, an RTL change of the
 top with a design review and the top's layout again. Then the five slew pins, the own layout
 figures (the top's tree), the flat timing difference at the partitions' request pins, and the
-full sign-off run with drc and the clocks check.
+full sign-off run with drc.
 
 Open items, each with its figure, are in `signoff/pending`.
 
