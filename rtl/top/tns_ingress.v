@@ -23,10 +23,12 @@ module tns_ingress (
   genvar lane;
   generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
-      wire [10:0] group = in_data[128*lane+74:128*lane+64];
-      // times 1265, written as 1 + 256 + 1024 - 16 to keep the adder tree short
-      wire [10:0] mixed = group + {group[2:0], 8'd0} + {group[0], 10'd0} - {group[6:0], 4'd0};
-      wire [10:0] hashed = mixed ^ {6'd0, mixed[10:6]};
+      wire [10:0] hashed;
+
+      tns_group_hash u_hash (
+        .group  (in_data[128*lane+74:128*lane+64]),
+        .hashed (hashed)
+      );
 
       assign lanes[77*lane+76:77*lane] = {in_data[128*lane+127:128*lane+126], hashed, in_data[128*lane+63:128*lane]};
     end
