@@ -24,6 +24,7 @@
     "rtl/top/tns_chain_merge.v",
     "rtl/top/tns_dispatch.v",
     "rtl/top/tns_egress.v",
+    "rtl/top/tns_group_hash.v",
     "rtl/top/tns_ingress.v",
     "rtl/top/tns_node.v",
     "rtl/top/tns_req_queue.v",

@@ -8,10 +8,10 @@ LAYOUT_CORNERS := slow typical
 
 .PHONY: own-checks coverage check-chains check-scan-part check-scan-top check-scan-damaged check-bist-program \
         check-bist check-bist-fault check-xprop check-layout-part check-layout-top check-vt-part check-vt-top \
-        check-merge-equiv check-counts-equiv
+        check-merge-equiv check-counts-equiv check-ingress-equiv
 
 own-checks: check-scan-part check-scan-top check-bist check-bist-fault check-xprop check-layout-part \
-            check-layout-top check-vt-part check-vt-top check-merge-equiv check-counts-equiv
+            check-layout-top check-vt-part check-vt-top check-merge-equiv check-counts-equiv check-ingress-equiv
 
 # The partition's merge unit and count arrays against the RTL before their change; the
 # counts proof takes up to half an hour
@@ -20,6 +20,10 @@ check-merge-equiv:
 
 check-counts-equiv:
 	scripts/counts_equiv.sh $(CHECKS)/counts_equiv
+
+# The top's ingress against its RTL before the hash became a prefix adder
+check-ingress-equiv:
+	scripts/ingress_equiv.sh $(CHECKS)/ingress_equiv
 
 # Chain descriptions for the test program; the top's follows each chain through the partition's
 check-chains: $(CHECK_PART_DB) $(CHECK_TOP_DB)

@@ -37,6 +37,7 @@ flow_pid=$!
 
 step model python3 -m pytest -q tests
 step merge_equiv scripts/merge_equiv.sh build/ci/merge_equiv
+step ingress_equiv scripts/ingress_equiv.sh build/ci/ingress_equiv
 step part_function signoff run signoff/tns_part.toml -j 4 \
   --only lock,design,bench,mutants,coverage --out build/ci/part_function
 step top_function signoff run signoff/tns_top.toml -j 4 \
