@@ -10,6 +10,10 @@ read_verilog $build/1_synth.v
 link_design tns_top
 source $flow_dir/common/design_setup.tcl
 
+# The group hash's kept nets reach the netlist whether or not the mapped logic reads them
+# (16 of them a lane, 64 cells with nothing to drive, some on in_data nets)
+eliminate_dead_logic
+
 source $flow_dir/common/scan_swap.tcl
 
 # Die: two partition columns and the spine, four partitions high

@@ -8,14 +8,16 @@
 // four bits of mixed are the group's own, so only the upper seven bits are added:
 //   mixed[10:4] = group[10:4] + (group[2:0] << 4) + (group[0] << 6) - group[6:0]  (mod 128)
 // with -group[6:0] = ~group[6:0] + 1. Synthesis sees slack here (it does not know the input
-// delay) and would rebuild the adder as a ripple chain, so each level is kept.
+// delay) and would rebuild the adder as a ripple chain. The kept nets steer it towards the
+// shallow form, though the mapped logic does not pass through every one of them; the top's
+// floorplan removes the cells left with no load.
 module tns_group_hash (
   input  wire [10:0] group,
   output wire [10:0] hashed
 );
 
-  // Carry-save row: bits 4 and 5 add three operands each, in a full adder whose carry moves
-  // up one bit. Bit 4 then has a single operand, so it never generates a carry.
+  // Carry-save row: row bits 4 and 5 (mixed[8] and mixed[9]) add three operands each, in a full
+  // adder whose carry moves up one bit.
   (* keep *) wire carry_5;
   (* keep *) wire carry_6;
 
@@ -45,12 +47,12 @@ module tns_group_hash (
   assign pair_2_8 = group[2] ^ group[8];
   assign pair_0_4 = group[0] ^ ~group[4];
 
-  // Propagate and generate of the two rows; the carry-in of one lets bit 0 generate when
-  // either row has a one there
-  (* keep *) wire [6:0] propagate;
-  (* keep *) wire [5:1] generate_bit;
+  // Propagate and generate of the two rows. Bit 0 only sends its carry, and with the carry-in
+  // of one it does so when either row has a one there. Bit 4 never generates.
+  (* keep *) wire [6:1] propagate;
+  (* keep *) wire [3:1] generate_bit;
+  (* keep *) wire       generate_5;
 
-  assign propagate[0] = group[4] ^ ~group[0];
   assign propagate[1] = group[5] ^ ~group[1];
   assign propagate[2] = group[6] ^ ~group[2];
   assign propagate[3] = group[7] ^ ~group[3];
@@ -61,8 +63,7 @@ module tns_group_hash (
   assign generate_bit[1] = group[5] & ~group[1];
   assign generate_bit[2] = group[6] & ~group[2];
   assign generate_bit[3] = group[7] & ~group[3];
-  assign generate_bit[4] = 1'b0;
-  assign generate_bit[5] = (group[9] ^ group[1] ^ ~group[5]) & carry_5;
+  assign generate_5 = (group[9] ^ group[1] ^ ~group[5]) & carry_5;
 
   // Carries into each bit, Sklansky prefix in three levels
   (* keep *) wire [6:1] carry;
@@ -80,7 +81,7 @@ module tns_group_hash (
   assign carry[4] = generate_32 | (propagate_32 & carry[2]);
 
   assign carry[5] = propagate[4] & carry[4];
-  assign carry[6] = generate_bit[5] | (propagate_54 & carry[4]);
+  assign carry[6] = generate_5 | (propagate_54 & carry[4]);
 
   // Each output bit is an early xor of group bits with one carry last. The low five take the
   // shifted bit in the early term: hashed[i] = mixed[i] ^ mixed[i+6].
