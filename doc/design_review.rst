@@ -252,3 +252,63 @@ findings, and rows 22 to 29 group the cases it worked without a fault.
      - none
      - n/a
      - chain description of the next routed partition (``check-chains``).
+
+Review of the ingress hash
+--------------------------
+
+The top's ingress hash was rewritten after ``top_eco_3`` (``rtl/top/tns_group_hash.v``), with
+the same function, because its multiply on the input path missed setup at the slow corner. The
+change was read against the requirements and the plan by a reviewer who had no part in it. It
+worked all 2,048 groups by simulation and by SAT proof, checked the egress inverse and the
+model, re-created the top's synthesis to count logic levels and dead cells, and ran the
+four-state reset simulation. Rows 30 to 34 are its findings, and row 35 groups the cases it
+worked without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - The first commit of the new module left it out of ``design.json``, so every check that
+       builds from that list (sign-off's design, bench, coverage and mutants) could not
+       elaborate the top at that commit.
+     - medium
+     - The file is in the list from the next commit on.
+     - sign-off ``--only lock,design,bench,mutants,coverage`` on the top.
+   * - 31
+     - The kept nets reach the netlist whether or not the mapped logic reads them: 16 a lane,
+       64 cells with no load, 20 of them XNORs, some on ``in_data`` nets of the worst path.
+     - low
+     - The top's floorplan runs ``eliminate_dead_logic`` (64 cells removed).
+     - the top's floorplan log.
+   * - 32
+     - ``verilator -Wall`` reported bits of ``propagate`` and ``generate_bit`` that nothing
+       reads.
+     - low
+     - Those bits are gone.
+     - ``verilator --lint-only -Wall`` on the module.
+   * - 33
+     - The comment said that every level is kept through synthesis. The mapped logic does
+       not pass through every kept net.
+     - low
+     - Comment corrected.
+     - n/a
+   * - 34
+     - A change note gave the old worst path as 16 cells. The synthesized netlist has 12 on it,
+       and the routed one 15, three of them buffers.
+     - low
+     - Records quote 12 after synthesis and 15 after routing.
+     - ``runs/top_route_5.rst``.
+   * - 35
+     - All 2,048 groups through the old expression, the new module and the formula in
+       :doc:`interface`, the egress inverse of each, the model's mapping, an unknown on each
+       group bit (the new hash never gives a wrong known bit), the four-state reset simulation,
+       and the register count (8,010 flip-flops, none added).
+     - none
+     - n/a
+     - ``scripts/ingress_equiv.sh``; ``scripts/xprop_sim.sh``; ``tests/test_model.py``.

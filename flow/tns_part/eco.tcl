@@ -318,9 +318,15 @@ if { $step in {edits repair port_hold setup_corner input_hold} } {
     # They have a session of their own: any resizer command after such edits stops with
     # EST-0104 (inconsistent parasitics), which estimate_parasitics does not mend.
     # ECO_EDITS ports (the first round) or skew (useful skew by clock gate, a later round)
-    # port_skew (the top): the port registers' clocks alone
+    # port_skew (the top): the node taps levelled (ECO_TAP_BALANCE_PS above zero), then the port
+    # registers' clocks
     if { [env_or ECO_EDITS ports] eq "port_skew" } {
-      set port_edits [fix_port_skew clk slow [env_or ECO_PORT_SKEW_PS 40] 3]
+      set port_edits {}
+      if { [env_or ECO_TAP_BALANCE_PS 0] > 0 } {
+        source $flow_dir/common/tap_balance.tcl
+        set port_edits [balance_taps clk slow $::env(ECO_TAP_BALANCE_PS) 2]
+      }
+      lappend port_edits {*}[fix_port_skew clk slow [env_or ECO_PORT_SKEW_PS 40] 3]
     } elseif { [env_or ECO_EDITS ports] eq "skew" } {
       set port_edits [skew_clock_gates [env_or ECO_SKEW_GATES "u_merge.*"] [env_or ECO_SKEW_BELOW_PS 30] \
         [env_or ECO_SKEW_MIN_GAIN_PS 3] eco_skew_gate]

@@ -174,18 +174,22 @@ TOP_ECO_ENV = LEVEL=tns_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_FLOW_SDC) PART_LIB_S
   ECO_PART_EARLY_DERATE=$(TOP_ECO_PART_EARLY_DERATE) ECO_PLAIN_COMMON_SHARE=$(TOP_ECO_PLAIN_COMMON_SHARE) \
   ECO_PLAIN_INPUT_REFERENCE=$(TOP_ECO_PLAIN_INPUT_REFERENCE)
 TOP_ECO_INPUTS = $(TOP_STAGE_INPUTS) flow/tns_part/eco.tcl flow/common/spef_merge.py flow/common/eco_fixes.tcl flow/common/port_delays.tcl \
-  flow/common/extract.tcl flow/common/libraries_corner.tcl flow/common/hold_scope.tcl flow/common/endpoint_hold.tcl
+  flow/common/extract.tcl flow/common/libraries_corner.tcl flow/common/hold_scope.tcl flow/common/endpoint_hold.tcl \
+  flow/common/tap_balance.tcl
 .PHONY: eco-top
 eco-top: $(TOP)/5_3_eco.odb
 
+# Node taps levelled at SS when a node's partition clock pins arrive over this many ps early
+# (flow/common/tap_balance.tcl; 0 leaves them)
+TOP_ECO_TAP_BALANCE_PS ?= 15
 $(TOP)/stamps/eco_edits: $(TOP)/5_2_route.odb FORCE
 	@$(STAMP) $@ $(TOP)/5_2_route.odb $(TOP_ECO_INPUTS) SKEW=$(TOP_ECO_PORT_SKEW_PS) SHARE=$(TOP_ECO_PLAIN_COMMON_SHARE) \
-	  REFERENCE=$(TOP_ECO_PLAIN_INPUT_REFERENCE)
+	  REFERENCE=$(TOP_ECO_PLAIN_INPUT_REFERENCE) TAPS=$(TOP_ECO_TAP_BALANCE_PS)
 
 $(TOP)/5_3_edits.odb: $(TOP)/stamps/eco_edits
 	DB=$(TOP)/5_2_route.odb SPEF=$(TOP)/5_3_edits.spef $(RUN) 5_3_edits_rcx $(TOP)/logs/5_3_edits_rcx.log \
 	  $(OPENROAD) flow/common/extract.tcl
-	$(TOP_ECO_ENV) ECO_STEP=edits ECO_EDITS=port_skew ECO_PORT_SKEW_PS=$(TOP_ECO_PORT_SKEW_PS) \
+	$(TOP_ECO_ENV) ECO_STEP=edits ECO_EDITS=port_skew ECO_PORT_SKEW_PS=$(TOP_ECO_PORT_SKEW_PS) ECO_TAP_BALANCE_PS=$(TOP_ECO_TAP_BALANCE_PS) \
 	  ECO_SPEF=$(TOP)/5_3_edits.spef ECO_DB_IN=$(TOP)/5_2_route.odb ECO_DB_OUT=$@ \
 	  $(RUN) 5_3_edits $(TOP)/logs/5_3_edits.log $(OPENROAD) flow/tns_part/eco.tcl
 
