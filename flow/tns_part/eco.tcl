@@ -262,16 +262,38 @@ if { $step in {edits repair port_hold setup_corner input_hold} } {
   # global route reached 5 of the 6 pins of net6593 and 1 of the 2 of net10500 (both into
   # _80640_, resized in the third round; EST-0026), and repair_design stopped on them
   # (RSZ-0074); taking their wires off first did not change that
-  foreach name [env_or ECO_KEEP_NETS ""] {
+  proc eco_keep_net { name } {
     set nets [get_nets -quiet $name]
     if { [llength $nets] != 1 } {
-      error "eco: no net $name (ECO_KEEP_NETS)"
+      error "eco: no net $name to leave alone"
     }
     set_dont_touch $nets
     # and the cells on them: the top's setup repair resized a load of one such net and then
     # stopped when it undid the move (ODB-0372, a pin of a dont_touch net disconnected)
     set_dont_touch [get_cells -of_objects [get_pins -of_objects $nets]]
     puts "eco: repairs leave $name and its cells alone"
+  }
+  foreach name [env_or ECO_KEEP_NETS ""] {
+    eco_keep_net $name
+  }
+
+  # Such nets differ from one routed database to the next (net8394 on top_route_5), so a net
+  # that stops repair_design with RSZ-0074 is left alone too and the repair runs again
+  proc eco_repair_design { margin } {
+    for { set attempt 0 } { $attempt < 20 } { incr attempt } {
+      utl::redirectStringBegin
+      set failed [catch { repair_design -slew_margin $margin } message]
+      set output [utl::redirectStringEnd]
+      puts -nonewline $output
+      if { !$failed } {
+        return
+      }
+      if { ![regexp {RSZ-0074\][^\n]* net '([^']+)'} $output -> name] } {
+        error $message
+      }
+      eco_keep_net $name
+    }
+    error "eco: repair_design stopped on RSZ-0074 20 times"
   }
 
   # Each instance's master and origin, and each net's pins, to find what the step touched
@@ -339,7 +361,7 @@ if { $step in {edits repair port_hold setup_corner input_hold} } {
     # Electrical repair: slew misses on long nets that no repair saw after routing. Changed
     # nets are estimated from global route, which reads shorter than the routed wires, hence
     # the margin (part_route_4: 92 pins over at sign-off)
-    repair_design -slew_margin [env_or ECO_SLEW_MARGIN_PCT 10]
+    eco_repair_design [env_or ECO_SLEW_MARGIN_PCT 10]
     report_slack "after repair_design"
 
     # Hold, with setup allowed to stay as it is: the request-port registers and the paths

@@ -137,9 +137,10 @@ TOP_ECO_SETUP_MARGIN_PS ?= 20
 TOP_ECO_HOLD_MARGIN_PS ?= 10
 TOP_ECO_PORT_HOLD_MARGIN_PS ?= 15
 TOP_ECO_PORT_SKEW_PS ?= 35
-# Nets that the repairs leave alone: on top_route_4's routed database global route reaches
-# only some of their pins (EST-0026), and repair_design stopped on the first (RSZ-0074)
-TOP_ECO_KEEP_NETS ?= _32292_ net8976 net20017
+# Nets that the repairs leave alone besides those on which repair_design stops (RSZ-0074, a
+# global route that misses a pin), which the ECO finds itself: on top_route_4's routed database
+# _32292_, net8976 and net20017, on top_route_5's net8394
+TOP_ECO_KEEP_NETS ?=
 # Pins whose nets lose their wires ahead of the kept-wire route: top_eco_1's route stopped in its
 # third pass, after 6,671 s, with DRT-1231 (a pin without access point) on this register of a
 # kept net (runs/top_eco_1.rst), as the partition's fourth round had twice
