@@ -46,6 +46,8 @@ Run                      Stage reached     WNS (ps)  TNS (ns)   Hold     Overflo
 ``top_eco_1``            ECO, global route -43.6     n/a        +7.2     yes      n/a   n/a      n/a
 ``top_eco_2``            GDS, sign-off     -100.7    -2.0       -31.6    0        n/a   51,834   7,414
 ``top_eco_3``            GDS, sign-off     -78.2     -1.1       -38.0    0        n/a   54,822   7,654
+``top_route_5`` (route)  global route      -11.3     -0.0       10.7     0        n/a   50,218   n/a
+``top_route_5``          detailed route    -31.5     n/a        -34.8    0        0     n/a      n/a
 ======================== ================= ========= ========== ======== ======== ===== ======== ===========
 
 Records: :doc:`part_synth_1`, :doc:`part_place_2`, :doc:`top_synth_1`, :doc:`queue_depth`,
@@ -55,7 +57,7 @@ Records: :doc:`part_synth_1`, :doc:`part_place_2`, :doc:`top_synth_1`, :doc:`que
 :doc:`part_cts_trial`, :doc:`part_route_4`, :doc:`top_place_4`, :doc:`top_place_5`,
 :doc:`top_place_6`, :doc:`part_eco_3`, :doc:`top_place_7`, :doc:`part_eco_4`, :doc:`part_eco_5`,
 :doc:`part_fold_1`, :doc:`part_eco_6`, :doc:`top_route_4`, :doc:`part_eco_7`, :doc:`top_eco_1`,
-:doc:`top_eco_2`, :doc:`top_eco_3`.
+:doc:`top_eco_2`, :doc:`top_eco_3`, :doc:`top_route_5`.
 ``part_route_2`` figures are sign-off's, extracted (setup func slow, hold func fast); DRC
 counts the rules that sign-off judges. ``part_route_3`` is the count-gate RTL change with
 repair after the tree, stopped in hold repair (its hold figure is the flow's, with the port
@@ -110,8 +112,12 @@ the endpoints, the fast-corner hold step kept to the outputs, a 25% slew margin 
 M9 straps in the finish (8,328 s route on 14 threads, no violation); figures sign-off's
 (``--only slack,electrical,levels``): every setup and hold miss left is on the ingress hash
 (setup 45 endpoints, hold 25 at FF); slew 5 pins at SS; the clocks check passes; IR 1.32% VDD,
-1.19% VSS. It is the top of record, the one that
-HEAD's flow rebuilds (``make`` with its defaults).
+1.19% VSS. It is the last top signed off in part (``--only``); its RTL came before the
+ingress hash was rewritten, so HEAD's flow no longer rebuilds it.
+``top_route_5`` is the top from synthesis on the rewritten hash with HEAD's flow: its
+global-route row is the flow's (as ``top_route_4``'s), its detailed-route row the ECO edits
+step's reading of the routed database (setup at SS, hold at FF, input delays as sign-off reads
+them), before the ECO's repairs and route. HEAD's flow rebuilds it.
 ``top_route_4`` is the top from the tree on ``part_eco_5``'s views with HEAD's flow, routed
 (8,182 s on 13 threads) and finished with ``part_eco_6``'s views; its global-route row is the
 flow's (slow-corner session, input hold at FF), its finish row the finish report's hold at FF

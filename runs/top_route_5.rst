@@ -84,7 +84,58 @@ mean); it moved 10 drivers, but each move loaded the higher net and slowed the d
 there, and the figures taken without wires on the changed nets could not show a gain, so it is
 not in the flow.
 
+Trial for the next layout: trunk spacing and M3
+-----------------------------------------------
+
+``top_eco_3``'s routed top has 249 nets with over 120 um of M2 and M3; the request nets into
+``u_part3`` carry 290 to 340 um of M3 each (``req_id[106]``: 308 um, the 9,651-ohm segment
+that flat timing stumbles on), and ``top_route_5``'s global route again puts 34% of M3's
+capacity to use against 22% of M5's and 10% of M7's. The trunk buffers sit every 100 um on
+M7, about 43 ps a stage at SS. A trial from ``top_route_5``'s placement (2 threads, beside the
+detailed route, not committed) took the trunk to one BUFx12f every 200 um and the global
+router's M3 reduction from 0.35 to 0.6, through global route with its repair:
+
+================================= ================= =================
+Figure (flow estimates)           ``top_route_5``   trial
+================================= ================= =================
+Trunk stages to node 0            12                7
+Partition pins at the tree stage  562.5 to 575.8 ps 548.7 to 568.6 ps
+(M5 wire estimates)
+The same with M7 wire estimates   450.9 to 459.4 ps 406.6 to 419.5 ps
+Wire on M3, M5, M7 at global      585k, 339k, 65k   382k, 494k, 110k
+route (demand)
+Setup at global route, SS         -57.4 ps          -68.1 ps
+(two-corner session)
+Register clock mean at global     1,009.4 ps        1,000.1 ps
+route
+================================= ================= =================
+
+The routed trunk delay of ``top_eco_3`` lies near the M5 estimate, so the gain of the wider
+spacing is between about 12 and 43 ps; the trial's worst setup paths at global route are the
+lane bus into the queues' slot gates. Neither change is routed yet.
+
 Detailed route
 --------------
 
-Running on 14 threads at this commit; figures follow in the next one.
+9,313 s on 14 threads (the router's own 2 h 31 min, 32.8 GB peak; the trial above ran beside
+it on 2 threads for most of that time), to no violation: 18,497, 2,651, 2,071, 62, 2, 2 and 0
+after each pass (``top_route_4``: 18,418 then 2,613), 721,083 um of wire and 580,967 vias.
+
+ECO steps
+---------
+
+The ECO's steps (``make TOP_ECO=1 build/tns_top/5_3_hold.odb``, 8 threads) on the routed
+database, each on its own extraction. The edits step read the partition pins of nodes 0 to 3
+at 545.8, 541.1, 525.9 and 517.0 ps at SS and put one and two BUFx2 in front of nodes 2 and 3
+(then 545.8, 541.1, 542.5 and 551.4 ps); 16 port registers were over 35 ps from the mean
+before the port-skew edits (worst 86.6 ps) and none after (34.3 ps). At the end of that step,
+with the sign-off reading of the input delays:
+
+================================= ================= =================
+Figure after the edits step       ``top_eco_3``     ``top_route_5``
+================================= ================= =================
+Setup at SS                       -61.5 ps (32      -31.5 ps (13
+                                  endpoints)        endpoints)
+Hold at SS                        -77.0 ps          -59.2 ps
+Hold at FF                        -70.8 ps          -34.8 ps
+================================= ================= =================

@@ -18,7 +18,8 @@ to M7.
 The partition (`tns_part`, run `part_eco_7`) is signed off: its full sign-off run gives
 SIGNOFF PASS. The top (`tns_top`) is **not signed off**, so the design is not, and release 1.0
 has not been made. Figures below name the run that gave them; runs are described in `runs/`
-and their table is `runs/README.rst`.
+and their table is `runs/README.rst`. The top's figures are `top_eco_3`'s, whose RTL came before
+the ingress hash was rewritten; `top_route_5`, on today's RTL, is routed and in its ECO (see Top).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -65,7 +66,7 @@ forwarded so that the count gates take their enables from a register (proved equ
 pipeline had a design review (`doc/design_review.rst`, rows 17 to 29), whose findings were fixed
 in commits `d515799` to `5b54fb0` except row 21 (about 20 kept cells with no load in M5).
 
-The RTL is **frozen** at commit `5b54fb0`. The partition of record (`part_route_4` and its
+The partition's RTL is **frozen** at commit `5b54fb0`; the top's RTL changed after it only in the ingress hash (commits `7b46f33` to `b2cb418`, same function, proved). The partition of record (`part_route_4` and its
 ECO rounds `part_eco_3` to `part_eco_6`) was synthesized from commit `beef037` (RTL unchanged up to `7f56eb5`), whose RTL differs from the frozen one in two places that keep the
 same logic at every register boundary: the fill read's forwarding sits beside the 256-way read
 instead of in front of it, and the fill-write register takes a one-hot group only when a write
@@ -230,14 +231,31 @@ timing in `func` misses setup into `u_part3`'s request registers (-280.7 ps at S
 9,651 ohm segment of the top net `req_id[106]` that both extractions give, where sign-off with
 the partition's models passes) and hold as sign-off.
 
-What is left at the top is, first, the ingress hash: the 11-bit multiply-add of each lane's
-group bits between `in_data` and the ingress registers has a long path that misses setup at SS
-and short paths that miss hold into the same registers, which no repair or hold buffer can
-mend together. Its logic has to become shorter (a carry-save multiply with a parallel-prefix
-final adder, checked for equivalence) or move behind the input registers, an RTL change of the
-top with a design review and the top's layout again. Then the five slew pins, the own layout
-figures (the top's tree), the flat timing difference at the partitions' request pins, and the
-full sign-off run with drc.
+After `top_eco_3` the ingress hash was rewritten with the same function
+(`rtl/top/tns_group_hash.v`): a carry-save row and a three-level prefix adder, each output bit an
+xor of group bits with one carry last, where synthesis had made a ripple chain of 12 cells.
+From a group pin to a beat register it takes 286 ps at SS after synthesis (no wire) against
+359 ps before. The ingress is proved equal to the old one (`scripts/ingress_equiv.sh`, in CI), the
+top's function checks pass, and the change had a design review (`doc/design_review.rst`, rows 30
+to 35, whose findings are fixed). The top's floorplan now removes the cells that the hash's kept
+nets leave with no load.
+
+`top_route_5` (`runs/top_route_5.rst`) is the top from synthesis on that RTL with HEAD's flow and
+`part_eco_7`'s views: setup -57.4 ps at global route in the two-corner session (`top_route_4`:
+-139.5 ps), -11.3 ps after its slow-corner repair, the hash no longer on the worst paths, and a
+detailed route to no violation in 9,313 s on 14 threads. The ECO's edits step now levels the
+node taps first (`flow/common/tap_balance.tcl`): nodes 2 and 3 came 20 and 29 ps early at SS
+after this route (54 and 63 ps on `top_eco_3`, where levelling took the register skew from
+164.5 to 111.3 ps in a trial). After the edits step the ECO read setup -31.5 ps at SS on 13
+endpoints, hold -59.2 ps at SS and -34.8 ps at FF (`top_eco_3` at the same step: -61.5 ps,
+-77.0 ps, -70.8 ps). The repair step then stopped on one net whose global route misses a pin (RSZ-0074, `net8394`); the ECO now leaves such nets alone by itself and runs the repair again.
+
+Since the top's RTL changed, HEAD's flow rebuilds `top_route_5`, not `top_eco_3`; the table
+keeps `top_eco_3`'s sign-off figures until `top_route_5`'s ECO is routed and signed off. What is
+left at the top: that ECO route, finish and sign-off; the layout figures (insertion and the
+partitions' offsets, for which the trial in `runs/top_route_5.rst` widens the trunk spacing);
+long request nets on M3 that flat timing reads where sign-off with the partition's models
+passes; and the full sign-off run with drc.
 
 Open items, each with its figure, are in `signoff/pending`.
 
