@@ -278,9 +278,10 @@ if { $step in {edits repair port_hold setup_corner input_hold} } {
   }
 
   # Such nets differ from one routed database to the next (net8394 on top_route_5), so a net
-  # that stops repair_design with RSZ-0074 is left alone too and the repair runs again
+  # that stops repair_design with RSZ-0074 is left alone too and the repair runs again; so is a
+  # net on which it stops with RSZ-3006 because a load is a cell left alone (top_route_5: net8611)
   proc eco_repair_design { margin } {
-    for { set attempt 0 } { $attempt < 20 } { incr attempt } {
+    for { set attempt 0 } { $attempt < 40 } { incr attempt } {
       utl::redirectStringBegin
       set failed [catch { repair_design -slew_margin $margin } message]
       set output [utl::redirectStringEnd]
@@ -288,12 +289,13 @@ if { $step in {edits repair port_hold setup_corner input_hold} } {
       if { !$failed } {
         return
       }
-      if { ![regexp {RSZ-0074\][^\n]* net '([^']+)'} $output -> name] } {
+      if { ![regexp {RSZ-0074\][^\n]* net '([^']+)'} $output -> name]
+           && ![regexp {RSZ-3006\] Failed to insert buffer before loads for net (\S+)} $output -> name] } {
         error $message
       }
       eco_keep_net $name
     }
-    error "eco: repair_design stopped on RSZ-0074 20 times"
+    error "eco: repair_design stopped 40 times on nets it cannot repair"
   }
 
   # Each instance's master and origin, and each net's pins, to find what the step touched
