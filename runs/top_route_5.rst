@@ -139,3 +139,25 @@ Setup at SS                       -61.5 ps (32      -31.5 ps (13
 Hold at SS                        -77.0 ps          -59.2 ps
 Hold at FF                        -70.8 ps          -34.8 ps
 ================================= ================= =================
+
+The repair step (slew with a 25% margin, then hold with both corners loaded) first stopped on
+nets whose global route misses one of their pins (RSZ-0074: ``net8394``, ``net9553``,
+``_32499_``, ``beat[227]``, ``net18713``, ``_32348_``) and on a net whose load was a cell left
+alone (RSZ-3006, ``net8611``). The fixed list of ``top_route_4``'s net names that the ECO used
+to leave alone named other nets here; the ECO now leaves each such net alone by itself and runs
+the repair again. The step then ran to its end (856 s):
+
+================================= ================= =================
+Figure (flow estimates)           before the step   after its global
+                                                    route
+================================= ================= =================
+Setup at SS                       -46.7 ps (15)     -42.0 ps (22)
+Hold at SS                        -77.4 ps          -13.6 ps
+Hold at FF                        -49.2 ps          -17.5 ps
+Cells new, resized or moved       n/a               1,406
+Nets to route                     n/a               2,698
+================================= ================= =================
+
+The stage runner read the handled stops as errors and removed the step's database; the ECO now
+prints them as handled, and the step runs again. The setup, input hold, output hold steps, the
+ECO route, the finish and sign-off have not run on ``top_route_5``.

@@ -248,7 +248,11 @@ node taps first (`flow/common/tap_balance.tcl`): nodes 2 and 3 came 20 and 29 ps
 after this route (54 and 63 ps on `top_eco_3`, where levelling took the register skew from
 164.5 to 111.3 ps in a trial). After the edits step the ECO read setup -31.5 ps at SS on 13
 endpoints, hold -59.2 ps at SS and -34.8 ps at FF (`top_eco_3` at the same step: -61.5 ps,
--77.0 ps, -70.8 ps). The repair step then stopped on one net whose global route misses a pin (RSZ-0074, `net8394`); the ECO now leaves such nets alone by itself and runs the repair again.
+-77.0 ps, -70.8 ps). The repair step stopped on seven nets that repair_design cannot
+repair (RSZ-0074, a global route that misses a pin, and RSZ-3006), a different set on each routed
+top; the ECO now leaves such nets alone by itself and runs the repair again, after which the
+step read setup -42.0 ps at SS (22 endpoints) and hold -13.6 ps at SS and -17.5 ps at FF. The
+setup, input hold and output hold steps, the ECO route, the finish and sign-off are next.
 
 Since the top's RTL changed, HEAD's flow rebuilds `top_route_5`, not `top_eco_3`; the table
 keeps `top_eco_3`'s sign-off figures until `top_route_5`'s ECO is routed and signed off. What is
