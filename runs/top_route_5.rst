@@ -159,5 +159,6 @@ Nets to route                     n/a               2,698
 ================================= ================= =================
 
 The stage runner read the handled stops as errors and removed the step's database; the ECO now
-prints them as handled, and the step runs again. The setup, input hold, output hold steps, the
-ECO route, the finish and sign-off have not run on ``top_route_5``.
+prints them as handled. The edits and repair steps ran again at ``a6a7662`` (258 s and 744 s on
+8 threads) with the same figures, and their databases are kept. The setup, input hold and
+output hold steps, the ECO route, the finish and sign-off have not run on ``top_route_5``.
