@@ -174,9 +174,11 @@ In functional use ``rst_n`` is asserted asynchronously and released through the 
 synchronizer at the south edge. It must stay low for eight ``clk`` cycles with ``clk``
 running. With ``test_mode`` high the synchronizer is bypassed and ``rst_n`` drives the core
 reset directly, so the tester controls it in capture. The scan shift simulation holds it low
-while shifting, which the scan flip-flops ignore with ``scan_en`` high. ``trst_n`` must be low
-for 20 ns, or the TAP can be reset by five cycles of TMS high. Outside ``bist`` and ``tap`` the
-TAP is held in reset with ``tck`` stopped low.
+while shifting, which the scan flip-flops ignore with ``scan_en`` high. Apart from the reset
+path, and the macro enables while ``scan_en`` is also high, ``test_mode`` changes nothing.
+``trst_n`` must be low for 20 ns at power-up, since the TAP has no power-on reset. After that,
+five cycles of TMS high also reset the TAP. Outside ``bist`` and ``tap`` the TAP is held in
+reset with ``tck`` stopped low.
 
 The IDCODE is ``32'h17E5_1001``. Its manufacturer field (bits 11 to 1) is left at zero and
 must be set to the chip's JEDEC code before tape-out. It is ``IDCODE_VALUE`` in ``tns_tap``.

@@ -118,7 +118,8 @@ those rows target has room for all of them. A packet needs room in all eight
 queues. A beat therefore takes one cycle, plus one for each configuration
 packet in lanes 0 to 2. When one queue lacks room, the whole group of lanes
 waits, rows for other partitions included. Each partition has eight entries in
-its node's queue and six in its own request buffer.
+its node's queue and six in its own request buffer. A flush keeps its
+request-buffer entry until the partition has sent its flush-done entry.
 
 A configuration packet is passed on only after the end-of-flush record of the
 previous packet has been taken at ``out_data``, at the earliest three cycles
@@ -163,9 +164,10 @@ Reset       Minimum low time             Effect
 =========== ============================ =========================================
 ``rst_n``   8 ``clk`` cycles, ``clk``    Every ``clk`` register is cleared: all
             running                      groups and queued rows are discarded, N
-                                         returns to 8 ascending, a running BIST
-                                         stops and the BIST status reads zero.
-                                         The TAP is not affected.
+                                         returns to 8 ascending and a running
+                                         BIST stops. BIST_STATUS reads zero from
+                                         three ``tck`` periods after ``rst_n``
+                                         falls. The TAP is not affected.
 ``trst_n``  20 ns                        The TAP goes to Test-Logic-Reset with
                                          IDCODE selected. The ``clk`` domain is
                                          not affected, and a running BIST goes on.
@@ -181,8 +183,10 @@ Neither reset alone can start BIST. The start request crosses from ``tck`` to
 BIST. The ``clk`` side of that crossing keeps sampling during ``rst_n``, so a
 start pulse that is still high when ``rst_n`` ends is not taken as new. A start
 whose edge leaves the synchronizer while ``rst_n`` is low, or before the fifth
-rising edge of ``clk`` after ``rst_n`` rises, is lost. BIST_STATUS then shows no
-done bits, and the test program starts BIST again.
+rising edge of ``clk`` after ``rst_n`` rises, is lost. A ``trst_n`` that falls
+within one ``clk`` cycle after the rising ``tck`` edge that ends Update-DR of a
+start can cancel that start. BIST_STATUS then shows no done bits, and the test
+program starts BIST again.
 
 TAP
 ---
@@ -210,13 +214,14 @@ BIST
 ----
 
 Writing 1 to BIST_CTRL starts BIST in all eight partitions in the same cycle. A
-partition waits until any flush it has started is finished and its merge
-pipeline is empty, then tests its twelve macros in parallel with March C- over
-a solid and then a checkerboard background. It sets ``done`` when it finishes,
-with a fail bit for each macro that gave a wrong read. All 96 macros finish
-within 20,000 ``clk`` cycles of the start. A partition takes a start only while
-its BIST engine is idle, so a second write of BIST_CTRL during a run does not
-restart a partition that is still waiting or testing.
+partition waits until it has sent the flush-done entry of any flush it has
+started and until its merge pipeline is empty, then tests its twelve macros in
+parallel with March C- over a solid and then a checkerboard background. It sets
+``done`` when it finishes, with a fail bit for each macro that gave a wrong
+read. All 96 macros finish within 20,000 ``clk`` cycles of the start. A
+partition takes a start only while its BIST engine is idle, so a second write of
+BIST_CTRL during a run does not restart a partition that is still waiting or
+testing.
 
 From the start to the end of BIST a partition appends no rows and starts no
 flush. It returns no request credit then, except for a flush that was already
@@ -224,11 +229,14 @@ under way when BIST started, so its queues fill and ``in_ready`` falls. When
 BIST ends, every group is discarded, as by a flush without results, because
 the macros have been overwritten. N and the direction are kept. Rows that were
 still queued are then taken normally, and a waiting flush reports only the rows
-appended after BIST. The query in progress when BIST starts therefore gives
-unspecified records, but it still ends with exactly one end-of-flush record,
-and every later query is exact. BIST is normally run with no traffic.
+appended after BIST. The query in progress when BIST starts, and a query whose
+flush some partition has not started by then, give unspecified records in the
+result format, each ending with exactly one end-of-flush record. Every later
+query is exact. BIST is normally run with no traffic.
 
-Done and fail bits stay until the next BIST start or ``rst_n``.
+Done and fail bits stay until the next BIST start or ``rst_n``. The done bits
+reach BIST_STATUS through a two-stage synchronizer in ``tck``, so a capture
+shows a change of them two to three ``tck`` periods after it.
 
 Partition ports (``tns_part``)
 ------------------------------
@@ -372,8 +380,10 @@ benches check on every flush without a count of their own.
      - All eight partitions take the start in the same cycle and behave as the
        partition table below gives. Apart from the end of a flush already
        under way, no request credit returns until BIST ends, so ``in_ready``
-       falls once the queues are full. The query in
-       progress gives unspecified records and one end-of-flush record.
+       falls once the queues are full. The query in progress when BIST
+       starts, and a query whose flush some partition has not started by
+       then, give unspecified records in the result format, each ending with
+       exactly one end-of-flush record. Every later query is exact.
      - top ``bist_traffic`` (in mid-traffic and during a flush),
        ``reset_bist``, partition ``bist``
    * - BIST_CTRL written again during BIST
@@ -468,9 +478,10 @@ benches check on every flush without a count of their own.
      - One stream, so the end-of-flush record cannot pass a record.
      - every run with a flush (not counted)
    * - BIST start during rows or a flush
-     - BIST waits until a flush that the partition has started has ended and
-       no merge is pending or in flight. Rows and a flush that has not started
-       wait until BIST ends. BIST then clears both counts of every slot.
+     - BIST waits until the partition has sent the flush-done entry of any
+       flush it has started and until no merge is pending or in flight. Rows
+       and a flush that has not started wait until BIST ends. BIST then clears
+       both counts of every slot.
      - partition ``bist``, top ``bist_traffic``
    * - Flush request during BIST
      - The flush waits until BIST has ended. It then reports only rows

@@ -192,13 +192,14 @@ each of 256 words, which is 5,120 cycles. Eight more come from the start's two-f
 the node and partition input registers, the engine's two start cycles and two cycles to drain
 the compare pipeline. BIST is therefore expected to end 5,128 ``clk`` cycles after the rising
 ``tck`` edge that starts it. The done bits then pass the node register and the TAP's
-synchronizer, so BIST_STATUS shows them about two ``tck`` periods later.
+synchronizer, so BIST_STATUS shows them two to three ``tck`` periods later.
 
 The time-out is the specification's limit of 20,000 ``clk`` cycles. The vectors capture
 BIST_STATUS exactly 1,000 ``tck`` periods after the start, which is 20,000 cycles with ``clk``
 at 1.0 GHz, so a part that reads as passing has met the limit. A part whose BIST has not
 finished by then reads a done bit of 0. If ``clk`` runs slower on the tester, the wait must be
-lengthened in proportion.
+lengthened in proportion. ``clk`` must run at least twice as fast as ``tck``, because the start
+crosses as a pulse one ``tck`` period wide.
 
 A failing macro
 ~~~~~~~~~~~~~~~
