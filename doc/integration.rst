@@ -12,7 +12,8 @@ The top of record is run ``top_eco_3``: the top's ECO on ``top_route_4``'s route
 (``runs/top_eco_3.rst``, ``runs/top_route_4.rst``; ``top_eco_2`` before it). Runs ``top_route_2`` and ``top_route_3`` are
 older tops from flows that HEAD no longer has. The partition of record is now ``part_eco_7``
 (``part_route_4`` after four ECO rounds and a threshold-voltage hold step; signed off, SIGNOFF
-PASS, ``runs/part_eco_7.rst``; its pins are those of ``part_route_4``'s abstract:
+PASS with its timing at SS and FF an estimate (see `Hand-off views`_), ``runs/part_eco_7.rst``;
+its pins are those of ``part_route_4``'s abstract:
 ``part_eco_7``'s LEF and timing views are the same files as ``part_eco_6``'s, whose LEF is the
 same file as ``part_eco_5``'s, whose PIN sections are the same text
 as ``part_eco_4``'s, and ``part_eco_4``'s were compared pin by pin with ``part_route_4``'s). The generated tables on this page were made before ``part_eco_3`` and ``top_place_6`` and are
@@ -230,6 +231,12 @@ Note the following about this set.
 * Liberty is at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The models carry
   the functional arcs only, so the top's ``shift`` mode times the partitions' functional arcs.
   ``rst_n`` has a setup arc and no hold arc, since the constraints treat it as asynchronous.
+* The platform's ``fakeram_256x64`` and ``fakeram_256x128`` views are characterized at the
+  typical corner only (``tt_1.0_25.0``) and are read at every corner. The constraints derate
+  only the macros' cell delay (0.90 early, 1.10 late), and their setup and hold checks stay at
+  typical values. The partition's limiting paths end at such checks (the banks' ``ce_in``) and
+  its models carry those arcs, so setup and hold at SS and FF are estimates at both levels,
+  in these models and in the figures on this page.
 * ASAP7's extraction rules hold one process corner, so one SPEF file serves SS, TT and FF at
   each level.
 * The SDC of every mode sources ``common.tcl``, which sources ``/opt/signoff/sdc.tcl`` for
@@ -244,9 +251,10 @@ Note the following about this set.
 Open items
 ----------
 
-The partition is signed off (``part_eco_7``, SIGNOFF PASS in a full run, drc included); the top
-is not, so the design is not. The open items of ``signoff/pending`` and their latest figures are
-as follows; ``signoff/pending`` holds the full text of each.
+The partition is signed off (``part_eco_7``, SIGNOFF PASS in a full run, drc included, setup and
+hold at SS and FF an estimate); the top is not, so the design is not. The open items of
+``signoff/pending`` and their latest figures are as follows; ``signoff/pending`` holds the full
+text of each.
 
 ======================================== ============================================================ ======================
 Item                                     Figure                                                       Run
@@ -254,6 +262,7 @@ Item                                     Figure                                 
 Top setup and hold                       setup -78.2 ps at SS on 45 endpoints; hold -41.7 ps SS,      ``top_eco_3``
                                          -38.0 ps FF on 25 endpoints; all on the ingress hash
                                          between in_data and the ingress registers; output hold met
+                                         (estimate)
 Top slew                                 5 pins over 0.32 ns at SS, worst 0.421 ns                    ``top_eco_3``
 Own layout check, top                    register skew 152.8 ps at SS against 115 ps, insertion up to ``top_eco_3`` with
                                          1,028.8 ps against 1,000 ps, ``u_part7`` 67.6 ps ahead of    ``part_eco_7``
@@ -261,7 +270,7 @@ Own layout check, top                    register skew 152.8 ps at SS against 11
 Own flat timing                          func: setup -280.7 ps at SS (top into ``u_part3`` over a     ``top_eco_3`` with
                                          9.7 kohm segment of ``req_id[106]``), hold -41.7 ps SS and   ``part_eco_7``
                                          -38.0 ps FF (the hash bits); 6 of 10 sessions run, bist
-                                         and tap not
+                                         and tap not (estimate)
 ======================================== ============================================================ ======================
 
 Besides these, the top of record still lacks a full sign-off run with drc, part of the flat

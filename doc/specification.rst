@@ -38,13 +38,14 @@ lane and maps the group to a partition and a slot by the hash in
 The hash lies between the ``in_data`` pins and the ingress registers, so it must
 fit the 450 ps input budget together with the wire from the pins. Left to
 synthesis, its multiply became a ripple chain of twelve cells, which missed
-setup at the slow corner by 78 ps in the routed top. We therefore write it as a
-carry-save row and a three-level prefix adder (``tns_group_hash``), in which
-each output bit is an xor of group bits with one carry last. After synthesis,
-timed at the slow corner without wires, its worst path from a group pin to a
-beat register takes 286 ps through eight cells (two of them buffers), against
-359 ps through twelve before. The proof in ``scripts/ingress_equiv.sh`` shows
-that the ingress is otherwise unchanged.
+setup at the slow corner by 78 ps in the routed top (an estimate, because the
+top's sign-off rests on the SRAM macros' typical-only timing views). We
+therefore write it as a carry-save row and a three-level prefix adder
+(``tns_group_hash``), in which each output bit is an xor of group bits with one
+carry last. After synthesis, timed at the slow corner without wires, its worst
+path from a group pin to a beat register takes 286 ps through eight cells (two
+of them buffers), against 359 ps through twelve before. The proof in
+``scripts/ingress_equiv.sh`` shows that the ingress is otherwise unchanged.
 
 The dispatcher keeps one credit counter per partition queue. It passes a beat
 on, in lane order, as far as the next configuration packet, once every queue

@@ -8,6 +8,7 @@ and the 30 ps and 8 ps uncertainties.
 
 ======================== ================= ========= ========== ======== ======== ===== ======== ===========
 Run                      Stage reached     WNS (ps)  TNS (ns)   Hold     Overflow DRC   Cells    Area (um2)
+                                           estimate  estimate   estimate
 ======================== ================= ========= ========== ======== ======== ===== ======== ===========
 ``part_synth_1``         synthesis         n/a       n/a        n/a      n/a      n/a   51,570   6,218
 ``part_place_1``         detailed place    -143.7    -95.5      -9.8     not run  n/a   57,299   7,572
@@ -49,6 +50,11 @@ Run                      Stage reached     WNS (ps)  TNS (ns)   Hold     Overflo
 ``top_route_5`` (route)  global route      -11.3     -0.0       10.7     0        n/a   50,218   n/a
 ``top_route_5``          detailed route    -31.5     n/a        -34.8    0        0     n/a      n/a
 ======================== ================= ========= ========== ======== ======== ===== ======== ===========
+
+Setup and hold figures at SS and FF rest on the SRAM macros' typical-only views
+(``fakeram_256x64`` and ``fakeram_256x128`` at ``tt_1.0_25.0``, read at every corner with only
+their cell delay derated and their setup and hold checks at typical values), so they are
+estimates, marked in the column headers.
 
 Records: :doc:`part_synth_1`, :doc:`part_place_2`, :doc:`top_synth_1`, :doc:`queue_depth`,
 :doc:`check_floorplan`, :doc:`own_checks`, :doc:`part_route_1`, :doc:`part_route_2`, :doc:`top_route_1`,

@@ -21,6 +21,13 @@ has not been made. Figures below name the run that gave them; runs are described
 and their table is `runs/README.rst`. The top's figures are `top_eco_3`'s, whose RTL came before
 the ingress hash was rewritten; `top_route_5`, on today's RTL, is routed and in its ECO (see Top).
 
+The SRAM timing at SS and FF is estimated, because the platform's `fakeram_256x64` and
+`fakeram_256x128` views are characterized at the typical corner only (`tt_1.0_25.0`) and read
+at every corner, with the macros' cell delay derated (0.90 early, 1.10 late) and their setup
+and hold checks at typical values. Setup and hold at SS and FF on this page rest on those views
+at both levels (at the top through the partition's timing views), so they are estimates, marked
+*(estimate)* in the table.
+
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Unit throughput, groups spread evenly | at least 3,960 rows/kcycle | 3,993 | top bench `workload`, sign-off, `5df2f93` |
@@ -30,18 +37,18 @@ the ingress hash was rewritten; `top_route_5`, on today's RTL, is routed and in 
 | BIST, all 96 macros | at most 20,000 cycles | 5,128 at the partition pins (final netlists of `top_route_3`, `part_route_2`) | `check-bist`, `658fff5` |
 | Partition cells | 75,000 bar | 59,605 at synthesis, 60,638 at the finish | `part_synth_2`, `part_eco_7` |
 | Partition die | at most 39,000 um2 | 38,955 (161.568 x 241.110 um) | `part_route_4` floorplan |
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, drc included (`part_eco_6`: slack open) | `part_eco_7`, full sign-off run, `acb9606` |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, drc included, slack at SS and FF *(estimate)* (`part_eco_6`: slack open) | `part_eco_7`, full sign-off run, `acb9606` |
 | Partition scan chains | 4, within 5%, at most 2,000 | 4 x 1,795, lockups DLLx1; shift simulation on the final netlist passes | `part_eco_7`, own checks |
-| Partition setup, slow corner | at least 0 | +3.2 ps, met in every mode and corner (`part_eco_5`: -24.4 ps, `part_route_2`: -313.6 ps) | `part_eco_7`, sign-off |
-| Partition hold | at least 0 | +5.2 ps FF, +13.2 ps TT, +21.0 ps SS in every mode (`part_eco_6`: -3.4 ps FF on 4 endpoints) | `part_eco_7`, sign-off |
+| Partition setup, slow corner | at least 0 | +3.2 ps *(estimate)*, met in every mode and corner (`part_eco_5`: -24.4 ps, `part_route_2`: -313.6 ps) | `part_eco_7`, sign-off |
+| Partition hold | at least 0 | +5.2 ps FF, +13.2 ps TT, +21.0 ps SS in every mode, SS and FF *(estimate)* (`part_eco_6`: -3.4 ps FF on 4 endpoints) | `part_eco_7`, sign-off |
 | Partition clock-pin slew at typical | at most 60 ps | 41.1 ps (`part_route_2`: 132 ps) | `part_eco_7`, sign-off |
 | Partition port registers from the mean | at most 50 ps | 45.1 ps (`part_eco_5`: 45.4 ps, `part_route_4`: 58.3 ps SS) | `part_eco_7`, sign-off |
 | Partition slew | at most 0.32 ns | no pin over (`part_eco_4`: 16 pins at SS) | `part_eco_7`, sign-off |
 | Partition drc, LVS, routing, equivalence, crossings | clean | clean | `part_eco_7`, sign-off |
 | Partition IR drop | at most 0.6% | 0.26% (`part_route_2`: 0.83% / 0.78%) | `part_eco_7`, sign-off |
 | Partition register skew (own check) | at most 115 ps | 108.5 ps SS, 85.2 ps typical (`part_eco_5`: 115.3 ps SS) | `part_eco_7`, `scripts/layout_figures.tcl` |
-| Top setup, slow corner | at least 0 | -78.2 ps on 45 endpoints, all `in_data` through the ingress hash (`top_eco_2`: -100.7 ps on 52) | `top_eco_3`, sign-off (`--only`), `081c1f1` |
-| Top hold | at least 0 | -41.7 ps SS (12 endpoints), -37.1 ps TT (20), -38.0 ps FF (25), all `in_data` into the ingress hash bits; output hold met (`top_eco_2`: -31.6 ps FF on 553) | `top_eco_3`, sign-off (`--only`) |
+| Top setup, slow corner | at least 0 | -78.2 ps *(estimate)* on 45 endpoints, all `in_data` through the ingress hash (`top_eco_2`: -100.7 ps on 52) | `top_eco_3`, sign-off (`--only`), `081c1f1` |
+| Top hold | at least 0 | -41.7 ps SS (12 endpoints), -37.1 ps TT (20), -38.0 ps FF (25), SS and FF *(estimate)*, all `in_data` into the ingress hash bits; output hold met (`top_eco_2`: -31.6 ps FF on 553) | `top_eco_3`, sign-off (`--only`) |
 | Top port registers from the mean, clock-pin slew | at most 50 ps, 60 ps at typical | 36.9 ps (FF), 55.6 ps: met in every mode and corner (`top_eco_2`: 37.0 ps, 55.7 ps) | `top_eco_3`, sign-off (`--only clocks`) |
 | Top slew | at most 0.32 ns | 5 pins over at SS, worst 0.421 ns (`top_eco_2`: 12 pins, 0.399 ns) | `top_eco_3`, sign-off (`--only`) |
 | Top register skew and insertion (own check) | at most 115 ps and 1,000 ps | 152.8 ps and 1,028.8 ps at SS, `u_part7` 67.6 ps from the mean (limit 50) (`top_eco_2`: 143.7 ps, 1,016.3 ps) | `top_eco_3` with `part_eco_7`, `scripts/layout_figures.tcl` |
@@ -50,7 +57,7 @@ the ingress hash was rewritten; `top_route_5`, on today's RTL, is routed and in 
 | Top DRC, LVS | clean | clean | `top_route_2`, sign-off |
 | Top die | at most 369,000 um2 | 364,418 (`top_route_2`); 368,526 (374.976 x 982.800 um) with the new partition and a 47.5 um spine | `top_place_6` floorplan |
 | SLVT share | at most 35% of cells | 23.8% (partition, final), 3.4% (top) | `part_eco_7`, `top_eco_3` |
-| Flat timing, all 10 mode and corner sessions | setup and hold at least 0 | func: setup -280.7 ps SS (73 endpoints, top into `u_part3`'s request registers over a 9.7 kohm segment of `req_id[106]`, where sign-off with the partition's models passes), hold -41.7 ps SS and -38.0 ps FF (the ingress hash bits, as sign-off); capture the same, shift -2.6 ps hold at FF on one path; 6 of 10 sessions run (bist, tap not run) | `top_eco_3` with `part_eco_7`, `scripts/flat_timing.sh` |
+| Flat timing, all 10 mode and corner sessions | setup and hold at least 0 | *(estimate)* func: setup -280.7 ps SS (73 endpoints, top into `u_part3`'s request registers over a 9.7 kohm segment of `req_id[106]`, where sign-off with the partition's models passes), hold -41.7 ps SS and -38.0 ps FF (the ingress hash bits, as sign-off); capture the same, shift -2.6 ps hold at FF on one path; 6 of 10 sessions run (bist, tap not run) | `top_eco_3` with `part_eco_7`, `scripts/flat_timing.sh` |
 
 Coverage of the RTL by the benches is 100% of lines at both levels and 99.3% (partition) and
 99.2% (top) of branches, measured by `signoff`'s coverage check, which CI runs.
