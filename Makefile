@@ -55,6 +55,7 @@ ci:
 check-floorplan: $(PART)/3_place.odb
 	openroad -python scripts/check_floorplan.py --db $(PART)/3_place.odb \
 	  --settings flow/tns_part/settings.tcl --report $(PART)/reports/check_floorplan.txt \
+	  --abstract $(PART)/tns_part.lef \
 	  $(if $(wildcard $(TOP)/3_place.odb),--top-db $(TOP)/3_place.odb)
 
 # Partition synthesis. The flow's synthesis stops at the netlist: its own database step
@@ -92,7 +93,7 @@ $(PART)/2_floorplan.odb: $(PART)/stamps/floorplan
 $(PART)/stamps/place: $(PART)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $(PART)/2_floorplan.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl \
 	  flow/tns_part/place.tcl flow/tns_part/pins.tcl $(SETUP_TCL) flow/common/scan_stitch.tcl \
-	  flow/common/cell_summary.tcl
+	  flow/common/cell_summary.tcl flow/common/abstract.tcl flow/common/abstract_m6.py
 
 $(PART)/3_place.odb: $(PART)/stamps/place
 	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) $(RUN) 3_place $(PART)/logs/3_place.log \

@@ -228,6 +228,10 @@ Scan chains     ``tns_part_chains.txt``           ``tns_top_chains.txt``        
 
 Note the following about this set.
 
+* The partition's abstract obstructs M1 to M5 over the whole block and shows its M6 shapes
+  (supply pins, straps and signal wires) as drawn. At least one M6 track in three over the
+  partition is free of them, and the top may route east-west buses there
+  (``check-abstract-part``).
 * Liberty is at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The models carry
   the functional arcs only, so the top's ``shift`` mode times the partitions' functional arcs.
   ``rst_n`` has a setup arc and no hold arc, since the constraints treat it as asynchronous.

@@ -231,8 +231,12 @@ Retained column D          16.7        retained macros 2-3, pins west
 
 Bands of about 24 um above and below the columns carry logic and the routes
 around them. The sorted records cross bank column B on M5 and M6, which the
-macros leave free. The partition routes on M1 to M6 and leaves one M6 track in
-three free for the top's buses. Its supply pins are its M6 straps. The die may
+macros leave free. The partition routes on M1 to M6 and leaves at least one M6
+track in three free for the top's buses. Its own M6 wires take four tracks of
+every seven, and the spacing around its M6 straps (0.288 um every 5.4 um) costs
+about one more in fourteen, so about 36% of the tracks stay free. The abstract
+shows its M6 shapes as drawn and obstructs each lower layer whole, so the top
+sees the free tracks and nothing below them. Its supply pins are its M6 straps. The die may
 not exceed 39,000 um2, so the outline shrinks to that size when 50% would need
 more.
 

@@ -8,10 +8,11 @@ LAYOUT_CORNERS := slow typical
 
 .PHONY: own-checks coverage check-chains check-scan-part check-scan-top check-scan-damaged check-bist-program \
         check-bist check-bist-fault check-xprop check-layout-part check-layout-top check-vt-part check-vt-top \
-        check-merge-equiv check-counts-equiv check-ingress-equiv
+        check-merge-equiv check-counts-equiv check-ingress-equiv check-abstract-part
 
 own-checks: check-scan-part check-scan-top check-bist check-bist-fault check-xprop check-layout-part \
-            check-layout-top check-vt-part check-vt-top check-merge-equiv check-counts-equiv check-ingress-equiv
+            check-layout-top check-vt-part check-vt-top check-merge-equiv check-counts-equiv check-ingress-equiv \
+            check-abstract-part
 
 # The partition's merge unit and count arrays against the RTL before their change; the
 # counts proof takes up to half an hour
@@ -75,6 +76,13 @@ check-bist-fault: check-bist-program
 # No control output unknown after reset, four-state on the RTL
 check-xprop:
 	scripts/xprop_sim.sh $(CHECKS)/xprop
+
+# The delivered abstract leaves the top one M6 track in three over the partition
+check-abstract-part: $(CHECK_PART_DB) $(PART)/tns_part.lef
+	mkdir -p $(CHECKS)
+	openroad -python -no_init scripts/check_floorplan.py --db $(CHECK_PART_DB) \
+	  --settings flow/tns_part/settings.tcl --abstract $(PART)/tns_part.lef --abstract-only \
+	  --report $(CHECKS)/abstract_tns_part.txt
 
 # Utilization, insertion delay and skew at each corner; the top reads the partition's figures
 check-layout-part: $(CHECK_PART_DB)

@@ -38,7 +38,7 @@ $(2)/$(1)_%.lib: $(2)/stamps/views
 	mv $$@.tmp $$@
 
 $(2)/stamps/abstract: $(2)/6_final.odb FORCE
-	@$$(STAMP) $$@ $(2)/6_final.odb flow/common/views.tcl
+	@$$(STAMP) $$@ $(2)/6_final.odb flow/common/views.tcl flow/common/abstract.tcl flow/common/abstract_m6.py
 
 $(2)/$(1).lef: $(2)/stamps/abstract
 	DESIGN=$(1) DB=$(2)/6_final.odb VIEW=abstract OUT=$$@.tmp \

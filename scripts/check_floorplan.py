@@ -23,12 +23,25 @@ COLUMNS = [
     ("C", "fakeram_256x128", "MY", "east"),
     ("D", "fakeram_256x128", "R0", "west"),
 ]
+# The top's M6 tracks over the partition (platform grid, partition coordinates): at least one
+# in three must be free of the abstract's shapes, with the spacing of the LEF's table
+M6_TRACK_OFFSET = 0.016
+M6_TRACK_PITCH = 0.064
+M6_WIRE_WIDTH = 0.032
+M6_SPACING = 0.032
+M6_WIDE_SPACING = 0.072
+M6_WIDE_OVER = 0.033
+M6_FREE_SHARE = 1 / 3
 CHAIN_MAX = 2000
 CHAIN_BALANCE = 0.05
 NOT_LOGIC = ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP", "CORE_ANTENNACELL")
 
 
 class Unreadable(Exception):
+    pass
+
+
+class Done(Exception):
     pass
 
 
@@ -175,9 +188,89 @@ def check_layers(checker, block, tech):
     if grid is None:
         raise Unreadable("no M6 track grid")
     patterns = [grid.getGridPatternY(index) for index in range(grid.getNumGridPatternsY())]
-    pitches = {pattern[2] for pattern in patterns}
-    checker.check("M6 tracks for the top", len(patterns) == 2 and len(pitches) == 1,
-                  f"horizontal M6 patterns (origin, count, step) {patterns}: two of every three tracks")
+    pitch = round(M6_TRACK_PITCH * block.getDbUnitsPerMicron())
+    offset = round(M6_TRACK_OFFSET * block.getDbUnitsPerMicron())
+    steps = {pattern[2] for pattern in patterns}
+    on_grid = all((pattern[0] - offset) % pitch == 0 for pattern in patterns)
+    period = steps.pop() // pitch if len(steps) == 1 else 0
+    kept = (period - len(patterns)) / period if period else 0.0
+    checker.check("M6 tracks for the top", on_grid and kept >= M6_FREE_SHARE,
+                  f"horizontal M6 patterns (origin, count, step) {patterns}: "
+                  f"{len(patterns)} of every {period} platform tracks, {kept:.1%} kept")
+
+
+def read_abstract_m6(path):
+    """Size and every M6 rectangle (pins and obstructions) of the abstract's one macro."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise Unreadable(f"abstract {path}: {error}")
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
+    if size is None:
+        raise Unreadable(f"abstract {path} has no SIZE")
+    rects = []
+    layer = None
+    for number, line in enumerate(text.splitlines(), 1):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] in ("PIN", "OBS", "END", "PORT"):
+            layer = None
+        elif words[0] == "RECT" and layer == "M6":
+            try:
+                x0, y0, x1, y1 = (float(word) for word in words[1:5])
+            except ValueError:
+                raise Unreadable(f"abstract {path}:{number}: cannot parse '{line.strip()}'")
+            rects.append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+        elif words[0] in ("POLYGON", "PATH") and layer == "M6":
+            raise Unreadable(f"abstract {path}:{number}: M6 {words[0]} not read")
+    return float(size.group(1)), float(size.group(2)), rects
+
+
+def partition_m6_tracks(block):
+    """Positions of the partition's own horizontal M6 tracks, in database units."""
+    grid = block.findTrackGrid(block.getDataBase().getTech().findLayer("M6"))
+    if grid is None:
+        raise Unreadable("no M6 track grid")
+    positions = set()
+    for index in range(grid.getNumGridPatternsY()):
+        origin, count, step = grid.getGridPatternY(index)
+        positions.update(origin + step * track for track in range(count))
+    return positions
+
+
+def check_abstract(checker, path, block):
+    """Top tracks that are neither the partition's own tracks nor near one of its M6 shapes."""
+    width, height, rects = read_abstract_m6(path)
+    if not rects:
+        raise Unreadable(f"abstract {path} has no M6 shapes (the supply straps are on M6)")
+    scale = block.getDbUnitsPerMicron()
+    own = partition_m6_tracks(block)
+    half = M6_WIRE_WIDTH / 2
+    tracks = []
+    y = M6_TRACK_OFFSET
+    while y + half <= height + 1e-9:
+        tracks.append(y)
+        y += M6_TRACK_PITCH
+    blocked = [round(track * scale) in own for track in tracks]
+    partition = blocked.count(True)
+    for x0, y0, x1, y1 in rects:
+        spacing = M6_WIDE_SPACING if min(x1 - x0, y1 - y0) > M6_WIDE_OVER else M6_SPACING
+        low = y0 - spacing - half
+        high = y1 + spacing + half
+        first = max(0, int((low - M6_TRACK_OFFSET) / M6_TRACK_PITCH))
+        for index in range(first, len(tracks)):
+            if tracks[index] >= high - 1e-9:
+                break
+            if tracks[index] > low + 1e-9:
+                blocked[index] = True
+    free = blocked.count(False)
+    checker.check("M6 tracks free for the top", free >= M6_FREE_SHARE * len(tracks),
+                  f"{free} of {len(tracks)} tracks ({free / len(tracks):.1%}) free: "
+                  f"{partition} are the partition's own, the rest near its {len(rects)} M6 shapes "
+                  f"in {os.path.basename(path)}; at least {M6_FREE_SHARE:.1%}")
 
 
 def macro_pin_side(inst):
@@ -383,15 +476,18 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--allow-unstitched", action="store_true")
     parser.add_argument("--top-db", help="also check the top's partition placement")
+    parser.add_argument("--abstract", help="the partition's LEF abstract: free M6 tracks for the top")
+    parser.add_argument("--abstract-only", action="store_true",
+                        help="check only the abstract's M6 tracks (a routed database)")
     args = parser.parse_args()
 
     checker = Checker()
     try:
         settings = read_settings(args.settings)
         check_settings(checker, settings)
-        for path in [args.db] + ([args.top_db] if args.top_db else []):
+        for path in [args.db] + [path for path in (args.top_db, args.abstract) if path]:
             if not os.path.isfile(path):
-                raise Unreadable(f"no database {path}")
+                raise Unreadable(f"no file {path}")
         db = odb.dbDatabase.create()
         if odb.read_db(db, args.db) is None:
             raise Unreadable(f"cannot read {args.db}")
@@ -403,6 +499,11 @@ def main():
         def um(value):
             return value / scale
 
+        if args.abstract_only:
+            if not args.abstract:
+                raise Unreadable("--abstract-only without --abstract")
+            check_abstract(checker, args.abstract, block)
+            raise Done()
         core = check_outline(checker, block, settings, um)
         check_pins(checker, block, um)
         check_layers(checker, block, db.getTech())
@@ -410,6 +511,10 @@ def main():
         check_scan(checker, block, settings, args.allow_unstitched)
         if args.top_db:
             check_top(checker, args.top_db)
+        if args.abstract:
+            check_abstract(checker, args.abstract, block)
+    except Done:
+        status = 1 if checker.failures else 0
     except Exception as error:  # anything unread is a failure, never a pass
         checker.lines.append(f"ERROR {type(error).__name__}: {error}")
         status = 2

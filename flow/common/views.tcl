@@ -9,7 +9,12 @@ set view $::env(VIEW)
 
 if { $view eq "abstract" } {
   read_db $::env(DB)
-  write_abstract_lef -bloat_occupied_layers $::env(OUT)
+  if { $design eq "tns_part" } {
+    source $flow_dir/common/abstract.tcl
+    write_partition_abstract $::env(OUT)
+  } else {
+    write_abstract_lef -bloat_occupied_layers $::env(OUT)
+  }
   exit
 }
 

@@ -70,14 +70,16 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $core_margin $core_margin [expr { $core_margin + $core_width }] \
     [expr { $core_margin + $core_height }]]
 
-# Tracks as the platform has them, except M6: two tracks in every three, so the third
-# (y = 0.144 + 0.192 k) stays free for the top's buses over the partition.
+# Tracks as the platform has them, except M6, where the partition keeps only its own
+# tracks of each period and leaves the rest free for the top's buses over the partition
 source $platform_dir/openRoad/make_tracks.tcl
 set m6 [[ord::get_db_tech] findLayer M6]
 odb::dbTrackGrid_destroy [$block findTrackGrid $m6]
-set m6_pitch [expr { 0.064 * $m6_free_share }]
-make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.016 -y_pitch $m6_pitch
-make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.080 -y_pitch $m6_pitch
+set m6_period [expr { 0.064 * $m6_track_period }]
+foreach track $m6_partition_tracks {
+  make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset [expr { 0.016 + 0.064 * $track }] \
+    -y_pitch $m6_period
+}
 
 # Macro columns. Stacked macros sit on a 2.16 um pitch in y (rows 0.27, M4 tracks 0.048),
 # so each macro's M4 pins land on tracks; x is snapped to 0.432 (sites and M5 tracks).

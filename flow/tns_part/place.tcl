@@ -13,7 +13,8 @@ set block [ord::get_db_block]
 # Global placement, first with the pins where the floorplan put them
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment M2-$max_layer 0.25
-set_global_routing_layer_adjustment M6 [expr { 1.0 / $m6_free_share + 0.25 }]
+set m6_kept [expr { 1.0 - double([llength $m6_partition_tracks]) / $m6_track_period }]
+set_global_routing_layer_adjustment M6 [expr { $m6_kept + 0.25 }]
 global_placement -skip_io -density $place_density
 source $flow_dir/tns_part/pins.tcl
 global_placement -timing_driven -density $place_density
@@ -45,4 +46,5 @@ set summary_file $build/reports/place_cells.txt
 source $flow_dir/common/cell_summary.tcl
 
 # Abstract for the top's first floorplan
-write_abstract_lef -bloat_occupied_layers $build/tns_part.lef
+source $flow_dir/common/abstract.tcl
+write_partition_abstract $build/tns_part.lef

@@ -28,7 +28,10 @@ set m6_strap_pitch 5.4
 set pin_layers {M4 M6}
 set pin_edge west
 set max_layer M6
-set m6_free_share 3
+# the partition's own M6 tracks: four of every seven, so that with the M6 straps' spacing
+# at least one platform track in three stays free for the top's buses
+set m6_track_period 7
+set m6_partition_tracks {0 2 4 6}
 
 # placement
 set remove_synthesis_buffers 1
