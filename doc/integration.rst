@@ -123,12 +123,14 @@ The top's spread at SS and TT is far wider than at FF (462.6 to 951.1 ps against
 Power
 -----
 
-The block has one supply pair, VDD and VSS, and no power domains. It is fed from bumps at a
-50 um pitch for each rail on M9. Sign-off places them at (25 + 50i, 25 + 50j) um for VDD and
-(50 + 50i, 50 + 50j) um for VSS, 133 of each, so that each bump has four of the other rail at
-35 um. A bump's 16 um pad covers two M9 straps of its rail, and each of those straps takes
-three feed points under the pad (``flow/tns_top/final.tcl``, sources in
-``signoff/tns_top.toml``). The chip's bump map must land on the same straps.
+The block has one supply pair, VDD and VSS, and no power domains. It is fed on M9 from one
+bump array at a 50 um pitch that both rails share. Sign-off places the bumps at
+(25 + 50i, 25 + 50j) um, VDD where i + j is even and VSS where it is odd, so that every bump
+is 50 um from its nearest neighbours and those are of the other rail: 67 VDD and 66 VSS bumps
+on the 374.976 x 982.800 um die (i from 0 to 6, j from 0 to 18). A bump's 16 um pad covers two
+M9 straps of its rail, one 2.5 um and one 7.5 um from the bump's centre, and each of those
+straps takes three feed points under the pad (``flow/tns_top/bumps.tcl``, sources in
+``signoff/tns_top.toml``). The chip's bump map must match this one.
 
 The grid (``flow/tns_top/pdn.tcl``, sizes in ``flow/tns_top/settings.tcl``) runs down from the
 bumps as follows. The M8 and M9 straps are laid at 1.6 um and widened to 3.2 um in the finish

@@ -288,7 +288,9 @@ BIST power bounds both workloads for the macros: 96 active macros at 3 mW
 run adds this to every macro instance on top of the functional workload's logic
 power. Static drop scales with current, so 3% per rail at 1.25 times that power
 is 2.4% at that power. The partition gets 0.6% and the top 1.8%, because their
-drops add. The top is fed from bumps at 50 um pitch on M9.
+drops add. The top is fed from one array of bumps at 50 um pitch on M9, which
+VDD and VSS share in a checkerboard, so every bump is 50 um from its nearest
+neighbour.
 
 Sizes and margins
 -----------------

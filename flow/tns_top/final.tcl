@@ -81,49 +81,9 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 write_db $build/6_final.odb
 write_def $build/6_final.def
 
-# Bumps at 50 um for each rail, VSS offset by half a pitch both ways, so that each bump has
-# four of the other rail at 35 um. A bump's pad (16 um) covers two M9 straps of its rail:
-# each strap gets three feed points under the pad.
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-set die [$block getDieArea]
-set bump_pitch [expr { 50 * $dbu }]
-set pad_half [expr { 8 * $dbu }]
-set sources [open $build/power_sources.toml w]
-puts $sources "\[power\]"
-foreach {net_name offset} [list VDD [expr { 25 * $dbu }] VSS [expr { 50 * $dbu }]] {
-  set straps {}
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach wire [$swire getWires] {
-      if { ![$wire isVia] && [[$wire getTechLayer] getName] eq "M9" } {
-        lappend straps [list [expr { ([$wire xMin] + [$wire xMax]) / 2 }] [$wire yMin] [$wire yMax]]
-      }
-    }
-  }
-  set points {}
-  for { set bump_x $offset } { $bump_x + $pad_half <= [$die xMax] } { incr bump_x $bump_pitch } {
-    for { set bump_y $offset } { $bump_y + $pad_half <= [$die yMax] } { incr bump_y $bump_pitch } {
-      foreach strap $straps {
-        lassign $strap x low high
-        if { abs($x - $bump_x) > $pad_half } {
-          continue
-        }
-        foreach step {-6 0 6} {
-          set y [expr { $bump_y + $step * $dbu }]
-          if { $y >= $low && $y <= $high } {
-            lappend points [format {["M9", %.3f, %.3f]} [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
-          }
-        }
-      }
-    }
-  }
-  if { [llength $points] == 0 } {
-    error "no M9 feed points on $net_name"
-  }
-  puts $sources "sources.$net_name = \[\n  [join $points ",\n  "],\n\]"
-  puts "bump feed points $net_name [llength $points]"
-}
-close $sources
+# Bump feed points for sign-off's drop analysis
+source $flow_dir/tns_top/bumps.tcl
+write_bump_sources [ord::get_db_block] $build/power_sources.toml
 
 # Extracted timing at both corners
 define_process_corner -ext_model_index 0 X

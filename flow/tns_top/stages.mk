@@ -298,12 +298,17 @@ final-top: $(TOP)/6_final.odb
 # 1.32% with 3.2 um on the same database
 TOP_M89_STRAP_WIDEN_UM ?= 1.6
 $(TOP)/stamps/final: $(TOP_ROUTED) FORCE
-	@$(STAMP) $@ $(TOP_ROUTED) $(TOP_STAGE_INPUTS) flow/tns_top/final.tcl WIDEN=$(TOP_M89_STRAP_WIDEN_UM)
+	@$(STAMP) $@ $(TOP_ROUTED) $(TOP_STAGE_INPUTS) flow/tns_top/final.tcl flow/tns_top/bumps.tcl WIDEN=$(TOP_M89_STRAP_WIDEN_UM)
 
 $(TOP)/6_final.odb: $(TOP)/stamps/final
 	$(TOP_ENV) ROUTED_DB=$(TOP_ROUTED) M89_STRAP_WIDEN_UM=$(TOP_M89_STRAP_WIDEN_UM) $(RUN) 6_final $(TOP)/logs/6_final.log $(OPENROAD) flow/tns_top/final.tcl
 
 $(TOP)/6_final.def $(TOP)/power_sources.toml: $(TOP)/6_final.odb
+
+# The finish's bump feed points into the sign-off file, after a change of the grid or the die
+.PHONY: power-sources-top
+power-sources-top: $(TOP)/power_sources.toml
+	python3 flow/tns_top/power_sources.py $(TOP)/power_sources.toml signoff/tns_top.toml
 
 # GDS with the partition's layout merged in; until the partition is routed, tns_part stays
 # an empty cell like the fakerams

@@ -53,7 +53,7 @@ at both levels (at the top through the partition's timing views), so they are es
 | Top slew | at most 0.32 ns | 5 pins over at SS, worst 0.421 ns (`top_eco_2`: 12 pins, 0.399 ns) | `top_eco_3`, sign-off (`--only`) |
 | Top register skew and insertion (own check) | at most 115 ps and 1,000 ps | 152.8 ps and 1,028.8 ps at SS, `u_part7` 67.6 ps from the mean (limit 50) (`top_eco_2`: 143.7 ps, 1,016.3 ps) | `top_eco_3` with `part_eco_7`, `scripts/layout_figures.tcl` |
 | Top scan chains (own check) | shift through all 36 chains | passes, every lockup DLLx1 | `top_eco_3` with `part_eco_7`, `scripts/scan_shift_sim.sh` |
-| Top IR drop, bumps as sources | at most 1.8% | 1.32% VDD, 1.19% VSS with the M8 and M9 straps widened to 3.2 um (`top_eco_2`: 1.88% / 1.70%) | `top_eco_3`, sign-off (`--only ir`) |
+| Top IR drop, bumps as sources | at most 1.8% | not measured with the bump array that both rails share (50 um between any two bumps); `top_eco_3` read 1.32% VDD, 1.19% VSS with a 50 um array for each rail and the two arrays 35 um apart, twice the bumps a 50 um process can place (`top_eco_2`: 1.88% / 1.70% with narrower M8 and M9 straps) | `top_eco_3`, sign-off (`--only ir`) |
 | Top DRC, LVS | clean | clean | `top_route_2`, sign-off |
 | Top die | at most 369,000 um2 | 364,418 (`top_route_2`); 368,526 (374.976 x 982.800 um) with the new partition and a 47.5 um spine | `top_place_6` floorplan |
 | SLVT share | at most 35% of cells | 23.8% (partition, final), 3.4% (top) | `part_eco_7`, `top_eco_3` |
