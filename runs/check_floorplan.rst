@@ -35,5 +35,10 @@ Shapes as drawn, four own tracks in seven 1,358 of 3,767 (36.0%) pass
 With the bloating option the abstract holds one M6 obstruction over the whole block. With
 the shapes as drawn and two own tracks in three, the straps' spacing takes about four of every
 28 kept tracks. The last row is the placed partition of the flow now (``make place-part
-check-floorplan``). A missing or unparsed abstract, or one without M6 shapes, makes the check
+check-floorplan``). On the routed partition of ``part_fold_2`` the own check
+(``check-abstract-part``) first failed with 250 of 3,767 tracks free (6.6%): the abstract
+writer without options still merges neighbouring wires into solid blocks (one of 16 by
+151 um over the retained macros' column), although the DEF of the same database holds no
+M6 wire off the partition's own tracks. Written with ``-bloat_factor 0`` the abstract gives
+1,358 of 3,767 (36.0%) and the check passes. A missing or unparsed abstract, or one without M6 shapes, makes the check
 exit 2.
