@@ -183,12 +183,12 @@ $(PART)/4_cts.odb: $(PART)/stamps/cts
 # Partition routing: global route with electrical, setup and hold repair, then detailed route
 route-part: $(PART)/5_2_route.odb
 
-# Folded flow (PART_FOLD=1): the ECO rounds' clock and port edits made once after the tree
-# (flow/tns_part/edits.tcl, 4_5_edits.odb), global route's setup repair with a margin of
+# Folded flow (PART_FOLD=1, the default): the ECO rounds' clock and port edits made once after
+# the tree (flow/tns_part/edits.tcl, 4_5_edits.odb), global route's setup repair with a margin of
 # PART_GRT_SETUP_MARGIN_PS, the route, and one ECO round on the routed database (round F below,
-# make fold-part), so that a build from an empty build/ routes the partition twice, not four
-# times. PART_FOLD=0 keeps the flow of part_eco_5 (route, then ECO rounds 1 to 3).
-PART_FOLD ?= 0
+# make fold-part), so that a build from an empty build/ routes the partition twice. PART_FOLD=0
+# gives the route and ECO rounds 1 to 4 and the Vt step that made part_eco_7 at acb9606.
+PART_FOLD ?= 1
 PART_GRT_SETUP_MARGIN_PS ?= 30
 PART_GRT_IN = $(if $(filter 1,$(PART_FOLD)),$(PART)/4_5_edits.odb,$(PART)/4_cts.odb)
 PART_GRT_MARGIN = $(if $(filter 1,$(PART_FOLD)),$(PART_GRT_SETUP_MARGIN_PS),0)
@@ -439,8 +439,7 @@ $(PART)/5_7_vt.odb: $(PART)/stamps/vt_hold
 # Partition finish: fill, final database and DEF, extracted timing, then the GDS. It reads the
 # routed database, with PART_ECO=1 to 4 the first to fourth ECO round's, with PART_ECO=5 the
 # fourth round's after the threshold-voltage hold step, with PART_ECO=F (the default with
-# PART_FOLD=1) the folded flow's round. The default is the partition of record's (part_eco_7:
-# the fourth round and the threshold-voltage step), so that make signoff rebuilds it.
+# PART_FOLD=1) the folded flow's round.
 PART_ECO ?= $(if $(filter 1,$(PART_FOLD)),F,5)
 PART_ROUTED = $(if $(filter 5,$(PART_ECO)),$(PART)/5_7_vt.odb,$(if $(filter F,$(PART_ECO)),$(PART)/5_3f_eco.odb,$(if $(filter 4,$(PART_ECO)),$(PART)/5_6_eco.odb,$(if $(filter 3,$(PART_ECO)),$(PART)/5_5_eco.odb,$(if $(filter 2,$(PART_ECO)),$(PART)/5_4_route.odb,$(if $(filter 1,$(PART_ECO)),$(PART)/5_3_eco.odb,$(PART)/5_2_route.odb))))))
 final-part: $(PART)/6_final.gds runs/tns_part_routed.png

@@ -49,6 +49,8 @@ Run                      Stage reached     WNS (ps)  TNS (ns)   Hold     Overflo
 ``top_eco_3``            GDS, sign-off     -78.2     -1.1       -38.0    0        n/a   54,822   7,654
 ``top_route_5`` (route)  global route      -11.3     -0.0       10.7     0        n/a   50,218   n/a
 ``top_route_5``          detailed route    -31.5     n/a        -34.8    0        0     n/a      n/a
+``part_fold_2`` (route)  global route      -131.2    -0.3       +9.7     0        n/a   59,891   n/a
+``part_fold_2``          GDS, sign-off     -5.7      -0.0       -30.9    0        0     60,400   8,065
 ======================== ================= ========= ========== ======== ======== ===== ======== ===========
 
 Setup and hold figures at SS and FF rest on the SRAM macros' typical-only views
@@ -63,7 +65,7 @@ Records: :doc:`part_synth_1`, :doc:`part_place_2`, :doc:`top_synth_1`, :doc:`que
 :doc:`part_cts_trial`, :doc:`part_route_4`, :doc:`top_place_4`, :doc:`top_place_5`,
 :doc:`top_place_6`, :doc:`part_eco_3`, :doc:`top_place_7`, :doc:`part_eco_4`, :doc:`part_eco_5`,
 :doc:`part_fold_1`, :doc:`part_eco_6`, :doc:`top_route_4`, :doc:`part_eco_7`, :doc:`top_eco_1`,
-:doc:`top_eco_2`, :doc:`top_eco_3`, :doc:`top_route_5`.
+:doc:`top_eco_2`, :doc:`top_eco_3`, :doc:`top_route_5`, :doc:`part_fold_2`.
 ``part_route_2`` figures are sign-off's, extracted (setup func slow, hold func fast); DRC
 counts the rules that sign-off judges. ``part_route_3`` is the count-gate RTL change with
 repair after the tree, stopped in hold repair (its hold figure is the flow's, with the port
@@ -123,7 +125,12 @@ ingress hash was rewritten, so HEAD's flow no longer rebuilds it.
 ``top_route_5`` is the top from synthesis on the rewritten hash with HEAD's flow: its
 global-route row is the flow's (as ``top_route_4``'s), its detailed-route row the ECO edits
 step's reading of the routed database (setup at SS, hold at FF, input delays as sign-off reads
-them), before the ECO's repairs and route. HEAD's flow rebuilds it.
+them), before the ECO's repairs and route. Its build was lost with the machine it ran on, and
+HEAD's flow builds the top on the partition's new M6 plan and the new bump array, so it is not
+rebuilt as it was.
+``part_fold_2`` is the partition from synthesis with the M6 plan and the folded flow (one route
+and one kept-wire ECO round); its global-route row is the flow's (slow-corner setup, fast-corner
+hold), its last row sign-off's, without a pass (slack, clock-pin slew).
 ``top_route_4`` is the top from the tree on ``part_eco_5``'s views with HEAD's flow, routed
 (8,182 s on 13 threads) and finished with ``part_eco_6``'s views; its global-route row is the
 flow's (slow-corner session, input hold at FF), its finish row the finish report's hold at FF
