@@ -281,7 +281,9 @@ remaining ECO steps did not run: the build of `top_route_5` was lost with the ma
 HEAD's flow builds the top on the partition's new M6 plan and abstract and with the bump array
 that both rails share (`flow/tns_top/bumps.tcl`; the M9 straps moved by 1.66 um to land two of
 each rail under every pad), so the next top layout starts from synthesis on the new
-partition's views. The table keeps `top_eco_3`'s sign-off figures until then; its drop of
+partition's views. On `part_fold_2`'s views the top reached global route with setup at
+-3.7 ps at SS after its repairs and no overflow (`top_route_6`, not routed). The table keeps
+`top_eco_3`'s sign-off figures until the top is signed off; its drop of
 1.32% on VDD was measured with a bump array for each rail, and the drop with the shared array
 has not been measured. What is left at the top: the layout and its ECO on the new partition,
 finish and sign-off; the layout figures (insertion and the partitions' offsets, for which the
