@@ -6,19 +6,15 @@ the hardened partition ``tns_part``. The chip carries four of these blocks, one 
 pipeline. This page gives what chip integration needs to place, connect, power, time and test
 the block. Port behaviour is in :doc:`interface`.
 
-The top of record is run ``top_eco_3``: the top's ECO on ``top_route_4``'s routed database
-(HEAD's top flow from the tree on ``part_eco_5``'s views), routed again and finished with
-``part_eco_7``'s views and GDS, not signed off, its views not yet written
-(``runs/top_eco_3.rst``, ``runs/top_route_4.rst``; ``top_eco_2`` before it). Runs ``top_route_2`` and ``top_route_3`` are
-older tops from flows that HEAD no longer has. The partition of record is now ``part_eco_7``
-(``part_route_4`` after four ECO rounds and a threshold-voltage hold step; signed off, SIGNOFF
-PASS with its timing at SS and FF an estimate (see `Hand-off views`_), ``runs/part_eco_7.rst``;
-its pins are those of ``part_route_4``'s abstract:
-``part_eco_7``'s LEF and timing views are the same files as ``part_eco_6``'s, whose LEF is the
-same file as ``part_eco_5``'s, whose PIN sections are the same text
-as ``part_eco_4``'s, and ``part_eco_4``'s were compared pin by pin with ``part_route_4``'s). The generated tables on this page were made before ``part_eco_3`` and ``top_place_6`` and are
-rebuilt with ``make docs-tables`` once the new top is routed. The top is not signed off (see
-`Open items`_).
+The top of record is run ``top_eco_3`` (the top's ECO on ``top_route_4``'s routed database),
+finished with ``part_eco_7``'s views and GDS and not signed off (``runs/top_eco_3.rst``). The
+partition is now built with its own M6 tracks four of every seven and an abstract that shows its
+M6 shapes as drawn; its first layout so, ``part_fold_2``, is not signed off (slack and
+clock-pin slew, ``runs/part_fold_2.rst``). Its pins are placed by the same script as
+``part_route_4``'s and ``part_eco_7``'s. ``part_eco_7`` passed sign-off with an abstract that
+obstructed all of M6. The generated tables on this page were made before ``part_eco_3`` and
+``top_place_6`` and are rebuilt with ``make docs-tables`` once the new top is routed. See
+`Open items`_.
 
 Placement and pins
 ------------------
@@ -257,8 +253,8 @@ Note the following about this set.
 Open items
 ----------
 
-The partition is signed off (``part_eco_7``, SIGNOFF PASS in a full run, drc included, setup and
-hold at SS and FF an estimate); the top is not, so the design is not. The open items of
+Neither level is signed off (``part_fold_2``: slack and clock-pin slew; ``part_eco_7`` passed
+with an abstract that obstructed all of M6). The open items of
 ``signoff/pending`` and their latest figures are as follows; ``signoff/pending`` holds the full
 text of each.
 
@@ -277,6 +273,12 @@ Own flat timing                          func: setup -280.7 ps at SS (top into `
                                          9.7 kohm segment of ``req_id[106]``), hold -41.7 ps SS and   ``part_eco_7``
                                          -38.0 ps FF (the hash bits); 6 of 10 sessions run, bist
                                          and tap not (estimate)
+Top IR drop                              not measured with the bump array that both rails share       none since the change
+Partition setup and hold                 setup -5.7 ps at SS from ``rst_n`` (3 endpoints); hold       ``part_fold_2``
+                                         -30.9 ps FF, -25.3 ps TT, -14.1 ps SS between merge
+                                         registers (estimate)
+Partition clock-pin slew                 70.9 ps at TT on 16 pins of one clock gate copy              ``part_fold_2``
+Own layout check, partition              register skew 157.8 ps at SS against 115 ps                  ``part_fold_2``
 ======================================== ============================================================ ======================
 
 Besides these, the top of record still lacks a full sign-off run with drc, part of the flat
