@@ -185,8 +185,8 @@ route-part: $(PART)/5_2_route.odb
 
 # Folded flow (PART_FOLD=1, the default): the ECO rounds' clock and port edits made once after
 # the tree (flow/tns_part/edits.tcl, 4_5_edits.odb), global route's setup repair with a margin of
-# PART_GRT_SETUP_MARGIN_PS, the route, and one ECO round on the routed database (round F below,
-# make fold-part), so that a build from an empty build/ routes the partition twice. PART_FOLD=0
+# PART_GRT_SETUP_MARGIN_PS, the route, and two ECO rounds on the routed database (rounds F and G
+# below, make fold-part), so that a build from an empty build/ routes the partition three times. PART_FOLD=0
 # gives the route and ECO rounds 1 to 4 and the Vt step that made part_eco_7 at acb9606.
 PART_FOLD ?= 1
 PART_GRT_SETUP_MARGIN_PS ?= 30
@@ -347,32 +347,37 @@ ECO4_UNWIRE_PINS ?= u_merge.stage2_records\[3\]$$_DFF_P_/SE u_merge.stage5_recor
 
 define ECO_ROUND
 eco$(1)-part: $(PART)/$(3)_eco.odb
+ECO_UNWIRED_$(1) = $$(if $$(ECO$(1)_ESTIMATE_UNWIRED),UNWIRED=$$(ECO$(1)_ESTIMATE_UNWIRED))
 
 $(PART)/stamps/eco$(1)_edits: $(2) FORCE
 	@$$(STAMP) $$@ $(2) $$(PART_SDC) $$(SDC_SHARED) flow/tns_part/settings.tcl \
 	  flow/tns_part/eco.tcl flow/common/spef_merge.py flow/common/port_delays.tcl flow/common/eco_fixes.tcl flow/common/extract.tcl $$(SETUP_TCL) \
-	  GATES="$$(ECO_SKEW_GATES_LATE)" BELOW=$$(ECO_SKEW_BELOW_PS_LATE) GAIN=$$(ECO_SKEW_MIN_GAIN_PS_LATE)
+	  GATES="$$(ECO_SKEW_GATES_LATE)" BELOW=$$(ECO_SKEW_BELOW_PS_LATE) GAIN=$$(ECO_SKEW_MIN_GAIN_PS_LATE) \
+	  $$(if $$(filter clock,$$(ECO$(1)_EDITS)),flow/common/clock_slew.tcl flow/common/libraries_corner.tcl \
+	    EDITS=clock CLOCK_SLEW=$$(ECO_CLOCK_SLEW_PS)) $$(ECO_UNWIRED_$(1))
 
 $(PART)/$(3)_edits.odb: $(PART)/stamps/eco$(1)_edits
 	DB=$(2) SPEF=$(PART)/$(3)_edits.spef $$(RUN) $(3)_edits_rcx $$(PART)/logs/$(3)_edits_rcx.log \
 	  $$(OPENROAD) flow/common/extract.tcl
-	BUILD_DIR=$$(PART) ECO_SPEF=$(PART)/$(3)_edits.spef SDC_FILE=$$(PART_SDC) ECO_STEP=edits ECO_EDITS=skew ECO_SKEW_GATES="$$(ECO_SKEW_GATES_LATE)" \
+	BUILD_DIR=$$(PART) ECO_SPEF=$(PART)/$(3)_edits.spef SDC_FILE=$$(PART_SDC) \
+	  $$(if $$(filter clock,$$(ECO$(1)_EDITS)),ECO_STEP=clock ECO_CLOCK_SLEW_PS=$$(ECO_CLOCK_SLEW_PS),ECO_STEP=edits ECO_EDITS=skew) \
+	  ECO_SKEW_GATES="$$(ECO_SKEW_GATES_LATE)" \
 	  ECO_SKEW_BELOW_PS=$$(ECO_SKEW_BELOW_PS_LATE) ECO_SKEW_MIN_GAIN_PS=$$(ECO_SKEW_MIN_GAIN_PS_LATE) \
-	  ECO_DB_IN=$(2) ECO_DB_OUT=$$@ \
+	  ECO_ESTIMATE_UNWIRED=$$(ECO$(1)_ESTIMATE_UNWIRED) ECO_DB_IN=$(2) ECO_DB_OUT=$$@ \
 	  $$(RUN) $(3)_edits $$(PART)/logs/$(3)_edits.log $$(OPENROAD) flow/tns_part/eco.tcl
 
 $(PART)/stamps/eco$(1)_repair: $(PART)/$(3)_edits.odb FORCE
 	@$$(STAMP) $$@ $(PART)/$(3)_edits.odb $$(PART_SDC) $$(SDC_SHARED) flow/tns_part/settings.tcl \
 	  flow/tns_part/eco.tcl flow/common/spef_merge.py flow/common/eco_fixes.tcl flow/common/port_delays.tcl flow/common/extract.tcl \
 	  $$(SETUP_TCL) $$(PART_ECO_ENV) \
-	  MARGIN=$$(ECO$(1)_SETUP_MARGIN_PS) KEEP="$$(ECO$(1)_KEEP_NETS)"
+	  MARGIN=$$(ECO$(1)_SETUP_MARGIN_PS) KEEP="$$(ECO$(1)_KEEP_NETS)" $$(ECO_UNWIRED_$(1))
 
 $(PART)/$(3)_grt.odb: $(PART)/stamps/eco$(1)_repair
 	DB=$(PART)/$(3)_edits.odb SPEF=$(PART)/$(3)_repair.spef $$(RUN) $(3)_repair_rcx \
 	  $$(PART)/logs/$(3)_repair_rcx.log $$(OPENROAD) flow/common/extract.tcl
 	BUILD_DIR=$$(PART) ECO_SPEF=$(PART)/$(3)_repair.spef ECO_KEEP_NETS="$$(ECO$(1)_KEEP_NETS)" \
 	  SDC_FILE=$$(PART_SDC) ECO_STEP=repair $$(PART_ECO_ENV) ECO_SETUP_MARGIN_PS=$$(ECO$(1)_SETUP_MARGIN_PS) \
-	  ECO_DB_IN=$(PART)/$(3)_edits.odb \
+	  ECO_ESTIMATE_UNWIRED=$$(ECO$(1)_ESTIMATE_UNWIRED) ECO_DB_IN=$(PART)/$(3)_edits.odb \
 	  ECO_DB_OUT=$$@ $$(RUN) $(3)_repair $$(PART)/logs/$(3)_repair.log $$(OPENROAD) flow/tns_part/eco.tcl
 
 # Input hold at the fast corner alone, on extracted parasitics
@@ -380,13 +385,13 @@ $(PART)/stamps/eco$(1)_hold: $(PART)/$(3)_grt.odb FORCE
 	@$$(STAMP) $$@ $(PART)/$(3)_grt.odb $$(PART_SDC) $$(SDC_SHARED) flow/tns_part/settings.tcl flow/tns_part/eco.tcl flow/common/spef_merge.py \
 	  flow/common/eco_fixes.tcl flow/common/hold_scope.tcl flow/common/libraries_corner.tcl flow/common/extract.tcl \
 	  flow/common/port_delays.tcl $$(SETUP_TCL) ECO_HOLD_MARGIN_PS=$$(ECO$(1)_PORT_HOLD_MARGIN_PS) \
-	  KEEP="$$(ECO$(1)_KEEP_NETS)"
+	  KEEP="$$(ECO$(1)_KEEP_NETS)" $$(ECO_UNWIRED_$(1))
 
 $(PART)/$(3)_hold.odb: $(PART)/stamps/eco$(1)_hold
 	DB=$(PART)/$(3)_grt.odb SPEF=$(PART)/$(3)_hold.spef $$(RUN) $(3)_hold_rcx $$(PART)/logs/$(3)_hold_rcx.log \
 	  $$(OPENROAD) flow/common/extract.tcl
 	BUILD_DIR=$$(PART) ECO_SPEF=$(PART)/$(3)_hold.spef ECO_KEEP_NETS="$$(ECO$(1)_KEEP_NETS)" SDC_FILE=$$(PART_SDC) ECO_STEP=port_hold ECO_HOLD_MARGIN_PS=$$(ECO$(1)_PORT_HOLD_MARGIN_PS) \
-	  ECO_DB_IN=$(PART)/$(3)_grt.odb ECO_DB_OUT=$$@ $$(RUN) $(3)_hold $$(PART)/logs/$(3)_hold.log \
+	  ECO_ESTIMATE_UNWIRED=$$(ECO$(1)_ESTIMATE_UNWIRED) ECO_DB_IN=$(PART)/$(3)_grt.odb ECO_DB_OUT=$$@ $$(RUN) $(3)_hold $$(PART)/logs/$(3)_hold.log \
 	  $$(OPENROAD) flow/tns_part/eco.tcl
 
 $(PART)/stamps/eco$(1)_route: $(PART)/$(3)_hold.odb FORCE
@@ -411,7 +416,56 @@ ECOF_ROUTE_ALL ?= 0
 ECOF_KEEP_NETS ?=
 ECOF_UNWIRE_PINS ?=
 $(eval $(call ECO_ROUND,F,$(PART)/5_2_route.odb,5_3f))
-fold-part: ecoF-part
+
+# The folded flow's closing round on round F's routed database, with no useful-skew moves: the
+# clock pins over ECO_CLOCK_SLEW_PS at TT get a buffer of their own, then electrical, hold
+# (register to register, scan shift paths included) and setup repair, input hold at FF and the
+# kept-wire route. Every step reads the extraction with global-route estimates for the nets
+# that an earlier step left without wires (ECO_ESTIMATE_UNWIRED=1): round F's repair step read
+# the clock nets of its own useful-skew moves with no wire, and read hold at -4.5 ps at SS
+# where sign-off then read -30.9 ps at FF (runs/part_fold_2.rst).
+ECOG_EDITS ?= clock
+ECOG_ESTIMATE_UNWIRED ?= 1
+ECOG_SETUP_MARGIN_PS ?= 30
+ECOG_PORT_HOLD_MARGIN_PS ?= 40
+ECOG_ROUTE_ALL ?= 0
+ECOG_KEEP_NETS ?=
+ECOG_UNWIRE_PINS ?=
+$(eval $(call ECO_ROUND,G,$(PART)/5_3f_eco.odb,5_3g))
+
+# Data-pin slew on round G's routed database (flow/common/data_slew_stage.tcl): the pins over
+# DATA_SLEW_AIM_PS at SS or FF, each corner read in a session of its own, get a buffer at their
+# centroid, then a kept-wire route (5_3h_eco.odb). Round G's electrical repair put a BUFx16f
+# beside the old driver of the test-enable net of merge stage 4's fifteen clock gates, which
+# then read 325.1 ps at SS and 323.4 ps at FF in sign-off against 0.32 ns; an SLVT driver took SS
+# to 318.7 ps but left FF at 321.8 ps, since the wire sets the slew (runs/part_fold_3.rst).
+DATA_SLEW_AIM_PS ?= 300
+DATA_SLEW_CORNERS ?= slow fast
+$(PART)/stamps/data_slew: $(PART)/5_3g_eco.odb FORCE
+	@$(STAMP) $@ $(PART)/5_3g_eco.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl \
+	  flow/common/data_slew_stage.tcl flow/common/eco_fixes.tcl flow/common/libraries_corner.tcl \
+	  flow/common/extract.tcl $(SETUP_TCL) AIM=$(DATA_SLEW_AIM_PS) CORNERS="$(DATA_SLEW_CORNERS)"
+
+$(PART)/5_3h_slew.odb: $(PART)/stamps/data_slew
+	DB=$(PART)/5_3g_eco.odb SPEF=$(PART)/5_3h_slew.spef $(RUN) 5_3h_slew_rcx $(PART)/logs/5_3h_slew_rcx.log \
+	  $(OPENROAD) flow/common/extract.tcl
+	for corner in $(DATA_SLEW_CORNERS); do \
+	  LEVEL=tns_part BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) DB_IN=$(PART)/5_3g_eco.odb SPEF=$(PART)/5_3h_slew.spef \
+	    DATA_SLEW_STEP=list DATA_SLEW_CORNER=$$corner DATA_SLEW_AIM_PS=$(DATA_SLEW_AIM_PS) \
+	    $(RUN) 5_3h_slew_$$corner $(PART)/logs/5_3h_slew_$$corner.log $(OPENROAD) flow/common/data_slew_stage.tcl \
+	    || exit 1; \
+	done
+	LEVEL=tns_part BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) DB_IN=$(PART)/5_3g_eco.odb DB_OUT=$@ \
+	  DATA_SLEW_STEP=edit DATA_SLEW_CORNERS="$(DATA_SLEW_CORNERS)" DATA_SLEW_AIM_PS=$(DATA_SLEW_AIM_PS) \
+	  $(RUN) 5_3h_slew $(PART)/logs/5_3h_slew.log $(OPENROAD) flow/common/data_slew_stage.tcl
+
+$(PART)/stamps/data_slew_route: $(PART)/5_3h_slew.odb FORCE
+	@$(STAMP) $@ $(PART)/5_3h_slew.odb flow/tns_part/eco.tcl flow/common/spef_merge.py flow/common/eco_fixes.tcl $(SETUP_TCL)
+
+$(PART)/5_3h_eco.odb: $(PART)/stamps/data_slew_route
+	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) ECO_STEP=route ECO_ROUTE_ALL=0 ECO_DB_IN=$(PART)/5_3h_slew.odb \
+	  ECO_DB_OUT=$@ $(RUN) 5_3h_route $(PART)/logs/5_3h_route.log $(OPENROAD) flow/tns_part/eco.tcl
+fold-part: $(PART)/5_3h_eco.odb
 
 # Hold by threshold voltage alone on the fourth round's routed database (flow/common/vt_hold.tcl):
 # cells on the paths under VT_HOLD_MARGIN_PS at any corner take the next slower flavour where
@@ -438,10 +492,11 @@ $(PART)/5_7_vt.odb: $(PART)/stamps/vt_hold
 
 # Partition finish: fill, final database and DEF, extracted timing, then the GDS. It reads the
 # routed database, with PART_ECO=1 to 4 the first to fourth ECO round's, with PART_ECO=5 the
-# fourth round's after the threshold-voltage hold step, with PART_ECO=F (the default with
-# PART_FOLD=1) the folded flow's round.
-PART_ECO ?= $(if $(filter 1,$(PART_FOLD)),F,5)
-PART_ROUTED = $(if $(filter 5,$(PART_ECO)),$(PART)/5_7_vt.odb,$(if $(filter F,$(PART_ECO)),$(PART)/5_3f_eco.odb,$(if $(filter 4,$(PART_ECO)),$(PART)/5_6_eco.odb,$(if $(filter 3,$(PART_ECO)),$(PART)/5_5_eco.odb,$(if $(filter 2,$(PART_ECO)),$(PART)/5_4_route.odb,$(if $(filter 1,$(PART_ECO)),$(PART)/5_3_eco.odb,$(PART)/5_2_route.odb))))))
+# fourth round's after the threshold-voltage hold step, with PART_ECO=F the folded flow's first
+# round, with PART_ECO=G (the default with PART_FOLD=1) its closing round and the data-slew
+# step's route after it.
+PART_ECO ?= $(if $(filter 1,$(PART_FOLD)),G,5)
+PART_ROUTED = $(if $(filter 5,$(PART_ECO)),$(PART)/5_7_vt.odb,$(if $(filter G,$(PART_ECO)),$(PART)/5_3h_eco.odb,$(if $(filter F,$(PART_ECO)),$(PART)/5_3f_eco.odb,$(if $(filter 4,$(PART_ECO)),$(PART)/5_6_eco.odb,$(if $(filter 3,$(PART_ECO)),$(PART)/5_5_eco.odb,$(if $(filter 2,$(PART_ECO)),$(PART)/5_4_route.odb,$(if $(filter 1,$(PART_ECO)),$(PART)/5_3_eco.odb,$(PART)/5_2_route.odb)))))))
 final-part: $(PART)/6_final.gds runs/tns_part_routed.png
 
 $(PART)/stamps/final: $(PART_ROUTED) FORCE
