@@ -9,8 +9,8 @@ the block. Port behaviour is in :doc:`interface`.
 The top of record is run ``top_eco_3`` (the top's ECO on ``top_route_4``'s routed database),
 finished with ``part_eco_7``'s views and GDS and not signed off (``runs/top_eco_3.rst``). The
 partition is now built with its own M6 tracks four of every seven and an abstract that shows its
-M6 shapes as drawn; its first layout so, ``part_fold_2``, is not signed off (slack and
-clock-pin slew, ``runs/part_fold_2.rst``). Its pins are placed by the same script as
+M6 shapes as drawn; its layout of record so, ``part_fold_3``, gives SIGNOFF PASS at
+``tns_part`` (``runs/part_fold_3.rst``). Its pins are placed by the same script as
 ``part_route_4``'s and ``part_eco_7``'s. ``part_eco_7`` passed sign-off with an abstract that
 obstructed all of M6. The generated tables on this page were made before ``part_eco_3`` and
 ``top_place_6`` and are rebuilt with ``make docs-tables`` once the new top is routed. See
@@ -253,8 +253,7 @@ Note the following about this set.
 Open items
 ----------
 
-Neither level is signed off (``part_fold_2``: slack and clock-pin slew; ``part_eco_7`` passed
-with an abstract that obstructed all of M6). The open items of
+The partition is signed off (``part_fold_3``); the top is not. The open items of
 ``signoff/pending`` and their latest figures are as follows; ``signoff/pending`` holds the full
 text of each.
 
@@ -274,11 +273,7 @@ Own flat timing                          func: setup -280.7 ps at SS (top into `
                                          -38.0 ps FF (the hash bits); 6 of 10 sessions run, bist
                                          and tap not (estimate)
 Top IR drop                              not measured with the bump array that both rails share       none since the change
-Partition setup and hold                 setup -5.7 ps at SS from ``rst_n`` (3 endpoints); hold       ``part_fold_2``
-                                         -30.9 ps FF, -25.3 ps TT, -14.1 ps SS between merge
-                                         registers (estimate)
-Partition clock-pin slew                 70.9 ps at TT on 16 pins of one clock gate copy              ``part_fold_2``
-Own layout check, partition              register skew 157.8 ps at SS against 115 ps                  ``part_fold_2``
+Own layout check, partition              register skew 155.2 ps at SS against 115 ps (useful skew)    ``part_fold_3``
 ======================================== ============================================================ ======================
 
 Besides these, the top of record still lacks a full sign-off run with drc, part of the flat

@@ -8,9 +8,9 @@ engine in each partition tests its twelve macros in parallel, and the test progr
 and reads its result through the 1149.1 TAP.
 
 The figures on this page come from the final netlists of ``part_route_2`` (the partition of
-record when the page was written; now ``part_eco_7``, whose chain description and scan shift
+record when the page was written; now ``part_fold_3``, whose chain description and scan shift
 simulation were made again by the same scripts: 4 chains of 1,795 with a DLLx1 lockup each,
-simulation passing, ``runs/part_eco_7.rst``; the BIST figures were not made again on it;
+simulation passing, ``runs/part_fold_3.rst``; the BIST figures were not made again on it;
 ``build/tns_part/6_final.odb`` and ``6_final.v``) and of the top candidate
 (``top_route_3``, ``build/tns_top_r3/6_final.odb`` and ``6_final.v``), with the commands listed
 under `Runs`_. The top of record (``top_route_2``) gives the same chains and BIST result, as shown

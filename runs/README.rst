@@ -52,6 +52,7 @@ Run                      Stage reached     WNS (ps)  TNS (ns)   Hold     Overflo
 ``part_fold_2`` (route)  global route      -131.2    -0.3       +9.7     0        n/a   59,891   n/a
 ``part_fold_2``          GDS, sign-off     -5.7      -0.0       -30.9    0        0     60,400   8,065
 ``top_route_6`` (route)  global route      -3.7      -0.0       +10.1    0        n/a   50,384   n/a
+``part_fold_3``          GDS, sign-off     +21.2     0.0        +8.4     0        0     60,641   8,084
 ======================== ================= ========= ========== ======== ======== ===== ======== ===========
 
 Setup and hold figures at SS and FF rest on the SRAM macros' typical-only views
@@ -66,7 +67,8 @@ Records: :doc:`part_synth_1`, :doc:`part_place_2`, :doc:`top_synth_1`, :doc:`que
 :doc:`part_cts_trial`, :doc:`part_route_4`, :doc:`top_place_4`, :doc:`top_place_5`,
 :doc:`top_place_6`, :doc:`part_eco_3`, :doc:`top_place_7`, :doc:`part_eco_4`, :doc:`part_eco_5`,
 :doc:`part_fold_1`, :doc:`part_eco_6`, :doc:`top_route_4`, :doc:`part_eco_7`, :doc:`top_eco_1`,
-:doc:`top_eco_2`, :doc:`top_eco_3`, :doc:`top_route_5`, :doc:`part_fold_2`, :doc:`top_route_6`.
+:doc:`top_eco_2`, :doc:`top_eco_3`, :doc:`top_route_5`, :doc:`part_fold_2`, :doc:`top_route_6`,
+:doc:`part_fold_3`, :doc:`top_route_7`.
 ``part_route_2`` figures are sign-off's, extracted (setup func slow, hold func fast); DRC
 counts the rules that sign-off judges. ``part_route_3`` is the count-gate RTL change with
 repair after the tree, stopped in hold repair (its hold figure is the flow's, with the port
@@ -132,6 +134,9 @@ rebuilt as it was.
 ``part_fold_2`` is the partition from synthesis with the M6 plan and the folded flow (one route
 and one kept-wire ECO round); its global-route row is the flow's (slow-corner setup, fast-corner
 hold), its last row sign-off's, without a pass (slack, clock-pin slew).
+``part_fold_3`` is ``part_fold_2``'s build taken on by the closing ECO round (no useful skew)
+and the data-slew step, each with a kept-wire route; its row is sign-off's full run, which
+passes (hold at the worst corner). It is the partition of record.
 ``top_route_6`` is the top through global route on ``part_fold_2``'s views with the shared bump
 array; its row is the flow's after the port hold steps (setup at SS, input hold at SS), not routed.
 ``top_route_4`` is the top from the tree on ``part_eco_5``'s views with HEAD's flow, routed

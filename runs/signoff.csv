@@ -3,18 +3,18 @@ tns_part,bench_cycles,15487
 tns_part,bench_hot_rows_per_kcycle,889
 tns_part,bench_merge_latency_cycles,8
 tns_part,bench_rows_per_kcycle,889
-tns_part,cell_area_um2,8124.02
-tns_part,core_area_um2,38090.5
-tns_part,die_area_um2,38955.7
+tns_part,cell_area_um2,8084.46
+tns_part,core_area_um2,38090.54
+tns_part,die_area_um2,38955.66
 tns_part,excepted_endpoints,12
 tns_part,exceptions,3
-tns_part,hold_slack_ns,0.00524
+tns_part,hold_slack_ns,0.008362
 tns_part,period_ns,1
-tns_part,power_mw,84.7303
-tns_part,setup_slack_ns,0.003222
-tns_part,synth_cells,59605
+tns_part,power_mw,84.55
+tns_part,setup_slack_ns,0.021215
+tns_part,synth_cells,59031
 tns_part,timed_endpoints,63068
-tns_part,wire_length_um,473115
+tns_part,wire_length_um,466536.07
 tns_top,bench_bist_cycles,5220
 tns_top,bench_in_order_rows_per_kcycle,3999
 tns_top,bench_rows_per_kcycle,3993

@@ -15,17 +15,18 @@ to M7.
 
 ## Status
 
-Neither level is signed off, so the design is not, and release 1.0 has not been made. The
-partition keeps four M6 tracks of every seven for itself and its abstract shows its M6 shapes as
-drawn, so that at least one M6 track in three over it stays free for the top's buses (36.0% on
-the routed partition, `check-abstract-part`). Its first layout with that plan, `part_fold_2`
-(the folded flow: one route and one kept-wire ECO round), passes 26 sign-off checks, drc
-included, and misses slack and clock-pin slew (`runs/part_fold_2.rst`). `part_eco_7`, which
-passed sign-off at `acb9606` before the change, had an abstract that obstructed all of M6, so
-it does not meet the layer plan. The top has not been built on the new partition or with the
-bump array that both rails now share; its figures are `top_eco_3`'s, whose RTL came before the
-ingress hash was rewritten. Figures below name the run that gave them; runs are described in
-`runs/` and their table is `runs/README.rst`.
+The partition is signed off; the top is not, so the design is not, and release 1.0 has not
+been made. The partition keeps four M6 tracks of every seven for itself and its abstract shows
+its M6 shapes as drawn, so that at least one M6 track in three over it stays free for the top's
+buses (36.0% on the routed partition, `check-abstract-part`). Its layout of record,
+`part_fold_3` (the folded flow: one route, a kept-wire ECO round with useful skew, a closing
+kept-wire round without it, and a data-slew step), gives **SIGNOFF PASS** at `tns_part` in a
+full run, drc included (29 checks, `runs/part_fold_3.rst`). One own check misses: register skew
+155.2 ps at SS against 115 ps. The top has not been routed on that partition or with the bump
+array that both rails now share: `top_route_7` reached global route on its views. The top's
+figures below are `top_eco_3`'s, whose RTL came before the ingress hash was rewritten. Figures
+below name the run that gave them; runs are described in `runs/` and their table is
+`runs/README.rst`.
 
 The SRAM timing at SS and FF is estimated, because the platform's `fakeram_256x64` and
 `fakeram_256x128` views are characterized at the typical corner only (`tt_1.0_25.0`) and read
@@ -41,19 +42,19 @@ at both levels (at the top through the partition's timing views), so they are es
 | Partition throughput | at least 888 rows/kcycle | 889 | partition bench `workload`, `5df2f93` |
 | Merge latency | at most 15 cycles | 8 | partition bench `latency`, `5df2f93` |
 | BIST, all 96 macros | at most 20,000 cycles | 5,128 at the partition pins (final netlists of `top_route_3`, `part_route_2`) | `check-bist`, `658fff5` |
-| Partition cells | 75,000 bar | 59,605 at synthesis, 60,400 at the finish (`part_eco_7`: 60,638) | `part_synth_2`, `part_fold_2` |
+| Partition cells | 75,000 bar | 59,605 at synthesis, 60,641 at the finish | `part_synth_2`, `part_fold_3` |
 | Partition die | at most 39,000 um2 | 38,955 (161.568 x 241.110 um) | `part_route_4` floorplan |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, drc included; slack and clocks fail (`part_eco_7`: SIGNOFF PASS, 28 checks, with an abstract that obstructs all of M6) | `part_fold_2`, full sign-off run, `5448859` |
-| Partition scan chains | 4, within 5%, at most 2,000 | 4 x 1,795, lockups DLLx1; shift simulation on the final netlist passes | `part_fold_2`, own checks |
-| Partition setup, slow corner | at least 0 | -5.7 ps *(estimate)* on 3 endpoints from `rst_n` (`part_eco_7`: +3.2 ps) | `part_fold_2`, sign-off |
-| Partition hold | at least 0 | -30.9 ps FF (5 endpoints), -25.3 ps TT (5), -14.1 ps SS (2), between merge registers, SS and FF *(estimate)* (`part_eco_7`: +5.2 ps FF) | `part_fold_2`, sign-off |
-| Partition clock-pin slew at typical | at most 60 ps | 70.9 ps on 16 of 7,184 pins, one clock gate copy's leaves (`part_eco_7`: 41.1 ps) | `part_fold_2`, sign-off |
-| Partition port registers from the mean | at most 50 ps | 33.1 ps (`part_eco_7`: 45.1 ps) | `part_fold_2`, sign-off |
-| Partition slew | at most 0.32 ns | no pin over | `part_fold_2`, sign-off |
-| Partition drc, LVS, routing, equivalence, crossings | clean | clean | `part_fold_2`, sign-off |
-| Partition IR drop | at most 0.6% | 0.25% (`part_eco_7`: 0.26%) | `part_fold_2`, sign-off |
-| Partition register skew (own check) | at most 115 ps | 157.8 ps SS, 123.5 ps typical (`part_eco_7`: 108.5 ps SS) | `part_fold_2`, `scripts/layout_figures.tcl` |
-| Free M6 tracks over the partition (own check) | at least one in three | 36.0% (1,358 of 3,767) in the final abstract | `part_fold_2`, `check-abstract-part` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, drc included | `part_fold_3`, full sign-off run |
+| Partition scan chains | 4, within 5%, at most 2,000 | 4 x 1,795, lockups DLLx1; shift simulation on the final netlist passes | `part_fold_3`, own checks |
+| Partition setup, slow corner | at least 0 | +21.2 ps *(estimate)* | `part_fold_3`, sign-off |
+| Partition hold | at least 0 | +8.4 ps at the worst corner *(estimate)* | `part_fold_3`, sign-off |
+| Partition clock-pin slew at typical | at most 60 ps | 43.7 ps | `part_fold_3`, sign-off |
+| Partition port registers from the mean | at most 50 ps | 30.2 ps (func, SS) | `part_fold_3`, sign-off |
+| Partition slew | at most 0.32 ns | no pin over | `part_fold_3`, sign-off |
+| Partition drc, LVS, routing, equivalence, crossings | clean | clean | `part_fold_3`, sign-off |
+| Partition IR drop | at most 0.6% | 0.24% VDD, 0.21% VSS | `part_fold_3`, sign-off |
+| Partition register skew (own check) | at most 115 ps | 155.2 ps SS, 121.2 ps typical, from useful skew | `part_fold_3`, `scripts/layout_figures.tcl` |
+| Free M6 tracks over the partition (own check) | at least one in three | 36.0% (1,358 of 3,767) in the final abstract | `part_fold_3`, `check-abstract-part` |
 | Top setup, slow corner | at least 0 | -78.2 ps *(estimate)* on 45 endpoints, all `in_data` through the ingress hash (`top_eco_2`: -100.7 ps on 52) | `top_eco_3`, sign-off (`--only`), `081c1f1` |
 | Top hold | at least 0 | -41.7 ps SS (12 endpoints), -37.1 ps TT (20), -38.0 ps FF (25), SS and FF *(estimate)*, all `in_data` into the ingress hash bits; output hold met (`top_eco_2`: -31.6 ps FF on 553) | `top_eco_3`, sign-off (`--only`) |
 | Top port registers from the mean, clock-pin slew | at most 50 ps, 60 ps at typical | 36.9 ps (FF), 55.6 ps: met in every mode and corner (`top_eco_2`: 37.0 ps, 55.7 ps) | `top_eco_3`, sign-off (`--only clocks`) |
@@ -63,7 +64,7 @@ at both levels (at the top through the partition's timing views), so they are es
 | Top IR drop, bumps as sources | at most 1.8% | not measured with the bump array that both rails share (50 um between any two bumps); `top_eco_3` read 1.32% VDD, 1.19% VSS with a 50 um array for each rail and the two arrays 35 um apart, twice the bumps a 50 um process can place (`top_eco_2`: 1.88% / 1.70% with narrower M8 and M9 straps) | `top_eco_3`, sign-off (`--only ir`) |
 | Top DRC, LVS | clean | clean | `top_route_2`, sign-off |
 | Top die | at most 369,000 um2 | 364,418 (`top_route_2`); 368,526 (374.976 x 982.800 um) with the new partition and a 47.5 um spine | `top_place_6` floorplan |
-| SLVT share | at most 35% of cells | 24.0% (partition, final), 3.4% (top) | `part_fold_2`, `top_eco_3` |
+| SLVT share | at most 35% of cells | 24.0% (partition, final), 3.4% (top) | `part_fold_3`, `top_eco_3` |
 | Flat timing, all 10 mode and corner sessions | setup and hold at least 0 | *(estimate)* func: setup -280.7 ps SS (73 endpoints, top into `u_part3`'s request registers over a 9.7 kohm segment of `req_id[106]`, where sign-off with the partition's models passes), hold -41.7 ps SS and -38.0 ps FF (the ingress hash bits, as sign-off); capture the same, shift -2.6 ps hold at FF on one path; 6 of 10 sessions run (bist, tap not run) | `top_eco_3` with `part_eco_7`, `scripts/flat_timing.sh` |
 
 Coverage of the RTL by the benches is 100% of lines at both levels and 99.3% (partition) and
@@ -138,23 +139,22 @@ and the abstract and timing views are byte for byte `part_eco_6`'s. Its full sig
 its final database: scan shift passes, register skew 108.5 ps at SS (limit 115), SLVT 23.8%
 (`runs/part_eco_7.rst`).
 
-The partition's default flow is now the folded one (`PART_FOLD=1`, `make fold-part`): the ECO
+The partition's default flow is the folded one (`PART_FOLD=1`, `make fold-part`): the ECO
 rounds' port and clock edits once after the tree (`flow/tns_part/edits.tcl`), global route's
-repair with a 30 ps setup margin, one route and one kept-wire ECO round on extracted
-parasitics. The partition's M6 grid has four of every seven tracks, and the abstract carries
-the M6 shapes as drawn (`flow/common/abstract.tcl`) with every lower layer obstructed whole.
-From an empty `build/`, `part_fold_2` took about two hours of stage time on 12 threads to the
-final views: global
-route -131.2 ps at SS on two nets that the incremental route took round a detour, the route
-0 violations in 2,708 s, the ECO round's kept-wire route 0 violations in 1,831 s. Its sign-off
-misses setup by 5.7 ps at SS (three paths from `rst_n`), hold by up to 30.9 ps at FF between
-merge registers (the round repairs hold at the input ports alone before its route), and
-clock-pin slew at TT on the 16 leaves of one clock gate copy that the round's useful-skew moves
-left over 60 ps; register skew is 157.8 ps at SS (`runs/part_fold_2.rst`). A trial of the
-threshold-voltage step on its routed database took hold at FF to -17.8 ps, the two left being
-scan shift paths. The route, ECO rounds 1 to 4 and the threshold-voltage step that made
-`part_eco_7` stay in the tree with `PART_FOLD=0` (`make route-part eco-part reroute-part
-eco3-part eco4-part vt-part`), outside the default build and CI; they ran at `acb9606`.
+repair with a 30 ps setup margin, the route, and then on the routed database a kept-wire ECO
+round with useful skew by clock gate (round F), a closing kept-wire round without it (round G:
+clock-pin slew, then electrical, register-to-register hold and setup repair, input hold at FF),
+and a data-slew step (`flow/common/data_slew_stage.tcl`: pins over 300 ps at SS or FF, each
+corner read alone, get a buffer at their centroid, then a kept-wire route). Every step of the
+closing round reads the extraction with global-route estimates for nets left without wires. The
+partition's M6 grid has four of every seven tracks, and the abstract carries the M6 shapes as
+drawn (`flow/common/abstract.tcl`) with every lower layer obstructed whole. `part_fold_2` is
+the build through round F (`runs/part_fold_2.rst`); `part_fold_3` adds round G and the
+data-slew step on that build, on 12 threads: round G's route 1,827 s and the slew step's 1,686 s,
+each to 0 violations (`runs/part_fold_3.rst`). The route, ECO rounds 1 to 4 and the
+threshold-voltage step that made `part_eco_7` stay in the tree with `PART_FOLD=0` (`make
+route-part eco-part reroute-part eco3-part eco4-part vt-part`), outside the default build and
+CI; they ran at `acb9606`.
 
 ### Top
 
@@ -326,10 +326,10 @@ make eco-part        # partition ECO on the routed database (port edits, repair,
 make reroute-part    # second ECO round: clock moves, every wire off, global and detailed route again
 make eco3-part       # third ECO round: useful skew by clock gate, repair, input hold, every wire routed again
 make eco4-part       # fourth ECO round on the third's routed database: the same steps, wider margins, kept wires
-make fold-part       # folded flow (the default): edits after the tree, route, one kept-wire ECO round
+make fold-part       # folded flow (the default): edits after the tree, route, kept-wire ECO rounds F and G, data-slew step
 make vt-part         # hold by threshold voltage alone on the fourth round's routed database (finish with PART_ECO=5)
 make eco-top         # top ECO on its routed database: port-register clocks, slew, hold, setup, input hold at the endpoints, output hold, route
-make final-part      # fill, final database, GDS, routed picture (PART_ECO=F by default; 1 to 5 with PART_FOLD=0)
+make final-part      # fill, final database, GDS, routed picture (PART_ECO=G by default; F, or 1 to 5 with PART_FOLD=0)
 make views-part      # partition LEF and Liberty per corner, one corner a session
 make place-top       # top: synthesis, floorplan, placement of the eight partitions
 make runs/tns_top_pins.png runs/tns_part_pins.png   # pin plan pictures of both floorplans
