@@ -53,6 +53,7 @@ Run                      Stage reached     WNS (ps)  TNS (ns)   Hold     Overflo
 ``part_fold_2``          GDS, sign-off     -5.7      -0.0       -30.9    0        0     60,400   8,065
 ``top_route_6`` (route)  global route      -3.7      -0.0       +10.1    0        n/a   50,384   n/a
 ``part_fold_3``          GDS, sign-off     +21.2     0.0        +8.4     0        0     60,641   8,084
+``top_route_7`` (route)  global route      -19.9     n/a        +10.4    0        n/a   50,795   n/a
 ======================== ================= ========= ========== ======== ======== ===== ======== ===========
 
 Setup and hold figures at SS and FF rest on the SRAM macros' typical-only views
@@ -137,6 +138,8 @@ hold), its last row sign-off's, without a pass (slack, clock-pin slew).
 ``part_fold_3`` is ``part_fold_2``'s build taken on by the closing ECO round (no useful skew)
 and the data-slew step, each with a kept-wire route; its row is sign-off's full run, which
 passes (hold at the worst corner). It is the partition of record.
+``top_route_7`` is the top through global route on ``part_fold_3``'s views; its row is the
+flow's after the port hold steps (setup at SS, input hold at FF), not routed.
 ``top_route_6`` is the top through global route on ``part_fold_2``'s views with the shared bump
 array; its row is the flow's after the port hold steps (setup at SS, input hold at SS), not routed.
 ``top_route_4`` is the top from the tree on ``part_eco_5``'s views with HEAD's flow, routed

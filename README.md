@@ -281,11 +281,12 @@ remaining ECO steps did not run: the build of `top_route_5` was lost with the ma
 HEAD's flow builds the top on the partition's new M6 plan and abstract and with the bump array
 that both rails share (`flow/tns_top/bumps.tcl`; the M9 straps moved by 1.66 um to land two of
 each rail under every pad), so the next top layout starts from synthesis on the new
-partition's views. On `part_fold_2`'s views the top reached global route with setup at
--3.7 ps at SS after its repairs and no overflow (`top_route_6`, not routed). The table keeps
+partition's views. On `part_fold_3`'s views, the signed-off partition's, the top reached global
+route with setup at -19.9 ps at SS *(estimate)* after its repairs, input hold +10.4 ps at FF and
+no overflow (`top_route_7`, not routed; `runs/top_route_7.rst`). The table keeps
 `top_eco_3`'s sign-off figures until the top is signed off; its drop of
 1.32% on VDD was measured with a bump array for each rail, and the drop with the shared array
-has not been measured. What is left at the top: the layout and its ECO on the new partition,
+has not been measured. What is left at the top: the detailed route and ECO on `top_route_7`,
 finish and sign-off; the layout figures (insertion and the partitions' offsets, for which the
 trial in `runs/top_route_5.rst` widens the trunk spacing); long request nets on M3 that flat
 timing reads where sign-off with the partition's models passes; and the full sign-off run with
