@@ -197,13 +197,13 @@ $(PART)/stamps/edits: $(PART)/4_cts.odb FORCE
 	@$(STAMP) $@ $(PART)/4_cts.odb $(PART_SDC) $(SDC_SHARED) flow/tns_part/settings.tcl \
 	  flow/tns_part/edits.tcl flow/common/eco_fixes.tcl flow/common/port_delays.tcl $(SETUP_TCL) \
 	  $(PART_ECO_EDITS_ENV) ADVANCE="$(ECO_ADVANCE)" LEVELS=$(ECO_ADVANCE_LEVELS) \
-	  GATES="$(ECO_SKEW_GATES_LATE)" BELOW=$(ECO_SKEW_BELOW_PS_LATE) GAIN=$(ECO_SKEW_MIN_GAIN_PS_LATE)
+	  GATES="$(ECO_SKEW_GATES_LATE)" BELOW=$(ECO_SKEW_BELOW_PS_LATE) GAIN=$(ECO_SKEW_MIN_GAIN_PS_LATE) SPREAD=$(ECO_SKEW_SPREAD_PS_LATE)
 
 $(PART)/4_5_edits.odb: $(PART)/stamps/edits
 	BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) DB_IN=$(PART)/4_cts.odb DB_OUT=$@ $(PART_ECO_EDITS_ENV) \
 	  ECO_ADVANCE="$(ECO_ADVANCE)" ECO_ADVANCE_LEVELS=$(ECO_ADVANCE_LEVELS) \
 	  ECO_SKEW_GATES="$(ECO_SKEW_GATES_LATE)" ECO_SKEW_BELOW_PS=$(ECO_SKEW_BELOW_PS_LATE) \
-	  ECO_SKEW_MIN_GAIN_PS=$(ECO_SKEW_MIN_GAIN_PS_LATE) \
+	  ECO_SKEW_MIN_GAIN_PS=$(ECO_SKEW_MIN_GAIN_PS_LATE) ECO_SKEW_SPREAD_PS=$(ECO_SKEW_SPREAD_PS_LATE) \
 	  $(RUN) 4_5_edits $(PART)/logs/4_5_edits.log $(OPENROAD) flow/tns_part/edits.tcl
 
 $(PART)/stamps/grt: $(PART_GRT_IN) FORCE
@@ -331,6 +331,13 @@ $(PART)/5_4_route.odb: $(PART)/stamps/reroute_route
 ECO_SKEW_GATES_LATE ?= u_merge.* u_request_buffer.*
 ECO_SKEW_BELOW_PS_LATE ?= 30
 ECO_SKEW_MIN_GAIN_PS_LATE ?= 3
+# The moves keep the registers' arrivals within this spread (ps, on the step's parasitics at SS,
+# as eco_clock_arrival reads them), or within the spread before them where that is wider: the
+# spread is held to 115 ps at SS and TT (flow/layout_limits.tcl), and unbounded moves took
+# part_fold_3's to 155.2 ps. The step's reading of the tree's spread (83.5 ps) is about 7% under
+# the own check's on the same parasitics (89.1 ps), and the own check read the untouched
+# registers about 10% wider on part_fold_3's extraction than on placement parasitics
+ECO_SKEW_SPREAD_PS_LATE ?= 90
 ECO3_SETUP_MARGIN_PS ?= $(ECO_SETUP_MARGIN_PS)
 ECO3_PORT_HOLD_MARGIN_PS ?= $(ECO_HOLD_MARGIN_PS)
 ECO3_ROUTE_ALL ?= 1
@@ -352,7 +359,7 @@ ECO_UNWIRED_$(1) = $$(if $$(ECO$(1)_ESTIMATE_UNWIRED),UNWIRED=$$(ECO$(1)_ESTIMAT
 $(PART)/stamps/eco$(1)_edits: $(2) FORCE
 	@$$(STAMP) $$@ $(2) $$(PART_SDC) $$(SDC_SHARED) flow/tns_part/settings.tcl \
 	  flow/tns_part/eco.tcl flow/common/spef_merge.py flow/common/port_delays.tcl flow/common/eco_fixes.tcl flow/common/extract.tcl $$(SETUP_TCL) \
-	  GATES="$$(ECO_SKEW_GATES_LATE)" BELOW=$$(ECO_SKEW_BELOW_PS_LATE) GAIN=$$(ECO_SKEW_MIN_GAIN_PS_LATE) \
+	  GATES="$$(ECO_SKEW_GATES_LATE)" BELOW=$$(ECO_SKEW_BELOW_PS_LATE) GAIN=$$(ECO_SKEW_MIN_GAIN_PS_LATE) SPREAD=$$(ECO_SKEW_SPREAD_PS_LATE) \
 	  $$(if $$(filter clock,$$(ECO$(1)_EDITS)),flow/common/clock_slew.tcl flow/common/libraries_corner.tcl \
 	    EDITS=clock CLOCK_SLEW=$$(ECO_CLOCK_SLEW_PS)) $$(ECO_UNWIRED_$(1))
 
@@ -362,7 +369,7 @@ $(PART)/$(3)_edits.odb: $(PART)/stamps/eco$(1)_edits
 	BUILD_DIR=$$(PART) ECO_SPEF=$(PART)/$(3)_edits.spef SDC_FILE=$$(PART_SDC) \
 	  $$(if $$(filter clock,$$(ECO$(1)_EDITS)),ECO_STEP=clock ECO_CLOCK_SLEW_PS=$$(ECO_CLOCK_SLEW_PS),ECO_STEP=edits ECO_EDITS=skew) \
 	  ECO_SKEW_GATES="$$(ECO_SKEW_GATES_LATE)" \
-	  ECO_SKEW_BELOW_PS=$$(ECO_SKEW_BELOW_PS_LATE) ECO_SKEW_MIN_GAIN_PS=$$(ECO_SKEW_MIN_GAIN_PS_LATE) \
+	  ECO_SKEW_BELOW_PS=$$(ECO_SKEW_BELOW_PS_LATE) ECO_SKEW_MIN_GAIN_PS=$$(ECO_SKEW_MIN_GAIN_PS_LATE) ECO_SKEW_SPREAD_PS=$$(ECO_SKEW_SPREAD_PS_LATE) \
 	  ECO_ESTIMATE_UNWIRED=$$(ECO$(1)_ESTIMATE_UNWIRED) ECO_DB_IN=$(2) ECO_DB_OUT=$$@ \
 	  $$(RUN) $(3)_edits $$(PART)/logs/$(3)_edits.log $$(OPENROAD) flow/tns_part/eco.tcl
 
@@ -408,8 +415,16 @@ endef
 $(eval $(call ECO_ROUND,3,$(PART)/5_4_route.odb,5_5))
 $(eval $(call ECO_ROUND,4,$(PART)/5_5_eco.odb,5_6))
 
-# The folded flow's one ECO round (PART_FOLD=1), on the first route's database: the same steps
-# as rounds 3 and 4, with the fourth round's margins and kept wires
+# The folded flow's first ECO round (PART_FOLD=1), on the first route's database: rounds 3 and
+# 4's steps with the fourth round's margins and kept wires, but no useful-skew moves: on the
+# routed database its session reads a moved gate's new clock nets without parasitics, which
+# read the registers behind them early, and part_fold_2's round F (41 of 52 gates moved, no
+# bound) took part of the registers' spread to 155.2 ps at SS (runs/part_fold_4.rst). Its edits
+# step is the closing round's clock-pin slew step, with global-route estimates for the nets
+# that it leaves without wires. ECOF_EDITS=skew gives the moves, bounded by ECO_SKEW_SPREAD_PS_LATE
+# on those readings.
+ECOF_EDITS ?= clock
+ECOF_ESTIMATE_UNWIRED ?= 1
 ECOF_SETUP_MARGIN_PS ?= 30
 ECOF_PORT_HOLD_MARGIN_PS ?= 40
 ECOF_ROUTE_ALL ?= 0

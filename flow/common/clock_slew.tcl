@@ -1,6 +1,7 @@
 # Clock pins over a slew limit at the loaded corner: a driver whose slow sinks are most of its
 # near sinks becomes stronger, which keeps the tree's depth; otherwise the slow sinks get a
-# buffer of their own at their centroid, fed from their old driver. Far sinks sit behind wire
+# buffer of their own at their centroid, fed from their old driver's input where that driver
+# is a buffer (the same depth), else from the old driver. Far sinks sit behind wire
 # resistance, which a stronger driver does not mend. With span (um) over 0, a driver's slow
 # sinks are first cut into groups whose bounding box is at most span wide and high, in order
 # along the longer side of their spread, and each group gets a buffer of its own: top_place_6
@@ -94,7 +95,15 @@ proc fix_clock_slew { limit prefix { span 0 } } {
         set x [expr { [tcl::mathop::+ {*}$gxs] / [llength $gxs] }]
         set y [expr { [tcl::mathop::+ {*}$gys] / [llength $gys] }]
         set iterms [lmap point $group { sta::sta_to_db_pin [lindex $point 0] }]
+        # Fed from the old driver's input where that driver is a buffer, so that the group
+        # keeps the tree's depth: fed from its output, the lone far register of part_fold_3's
+        # u_merge.u_gate_stage6.u_icg_split5 copy came 67 ps after the rest of that gate's
+        # registers at SS (runs/part_fold_4.rst)
         set source [[lindex $iterms 0] getNet]
+        set driver_input [expr { [regexp {^BUF} [[$driver_inst getMaster] getName]] ? [$driver_inst findITerm A] : "NULL" }]
+        if { $driver_input ne "NULL" && [$driver_input getNet] ne "NULL" } {
+          set source [$driver_input getNet]
+        }
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] $name]
         set net [odb::dbNet_create $block ${name}_net]
         $net setSigType CLOCK

@@ -424,6 +424,40 @@ proc clock_gate_sinks { net } {
   return [lmap iterm [clock_sink_iterms $net] { $iterm getInst }]
 }
 
+# The earliest and latest clock arrival (ps) at the clock's flip-flops at the corner, macros
+# left out, as scripts/layout_figures.tcl counts the spread
+proc eco_register_arrival_range { clock corner } {
+  # The helper reads the timing graph as it stands: bring it up to date after edits
+  worst_slack -max
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock $clock -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if { $inst eq "NULL" || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    lappend arrivals [eco_clock_arrival $pin $clock $corner]
+  }
+  if { [llength $arrivals] == 0 } {
+    error "eco skew: no flip-flop of $clock has a clock arrival"
+  }
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# The earliest and latest clock arrival (ps) at the registers below a clock gate
+proc eco_gate_arrival_range { gate clock corner } {
+  worst_slack -max
+  set arrivals {}
+  foreach sink [clock_gate_sinks [[$gate findITerm GCLK] getNet]] {
+    foreach pin [get_pins -quiet "[$sink getName]/CLK"] {
+      lappend arrivals [eco_clock_arrival $pin $clock $corner]
+    }
+  }
+  if { [llength $arrivals] == 0 } {
+    error "eco skew: no register clock pin below [$gate getName]"
+  }
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
 # Worst setup slack (ps, the loaded corner's) of a pin list, or a large number without paths
 proc eco_worst_setup { pins } {
   set worst 1e6
@@ -462,13 +496,27 @@ proc clock_gate_pins { gate } {
 # them (Q, QN). Where the paths out are the worse, the gate's clock input is fed from its
 # driver's input net (one buffer earlier); where the paths in are, a BUFx4 goes in front of
 # it. The slacks are read again after each move, whose parasitics are those of the old nets,
-# and a move that does not raise the worse side by min_gain_ps is undone. Hold on the moved
-# paths needs a repair afterwards. Returns the new buffers' names.
+# and a move that does not raise the worse side by min_gain_ps is undone; with reestimate set
+# (placement parasitics only) the parasitics are estimated again after each move and each undo:
+# without that, a trial read the registers behind a new buffer about 26 ps earlier at SS than
+# the estimate after the step (runs/part_fold_4.rst). With spread_ps over 0, a move is also
+# undone where it leaves the moved gate's registers outside the arrival range of the clock's
+# flip-flops at the corner that a spread of spread_ps allows, or outside the range before the
+# moves where that is already wider: the spread of the registers' arrivals is held to 115 ps
+# (flow/layout_limits.tcl), and part_fold_3's moves, with no bound, took it to 155.2 ps at SS,
+# where the registers that no move touched spread over 101.1 ps (runs/part_fold_4.rst). Hold on
+# the moved paths needs a repair afterwards. Returns the new buffers' names.
 # part_eco_3 at SS: the merge gates' paths out read -16.6 ps against +51.1 in
 # (u_merge.u_gate_stage3.u_icg_split15), the paths in -16.6 against +43.6 out
 # (u_merge.u_gate_stage4.u_icg_split6).
-proc skew_clock_gates { patterns act_below_ps min_gain_ps name } {
+proc skew_clock_gates { patterns act_below_ps min_gain_ps name { spread_ps 0 } { reestimate 0 } { clock clk } { corner slow } } {
   set block [ord::get_db_block]
+  if { $spread_ps > 0 } {
+    lassign [eco_register_arrival_range $clock $corner] low high
+    set spread_before [expr { $high - $low }]
+    puts [format "eco skew: register arrivals %.1f to %.1f ps at %s (spread %.1f), bound %.1f ps" \
+      $low $high $corner $spread_before $spread_ps]
+  }
   set plans {}
   foreach inst [$block getInsts] {
     if { ![regexp {^ICG} [[$inst getMaster] getName]] } {
@@ -524,10 +572,28 @@ proc skew_clock_gates { patterns act_below_ps min_gain_ps name } {
       $buffer setPlacementStatus PLACED
       set undo [list insert $buffer $net]
     }
+    if { $reestimate } {
+      estimate_parasitics -placement
+    }
     set new_in [eco_worst_setup $in_pins]
     set new_out [eco_worst_setup $out_pins]
     set new_worse [expr { min($new_in, $new_out) }]
-    if { $new_worse >= $worse + $min_gain_ps } {
+    set within 1
+    if { $spread_ps > 0 } {
+      lassign [eco_gate_arrival_range $gate $clock $corner] gate_low gate_high
+      set new_low [expr { min($low, $gate_low) }]
+      set new_high [expr { max($high, $gate_high) }]
+      set within [expr { $new_high - $new_low <= max($spread_ps, $high - $low) + 0.05 }]
+      if { !$within } {
+        puts [format "eco skew: %s left as it was: its registers at %.1f to %.1f ps would take the spread to %.1f ps" \
+          $gate_name $gate_low $gate_high [expr { $new_high - $new_low }]]
+      }
+    }
+    if { $within && $new_worse >= $worse + $min_gain_ps } {
+      if { $spread_ps > 0 } {
+        set low $new_low
+        set high $new_high
+      }
       puts [format "eco skew: %s %s: in %.1f -> %.1f, out %.1f -> %.1f ps" $gate_name \
         [expr { [lindex $undo 0] eq "hoist" ? "fed before [$driver getName]" : "behind [[lindex $undo 1] getName]" }] \
         $in_slack $new_in $out_slack $new_out]
@@ -542,8 +608,16 @@ proc skew_clock_gates { patterns act_below_ps min_gain_ps name } {
         odb::dbInst_destroy [lindex $undo 1]
         odb::dbNet_destroy [lindex $undo 2]
       }
+      if { $reestimate } {
+        estimate_parasitics -placement
+      }
     }
   }
   puts "eco skew: $moved of [llength $plans] clock gates moved"
+  if { $spread_ps > 0 } {
+    lassign [eco_register_arrival_range $clock $corner] low high
+    puts [format "eco skew: register arrivals %.1f to %.1f ps at %s after the moves (spread %.1f, %.1f before)" \
+      $low $high $corner [expr { $high - $low }] $spread_before]
+  }
   return $added
 }

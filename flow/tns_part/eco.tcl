@@ -355,7 +355,7 @@ if { $step in {edits repair port_hold setup_corner input_hold} } {
       lappend port_edits {*}[fix_port_skew clk slow [env_or ECO_PORT_SKEW_PS 40] 3]
     } elseif { [env_or ECO_EDITS ports] eq "skew" } {
       set port_edits [skew_clock_gates [env_or ECO_SKEW_GATES "u_merge.*"] [env_or ECO_SKEW_BELOW_PS 30] \
-        [env_or ECO_SKEW_MIN_GAIN_PS 3] eco_skew_gate]
+        [env_or ECO_SKEW_MIN_GAIN_PS 3] eco_skew_gate [env_or ECO_SKEW_SPREAD_PS 0]]
     } else {
       set port_edits [buffer_bare_ports [env_or ECO_SCAN_IN_STAGES 4]]
       lappend port_edits {*}[fix_port_skew clk slow [env_or ECO_PORT_SKEW_PS 40] 3]

@@ -7,7 +7,7 @@
 #   fix_port_skew          port registers' leaf drivers moved toward the mean arrival (first round)
 #   advance_register_clocks  the registers named by ECO_ADVANCE clocked ECO_ADVANCE_LEVELS
 #                          buffers higher (second round)
-#   skew_clock_gates       useful skew by clock gate (third round)
+#   skew_clock_gates       useful skew by clock gate (third round), within ECO_SKEW_SPREAD_PS
 # (flow/common/eco_fixes.tcl). Hold on the moved paths is left to global route's repair.
 set build $::env(BUILD_DIR)
 set flow_dir $::env(PROJECT)/flow
@@ -58,7 +58,7 @@ if { [llength $patterns] > 0 } {
 }
 
 set skewed [skew_clock_gates [env_or ECO_SKEW_GATES "u_merge.*"] [env_or ECO_SKEW_BELOW_PS 30] \
-  [env_or ECO_SKEW_MIN_GAIN_PS 3] eco_skew_gate]
+  [env_or ECO_SKEW_MIN_GAIN_PS 3] eco_skew_gate [env_or ECO_SKEW_SPREAD_PS 0] 1]
 legalize_only $skewed
 lappend changed {*}$skewed
 estimate_parasitics -placement
