@@ -355,6 +355,7 @@ ECO4_UNWIRE_PINS ?= u_merge.stage2_records\[3\]$$_DFF_P_/SE u_merge.stage5_recor
 define ECO_ROUND
 eco$(1)-part: $(PART)/$(3)_eco.odb
 ECO_UNWIRED_$(1) = $$(if $$(ECO$(1)_ESTIMATE_UNWIRED),UNWIRED=$$(ECO$(1)_ESTIMATE_UNWIRED))
+ECO_CONGESTION_$(1) = $$(if $$(ECO$(1)_ALLOW_CONGESTION),CONGESTION=$$(ECO$(1)_ALLOW_CONGESTION))
 
 $(PART)/stamps/eco$(1)_edits: $(2) FORCE
 	@$$(STAMP) $$@ $(2) $$(PART_SDC) $$(SDC_SHARED) flow/tns_part/settings.tcl \
@@ -392,13 +393,14 @@ $(PART)/stamps/eco$(1)_hold: $(PART)/$(3)_grt.odb FORCE
 	@$$(STAMP) $$@ $(PART)/$(3)_grt.odb $$(PART_SDC) $$(SDC_SHARED) flow/tns_part/settings.tcl flow/tns_part/eco.tcl flow/common/spef_merge.py \
 	  flow/common/eco_fixes.tcl flow/common/hold_scope.tcl flow/common/libraries_corner.tcl flow/common/extract.tcl \
 	  flow/common/port_delays.tcl $$(SETUP_TCL) ECO_HOLD_MARGIN_PS=$$(ECO$(1)_PORT_HOLD_MARGIN_PS) \
-	  KEEP="$$(ECO$(1)_KEEP_NETS)" $$(ECO_UNWIRED_$(1))
+	  KEEP="$$(ECO$(1)_KEEP_NETS)" $$(ECO_UNWIRED_$(1)) $$(ECO_CONGESTION_$(1))
 
 $(PART)/$(3)_hold.odb: $(PART)/stamps/eco$(1)_hold
 	DB=$(PART)/$(3)_grt.odb SPEF=$(PART)/$(3)_hold.spef $$(RUN) $(3)_hold_rcx $$(PART)/logs/$(3)_hold_rcx.log \
 	  $$(OPENROAD) flow/common/extract.tcl
 	BUILD_DIR=$$(PART) ECO_SPEF=$(PART)/$(3)_hold.spef ECO_KEEP_NETS="$$(ECO$(1)_KEEP_NETS)" SDC_FILE=$$(PART_SDC) ECO_STEP=port_hold ECO_HOLD_MARGIN_PS=$$(ECO$(1)_PORT_HOLD_MARGIN_PS) \
-	  ECO_ESTIMATE_UNWIRED=$$(ECO$(1)_ESTIMATE_UNWIRED) ECO_DB_IN=$(PART)/$(3)_grt.odb ECO_DB_OUT=$$@ $$(RUN) $(3)_hold $$(PART)/logs/$(3)_hold.log \
+	  ECO_ESTIMATE_UNWIRED=$$(ECO$(1)_ESTIMATE_UNWIRED) ECO_ALLOW_CONGESTION=$$(ECO$(1)_ALLOW_CONGESTION) \
+	  ECO_DB_IN=$(PART)/$(3)_grt.odb ECO_DB_OUT=$$@ $$(RUN) $(3)_hold $$(PART)/logs/$(3)_hold.log \
 	  $$(OPENROAD) flow/tns_part/eco.tcl
 
 $(PART)/stamps/eco$(1)_route: $(PART)/$(3)_hold.odb FORCE
@@ -425,6 +427,9 @@ $(eval $(call ECO_ROUND,4,$(PART)/5_5_eco.odb,5_6))
 # on those readings.
 ECOF_EDITS ?= clock
 ECOF_ESTIMATE_UNWIRED ?= 1
+# Its input-hold buffers (73 on part_fold_4) left the incremental global route congested
+# (GRT-0116); the detailed route settles that or fails, as at the top's port hold steps
+ECOF_ALLOW_CONGESTION ?= 1
 ECOF_SETUP_MARGIN_PS ?= 30
 ECOF_PORT_HOLD_MARGIN_PS ?= 40
 ECOF_ROUTE_ALL ?= 0
