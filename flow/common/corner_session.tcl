@@ -17,6 +17,10 @@ if { $parasitics eq "global_routing" } {
   set_global_routing_layer_adjustment M2 0.45
   set_global_routing_layer_adjustment M3 0.35
   set_global_routing_layer_adjustment M4-$max_layer 0.25
+  # The partition's M6 (flow/tns_part/settings.tcl, m6_route_adjustment)
+  if { [info exists m6_route_adjustment] } {
+    set_global_routing_layer_adjustment M6 $m6_route_adjustment
+  }
   global_route -congestion_iterations 50 -congestion_report_file $congestion_report
 }
 

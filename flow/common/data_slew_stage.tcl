@@ -88,6 +88,10 @@ set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$max_layer 0.25
+# The partition's M6 (flow/tns_part/settings.tcl, m6_route_adjustment)
+if { [info exists m6_route_adjustment] } {
+  set_global_routing_layer_adjustment M6 $m6_route_adjustment
+}
 global_route -start_incremental
 source $flow_dir/common/eco_fixes.tcl
 

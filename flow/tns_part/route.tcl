@@ -17,12 +17,16 @@ set tag [env_or ROUTE_TAG ""]
 read_db $db_in
 source $flow_dir/common/design_setup.tcl
 
-# The M6 track grid already leaves out the third kept for the top, so M6 gets the
-# same adjustment as M4 and M5. M2 and M3 carry most pin access and get more room.
+# M2 and M3 carry most pin access and get more room. M6, whose track grid already leaves
+# out the tracks kept for the top, takes the partition's own adjustment (m6_route_adjustment).
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$max_layer 0.25
+# The partition's M6 (flow/tns_part/settings.tcl, m6_route_adjustment)
+if { [info exists m6_route_adjustment] } {
+  set_global_routing_layer_adjustment M6 $m6_route_adjustment
+}
 
 if { $step eq "global" } {
   pin_access

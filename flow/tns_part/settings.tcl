@@ -32,6 +32,13 @@ set max_layer M6
 # at least one platform track in three stays free for the top's buses
 set m6_track_period 7
 set m6_partition_tracks {0 2 4 6}
+# Global route's M6 adjustment: the track grid already leaves out the tracks kept for the top,
+# and over the macro columns, whose obstructions cover M1 to M4, M6 is the only horizontal layer.
+# With 0.25 on top of the grid, global route took clknet_2_3_0_clk (73 um from its driver to
+# the leaf buffer across g_bank[6] and g_retained[1]) round the macros' north end, 386 um of
+# guides and none on M6, and read the registers' clock spread at 216.7 ps at SS; with 0.0 the
+# same database read 181 um, four M6 guides and 112.4 ps (runs/part_fold_4.rst)
+set m6_route_adjustment 0.0
 
 # placement
 set remove_synthesis_buffers 1
