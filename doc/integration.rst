@@ -273,7 +273,9 @@ Own flat timing                          func: setup -280.7 ps at SS (top into `
                                          -38.0 ps FF (the hash bits); 6 of 10 sessions run, bist
                                          and tap not (estimate)
 Top IR drop                              not measured with the bump array that both rails share       none since the change
-Own layout check, partition              register skew 155.2 ps at SS against 115 ps (useful skew)    ``part_fold_3``
+Own layout check, partition              register skew 155.2 ps at SS against 115 ps: one clock       ``part_fold_3``
+                                         branch late behind a net that global route took round the
+                                         macros, and useful skew
 ======================================== ============================================================ ======================
 
 Besides these, the top of record still lacks a full sign-off run with drc, part of the flat

@@ -21,8 +21,12 @@ its M6 shapes as drawn, so that at least one M6 track in three over it stays fre
 buses (36.0% on the routed partition, `check-abstract-part`). Its layout of record,
 `part_fold_3` (the folded flow: one route, a kept-wire ECO round with useful skew, a closing
 kept-wire round without it, and a data-slew step), gives **SIGNOFF PASS** at `tns_part` in a
-full run, drc included (29 checks, `runs/part_fold_3.rst`). One own check misses: register skew
-155.2 ps at SS against 115 ps. The top has not been routed on that partition or with the bump
+full run, drc included (29 checks, `runs/part_fold_3.rst`), at commit `793edcc`. One own check
+misses: register skew 155.2 ps at SS against 115 ps. The partition's flow at HEAD (useful skew
+bounded by the spread, none in round F, M6 global-route adjustment 0.0) has not been run through:
+`part_fold_4`, on all but the last of those changes, routed to 219.3 ps of spread, because global
+route took one clock net round the macros, and it was stopped at the data-slew step
+(`runs/part_fold_4.rst`). The top has not been routed on that partition or with the bump
 array that both rails now share: `top_route_7` reached global route on its views. The top's
 figures below are `top_eco_3`'s, whose RTL came before the ingress hash was rewritten. Figures
 below name the run that gave them; runs are described in `runs/` and their table is
@@ -53,7 +57,7 @@ at both levels (at the top through the partition's timing views), so they are es
 | Partition slew | at most 0.32 ns | no pin over | `part_fold_3`, sign-off |
 | Partition drc, LVS, routing, equivalence, crossings | clean | clean | `part_fold_3`, sign-off |
 | Partition IR drop | at most 0.6% | 0.24% VDD, 0.21% VSS | `part_fold_3`, sign-off |
-| Partition register skew (own check) | at most 115 ps | 155.2 ps SS, 121.2 ps typical, from useful skew | `part_fold_3`, `scripts/layout_figures.tcl` |
+| Partition register skew (own check) | at most 115 ps | 155.2 ps SS, 121.2 ps typical: one clock branch late behind a clock net that global route took round the macros, part of it pulled in by useful skew (`runs/part_fold_4.rst`) | `part_fold_3`, `scripts/layout_figures.tcl` |
 | Free M6 tracks over the partition (own check) | at least one in three | 36.0% (1,358 of 3,767) in the final abstract | `part_fold_3`, `check-abstract-part` |
 | Top setup, slow corner | at least 0 | -78.2 ps *(estimate)* on 45 endpoints, all `in_data` through the ingress hash (`top_eco_2`: -100.7 ps on 52) | `top_eco_3`, sign-off (`--only`), `081c1f1` |
 | Top hold | at least 0 | -41.7 ps SS (12 endpoints), -37.1 ps TT (20), -38.0 ps FF (25), SS and FF *(estimate)*, all `in_data` into the ingress hash bits; output hold met (`top_eco_2`: -31.6 ps FF on 553) | `top_eco_3`, sign-off (`--only`) |
@@ -140,18 +144,20 @@ its final database: scan shift passes, register skew 108.5 ps at SS (limit 115),
 (`runs/part_eco_7.rst`).
 
 The partition's default flow is the folded one (`PART_FOLD=1`, `make fold-part`): the ECO
-rounds' port and clock edits once after the tree (`flow/tns_part/edits.tcl`), global route's
-repair with a 30 ps setup margin, the route, and then on the routed database a kept-wire ECO
-round with useful skew by clock gate (round F), a closing kept-wire round without it (round G:
-clock-pin slew, then electrical, register-to-register hold and setup repair, input hold at FF),
-and a data-slew step (`flow/common/data_slew_stage.tcl`: pins over 300 ps at SS or FF, each
+rounds' port and clock edits once after the tree (`flow/tns_part/edits.tcl`; its useful-skew
+moves stay inside the registers' arrival range that a 90 ps spread allows), global route's
+repair with a 30 ps setup margin and an M6 adjustment of 0.0 (the M6 track grid already leaves
+out the tracks kept for the top), the route, and then on the routed database two kept-wire ECO
+rounds without useful skew (rounds F and G: clock-pin slew, then electrical,
+register-to-register hold and setup repair, input hold at FF), and a data-slew step (`flow/common/data_slew_stage.tcl`: pins over 300 ps at SS or FF, each
 corner read alone, get a buffer at their centroid, then a kept-wire route). Every step of the
 closing round reads the extraction with global-route estimates for nets left without wires. The
 partition's M6 grid has four of every seven tracks, and the abstract carries the M6 shapes as
 drawn (`flow/common/abstract.tcl`) with every lower layer obstructed whole. `part_fold_2` is
 the build through round F (`runs/part_fold_2.rst`); `part_fold_3` adds round G and the
 data-slew step on that build, on 12 threads: round G's route 1,827 s and the slew step's 1,686 s,
-each to 0 violations (`runs/part_fold_3.rst`). The route, ECO rounds 1 to 4 and the
+each to 0 violations (`runs/part_fold_3.rst`). Both ran with round F's useful skew unbounded and
+the M6 adjustment at 0.25, the flow at `793edcc`, which rebuilds them. The route, ECO rounds 1 to 4 and the
 threshold-voltage step that made `part_eco_7` stay in the tree with `PART_FOLD=0` (`make
 route-part eco-part reroute-part eco3-part eco4-part vt-part`), outside the default build and
 CI; they ran at `acb9606`.
