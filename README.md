@@ -23,8 +23,9 @@ buses (36.0% on the routed partition, `check-abstract-part`). Its layout of reco
 kept-wire round without it, and a data-slew step), gives **SIGNOFF PASS** at `tns_part` in a
 full run, drc included (29 checks, `runs/part_fold_3.rst`), at commit `793edcc`. One own check
 misses: register skew 155.2 ps at SS against 115 ps. The partition's flow at HEAD (useful skew
-bounded by the spread, none in round F, M6 global-route adjustment 0.0) has not been run through:
-`part_fold_4`, on all but the last of those changes, routed to 219.3 ps of spread, because global
+bounded by the spread, none in round F, M6 global-route adjustment 0.0) has been run only through global route (`part_fold_5`: setup -21.5 ps at SS on 11 endpoints
+and hold met *(estimate)*, register clock arrivals 377.2 to 493.1 ps on its estimates,
+`runs/part_fold_5.rst`). `part_fold_4`, on all but the last of those changes, routed to 219.3 ps of spread, because global
 route took one clock net round the macros, and it was stopped at the data-slew step
 (`runs/part_fold_4.rst`). The top has not been routed on that partition or with the bump
 array that both rails now share: `top_route_7` reached global route on its views. The top's
