@@ -57,6 +57,7 @@ Run                      Stage reached     WNS (ps)  TNS (ns)   Hold     Overflo
 ``part_fold_4`` (route)  global route      -297.4    -12.5      -81.7    0        n/a   n/a      n/a
 ``part_fold_4``          ECO (stopped)     +30.4     n/a        +5.5     0        n/a   n/a      n/a
 ``part_fold_5`` (route)  global route      -21.5     -0.1       +9.1     0        n/a   59,494   n/a
+``part_fold_6``          ECO (stopped)     +22.6     n/a        +5.8     0        n/a   n/a      n/a
 ======================== ================= ========= ========== ======== ======== ===== ======== ===========
 
 Setup and hold figures at SS and FF rest on the SRAM macros' typical-only views
@@ -72,7 +73,8 @@ Records: :doc:`part_synth_1`, :doc:`part_place_2`, :doc:`top_synth_1`, :doc:`que
 :doc:`top_place_6`, :doc:`part_eco_3`, :doc:`top_place_7`, :doc:`part_eco_4`, :doc:`part_eco_5`,
 :doc:`part_fold_1`, :doc:`part_eco_6`, :doc:`top_route_4`, :doc:`part_eco_7`, :doc:`top_eco_1`,
 :doc:`top_eco_2`, :doc:`top_eco_3`, :doc:`top_route_5`, :doc:`part_fold_2`, :doc:`top_route_6`,
-:doc:`part_fold_3`, :doc:`top_route_7`, :doc:`part_fold_4`, :doc:`part_fold_5`.
+:doc:`part_fold_3`, :doc:`top_route_7`, :doc:`part_fold_4`, :doc:`part_fold_5`,
+:doc:`part_fold_6`.
 ``part_route_2`` figures are sign-off's, extracted (setup func slow, hold func fast); DRC
 counts the rules that sign-off judges. ``part_route_3`` is the count-gate RTL change with
 repair after the tree, stopped in hold repair (its hold figure is the flow's, with the port
@@ -150,6 +152,11 @@ spread is 219.3 ps at SS, from one clock net that global route took round the ma
 ``part_fold_5`` is HEAD's partition flow, with the M6 global-route adjustment at 0.0, through
 global route; its row is the flow's at the stage's end (setup at SS, hold at the worst corner),
 not routed.
+``part_fold_6`` is HEAD's partition flow from synthesis through round F's kept-wire route (0
+violations) and round G's repair and input-hold steps, stopped before round G's route; its row
+is round G's estimates at its global route (setup at SS) and after its input-hold step (hold at
+FF). The own check reads its register spread after round F's route at 103.4 ps at SS (78.4 ps
+typical). The finish and sign-off were not run.
 ``top_route_6`` is the top through global route on ``part_fold_2``'s views with the shared bump
 array; its row is the flow's after the port hold steps (setup at SS, input hold at SS), not routed.
 ``top_route_4`` is the top from the tree on ``part_eco_5``'s views with HEAD's flow, routed

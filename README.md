@@ -23,9 +23,12 @@ buses (36.0% on the routed partition, `check-abstract-part`). Its layout of reco
 kept-wire round without it, and a data-slew step), gives **SIGNOFF PASS** at `tns_part` in a
 full run, drc included (29 checks, `runs/part_fold_3.rst`), at commit `793edcc`. One own check
 misses: register skew 155.2 ps at SS against 115 ps. The partition's flow at HEAD (useful skew
-bounded by the spread, none in round F, M6 global-route adjustment 0.0) has been run only through global route (`part_fold_5`: setup -21.5 ps at SS on 11 endpoints
-and hold met *(estimate)*, register clock arrivals 377.2 to 493.1 ps on its estimates,
-`runs/part_fold_5.rst`). `part_fold_4`, on all but the last of those changes, routed to 219.3 ps of spread, because global
+bounded by the spread, none in round F, M6 global-route adjustment 0.0) has been run through
+round F's kept-wire route and round G's repairs (`part_fold_6`, `runs/part_fold_6.rst`): the
+own check reads a register spread of 103.4 ps at SS and 78.4 ps typical after round F's route,
+against 115 ps, with 0 route violations; round G's route, the data-slew step, the finish and
+sign-off have not been run on it, so
+the spread of a finished partition is not yet measured. `part_fold_4`, on all but the last of those changes, routed to 219.3 ps of spread, because global
 route took one clock net round the macros, and it was stopped at the data-slew step
 (`runs/part_fold_4.rst`). The top has not been routed on that partition or with the bump
 array that both rails now share: `top_route_7` reached global route on its views. The top's
@@ -58,7 +61,7 @@ at both levels (at the top through the partition's timing views), so they are es
 | Partition slew | at most 0.32 ns | no pin over | `part_fold_3`, sign-off |
 | Partition drc, LVS, routing, equivalence, crossings | clean | clean | `part_fold_3`, sign-off |
 | Partition IR drop | at most 0.6% | 0.24% VDD, 0.21% VSS | `part_fold_3`, sign-off |
-| Partition register skew (own check) | at most 115 ps | 155.2 ps SS, 121.2 ps typical: one clock branch late behind a clock net that global route took round the macros, part of it pulled in by useful skew (`runs/part_fold_4.rst`) | `part_fold_3`, `scripts/layout_figures.tcl` |
+| Partition register skew (own check) | at most 115 ps | 155.2 ps SS, 121.2 ps typical: one clock branch late behind a clock net that global route took round the macros, part of it pulled in by useful skew (`runs/part_fold_4.rst`); HEAD's flow reads 103.4 ps SS and 78.4 ps typical after round F's route, not finished (`part_fold_6`) | `part_fold_3`, `scripts/layout_figures.tcl` |
 | Free M6 tracks over the partition (own check) | at least one in three | 36.0% (1,358 of 3,767) in the final abstract | `part_fold_3`, `check-abstract-part` |
 | Top setup, slow corner | at least 0 | -78.2 ps *(estimate)* on 45 endpoints, all `in_data` through the ingress hash (`top_eco_2`: -100.7 ps on 52) | `top_eco_3`, sign-off (`--only`), `081c1f1` |
 | Top hold | at least 0 | -41.7 ps SS (12 endpoints), -37.1 ps TT (20), -38.0 ps FF (25), SS and FF *(estimate)*, all `in_data` into the ingress hash bits; output hold met (`top_eco_2`: -31.6 ps FF on 553) | `top_eco_3`, sign-off (`--only`) |
